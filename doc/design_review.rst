@@ -1,0 +1,173 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ============================================================================
+
+=======================
+Design review findings
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The following table keeps each fault that was shown with a
+failing case, its severity, the change made and the test or run that
+covers it. Bench runs are named by their plusargs (``dfr_link`` bench:
+tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At P = 8 a corrector that waits for the full list gives 61 cycles at
+       best and 64 to 66 with ordinary pipelining, against a limit of 64.
+     - Serious
+     - The corrector starts a codeword once its search is complete. The plan
+       is 56 cycles, and P is the smallest value that meets it.
+     - ``dfr_link`` test=workload (figure decode_latency_cycles)
+   * - DR-2
+     - With 100 cycles of link-to-link skew about three decoded codewords
+       wait in the early link's buffer. A list one or two deep is
+       overwritten and a codeword leaves uncorrected and unmarked.
+     - Serious
+     - One error list and one uncorrectable flag per codeword slot (8 slots).
+     - ``dfr_top`` test=link_skew (128 cycles, 8 errors a codeword)
+   * - DR-3
+     - A link that loses lock after alignment returns after the others have
+       filled their buffers, and its frames pair with frames 58 sets older
+       while sample_valid stays high.
+     - Serious
+     - Lock loss, deskew restart, marker error or overflow on any link ends
+       the aligned state until the next event set. The time-out runs from
+       the first holding link and is shorter than the hold room.
+     - ``dfr_top`` test=lock_loss, ``dfr_link`` test=lock_loss
+   * - DR-4
+     - Lanes that lock about 130 blocks apart with a marker between the
+       two lock moments pair marker m with m+1, and every codeword fails.
+     - Serious
+     - Markers pair only on equal marker counts, a stored marker older than
+       the age limit is dropped, and pairing restarts after any lock loss.
+     - ``dfr_link`` test=marker_period
+   * - DR-5
+     - rst_n during a link-counter read leaves rvalid low for ever. A write
+       in the first AXI cycle after the top's reset reaches a partition
+       still in reset. s_axi_aresetn during a read leaves a stale response.
+     - Serious
+     - Each partition returns rst_done. Core addresses answer SLVERR until
+       the top and all partitions are out of reset. An access open at
+       rst_n ends with SLVERR. Either reset clears both halves of the
+       crossing.
+     - ``dfr_top`` test=core_reset, test=axi_reset, ``dfr_link`` test=reset
+   * - DR-6
+     - The last flip-flop of the core reset synchronizer carries chain data,
+       so a shift pattern resets the design during shift.
+     - Serious
+     - In test mode the reset synchronizer passes the pin straight through.
+     - Scan shift simulation through every chain on the final netlists
+   * - DR-7
+     - BIST entry with the links up breaks the SRAM's rule of idle ports
+       around a BIST_EN change, and after exit stale pointers release March
+       data as frames.
+     - Serious
+     - bist_run holds the partition data path, the top's FIFOs and the
+       aligner in reset. The engine keeps both ports idle around each
+       BIST_EN change. Every link restarts from block lock after BIST.
+     - ``dfr_link`` test=bist, ``dfr_top`` test=bist, memory BIST simulation
+       on the final netlist
+   * - DR-8
+     - Only about 0.5 ns of the tree is shared between the band's west end
+       and link 3, so 5% derate on about 4 ns of unshared tree adds
+       0.41 ns to the planned spread. The AXI crossing shares no path.
+     - Serious
+     - Insertion planned at 3.8 ns (top 2.4, partition 1.4), spread at
+       0.5 ns. Slices are clocked from their partition's branch. Signals
+       crossing the band get a register stage in every slice.
+     - Flat timing across the hierarchy at every corner, clock insertion and
+       skew figures at the first clock tree
+   * - DR-9
+     - The line-rate workload reaches only 97.4% of the defined peak, so a
+       1.6% split of the drop budget would allow 24.6 mV at 1.25 times peak.
+     - Minor
+     - The split is 1.55% (top 0.95%, partition 0.6%), peak re-estimated at
+       0.25 W.
+     - Sign-off ir check at both levels against the locked ir_drop_pct
+   * - DR-10
+     - P chosen to reach a cell count would be logic added for size.
+     - Minor
+     - P is chosen for latency, and the size estimate is corrected.
+     - First synthesis cell counts by unit (specification, section 12)
+   * - DR-11
+     - Partition clock and reset pins on the south edge cannot be reached
+       from the top, and a mid-north clock pin lies over an SRAM strip.
+     - Minor
+     - Both on the north edge, the clock pin above the logic column.
+     - Floorplan check (pin sides) on the placed partition
+   * - DR-12
+     - trst_n released through a tck synchronizer delays the TAP by two tck
+       edges after release.
+     - Minor
+     - Asynchronous release, with recovery to tck timed.
+     - ``dfr_top`` test=tap, recovery check of the sign-off timing
+
+2. Second review
+================
+
+A second reading of the plan gave the cases of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - One sync-header bit error turns a data block into an invalid block.
+       If it is not stored, the link loses one block before the next AM,
+       the last codeword of the period never completes and ten frames go
+       missing, shifting this link against the others without a flag.
+     - Serious
+     - A block is a control block only with a control header and an exact
+       type code. Every other block, including one with an invalid header,
+       is stored as data and left to the code. Each lane must receive
+       exactly 744 data blocks between markers, and a mismatch restarts
+       deskew, which ends the aligned state.
+     - ``dfr_link`` test=header_error
+   * - R2-2
+     - Port budgets counted from the mean clock arrival assume that the
+       outside registers are clocked as late as the block's own. Counted
+       from the clock port instead, the sample bus misses its output delay
+       by about 0.9 ns with the tree on budget, and the lane inputs need
+       about 4 ns of hold delay.
+     - Serious
+     - Open. Sign-off counts port budgets from the mean arrival. The output
+       registers are to be clocked from an early branch (at most 2.8 ns)
+       and the port-edge budget checked by an own script after the first
+       clock tree.
+     - Not run yet (listed in signoff/pending)
+   * - R2-3
+     - An asynchronous assertion of one domain's reset clears the crossing
+       registers of both halves just before the other domain's clock edge,
+       which can capture a partial write enable, address or data.
+     - Serious
+     - Reset assertion as well as release is synchronized into each
+       register's own domain and applied as a synchronous clear on both
+       sides of the crossing.
+     - ``dfr_top`` test=core_reset, test=axi_reset
+   * - R2-4
+     - The last frames before a pause stay in an incomplete codeword, which
+       cannot be decoded, and are dropped at the next event.
+     - Serious
+     - Before it idles, the transmitter completes the codeword with a PAD
+       block, zero padding and parity. The partition decodes it and
+       discards the padding.
+     - ``dfr_link`` test=pad_idle
