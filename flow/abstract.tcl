@@ -1,0 +1,29 @@
+# ============================================================================
+# flow/abstract.tcl
+# Partition LEF and timing view of one corner
+# ============================================================================
+
+set previous_stage placed
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Constraints for the view
+# ----------------------------------------------------------------------------
+# No driving cell on the ports, because the model would count it into every
+# arc. The mode pins are freed so that the view holds the scan, reset bypass
+# and BIST arcs as well as the functional ones, for every mode of the top.
+set ::port_drivers 0
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en test_mode bist_run}]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set corner_key [string toupper $corner]
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(LINK_LIB_$corner_key)
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(LINK_LEF)
+}

@@ -1,0 +1,85 @@
+# ============================================================================
+# flow/dfr_link/floorplan.tcl
+# Partition SRAM strips and pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# SRAM strips
+# ----------------------------------------------------------------------------
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width  [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set sram_x      [expr {$core_x1 - $sram_width}]
+
+set strip_y $core_y0
+foreach {path orient} $sram_strips band [list $lane_band $deskew_band $decoder_band $codeword_band] {
+    set strip_y [expr {$strip_y + $band}]
+    set inst [find_macro $path]
+    place_macro -macro_name [$inst getName] -location [list $sram_x $strip_y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set strip_y [expr {$strip_y + $sram_height}]
+}
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_sort_key {name} {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        return [format "%s %06d" $base $bit]
+    }
+    return "$name 000000"
+}
+
+proc ports_with_prefix {prefix taken} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $prefix* $name] && [lsearch -exact $taken $name] < 0 \
+                && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+            lappend found $name
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [port_sort_key $a] [port_sort_key $b]}}} $found]
+}
+
+# Spreads the ports evenly over a span of one edge, in bit order west to east.
+proc place_edge_pins {ports edge x0 x1} {
+    global die_height pin_layer pin_spacing
+    set count [llength $ports]
+    set step  [expr {($x1 - $x0) / double($count)}]
+    if {$step < $pin_spacing} {
+        error "$count pins do not fit between $x0 and $x1 um"
+    }
+    set y [expr {$edge eq "north" ? $die_height : 0}]
+    set index 0
+    foreach name $ports {
+        set x [expr {$x0 + ($index + 0.5) * $step}]
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+
+if {$clock_pin_x > $sram_x - $sram_halo} {
+    error "clock pin at $clock_pin_x um stands over an SRAM strip"
+}
+place_pin -pin_name $clock_pin -layer $pin_layer -location [list $clock_pin_x $die_height] \
+    -force_to_die_boundary
+
+set taken [list $clock_pin]
+foreach {edge spans} [list south $south_pins north $north_pins] {
+    foreach {prefix x0 x1} $spans {
+        set ports [ports_with_prefix $prefix $taken]
+        if {[llength $ports] == 0} {
+            error "no port starts with $prefix"
+        }
+        place_edge_pins $ports $edge $x0 $x1
+        lappend taken {*}$ports
+    }
+}
+
+set unplaced [ports_with_prefix "" $taken]
+if {[llength $unplaced] > 0} {
+    error "ports without a side: $unplaced"
+}

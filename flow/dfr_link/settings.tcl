@@ -1,0 +1,86 @@
+# ============================================================================
+# flow/dfr_link/settings.tcl
+# Link partition layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_width          1140.48
+set core_height         1141.56
+set core_margin_x       10.08
+set core_margin_y       11.34
+set target_utilization  54.0
+set min_routing_layer   Metal2
+set max_routing_layer   Metal5
+
+# SRAM strips, south to north, flush with the east edge of the core. Each
+# band height is the logic between two strips, halos included.
+set sram_halo           10.0
+set lane_band           60.0
+set deskew_band         90.0
+set decoder_band        250.0
+set codeword_band       110.0
+set sram_strips {
+    u_deskew/u_ram0         MX
+    u_deskew/u_ram1         R0
+    u_cw_buffer/u_ram_low   MX
+    u_cw_buffer/u_ram_high  R0
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Spans are in um from the west edge of the die, with ports taken by name
+# prefix in the order listed. All north pins stand over the logic column.
+set pin_layer           Metal4
+set pin_spacing         1.44
+set south_pins {
+    lane0_data  20   215
+    lane1_data  225  420
+}
+set clock_pin           clk
+set clock_pin_x         320
+set north_pins {
+    frame_data  20   310
+    frame_      330  342
+    cfg_        345  455
+    rst_        455  462
+    link_       462  470
+    scan_       470  486
+    test_mode   486  490
+    bist_       490  500
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable         scan_en
+set scan_chains {
+    {scan_in[0]} {scan_out[0]}
+    {scan_in[1]} {scan_out[1]}
+    {scan_in[2]} {scan_out[2]}
+    {scan_in[3]} {scan_out[3]}
+}
+set scan_exclude        {}
+set max_chain_length    1200
+set scan_band_height    15.12
+set sync_first_stage    {stage\[0\]}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set strap_top_width     2.2
+set strap_top_pitch     75.6
+set strap_top_offset    13.6
+set sram_strap_width    2.2
+set sram_strap_pitch    20.16
+set sram_strap_offset   5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set place_options       {-timing_driven}
+set growth_after_place  0.10

@@ -1,0 +1,52 @@
+# ============================================================================
+# flow/load.tcl
+# Libraries, settings and the previous stage's database
+# ============================================================================
+
+set level  $::env(LEVEL)
+set build  $::env(BUILD)
+set corner slow
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
+source flow/common.tcl
+source flow/$level/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+if {$level eq "dfr_top"} {
+    read_lef $::env(LINK_LEF)
+}
+
+# ----------------------------------------------------------------------------
+# Timing views, one corner a session
+# ----------------------------------------------------------------------------
+set corner_key [string toupper $corner]
+read_liberty $::env(LIB_$corner_key)
+read_liberty $::env(SRAM_LIB_$corner_key)
+if {$level eq "dfr_top"} {
+    read_liberty $::env(LINK_LIB_$corner_key)
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists previous_stage]} {
+    read_db $build/$previous_stage.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+} else {
+    set platform /opt/orfs/flow/platforms/ihp-sg13g2
+}
+source $platform/setRC.tcl

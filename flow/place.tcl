@@ -1,0 +1,46 @@
+# ============================================================================
+# flow/place.tcl
+# Placement, scan stitching and design repair
+# ============================================================================
+
+set previous_stage pdn
+source flow/load.tcl
+
+read_sdc $::env(SDC_FUNC)
+set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+# A quick placement by wire length alone gives the locations that the scan
+# chains are stitched by.
+global_placement -density $place_density -skip_routability
+
+source flow/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement with the chains
+# ----------------------------------------------------------------------------
+global_placement -density $place_density -skip_initial_place {*}$place_options
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $build/place_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+    > $build/place_paths.rpt
+
+save_stage placed
+write_verilog $build/placed.v
