@@ -95,6 +95,7 @@ endif
 check-floorplan: $(BUILD)/placed.odb
 	@echo "[$(LEVEL)] floorplan check"
 	@python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/placed.def
+	@echo "[$(LEVEL)] floorplan check on a case that must fail"
 	@python3 scripts/check_floorplan.py --expect-failure orientation \
 	    --level dfr_link --def tests/cases/floorplan/flipped_sram.def \
 	    --settings tests/cases/floorplan/flipped_sram.tcl

@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py
+# Placed layout against the floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Standard cells without fill, decap and tap, plus the SRAMs, over the core
+# at the final layout. Placement is judged on its projection, with the
+# settings' growth allowance for the clock tree and later repair.
+UTILIZATION_PCT = 54.0
+UTILIZATION_TOLERANCE_PCT = 3.0
+
+# SRAM strips south to north, with the orientation that turns their pin edge
+# toward the logic band of their pair.
+SRAM_STRIPS = [
+    ("u_deskew/u_ram0", "MX"),
+    ("u_deskew/u_ram1", "R0"),
+    ("u_cw_buffer/u_ram_low", "MX"),
+    ("u_cw_buffer/u_ram_high", "R0"),
+]
+
+MAX_CHAIN_LENGTH = 1200
+
+LEVELS = {
+    "dfr_link": {
+        "max_signal_layer": "Metal5",
+        "supply_pin_layer": "TopMetal1",
+        "chains": [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(4)],
+        "unscanned": [],
+    },
+    "dfr_top": {
+        "max_signal_layer": "TopMetal1",
+        "supply_pin_layer": "TopMetal2",
+        "chains": [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(16, 20)],
+        "unscanned": ["u_tap"],
+        "partitions": [f"u_link{i}" for i in range(4)],
+        "max_channel_um": 40.0,
+        "supply_taps": {"west": 2, "east": 2, "north": 1},
+    },
+}
+
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
+              "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+PLAIN_FLOPS = re.compile(r"^sg13g2_(dfrbp|dfrbpq|dllr|dlhr|dlhq|dllrq|dlhrq|sdfbbp)_")
+SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_")
+NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
+# Repair and timing-driven placement put buffers and inverter pairs on the
+# chain wires. Their outputs are X and Y.
+PASS_THROUGH = {"X": re.compile(r"^sg13g2_(buf|dlygate)"), "Y": re.compile(r"^sg13g2_inv_")}
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_settings(path):
+    """Runs the settings file in tclsh and returns every scalar or list."""
+    script = (
+        f"source {{{path}}}\n"
+        "foreach name [lsort [info vars]] {\n"
+        "    if {[array exists $name] || [string match tcl* $name]} continue\n"
+        "    if {$name in {argv argv0 argc env auto_path errorCode errorInfo}} continue\n"
+        "    set value [set $name]\n"
+        "    puts \"@ $name [llength $value]\"\n"
+        "    foreach item $value { puts [string map {\\n { }} $item] }\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"cannot read settings {path}: {result.stderr.strip()}")
+    settings = {}
+    lines = result.stdout.splitlines()
+    index = 0
+    while index < len(lines):
+        _, name, count = lines[index].split(" ")
+        items = lines[index + 1:index + 1 + int(count)]
+        settings[name] = items[0] if len(items) == 1 else items
+        index += 1 + int(count)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1))
+    return sizes
+
+
+def def_name(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"\n{name}\s+\d+\s*;(.*?)\nEND {name}", text, re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+
+    components = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\S+)", rest)
+        components[def_name(name)] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": DEF_ORIENT.get(place.group(4), place.group(4)) if place else None,
+        }
+
+    pins = {}
+    for statement in section(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"LAYER\s+(\S+)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
+        place = re.search(r"(PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        pin = {"net": def_name(net), "use": use.group(1) if use else "SIGNAL",
+               "layer": layer.group(1) if layer else None, "x": None, "y": None}
+        if layer and place:
+            offsets = [float(v) / units for v in layer.groups()[1:]]
+            pin["x"] = float(place.group(2)) / units + (offsets[0] + offsets[2]) / 2
+            pin["y"] = float(place.group(3)) / units + (offsets[1] + offsets[3]) / 2
+        pins.setdefault(def_name(name), []).append(pin)
+
+    nets = {}
+    routed_layers = set()
+    for statement in section(text, "NETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+")[0]
+        nets[def_name(name)] = [(def_name(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+
+    return {"die": die, "components": components, "pins": pins, "nets": nets,
+            "routed_layers": routed_layers}
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.results = []
+
+    def check(self, name, ok, detail):
+        self.results.append((name, bool(ok), detail))
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<14} {detail}")
+
+    def failed(self):
+        return [name for name, ok, _ in self.results if not ok]
+
+
+def path_pattern(path):
+    return re.compile("^" + re.escape(path).replace("/", "[./]") + r"[./]")
+
+
+def find_macro(design, path):
+    pattern = path_pattern(path)
+    found = [name for name, comp in design["components"].items()
+             if comp["master"] == SRAM and pattern.match(name)]
+    return found
+
+
+def core_box(settings):
+    x0 = float(settings["core_margin_x"])
+    y0 = float(settings["core_margin_y"])
+    return x0, y0, x0 + float(settings["core_width"]), y0 + float(settings["core_height"])
+
+
+def box_of(comp, sizes):
+    width, height, _ = sizes[comp["master"]]
+    if comp["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return comp["x"], comp["y"], comp["x"] + width, comp["y"] + height
+
+
+def check_utilization(report, design, settings, sizes):
+    x0, y0, x1, y1 = core_box(settings)
+    core_area = (x1 - x0) * (y1 - y0)
+    cell_area = 0.0
+    macro_area = 0.0
+    for comp in design["components"].values():
+        width, height, kind = sizes[comp["master"]]
+        if kind == "BLOCK":
+            macro_area += width * height
+        elif not NOT_COUNTED.match(comp["master"]):
+            cell_area += width * height
+    growth = float(settings["growth_after_place"])
+    placed = 100.0 * (cell_area + macro_area) / core_area
+    projected = 100.0 * (cell_area * (1.0 + growth) + macro_area) / core_area
+    target = float(settings["target_utilization"])
+    report.check("utilization", target == UTILIZATION_PCT and
+                 abs(projected - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                 f"placed {placed:.1f}%, projected {projected:.1f}% with {growth:.0%} growth, "
+                 f"target {UTILIZATION_PCT}% +/- {UTILIZATION_TOLERANCE_PCT} "
+                 f"(cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")
+
+
+def check_srams(report, design, settings, sizes):
+    x0, y0, x1, y1 = core_box(settings)
+    strips = settings["sram_strips"]
+    wanted = dict(zip(strips[0::2], strips[1::2]))
+    problems = []
+    bottoms = []
+    for path, orient in SRAM_STRIPS:
+        if wanted.get(path) != orient:
+            problems.append(f"settings give {path} {wanted.get(path)}, want {orient}")
+        found = find_macro(design, path)
+        if len(found) != 1:
+            problems.append(f"{len(found)} SRAMs under {path}")
+            continue
+        comp = design["components"][found[0]]
+        if comp["orient"] != orient:
+            problems.append(f"{found[0]} in {comp['orient']}, want {orient}")
+        box = box_of(comp, sizes)
+        if abs(box[2] - x1) > 0.005:
+            problems.append(f"{found[0]} east edge at {box[2]:.3f}, core edge at {x1:.3f}")
+        if box[1] < y0 or box[3] > y1:
+            problems.append(f"{found[0]} leaves the core")
+        if comp["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{found[0]} is {comp['status']}")
+        bottoms.append(box[1])
+    if bottoms != sorted(bottoms):
+        problems.append("strips are not in band order south to north")
+    orientation_problems = [p for p in problems if " in " in p or "settings give" in p]
+    report.check("orientation", not orientation_problems,
+                 "; ".join(orientation_problems) or "R0 and MX as the band order needs")
+    other = [p for p in problems if p not in orientation_problems]
+    report.check("macros", not other, "; ".join(other) or "four strips flush east, fixed, in order")
+
+
+def check_halos(report, design, settings, sizes):
+    halo = float(settings["sram_halo"])
+    keepouts = []
+    for name, comp in design["components"].items():
+        if comp["master"] == SRAM:
+            bx0, by0, bx1, by1 = box_of(comp, sizes)
+            keepouts.append((name, bx0 - halo, by0 - halo, bx1 + halo, by1 + halo))
+    intruders = []
+    for name, comp in design["components"].items():
+        if sizes[comp["master"]][2] == "BLOCK" or comp["x"] is None:
+            continue
+        cx0, cy0, cx1, cy1 = box_of(comp, sizes)
+        for macro, kx0, ky0, kx1, ky1 in keepouts:
+            if cx0 < kx1 and cx1 > kx0 and cy0 < ky1 and cy1 > ky0:
+                intruders.append(f"{name} in the halo of {macro}")
+    report.check("halos", halo > 0 and not intruders,
+                 f"{halo} um around each SRAM; " + ("; ".join(intruders[:5]) or "no cell inside"))
+
+
+def edge_of(pin, die):
+    x0, y0, x1, y1 = die
+    distances = {"west": pin["x"] - x0, "east": x1 - pin["x"],
+                 "south": pin["y"] - y0, "north": y1 - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def signal_pins(design):
+    return {name: shapes[0] for name, shapes in design["pins"].items()
+            if shapes[0]["use"] not in ("POWER", "GROUND")}
+
+
+def check_link_pins(report, design, settings, sizes):
+    pins = signal_pins(design)
+    south_prefixes = settings["south_pins"][0::3]
+    problems = []
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            problems.append(f"{name} unplaced")
+            continue
+        want = "south" if any(name.startswith(p) for p in south_prefixes) else "north"
+        if edge_of(pin, design["die"]) != want:
+            problems.append(f"{name} on the {edge_of(pin, design['die'])} edge, want {want}")
+    clock = pins.get(settings["clock_pin"])
+    strip_west = min(box_of(c, sizes)[0] for c in design["components"].values() if c["master"] == SRAM)
+    if clock is None or clock["x"] is None or clock["x"] >= strip_west - float(settings["sram_halo"]):
+        problems.append("clock pin not above the logic column")
+    report.check("pin sides", not problems,
+                 "; ".join(problems[:5]) or f"{len(pins)} pins, lanes south, clock over the column")
+
+
+def trace_chains(design, chains):
+    """Follows each chain from its scan input through SCD and Q pins."""
+    loads = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                loads.setdefault(net, []).append(("PIN", pin))
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+                drivers.setdefault((inst, pin), net)
+    components = design["components"]
+
+    def next_hops(net):
+        """Scan inputs and ports behind a net, with the inversions on the way."""
+        found = []
+        seen = set()
+        todo = [(net, 0)]
+        while todo:
+            current, inversions = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    found.append(("PIN", pin, inversions))
+                elif pin == "SCD":
+                    found.append((inst, pin, inversions))
+                elif pin == "A":
+                    for output, pattern in PASS_THROUGH.items():
+                        out = drivers.get((inst, output))
+                        if out and pattern.match(components[inst]["master"]):
+                            todo.append((out, inversions + (output == "Y")))
+        return found
+
+    results = []
+    for scan_in, scan_out in chains:
+        net = next((n for n, conns in design["nets"].items() if ("PIN", scan_in) in conns), None)
+        order = []
+        problem = None
+        while net is not None and problem is None:
+            hops = [h for h in next_hops(net) if h[:2] != ("PIN", scan_in)]
+            scan_hops = [h for h in hops if h[1] == "SCD"]
+            ends = [h for h in hops if h[:2] == ("PIN", scan_out)]
+            after = order[-1] if order else scan_in
+            if any(h[2] % 2 for h in scan_hops + ends):
+                problem = f"inverted link after {after}"
+                break
+            if ends:
+                break
+            if len(scan_hops) != 1:
+                problem = f"{len(scan_hops)} scan inputs after {after}"
+                break
+            inst = scan_hops[0][0]
+            if inst in order:
+                problem = f"loop at {inst}"
+                break
+            order.append(inst)
+            net = drivers.get((inst, "Q"))
+        if net is None and problem is None:
+            problem = f"chain from {scan_in} ends before {scan_out}"
+        results.append((scan_in, scan_out, order, problem))
+    return results
+
+
+def check_chains(report, design, settings, level):
+    target = LEVELS[level]
+    chains = settings["scan_chains"]
+    listed = list(zip(chains[0::2], chains[1::2]))
+    problems = []
+    if listed != target["chains"]:
+        problems.append(f"settings list chains {listed}, want {target['chains']}")
+    if int(settings["max_chain_length"]) > MAX_CHAIN_LENGTH:
+        problems.append(f"settings allow {settings['max_chain_length']} a chain")
+    sync_first = re.compile(settings["sync_first_stage"])
+    on_chain = set()
+    lengths = []
+    for scan_in, scan_out, order, problem in trace_chains(design, target["chains"]):
+        lengths.append(len(order))
+        if problem:
+            problems.append(problem)
+        if len(order) > MAX_CHAIN_LENGTH:
+            problems.append(f"{scan_in} holds {len(order)} flip-flops")
+        if order and sync_first.search(order[-1]):
+            problems.append(f"{scan_in} ends on the synchronizer stage {order[-1]}")
+        on_chain.update(order)
+    unscanned = [path_pattern(p) for p in target["unscanned"]]
+    plain = []
+    missing = []
+    for name, comp in design["components"].items():
+        excluded = any(p.match(name) for p in unscanned)
+        if PLAIN_FLOPS.match(comp["master"]) and not excluded:
+            plain.append(name)
+        if SCAN_FLOPS.match(comp["master"]) and name not in on_chain:
+            missing.append(name)
+        if SCAN_FLOPS.match(comp["master"]) and excluded:
+            problems.append(f"{name} is scanned but should not be")
+    if plain:
+        problems.append(f"{len(plain)} flip-flops not scanned, such as {plain[0]}")
+    if missing:
+        problems.append(f"{len(missing)} scan flip-flops off the chains, such as {missing[0]}")
+    report.check("scan chains", not problems,
+                 "; ".join(problems[:5]) or f"{len(lengths)} chains of {lengths} flip-flops")
+
+
+def check_layers(report, design, settings, level):
+    target = LEVELS[level]
+    limit = LAYER_ORDER.index(target["max_signal_layer"])
+    problems = []
+    if settings["max_routing_layer"] != target["max_signal_layer"]:
+        problems.append(f"settings route up to {settings['max_routing_layer']}")
+    for name, pin in signal_pins(design).items():
+        if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > limit:
+            problems.append(f"pin {name} on {pin['layer']}")
+    for layer in design["routed_layers"]:
+        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit:
+            problems.append(f"signal wires on {layer}")
+    for net in ("VDD", "VSS"):
+        layers = {shape["layer"] for shape in design["pins"].get(net, [])}
+        if layers != {target["supply_pin_layer"]}:
+            problems.append(f"{net} pins on {sorted(layers) or 'no layer'}")
+    report.check("layers", not problems,
+                 "; ".join(problems[:5]) or
+                 f"signals up to {target['max_signal_layer']}, supply pins on {target['supply_pin_layer']}")
+
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+def check_top_partitions(report, design, settings, sizes, level):
+    target = LEVELS[level]
+    boxes = []
+    problems = []
+    for name in target["partitions"]:
+        comp = design["components"].get(name)
+        if comp is None:
+            problems.append(f"no {name}")
+            continue
+        if comp["orient"] != "R0" or comp["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{name} {comp['status']} in {comp['orient']}")
+        boxes.append((name, box_of(comp, sizes)))
+    for (west, a), (east, b) in zip(boxes, boxes[1:]):
+        channel = b[0] - a[2]
+        if not 0 <= channel <= target["max_channel_um"]:
+            problems.append(f"channel {west} to {east} is {channel:.2f} um")
+        if abs(a[1] - b[1]) > 0.005:
+            problems.append(f"{east} not in the row of {west}")
+    if boxes:
+        die = design["die"]
+        south = boxes[0][1][1] - die[1]
+        band = die[3] - max(box[3] for _, box in boxes)
+        if south > band:
+            problems.append("partitions are not along the south edge")
+    report.check("partitions", not problems,
+                 "; ".join(problems) or "four in a row along the south, link 0 west")
+    return dict(boxes)
+
+
+def check_top_pins(report, design, settings, partitions):
+    pins = signal_pins(design)
+    die = design["die"]
+    problems = []
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            problems.append(f"{name} unplaced")
+            continue
+        edge = edge_of(pin, die)
+        if name.startswith("lane"):
+            want = "south"
+        elif name.startswith("sample_"):
+            want = "north"
+        else:
+            want = "west"
+        if edge != want:
+            problems.append(f"{name} on the {edge} edge, want {want}")
+    for clock in ("clk", "axi_clk"):
+        pin = pins.get(clock)
+        if pin and pin["y"] is not None and pin["y"] > die[1] + 0.25 * (die[3] - die[1]):
+            problems.append(f"{clock} not at the south end of the west edge")
+    for lane in range(8):
+        link = f"u_link{lane // 2}"
+        if link not in partitions:
+            continue
+        x0, _, x1, _ = partitions[link]
+        for bit in range(32):
+            pin = pins.get(f"lane{lane}_data[{bit}]")
+            if pin and pin["x"] is not None and not x0 <= pin["x"] <= x1:
+                problems.append(f"lane{lane}_data[{bit}] not under {link}")
+    sample = [pins.get(f"sample_data[{bit}]") for bit in range(768)]
+    xs = [pin["x"] for pin in sample if pin and pin["x"] is not None]
+    if len(xs) != 768 or xs != sorted(xs):
+        problems.append("sample_data not in bit order west to east")
+    report.check("pin sides", not problems,
+                 "; ".join(problems[:5]) or f"{len(pins)} pins on their edges")
+
+
+def check_top_taps(report, design, level):
+    wanted = LEVELS[level]["supply_taps"]
+    problems = []
+    for net in ("VDD", "VSS"):
+        counts = {"west": 0, "east": 0, "north": 0, "south": 0}
+        for shape in design["pins"].get(net, []):
+            if shape["x"] is not None:
+                counts[edge_of(shape, design["die"])] += 1
+        for edge, count in wanted.items():
+            if counts[edge] != count:
+                problems.append(f"{net} has {counts[edge]} taps on the {edge} edge, want {count}")
+        if counts["south"]:
+            problems.append(f"{net} has taps on the south edge")
+    report.check("supply taps", not problems, "; ".join(problems) or "2 west, 2 east, 1 north a net")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--expect-failure", metavar="CHECK",
+                        help="pass only if this check fails (a known bad case)")
+    args = parser.parse_args()
+
+    lefs = [os.environ.get(name) for name in ("CELL_LEF", "SRAM_LEF")]
+    if args.level == "dfr_top":
+        lefs.append(os.environ.get("LINK_LEF"))
+    missing = [path for path in lefs if not path or not os.path.isfile(path)]
+    if missing or not os.path.isfile(args.def_file):
+        print(f"FAIL  inputs         missing LEF or DEF: {missing or args.def_file}")
+        return 1
+
+    settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
+    sizes = read_lef_sizes(lefs)
+    design = read_def(args.def_file)
+    unknown = {c["master"] for c in design["components"].values()} - set(sizes)
+    if unknown:
+        print(f"FAIL  inputs         masters without a LEF view: {sorted(unknown)[:5]}")
+        return 1
+
+    report = Report()
+    if args.level == "dfr_link":
+        check_utilization(report, design, settings, sizes)
+        check_srams(report, design, settings, sizes)
+        check_halos(report, design, settings, sizes)
+        check_link_pins(report, design, settings, sizes)
+    else:
+        partitions = check_top_partitions(report, design, settings, sizes, args.level)
+        check_top_pins(report, design, settings, partitions)
+        check_top_taps(report, design, args.level)
+    check_chains(report, design, settings, args.level)
+    check_layers(report, design, settings, args.level)
+
+    failed = report.failed()
+    passed = len(report.results) - len(failed)
+    if args.expect_failure:
+        seen = args.expect_failure in failed
+        print(f"bad case {args.def_file}: {args.expect_failure} "
+              f"{'failed as it must' if seen else 'did not fail'}")
+        return 0 if seen else 1
+    print(f"floorplan check: {passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
