@@ -1,0 +1,80 @@
+# ==============================================================================
+# interface.sdc
+# Top port budgets against the mean clock arrival
+# ==============================================================================
+
+# The mode's file sets core_clock, bus_clock and the case analysis before
+# this file, because at_mean_arrival needs them.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_clock]
+set bus  [at_mean_arrival $bus_clock]
+set tap  [at_mean_arrival tck]
+
+# ------------------------------------------------------------------------------
+# Lanes and transmit event (clk)
+# ------------------------------------------------------------------------------
+
+set lane_inputs [get_ports {lane*_data[*]}]
+set_input_delay {*}$core -max 3.000 $lane_inputs
+set_input_delay {*}$core -min 0.000 $lane_inputs
+
+set_input_delay {*}$core -max 3.400 [get_ports tx_event]
+set_input_delay {*}$core -min 0.000 [get_ports tx_event]
+
+# ------------------------------------------------------------------------------
+# Sample bus (clk)
+# ------------------------------------------------------------------------------
+
+set sample_outputs [get_ports {sample_data[*] sample_valid sample_first}]
+set_output_delay {*}$core -max 3.800 $sample_outputs
+set_output_delay {*}$core -min 0.000 $sample_outputs
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite and interrupt (axi_clk)
+# ------------------------------------------------------------------------------
+
+set axi_inputs [get_ports {s_axi_* irq} -filter "direction == input"]
+set_input_delay {*}$bus -max 7.500 $axi_inputs
+set_input_delay {*}$bus -min 0.000 $axi_inputs
+
+set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
+set_output_delay {*}$bus -max 7.500 $axi_outputs
+set_output_delay {*}$bus -min 0.000 $axi_outputs
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The chains carry data only in shift, on the 40 ns scan clock. In the other
+# modes the outputs still change with the last register of each chain, which
+# lies in a partition up to the die's width from the west edge, so they get
+# a small outside delay that keeps them timed without binding the layout.
+set_input_delay {*}$core -max 3.000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.000 [get_ports {scan_in[*]}]
+
+set_output_delay {*}$core -max 1.000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.000 [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# Test access port (tck)
+# ------------------------------------------------------------------------------
+
+# trst_n is timed to tck like tms and tdi, because the TAP leaves reset
+# without a synchronizer and its recovery to tck must hold.
+set tap_inputs [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tap -max 10.000 $tap_inputs
+set_input_delay {*}$tap -min  0.000 $tap_inputs
+
+set_output_delay {*}$tap -max 10.000 [get_ports tdo]
+set_output_delay {*}$tap -min  0.000 [get_ports tdo]
+
+# ------------------------------------------------------------------------------
+# Core reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously and released through the core reset
+# synchronizer, so it has no input delay. Its path to the synchronizer (and,
+# while test mode bypasses it, to every register) is bounded to one core
+# period, and the hold check is dropped because the release is resynchronized.
+set_max_delay 7.500 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
