@@ -61,6 +61,51 @@ proc dbu {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_sort_key {name} {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        return [format "%s %06d" $base $bit]
+    }
+    return "$name 000000"
+}
+
+proc ports_with_prefix {prefix taken} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $prefix* $name] && [lsearch -exact $taken $name] < 0 \
+                && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+            lappend found $name
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [port_sort_key $a] [port_sort_key $b]}}} $found]
+}
+
+# Spreads the ports evenly over a span of one edge, in bit order west to
+# east or south to north.
+proc place_edge_pins {ports edge start end layer} {
+    global die_width die_height pin_spacing
+    set count [llength $ports]
+    set step  [expr {($end - $start) / double($count)}]
+    if {$step < $pin_spacing} {
+        error "$count pins do not fit between $start and $end um"
+    }
+    set index 0
+    foreach name $ports {
+        set along [expr {$start + ($index + 0.5) * $step}]
+        switch $edge {
+            north { set location [list $along $die_height] }
+            south { set location [list $along 0] }
+            west  { set location [list 0 $along] }
+            east  { set location [list $die_width $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 proc save_stage {name} {

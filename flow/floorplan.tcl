@@ -11,6 +11,15 @@ link_design $level
 # ----------------------------------------------------------------------------
 # Outline and rows
 # ----------------------------------------------------------------------------
+# The top's core holds the partitions in a row, their channels and the band.
+if {$level eq "dfr_top"} {
+    set link [[ord::get_db] findMaster dfr_link]
+    set link_width  [microns [$link getWidth]]
+    set link_height [microns [$link getHeight]]
+    set core_width  [expr {$west_channel + 4 * $link_width + 3 * $link_channel + $east_channel}]
+    set core_height [expr {$link_height + $band_height}]
+}
+
 # Margins are whole sites and whole rows, so that rows and tracks start on
 # the die's grid.
 set die_width  [expr {$core_width + 2 * $core_margin_x}]

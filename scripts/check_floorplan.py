@@ -288,6 +288,10 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def supply_pins(design, net):
+    return [shape for shapes in design["pins"].values() for shape in shapes if shape["net"] == net]
+
+
 def signal_pins(design):
     return {name: shapes[0] for name, shapes in design["pins"].items()
             if shapes[0]["use"] not in ("POWER", "GROUND")}
@@ -430,7 +434,7 @@ def check_layers(report, design, settings, level):
         if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit:
             problems.append(f"signal wires on {layer}")
     for net in ("VDD", "VSS"):
-        layers = {shape["layer"] for shape in design["pins"].get(net, [])}
+        layers = {shape["layer"] for shape in supply_pins(design, net)}
         if layers != {target["supply_pin_layer"]}:
             problems.append(f"{net} pins on {sorted(layers) or 'no layer'}")
     report.check("layers", not problems,
@@ -514,7 +518,7 @@ def check_top_taps(report, design, level):
     problems = []
     for net in ("VDD", "VSS"):
         counts = {"west": 0, "east": 0, "north": 0, "south": 0}
-        for shape in design["pins"].get(net, []):
+        for shape in supply_pins(design, net):
             if shape["x"] is not None:
                 counts[edge_of(shape, design["die"])] += 1
         for edge, count in wanted.items():

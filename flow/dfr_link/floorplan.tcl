@@ -25,42 +25,6 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_sort_key {name} {
-    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-        return [format "%s %06d" $base $bit]
-    }
-    return "$name 000000"
-}
-
-proc ports_with_prefix {prefix taken} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        if {[string match $prefix* $name] && [lsearch -exact $taken $name] < 0 \
-                && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
-            lappend found $name
-        }
-    }
-    return [lsort -command {apply {{a b} {string compare [port_sort_key $a] [port_sort_key $b]}}} $found]
-}
-
-# Spreads the ports evenly over a span of one edge, in bit order west to east.
-proc place_edge_pins {ports edge x0 x1} {
-    global die_height pin_layer pin_spacing
-    set count [llength $ports]
-    set step  [expr {($x1 - $x0) / double($count)}]
-    if {$step < $pin_spacing} {
-        error "$count pins do not fit between $x0 and $x1 um"
-    }
-    set y [expr {$edge eq "north" ? $die_height : 0}]
-    set index 0
-    foreach name $ports {
-        set x [expr {$x0 + ($index + 0.5) * $step}]
-        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
-        incr index
-    }
-}
-
 if {$clock_pin_x > $sram_x - $sram_halo} {
     error "clock pin at $clock_pin_x um stands over an SRAM strip"
 }
@@ -74,7 +38,7 @@ foreach {edge spans} [list south $south_pins north $north_pins] {
         if {[llength $ports] == 0} {
             error "no port starts with $prefix"
         }
-        place_edge_pins $ports $edge $x0 $x1
+        place_edge_pins $ports $edge $x0 $x1 $pin_layer
         lappend taken {*}$ports
     }
 }

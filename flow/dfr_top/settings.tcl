@@ -1,0 +1,88 @@
+# ============================================================================
+# flow/dfr_top/settings.tcl
+# Top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core leaves a margin for the supply ring on TopMetal1 and TopMetal2.
+# The partitions stand in a row on the south edge of the core, and the band
+# above them holds the top's own logic.
+set core_margin_x       30.24
+set core_margin_y       30.24
+set west_channel        40.32
+set link_channel        20.16
+set east_channel        10.08
+set band_height         181.44
+set min_routing_layer   Metal2
+set max_routing_layer   TopMetal1
+
+set partitions          {u_link0 u_link1 u_link2 u_link3}
+set partition_halo      5.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# West pins fill the band's height in the order of their prefixes, south to
+# north. The clocks stand at the south end of the west edge (um from the
+# south edge of the die). Lanes stand under their partition's lane pins, and
+# the sample bus spreads over the north edge in bit order, west to east.
+set pin_layer_west      Metal3
+set pin_layer_ns        Metal4
+set pin_spacing         0.84
+set clock_pins {
+    clk      40
+    axi_clk  50
+}
+set west_pins {
+    scan_
+    tck tms tdi tdo trst_n
+    rst_n tx_event irq
+    s_axi_
+}
+set north_flags         {sample_valid sample_first}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The TAP stays out of the chains: it holds the scan-mode instruction while
+# the chains shift.
+set scan_enable         scan_en
+set scan_chains {
+    {scan_in[16]} {scan_out[16]}
+    {scan_in[17]} {scan_out[17]}
+    {scan_in[18]} {scan_out[18]}
+    {scan_in[19]} {scan_out[19]}
+}
+set scan_exclude        {u_tap}
+set max_chain_length    1200
+set scan_band_height    15.12
+set sync_first_stage    {stage\[0\]}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set ring_width          10.0
+set ring_spacing        5.0
+set ring_offset         4.0
+set strap_tm1_width     2.2
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    13.6
+set strap_tm2_width     10.0
+set strap_tm2_pitch     40.0
+set strap_tm2_offset    10.0
+
+# Supply taps on TopMetal2, where the chip's core ring feeds the block. West
+# and east taps take the strap nearest each height (um from the south edge),
+# the north tap the northmost strap at the middle of the die.
+set tap_heights         {400 900}
+set tap_length          10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.60
+set place_options       {-timing_driven}
+set growth_after_place  0.10
