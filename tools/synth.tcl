@@ -36,9 +36,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Logic is optimised across module borders, but each cell stays in its module,
-# so that the flat netlist names every cell by its module path.
-set_keep_hierarchy -all -across
+# Every module keeps its border, so that each cell of the flat netlist is
+# named by its module path. Optimising across borders (-across) left a third
+# of the decoder's cells in no module, and its area was no smaller.
+set_keep_hierarchy -all
 
 # ------------------------------------------------------------------------------
 # Sources and constraints
