@@ -14,8 +14,8 @@ if {$::env(LEVEL) eq "dfr_top"} {
 }
 read_def $build/$stage.def
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1600 $build/$stage.png
+# Supply straps are left out so that the cells and macros show.
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $build/$stage.png

@@ -42,5 +42,16 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $buil
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
     > $build/place_paths.rpt
 
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+# A trial global route tells the overflow ahead of the clock tree. Its
+# routes are not kept with the stage. The layer adjustments are set here
+# only, because the placer would read them as congestion.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -allow_congestion -congestion_report_file $build/place_congestion.rpt
+
 save_stage placed
 write_verilog $build/placed.v
