@@ -74,7 +74,12 @@ endif
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) | $(LOGS)
+# The list itself is an input too, so a file taken out or reordered redoes it
+$(HASHES)/synth.list: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_INPUTS)' | cmp -s - $@ || echo '$(SYNTH_INPUTS)' > $@
+
+$(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL list: $(DESIGN) is missing or has no files"; exit 1; }
 	@echo "[$(LEVEL)] synthesis"
 	@$(SYNTH) > $(LOGS)/synth.log 2>&1 || $(fail) $(LOGS)/synth.log
