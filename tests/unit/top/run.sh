@@ -16,13 +16,13 @@ cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-    benches=(tb_aligner)
+    benches=(tb_aligner tb_axi tb_tap)
 fi
 
 declare -A sources
 sources[tb_aligner]="dfr_slice dfr_frame_fifo dfr_unpacker dfr_aligner dfr_core_regs dfr_sync dfr_clock_gate"
-
-
+sources[tb_axi]="dfr_axi_slave dfr_core_bridge dfr_sync dfr_reset_sync"
+sources[tb_tap]="dfr_tap dfr_sync"
 
 status=0
 for bench in "${benches[@]}"; do
