@@ -22,11 +22,11 @@ if {$level eq "dfr_top"} {
 
 # Margins are whole sites and whole rows, so that rows and tracks start on
 # the die's grid.
-set die_width  [expr {$core_width + 2 * $core_margin_x}]
+set die_width  [expr {$core_margin_west + $core_width + $core_margin_east}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set core_x0    $core_margin_x
+set core_x0    $core_margin_west
 set core_y0    $core_margin_y
-set core_x1    [expr {$core_margin_x + $core_width}]
+set core_x1    [expr {$core_margin_west + $core_width}]
 set core_y1    [expr {$core_margin_y + $core_height}]
 
 initialize_floorplan -site CoreSite \

@@ -145,7 +145,8 @@ def read_def(path):
         place = re.search(r"(PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
         use = re.search(r"\+\s+USE\s+(\w+)", rest)
         pin = {"net": def_name(net), "use": use.group(1) if use else "SIGNAL",
-               "layer": layer.group(1) if layer else None, "x": None, "y": None}
+               "layer": layer.group(1) if layer else None, "x": None, "y": None,
+               "layers": set(re.findall(r"LAYER\s+(\S+)", rest))}
         if layer and place:
             offsets = [float(v) / units for v in layer.groups()[1:]]
             pin["x"] = float(place.group(2)) / units + (offsets[0] + offsets[2]) / 2
@@ -195,7 +196,7 @@ def find_macro(design, path):
 
 
 def core_box(settings):
-    x0 = float(settings["core_margin_x"])
+    x0 = float(settings["core_margin_west"])
     y0 = float(settings["core_margin_y"])
     return x0, y0, x0 + float(settings["core_width"]), y0 + float(settings["core_height"])
 
@@ -428,13 +429,14 @@ def check_layers(report, design, settings, level):
     if settings["max_routing_layer"] != target["max_signal_layer"]:
         problems.append(f"settings route up to {settings['max_routing_layer']}")
     for name, pin in signal_pins(design).items():
-        if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > limit:
-            problems.append(f"pin {name} on {pin['layer']}")
+        for layer in pin["layers"]:
+            if LAYER_ORDER.index(layer) > limit:
+                problems.append(f"pin {name} on {layer}")
     for layer in design["routed_layers"]:
         if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit:
             problems.append(f"signal wires on {layer}")
     for net in ("VDD", "VSS"):
-        layers = {shape["layer"] for shape in supply_pins(design, net)}
+        layers = set().union(*[shape["layers"] for shape in supply_pins(design, net)])
         if layers != {target["supply_pin_layer"]}:
             problems.append(f"{net} pins on {sorted(layers) or 'no layer'}")
     report.check("layers", not problems,

@@ -23,6 +23,14 @@ foreach {path orient} $sram_strips band [list $lane_band $deskew_band $decoder_b
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # ----------------------------------------------------------------------------
+# East margin
+# ----------------------------------------------------------------------------
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer $layer] \
+        [dbu $core_x1] 0 [dbu $die_width] [dbu $die_height]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 if {$clock_pin_x > $sram_x - $sram_halo} {

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAM supply pins run north and south on Metal4 (VDD! in the lower part,
 # VDDARRAY! in the upper part, VSS! full height). Metal5 straps cross both
 # parts and climb to the TopMetal1 straps.
-define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_master -grid_over_pg_pins
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
     -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

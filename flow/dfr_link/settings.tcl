@@ -6,21 +6,25 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_width          1140.48
-set core_height         1141.56
-set core_margin_x       10.08
+set core_width          1404.48
+set core_height         1406.16
+set core_margin_west    10.08
+set core_margin_east    0.96
 set core_margin_y       11.34
 set target_utilization  54.0
 set min_routing_layer   Metal2
 set max_routing_layer   Metal5
 
 # SRAM strips, south to north, flush with the east edge of the core. Each
-# band height is the logic between two strips, halos included.
+# band height is the logic between two strips, halos included. The east
+# margin is two sites, blocked to routing, so that no wire passes east of the
+# strips and all north-south wires take the logic column. (With no margin at
+# all the grid builder makes supply pins of the rails that touch the edge.)
 set sram_halo           10.0
-set lane_band           60.0
-set deskew_band         90.0
-set decoder_band        250.0
-set codeword_band       110.0
+set lane_band           70.0
+set deskew_band         110.0
+set decoder_band        370.0
+set codeword_band       220.0
 set sram_strips {
     u_deskew/u_ram0         MX
     u_deskew/u_ram1         R0
@@ -36,20 +40,20 @@ set sram_strips {
 set pin_layer           Metal4
 set pin_spacing         1.44
 set south_pins {
-    lane0_data  20   215
-    lane1_data  225  420
+    lane0_data  20   340
+    lane1_data  350  670
 }
 set clock_pin           clk
-set clock_pin_x         320
+set clock_pin_x         430
 set north_pins {
-    frame_data  20   310
-    frame_      330  342
-    cfg_        345  455
-    rst_        455  462
-    link_       462  470
-    scan_       470  486
-    test_mode   486  490
-    bist_       490  500
+    frame_data  20   420
+    frame_      440  460
+    cfg_        460  600
+    rst_        600  610
+    link_       610  620
+    scan_       620  645
+    test_mode   645  650
+    bist_       650  665
 }
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,8 @@
 # The core leaves a margin for the supply ring on TopMetal1 and TopMetal2.
 # The partitions stand in a row on the south edge of the core, and the band
 # above them holds the top's own logic.
-set core_margin_x       30.24
+set core_margin_west    30.24
+set core_margin_east    30.24
 set core_margin_y       30.24
 set west_channel        40.32
 set link_channel        20.16

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dfr_link ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1160640 1164240 ) ;
+DIEAREA ( 0 0 ) ( 1151520 1164240 ) ;
 COMPONENTS 4 ;
     - u_deskew.u_ram0.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 447730 71340 ) FS ;
     - u_deskew.u_ram1.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 447730 298310 ) FS ;

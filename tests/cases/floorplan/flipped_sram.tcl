@@ -7,7 +7,8 @@
 # SRAM 1 in MX, which turns its pins away from the deskew band.
 set core_width          1140.48
 set core_height         1141.56
-set core_margin_x       10.08
+set core_margin_west    10.08
+set core_margin_east    0.96
 set core_margin_y       11.34
 set target_utilization  54.0
 set growth_after_place  0.10
