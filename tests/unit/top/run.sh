@@ -36,9 +36,8 @@ for bench in "${benches[@]}"; do
     for module in ${sources[$bench]}; do
         files+=("$rtl/$module.sv")
     done
-    if [[ " ${sources[$bench]} " == *" dfr_clock_gate "* ]]; then
-        files+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
-    fi
+    # The clock gate and the reset synchronizer instantiate kit cells.
+    files+=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
     mkdir -p "$build/$bench"
     log=$build/$bench/run.log
