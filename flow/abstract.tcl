@@ -10,11 +10,13 @@ source flow/load.tcl
 # Constraints for the view
 # ----------------------------------------------------------------------------
 # No driving cell on the ports, because the model would count it into every
-# arc. The mode pins are freed so that the view holds the scan, reset bypass
-# and BIST arcs as well as the functional ones, for every mode of the top.
+# arc. scan_en and bist_run are freed so that the view holds the scan and BIST
+# arcs beside the functional ones, for every mode of the top. test_mode stays
+# at 0: with it free, the reset bypass would put the whole reset tree into
+# the rst_n arc (a setup time of 5 ns), which no mode of the top times.
 set ::port_drivers 0
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports {scan_en test_mode bist_run}]
+unset_case_analysis [get_ports {scan_en bist_run}]
 
 estimate_parasitics -placement
 

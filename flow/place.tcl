@@ -28,6 +28,7 @@ global_placement -density $place_density -skip_initial_place {*}$place_options
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -78,7 +78,7 @@ set strap_tm2_offset    10.0
 # Supply taps on TopMetal2, where the chip's core ring feeds the block. West
 # and east taps take the strap nearest each height (um from the south edge),
 # the north tap the northmost strap at the middle of the die.
-set tap_heights         {400 900}
+set tap_heights         {560 1110}
 set tap_length          10.0
 
 # ----------------------------------------------------------------------------
