@@ -173,6 +173,8 @@ def build_cases(rng):
     for index in range(150):
         if index % 25 == 7:
             positions = list(range(240, 248))
+        elif index % 25 == 19:
+            positions = list(range(0, 8))
         elif index % 25 == 13:
             positions = rng.sample(range(248), rng.randrange(9, 20))
         else:
