@@ -21,10 +21,10 @@ set max_routing_layer   Metal5
 # strips and all north-south wires take the logic column. (With no margin at
 # all the grid builder makes supply pins of the rails that touch the edge.)
 set sram_halo           10.0
-set lane_band           70.0
+set lane_band           50.0
 set deskew_band         110.0
 set decoder_band        370.0
-set codeword_band       220.0
+set codeword_band       270.0
 set sram_strips {
     u_deskew/u_ram0         MX
     u_deskew/u_ram1         R0
