@@ -27,10 +27,10 @@ LINK_VIEWS := $(LINK_LEF) $(LINK_LIB_SLOW) $(LINK_LIB_TYP) $(LINK_LIB_FAST)
 ifeq ($(LEVEL),dfr_top)
 FLOORPLAN_VIEWS := $(LINK_VIEWS)
 
-# The partition's own make brings its views up to date first. Their hashes
-# change only when a view's content does.
+# The partition's own make brings its views up to date first, in the folder
+# that holds them. Their hashes change only when a view's content does.
 $(LINK_VIEWS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=dfr_link abstract
+	@$(MAKE) --no-print-directory LEVEL=dfr_link BUILD=$(patsubst %/,%,$(dir $(LINK_LEF))) abstract
 else
 FLOORPLAN_VIEWS :=
 
@@ -95,7 +95,7 @@ endif
 check-floorplan: $(BUILD)/placed.odb
 	@echo "[$(LEVEL)] floorplan check"
 	@python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/placed.def
-	@echo "[$(LEVEL)] floorplan check on a case that must fail"
+	@echo "floorplan check on tests/cases/floorplan, which must fail"
 	@python3 scripts/check_floorplan.py --expect-failure orientation \
 	    --level dfr_link --def tests/cases/floorplan/flipped_sram.def \
 	    --settings tests/cases/floorplan/flipped_sram.tcl

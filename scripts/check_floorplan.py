@@ -33,6 +33,9 @@ SRAM_STRIPS = [
 
 MAX_CHAIN_LENGTH = 1200
 
+# A top lane pin stands straight under the partition pin that it feeds.
+LANE_ALIGNMENT_UM = 0.25
+
 LEVELS = {
     "dfr_link": {
         "max_signal_layer": "Metal5",
@@ -103,6 +106,19 @@ def read_lef_sizes(paths):
             kind = re.search(r"CLASS\s+(\w+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1))
     return sizes
+
+
+def read_lef_pin_centers(path, macro):
+    """Centre x of each signal pin's first shape in one macro of a LEF."""
+    text = open(path).read()
+    body = re.search(rf"\nMACRO\s+{macro}\b(.*?)\nEND\s+{macro}", text, re.S).group(1)
+    centers = {}
+    for name, pin in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin)
+        if rect:
+            x0, _, x1, _ = map(float, rect.groups())
+            centers[name] = (x0 + x1) / 2
+    return centers
 
 
 def def_name(name):
@@ -477,7 +493,7 @@ def check_top_partitions(report, design, settings, sizes, level):
     return dict(boxes)
 
 
-def check_top_pins(report, design, settings, partitions):
+def check_top_pins(report, design, settings, partitions, link_pins):
     pins = signal_pins(design)
     die = design["die"]
     problems = []
@@ -505,8 +521,12 @@ def check_top_pins(report, design, settings, partitions):
         x0, _, x1, _ = partitions[link]
         for bit in range(32):
             pin = pins.get(f"lane{lane}_data[{bit}]")
-            if pin and pin["x"] is not None and not x0 <= pin["x"] <= x1:
-                problems.append(f"lane{lane}_data[{bit}] not under {link}")
+            target = link_pins.get(f"lane{lane % 2}_data[{bit}]")
+            if not pin or pin["x"] is None or target is None:
+                problems.append(f"lane{lane}_data[{bit}] or its partition pin is missing")
+            elif abs(pin["x"] - (x0 + target)) > LANE_ALIGNMENT_UM:
+                problems.append(f"lane{lane}_data[{bit}] at x {pin['x']:.2f}, "
+                                f"partition pin at {x0 + target:.2f}")
     sample = [pins.get(f"sample_data[{bit}]") for bit in range(768)]
     xs = [pin["x"] for pin in sample if pin and pin["x"] is not None]
     if len(xs) != 768 or xs != sorted(xs):
@@ -568,7 +588,8 @@ def main():
         check_link_pins(report, design, settings, sizes)
     else:
         partitions = check_top_partitions(report, design, settings, sizes, args.level)
-        check_top_pins(report, design, settings, partitions)
+        link_pins = read_lef_pin_centers(os.environ["LINK_LEF"], "dfr_link")
+        check_top_pins(report, design, settings, partitions, link_pins)
         check_top_taps(report, design, args.level)
     check_chains(report, design, settings, args.level)
     check_layers(report, design, settings, args.level)
