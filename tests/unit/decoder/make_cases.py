@@ -250,7 +250,7 @@ def write_cases(cases, directory, positions_per_cycle):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--positions", type=int, default=12)
+    parser.add_argument("--positions", type=int, default=14)
     parser.add_argument("--output", default="tests/cases/decoder")
     arguments = parser.parse_args()
     cases = build_cases(random.Random(SEED))
