@@ -7,8 +7,6 @@
 # Kit values
 # ----------------------------------------------------------------------------
 set sram_master   RM_IHPSG13_2P_256x32_c2_bm_bist
-set site_width    0.48
-set row_height    3.78
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 
@@ -63,13 +61,6 @@ proc dbu {value} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_sort_key {name} {
-    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-        return [format "%s %06d" $base $bit]
-    }
-    return "$name 000000"
-}
-
 proc ports_with_prefix {prefix taken} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -79,7 +70,7 @@ proc ports_with_prefix {prefix taken} {
             lappend found $name
         }
     }
-    return [lsort -command {apply {{a b} {string compare [port_sort_key $a] [port_sort_key $b]}}} $found]
+    return [lsort -dictionary $found]
 }
 
 # Spreads the ports evenly over a span of one edge, in bit order west to

@@ -14,7 +14,7 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 # A quick placement by wire length alone gives the locations that the scan
 # chains are stitched by.
-global_placement -density $place_density -skip_routability
+global_placement -density $place_density
 
 source flow/stitch.tcl
 
@@ -26,8 +26,13 @@ global_placement -density $place_density -skip_initial_place {*}$place_options
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# The func constraints hold the mode ports constant, and a port under case
+# analysis keeps all its loads in repair. They are freed for the repair so
+# that scan_en gets a buffer tree, and held again for timing.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports $mode_ports]
+repair_design
+set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -setup
 detailed_placement
 check_placement
@@ -43,16 +48,16 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $buil
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
     > $build/place_paths.rpt
 
+save_stage placed
+write_verilog $build/placed.v
+
 # ----------------------------------------------------------------------------
 # Congestion estimate
 # ----------------------------------------------------------------------------
-# A trial global route tells the overflow ahead of the clock tree. Its
-# routes are not kept with the stage. The layer adjustments are set here
-# only, because the placer would read them as congestion.
+# A trial global route, after the stage is saved, tells the overflow ahead of
+# the clock tree. The layer adjustments are set here only, because the placer
+# would read them as congestion.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -allow_congestion -congestion_report_file $build/place_congestion.rpt
-
-save_stage placed
-write_verilog $build/placed.v

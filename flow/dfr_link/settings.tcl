@@ -87,5 +87,6 @@ set sram_strap_offset   5.0
 # ----------------------------------------------------------------------------
 set place_density       0.62
 set place_options       {-timing_driven}
+set mode_ports          {scan_en test_mode}
 set growth_after_place  0.10
 set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

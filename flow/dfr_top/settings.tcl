@@ -86,5 +86,6 @@ set tap_length          10.0
 # ----------------------------------------------------------------------------
 set place_density       0.60
 set place_options       {-timing_driven}
+set mode_ports          {scan_en}
 set growth_after_place  0.10
 set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
