@@ -184,6 +184,7 @@ class Transmitter:
         self.control_header_errors = [0, 0]
         self.dropped_blocks = [0, 0]
         self.am_lane_errors = [0, 0]
+        self.am_count_errors = [0, 0]
 
         for lane in range(2):
             for _ in range(lane_bit_offset[lane]):
@@ -216,6 +217,9 @@ class Transmitter:
 
     def am_lane_error(self, lane):
         self.am_lane_errors[lane] += 1
+
+    def am_count_error(self, lane):
+        self.am_count_errors[lane] += 1
 
     def queue_codeword_errors(self, count):
         self.codeword_errors.append(count)
@@ -315,10 +319,14 @@ class Transmitter:
         rest = []
         for lane in range(2):
             lane_number = 2 * self.link_id + lane
+            count = self.marker_count
             if self.am_lane_errors[lane] > 0:
                 self.am_lane_errors[lane] -= 1
                 lane_number ^= 0x40
-            rest.append(lane_number | (self.marker_count << 8))
+            if self.am_count_errors[lane] > 0:
+                self.am_count_errors[lane] -= 1
+                count ^= 0x80
+            rest.append(lane_number | (count << 8))
         self._send_control(AM, CODE_AM, rest)
 
     def _mark_disturbed(self, codeword):

@@ -196,6 +196,15 @@ class ControlTest(unittest.TestCase):
         self.assertEqual(len([g for g in gaps if g > 1]), 1)
         self.assertTrue(tx.frames[indexes[gaps.index(max(gaps)) + 1]].period_first)
 
+    def test_marker_count_error_restarts(self):
+        tx = link.Transmitter(seed=37, lead_blocks=200)
+        words = run(tx, 5000, {900: lambda t: t.am_count_error(1)})
+        frames, _, stream = receiver.receive(words)
+        self.assertEqual(stream.restarts, 1)
+        keys = [f.key() for f in tx.frames]
+        indexes = [keys.index(frame) for frame in frames]
+        self.assertEqual(len([1 for a, b in zip(indexes, indexes[1:]) if b != a + 1]), 1)
+
     def test_control_header_error_becomes_data(self):
         tx = link.Transmitter(seed=31, lead_blocks=200)
         words = run(tx, 4000, {900: lambda t: (t.send_event(), t.header_error(1, True))})
