@@ -64,20 +64,26 @@ proc is_sync_first_stage {inst} {
 set by_x [lsort -real -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $flop_count / $chain_count}]
-    set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set slice [lrange $by_x $first $last]
+    set from  [expr {$chain * $flop_count / $chain_count}]
+    set to    [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    set slice [lrange $by_x $from $to]
     set half  [expr {[llength $slice] / 2}]
     set order [concat \
         [serpentine [lrange $slice 0 [expr {$half - 1}]] $scan_band_height south] \
         [serpentine [lrange $slice $half end] $scan_band_height north]]
 
-    # A chain never ends on a synchronizer's first stage: its output would
-    # carry a second path out of the synchronizer.
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [is_sync_first_stage [lindex $order $end 0]]} {
-        set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
-        incr end -1
+    # A chain never ends on a synchronizer's first stage, because the scan
+    # output would be a second path out of that stage. Such a stage trades
+    # places with the nearest flip-flop before it that is no such stage.
+    set last [expr {[llength $order] - 1}]
+    set other $last
+    while {$other > 0 && [is_sync_first_stage [lindex $order $other 0]]} {
+        incr other -1
+    }
+    if {$other != $last} {
+        set stage [lindex $order $last]
+        lset order $last [lindex $order $other]
+        lset order $other $stage
     }
     lappend chains $order
 }
