@@ -66,7 +66,7 @@ $(BUILD)/placed.odb: $(call hashed,flow/place.tcl flow/stitch.tcl $(FLOW_SETTING
 	@$(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || $(fail) $(LOGS)/place.log
 	@grep -h "^chain \|^worst slack\|^tns\|^Design area" $(LOGS)/place.log
 
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
+$(BUILD)/placed.png: $(call hashed,flow/picture.tcl $(BUILD)/placed.odb) | $(LOGS)
 	@echo "[$(LEVEL)] picture"
 	@PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl \
 	    > $(LOGS)/picture.log 2>&1 || $(fail) $(LOGS)/picture.log
