@@ -1,0 +1,61 @@
+# ============================================================================
+# dfr_top.toml
+# Sign-off configuration of the deframer top
+# ============================================================================
+
+include  = "signoff/dfr_top.limits.toml"
+design   = "designs/dfr_top.json"
+patience = 3
+
+[files]
+synth = "build/dfr_top/synth.v"
+def   = "build/dfr_top/final.def"
+gds   = "build/dfr_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "dfr_link"
+lef  = "build/dfr_link/dfr_link.lef"
+gds  = "build/dfr_link/final.gds"
+lib  = { slow = "build/dfr_link/dfr_link_slow.lib", typical = "build/dfr_link/dfr_link_typ.lib", fast = "build/dfr_link/dfr_link_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dfr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dfr_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/dfr_top/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan; the RTL ties the top's scan_out low"
+
+# ----------------------------------------------------------------------------
+# Supply taps on TopMetal2 from the chip's core ring
+# ----------------------------------------------------------------------------
+
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 5.0, 540.24], ["TopMetal2", 5.0, 1100.24],
+               ["TopMetal2", 5828.44, 540.24], ["TopMetal2", 5828.44, 1100.24],
+               ["TopMetal2", 2916.72, 1620.24]]
+sources.VSS = [["TopMetal2", 5.0, 560.24], ["TopMetal2", 5.0, 1120.24],
+               ["TopMetal2", 5828.44, 560.24], ["TopMetal2", 5828.44, 1120.24],
+               ["TopMetal2", 2916.72, 1600.24]]
