@@ -1,0 +1,1239 @@
+.. ============================================================================
+.. interface.rst
+.. Dedza-DFR specification: link format, ports and registers
+.. ============================================================================
+
+=============================================
+Dedza-DFR deframer: interface specification
+=============================================
+
+1. Design
+=========
+
+Dedza-DFR receives the four cable links of a 64-element ultrasound probe,
+two lanes a link, and delivers the 64 receive channels as one 768-bit word
+with a strobe. Each link is decoded by one copy of the partition
+``dfr_link``. The top ``dfr_top`` holds the four partitions, the
+transmit-event aligner, the sample register, the AXI4-Lite registers and the
+test access port. The structure, the floorplan, the clocks and the budgets
+are given in the design specification.
+
+1.1 Conventions
+---------------
+
+Bit 0 of a lane word is the earliest bit on the line. An edge is a rising
+edge of ``clk`` unless another clock is named. A pulse is high for one
+``clk`` cycle. A signal is sampled at an edge when its value just before the
+edge is taken. Link ``L`` (0 to 3) carries lanes ``2L`` and ``2L+1`` of the
+top, which are lane ``j`` = 0 and 1 of its partition.
+
+2. Link format
+==============
+
+2.1 Lane words and blocks
+-------------------------
+
+Each lane delivers 32 line bits a core cycle. If the bits of a lane
+are numbered in line order from 0, lane word ``w`` carries bits ``32w`` to
+``32w+31``, and bit ``32w+j`` is on ``laneN_data[j]``.
+
+The line of a lane is a sequence of 66-bit blocks without gaps. Block bit 0
+is sent first. Bits 1:0 are the sync header and bits 65:2 the payload, so
+payload bit ``i`` is block bit ``i+2`` and payload bit 0 is sent first.
+Payload byte ``k`` is payload bits ``8k+7`` to ``8k``. A block boundary has
+no fixed place in the lane word, and the receiver finds it by block lock.
+
+2.2 Sync header and block lock
+------------------------------
+
+The sync header takes the values of the following table. Bit 0 of the
+header is sent first.
+
+==============  ==============  ===============
+Block bit 0     Block bit 1     Meaning
+==============  ==============  ===============
+0               1               data block
+1               0               control block
+0               0               invalid header
+1               1               invalid header
+==============  ==============  ===============
+
+Block lock follows IEEE 802.3 clause 49. While unlocked, the lane tests one
+candidate boundary. 64 valid headers in a row give lock. An invalid header
+restarts the count and slips the boundary by one bit. While locked, 16
+invalid headers within a window of 64 headers drop lock. The window starts
+when lock is gained and restarts after 64 headers.
+
+Blocks leave the lane unit only while the lane is locked. The first block
+passed is the one after the 64th valid header, and the block whose header
+drops lock is not passed. Every invalid header while locked is counted in
+HEADER_ERRORS, the one that drops lock included. A lock loss is counted in
+LOCK_LOSSES, restarts the deskew and pulses ``link_fault``.
+
+2.3 Scrambler
+-------------
+
+The payload of each block, control and IDLE blocks included, is scrambled
+by a self-synchronous scrambler with the polynomial x^58 + x^39 + 1. The
+scrambler runs over payload bits only and continues from block to block.
+Sync headers are not scrambled and do not advance it. With ``n`` counting
+payload bits in line order, the transmitter sends
+``s[n] = p[n] ^ s[n-39] ^ s[n-58]`` and the receiver recovers
+``p[n] = s[n] ^ s[n-39] ^ s[n-58]``.
+
+The transmitter may start from any state. The receiver descrambles all
+blocks, also before lock, so its output is correct once 58 payload bits have
+passed. Lock takes 64 blocks, which hides the start.
+
+2.4 Control blocks
+------------------
+
+After descrambling, payload byte 0 of a control block is its type. The
+types and the other payload bytes are given in the following table. The
+codes are at least four bits apart from each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Type
+     - Code
+     - Payload bytes 1 to 7
+   * - Alignment marker (AM)
+     - 0x78
+     - byte 1 lane number ``2L+j``, byte 2 marker count, bytes 3 to 7 0x00
+   * - IDLE
+     - 0x1E
+     - 0x00
+   * - EVENT
+     - 0xE1
+     - 0x00
+   * - PAD
+     - 0x87
+     - 0x00
+
+As an example, the AM of lane 1 of link 2 with marker count 0x2A has the
+payload 0x0000_0000_002A_0578 before scrambling, written as a 64-bit number
+with payload bit 0 as its least significant bit.
+
+2.5 Classification at the receiver
+----------------------------------
+
+A block is a control block of a type only when its header is 10 (bit 0 set)
+and its byte 0 equals that type's code. The other bytes are not checked,
+except that bytes 1 and 2 of an AM are read. Every other block is stored as
+a data block. This includes a block with a data header, a block with an
+invalid header and a control block with an unknown type. A header error
+therefore costs at most symbol errors, which the code corrects. IDLE blocks
+are dropped in the lane unit.
+
+2.6 Striping and block slots
+----------------------------
+
+Data block ``n`` of the link, counted from 0 after each AM, is sent on lane
+``n mod 2``. The two lanes are sent in step, in block slots. A slot carries
+either data blocks ``2k`` (lane 0) and ``2k+1`` (lane 1) or one control
+block on both lanes (AM, IDLE, EVENT or PAD). A control slot therefore
+always follows an even number of data blocks since the AM. The lanes may
+arrive skewed against each other by up to 64 blocks (section 7).
+
+2.7 Alignment markers
+---------------------
+
+Each lane sends an AM after each 744 data blocks on that lane, which is
+1,488 link data blocks or 48 codewords. The marker count increases by one,
+modulo 256, from each AM to the next and is equal on both lanes.
+
+The receiver checks each AM as follows:
+
+* Byte 1 must equal ``2L+j``. An AM with another lane number is a marker
+  error and is not stored.
+* A lane must have received 744 data blocks since its previous AM. The first
+  AM after lock is not checked.
+* The deskew aligns when both lanes hold a stored AM with equal marker
+  counts. While aligned, the AMs of the two lanes must fall on the same
+  block slot and carry equal counts.
+
+A failed check is a marker error. It is counted in MARKER_ERRORS, restarts
+the deskew and pulses ``link_fault``. An error on both lanes in one cycle is
+counted once. The receiver does not check that the count increases by one
+or that bytes 3 to 7 are zero.
+
+A stored AM is dropped when its partner has not arrived within
+LINK_CONFIG[6:0] data blocks of its own lane (96 by default). After any
+deskew restart, stored AMs are dropped and pairing waits for the next AM on
+both lanes, so frames resume in a later marker period.
+
+2.8 Codewords
+-------------
+
+A codeword is 31 link data blocks, which is 248 symbols. The first link
+data block after an AM starts a codeword. Symbol ``k`` of a block is payload
+bits ``8k+7`` to ``8k``, and bit ``8k`` is its least significant bit (the
+coefficient of alpha^0). Symbols are numbered in transmission order by
+``n = 8b + k``, with ``b`` the block number in the codeword, and symbol
+``n`` is the coefficient of x^(247-n). The first symbol sent is therefore
+the highest-degree coefficient. Blocks 0 to 28 carry the message (symbols 0
+to 231), and blocks 29 and 30 carry the 16 parity symbols.
+
+The code is RS(248,232), shortened from RS(255,239) over GF(2^8) with the
+field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. Its
+generator is g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^15), and it
+corrects up to t = 8 symbol errors. The code is systematic. With m(x) the
+sum of message symbol ``n`` times x^(231-n), the parity is
+m(x) x^16 mod g(x), and parity symbol ``232+i`` is its coefficient of
+x^(15-i).
+
+The generator's coefficients are given in the following table, from g15 to
+g0, with g16 = 0x01.
+
+====================  ==================================================
+Coefficients          Value
+====================  ==================================================
+g15 to g8             0x3B 0x0D 0x68 0xBD 0x44 0xD1 0x1E 0x08
+g7 to g0              0xA3 0x41 0x29 0xE5 0x62 0x32 0x24 0x3B
+====================  ==================================================
+
+Two messages serve as checks of bit and symbol order. A message of 231
+zero symbols followed by 0x01 has the parity symbols g15 to g0 in
+transmission order. The message whose symbol ``n`` is ``n`` (0 to 231) has
+the parity 0x5D 0xFE 0xD8 0x7E 0x4A 0xDB 0x9C 0xBC 0x93 0xD5 0xD4 0xB3
+0x0A 0x5C 0xE0 0x23.
+
+A codeword is uncorrectable when the degree of its error locator is above
+8, when the number of roots found in positions 0 to 247 differs from it, or
+when an error value is 0. Its payload blocks are delivered as received,
+with ``frame_error`` set on the frames that hold them.
+
+2.9 Frames and channels
+-----------------------
+
+A frame is 192 bits, made of three payload blocks. The first block of a
+frame is frame bits 63:0, the second bits 127:64 and the third bits
+191:128. Channel ``k`` (0 to 15) of the link is frame bits ``12k+11`` to
+``12k``.
+
+Frames run across codeword boundaries, and parity blocks are skipped. A
+frame starts at the first payload block after an AM and at payload block 0
+of the codeword after a padded codeword (section 2.11). A marker period
+without padding carries 48 x 29 = 1,392 payload blocks, which is 464
+frames, so the frames end at the next AM. Payload blocks left after the
+last whole frame before an AM can only occur after a PAD, and the receiver
+discards them. The receiver also starts a new frame at an EVENT, which the
+transmitter places between frames, so a clean stream is not changed by it.
+
+2.10 EVENT
+----------
+
+An EVENT is sent only between frames, and never between payload block 28
+and the parity blocks. It marks the next frame to start as the link's first
+post-event frame, which leaves the partition with ``frame_event`` = 1. Like
+any control block, it occupies one block slot on both lanes.
+
+2.11 PAD and IDLE
+-----------------
+
+Before the transmitter idles, it completes the codeword that holds its last
+real payload block. It sends a PAD between frames, so that the last real
+frame is complete, then zero data blocks up to payload block 28, then the
+two parity blocks computed over the whole codeword. The receiver decodes
+that codeword and discards its payload blocks from the PAD on. The next
+frame starts at payload block 0 of the next codeword. A PAD is not sent
+when the codeword holds no real payload block yet, or when it is full and
+needs no padding.
+
+IDLE slots are sent only between codewords, and only where a codeword ends
+at a slot boundary. That is after a codeword with an odd number in its
+marker period (codewords numbered from 0 at the AM), and before the first
+AM. After a PAD, the frames line up with the next AM only when the padded
+codeword's number leaves 2 when divided by 3. The transmitter of the
+testbenches pads only codewords whose number leaves 5 when divided by 6,
+which meets both conditions.
+
+2.12 Line rate
+--------------
+
+With no IDLE slots, each lane sends 745 blocks in a marker period, which is
+49,170 bits or 1,536.56 cycles. A link then carries one frame per 3.312
+cycles and one codeword per 32.01 cycles. The rates are derived in the
+design specification, section 2.1.
+
+3. Partition ``dfr_link``
+=========================
+
+3.1 Ports
+---------
+
+The partition has the ports of the following table. Every port is timed on
+``clk``. Edge N is the north edge, toward the top's band, and edge S the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 6 59
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - N
+     - core clock, pin above the logic column
+   * - rst_n
+     - in
+     - 1
+     - N
+     - core reset, asserted asynchronously, released through the
+       partition's own synchronizer
+   * - rst_done
+     - out
+     - 1
+     - N
+     - 1 when the partition is out of reset
+   * - lane0_data, lane1_data
+     - in
+     - 32 each
+     - S
+     - lanes ``2L`` and ``2L+1`` of the top
+   * - frame_data
+     - out
+     - 192
+     - N
+     - frame, from a register
+   * - frame_valid
+     - out
+     - 1
+     - N
+     - a frame is on frame_data, from a register
+   * - frame_event
+     - out
+     - 1
+     - N
+     - the frame is the link's first post-event frame
+   * - frame_error
+     - out
+     - 1
+     - N
+     - the frame holds a block of an uncorrectable codeword
+   * - frame_ready
+     - in
+     - 1
+     - N
+     - the top accepts a frame
+   * - link_fault
+     - out
+     - 1
+     - N
+     - pulse for a lock loss, deskew restart, marker error or codeword
+       buffer overflow
+   * - cfg_valid
+     - in
+     - 1
+     - N
+     - register request, pulse
+   * - cfg_write
+     - in
+     - 1
+     - N
+     - 1 write, 0 read
+   * - cfg_addr
+     - in
+     - 4
+     - N
+     - register index
+   * - cfg_wdata
+     - in
+     - 32
+     - N
+     - write data
+   * - cfg_ack
+     - out
+     - 1
+     - N
+     - end of the request, pulse
+   * - cfg_rdata
+     - out
+     - 32
+     - N
+     - read data, valid with cfg_ack, 0 for writes
+   * - link_id
+     - in
+     - 2
+     - N
+     - link number ``L``, tied at the top
+   * - scan_en
+     - in
+     - 1
+     - N
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - N
+     - 1 in scan modes
+   * - scan_in
+     - in
+     - 4
+     - N
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 4
+     - N
+     - scan chain outputs, tied to 0 in the RTL and connected by scan
+       insertion
+   * - bist_run
+     - in
+     - 1
+     - N
+     - level, runs the memory BIST and holds the data path in reset
+   * - bist_done
+     - out
+     - 1
+     - N
+     - the March test has finished
+   * - bist_fail
+     - out
+     - 1
+     - N
+     - an SRAM failed, valid with bist_done
+
+3.2 Frame bus
+-------------
+
+A frame is transferred at an edge at which ``frame_valid`` and
+``frame_ready`` are both 1. ``frame_valid`` may rise in any cycle. Once
+high, it stays high with the same ``frame_data``, ``frame_event`` and
+``frame_error`` until a transfer. ``frame_ready`` may change in any cycle.
+``frame_data`` and the two flags are not defined while ``frame_valid`` is 0.
+
+Frames leave in link order. Their data is the corrected payload, or the
+received payload for an uncorrectable codeword. With ``frame_ready`` held at
+1, the partition keeps up with the line and delivers a backlog at up to one
+frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
+the codeword buffer. A codeword that finds no free slot is dropped, counted
+in OVERFLOWS and signalled on ``link_fault``. Frames delivered after an
+overflow are not defined until the first frame after the next AM.
+
+``frame_valid`` falls without a transfer only when the data path enters
+reset (section 5.1) or the BIST hold (section 5.5). The top clears its
+frame FIFO at the same time.
+
+3.3 Register bus
+----------------
+
+A request is a ``cfg_valid`` pulse with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``, which are sampled at the edge at which ``cfg_valid`` is 1.
+The partition ends each request with one ``cfg_ack`` pulse, 1 to 3 cycles
+after ``cfg_valid``, and this partition answers after 2 cycles.
+``cfg_rdata`` is valid in the ``cfg_ack`` cycle and is 0 for writes and in
+all other cycles. A write has taken effect by the ``cfg_ack`` cycle.
+
+The top issues a new request only after the previous one has been
+acknowledged, and issues none while ``rst_done`` is 0. A request sent while
+the partition is in reset is lost without an acknowledge.
+
+3.4 Fault, status and identity
+------------------------------
+
+``link_fault`` is high for one cycle for each of these events: a lock loss
+on either lane, a deskew restart (any cause), a marker error and a
+codeword buffer overflow. A lock loss causes a deskew restart one cycle
+later, so a lock loss gives two successive cycles. The top treats each
+cycle with ``link_fault`` high as a fault.
+
+``rst_done`` falls when ``rst_n`` is asserted, without a clock edge, and
+rises at the third edge after ``rst_n`` is released. In test mode it rises
+at the first edge. ``link_id`` must be static and gives the expected AM lane
+numbers ``2L`` and ``2L+1`` and LINK_STATUS[25:24].
+
+3.5 Memory BIST
+---------------
+
+``bist_run`` is a level. When it rises, the data path (lane units, deskew,
+decoder and codeword buffer) enters reset two cycles later and the engine
+runs March C- on the four SRAMs in parallel: up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0. The background 0 is the word 0x0000_0000 and
+1 is 0xFFFF_FFFF. Port A writes and port B reads. Both ports of each SRAM
+are idle in the cycle before and the cycle after BIST_EN changes.
+
+``bist_done`` rises about 1,550 cycles after ``bist_run`` (1,548 in the
+``bist`` run of the partition testbench) and ``bist_fail`` is 1 with it if
+any read differed from the expected word. Both hold until ``bist_run``
+falls and clear two cycles later. If ``bist_run`` falls before the test
+ends, the test stops and ``bist_done`` stays 0. When ``bist_run`` falls, the
+data path leaves reset through its synchronizer and each lane starts again
+from block lock. The registers of section 3.6 are not reset by BIST.
+
+3.6 Register map
+----------------
+
+The partition's registers are given in the following table, by
+``cfg_addr``. Counters are 32 bits wide and saturate at 0xFFFF_FFFF. Writes
+to read-only indexes are ignored, and all requests are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 10 12 54
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - LINK_STATUS
+     - RO
+     - link_id in bits 25:24, else 0
+     - bit 0 lane 0 locked, bit 1 lane 1 locked, bit 2 deskew aligned,
+       bits 5:3 slots holding decoded codewords (0 to 7, saturating),
+       bits 15:8 lane number of the last AM seen on lane 0, bits 23:16 the
+       same on lane 1, bits 25:24 link_id
+   * - 1
+     - LINK_CONFIG
+     - RW
+     - 0x0000_0060
+     - bits 6:0 AM age limit in data blocks of a lane (default 96), other
+       bits read 0
+   * - 2
+     - CODEWORDS
+     - RO counter
+     - 0
+     - codewords decoded, uncorrectable ones included
+   * - 3
+     - CORRECTED
+     - RO counter
+     - 0
+     - symbols corrected in correctable codewords
+   * - 4
+     - UNCORRECTABLE
+     - RO counter
+     - 0
+     - codewords flagged uncorrectable
+   * - 5
+     - LOCK_LOSSES
+     - RO counter
+     - 0
+     - lock losses, either lane
+   * - 6
+     - DESKEW_RESTARTS
+     - RO counter
+     - 0
+     - deskew restarts, any cause (lock loss, marker error, deskew store
+       full, too many stored EVENT and PAD blocks)
+   * - 7
+     - OVERFLOWS
+     - RO counter
+     - 0
+     - codewords dropped because no slot was free
+   * - 8
+     - HEADER_ERRORS
+     - RO counter
+     - 0
+     - invalid headers while locked, either lane
+   * - 9
+     - MARKER_ERRORS
+     - RO counter
+     - 0
+     - 744-block check failed, AM lane number not ``2L+j``, or AMs of the
+       two lanes not in one slot or with unequal counts while aligned
+   * - 10
+     - FRAMES
+     - RO counter
+     - 0
+     - frames transferred
+   * - 11
+     - COUNTER_CLEAR
+     - WO
+     - none
+     - a write clears the counters whose bit is 1 (bit ``k`` clears index
+       ``k+2``), reads 0
+   * - 12 to 15
+     - none
+     - none
+     - 0
+     - read 0, writes ignored
+
+LINK_STATUS shows the state of the data path and is cleared with it by a
+reset or by BIST. LOCK_LOSSES and HEADER_ERRORS can add two in one cycle.
+
+3.7 Decode latency
+------------------
+
+The decode latency of codeword ``c`` runs from the edge at which the lane
+word that carries the last bit of its two parity blocks is sampled (on the
+later lane) to the edge at which the first frame holding a payload block of
+``c`` is transferred, with ``frame_ready`` held at 1. The limit is 64
+cycles. The partition testbench prints the largest value over its workload
+as ``FIGURE decode_latency_cycles N``.
+
+4. Top ``dfr_top``
+==================
+
+4.1 Ports
+---------
+
+The top has the ports of the following table. Edges are those of the
+block's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 16 40
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - southwest corner
+     - core clock, 7.5 ns
+   * - axi_clk
+     - in
+     - 1
+     - southwest corner
+     - AXI4-Lite clock, 15 ns, clk divided by two
+   * - rst_n
+     - in
+     - 1
+     - west
+     - core reset
+   * - lane0_data to lane7_data
+     - in
+     - 32 each
+     - south
+     - lanes, under partition ``L`` = lane / 2
+   * - tx_event
+     - in
+     - 1
+     - west
+     - transmit event, pulse on clk
+   * - sample_data
+     - out
+     - 768
+     - north
+     - sample set, channel order west to east
+   * - sample_valid
+     - out
+     - 1
+     - north
+     - a sample set leaves, pulse
+   * - sample_first
+     - out
+     - 1
+     - north
+     - first set after an event release, with sample_valid
+   * - s_axi_awaddr, s_axi_araddr
+     - in
+     - 12 each
+     - west
+     - byte addresses
+   * - s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid,
+       s_axi_rready
+     - in
+     - 1 each
+     - west
+     - handshakes
+   * - s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+       s_axi_rvalid
+     - out
+     - 1 each
+     - west
+     - handshakes
+   * - s_axi_wdata
+     - in
+     - 32
+     - west
+     - write data
+   * - s_axi_wstrb
+     - in
+     - 4
+     - west
+     - write strobes
+   * - s_axi_bresp, s_axi_rresp
+     - out
+     - 2 each
+     - west
+     - responses
+   * - s_axi_rdata
+     - out
+     - 32
+     - west
+     - read data
+   * - s_axi_aresetn
+     - in
+     - 1
+     - west
+     - AXI reset
+   * - irq
+     - out
+     - 1
+     - west
+     - interrupt, level, on axi_clk
+   * - tck, tms, tdi, trst_n
+     - in
+     - 1 each
+     - west
+     - test access port
+   * - tdo
+     - out
+     - 1
+     - west
+     - test data out
+   * - scan_en
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - scan_in
+     - in
+     - 20
+     - west
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 20
+     - west
+     - scan chain outputs
+
+Partition ``u_linkL`` takes lanes ``2L`` and ``2L+1``, ``scan_in[4L+3:4L]``
+and ``scan_out[4L+3:4L]``, and has ``link_id`` = ``L``. The top's own chains
+use ``scan_in[19:16]`` and ``scan_out[19:16]``. Port budgets are given in
+the integration notes, section 4.
+
+4.2 Sample bus
+--------------
+
+A sample set is one frame from each link. Channel ``c`` = ``16L + k`` of the
+set is ``sample_data`` bits ``12c+11`` to ``12c``, where ``k`` is the
+channel of link ``L``'s frame (section 2.9). ``sample_valid`` is high for one
+cycle for each set, and ``sample_first`` is 1 with the first set after an
+event release. ``sample_data``, ``sample_valid`` and ``sample_first`` come
+from registers next to their pins. ``sample_data`` has no reset and holds
+its value while ``sample_valid`` is 0. The bus has no back-pressure.
+
+A set leaves at the rate of the latest link, which is one set per 3.312
+cycles on average at line rate.
+
+4.3 AXI4-Lite slave
+-------------------
+
+The slave follows AXI4-Lite on ``axi_clk``. It accepts one write and one
+read at a time, on independent channels. The address and data of a write
+may arrive in either order or together, and the write counts as accepted at
+the edge of the later of the two handshakes. ``s_axi_awready`` and
+``s_axi_wready`` are high while the slave holds no write address or data,
+and stay low from their handshakes to the end of the B handshake.
+``s_axi_arready`` is high while no read is held and stays low from its
+handshake to the end of the R handshake. Address bits 1:0 are ignored.
+Responses are OKAY (0b00) and SLVERR (0b10).
+
+Writes take effect only with ``s_axi_wstrb`` = 0xF. A write with any other
+strobe is answered OKAY and ignored. Addresses are decoded as given in the
+following table, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Address
+     - Condition
+     - Response
+   * - 0x000 to 0x00C
+     - always
+     - OKAY, writes ignored
+   * - 0x010 to 0xFFC
+     - RESET_STATUS is not 0x1F
+     - SLVERR, read data 0, write ignored
+   * - 0x010 to 0x03C, 0x100 to 0x1FC
+     - otherwise
+     - through the register crossing to the core, OKAY unless the core
+       reset ends the access (section 5.2)
+   * - 0x040 to 0x0FC, 0x200 to 0xFFC
+     - otherwise
+     - OKAY, read data 0, write ignored
+
+4.4 Register map
+----------------
+
+The AXI4-Lite registers are given in the following table. Registers in the
+AXI domain are answered by the slave. Core registers are reached through
+the register crossing. Counters are 32 bits wide and saturate at
+0xFFFF_FFFF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 9 12 12 32
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - AXI
+     - RO
+     - 0x4446_5231
+     - constant
+   * - 0x004
+     - RESET_STATUS
+     - AXI
+     - RO
+     - none
+     - bit 0 top core out of reset, bits 4:1 rst_done of links 0 to 3
+   * - 0x008, 0x00C
+     - none
+     - AXI
+     - none
+     - 0
+     - read 0, writes ignored
+   * - 0x010
+     - CONTROL
+     - core
+     - RW
+     - 0
+     - bit 0 blanking enable
+   * - 0x014
+     - IRQ_ENABLE
+     - core
+     - RW
+     - 0
+     - bits 3:0, as IRQ_STATUS
+   * - 0x018
+     - IRQ_STATUS
+     - core
+     - RW1C
+     - 0
+     - bit 0 event set released, bit 1 time-out, bit 2 alignment ended by a
+       link fault, bit 3 link fault of any link
+   * - 0x01C
+     - ALIGN_STATUS
+     - core
+     - RO
+     - 0
+     - bits 1:0 state (0 idle, 1 armed, 2 aligned), bit ``4+L`` link ``L``
+       holding
+   * - 0x020
+     - EVENT_TIMEOUT
+     - core
+     - RW
+     - 128
+     - bits 15:0 time-out in cycles
+   * - 0x024
+     - EVENT_SETS
+     - core
+     - RO counter
+     - 0
+     - event releases
+   * - 0x028
+     - TIMEOUTS
+     - core
+     - RO counter
+     - 0
+     - time-outs
+   * - 0x02C
+     - ALIGN_LOSSES
+     - core
+     - RO counter
+     - 0
+     - aligned state ended by a link fault
+   * - 0x030
+     - DROPPED_FRAMES
+     - core
+     - RO counter
+     - 0
+     - frames dropped by the aligner, all links
+   * - 0x034
+     - COUNTER_CLEAR
+     - core
+     - WO
+     - none
+     - bit ``k`` clears the counter at 0x024 + 4k, reads 0
+   * - 0x038, 0x03C
+     - none
+     - core
+     - none
+     - 0
+     - read 0, writes ignored
+   * - 0x100 + 0x40L + 4i
+     - link ``L`` register ``i``
+     - core
+     - section 3.6
+     - section 3.6
+     - partition register ``i`` of link ``L``
+
+Unused bits read 0, and writes to read-only registers
+are ignored. RESET_STATUS is sampled in the AXI
+domain and reads 0x1F once the top's core reset and all four partitions
+are out of reset. DROPPED_FRAMES can add up to four in one cycle.
+
+4.5 Interrupt
+-------------
+
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, taken bit by bit, from a
+register in the AXI domain. It follows a change of either register after
+three ``clk`` cycles and one ``axi_clk`` edge. An IRQ_STATUS bit is set by
+its event and cleared by writing 1 to it. Bit 3 is set by any cycle of
+``link_fault`` of any link in any state, and bits 0 to 2 by the aligner
+(section 4.6).
+
+4.6 Transmit-event aligner
+--------------------------
+
+The aligner has three states. In idle, the state after reset, each frame
+that reaches the head of a link's FIFO is dropped and counted in
+DROPPED_FRAMES, and ``sample_valid`` stays 0. ``tx_event`` in idle or
+aligned arms the aligner. In armed, each link drops frames until the frame
+at its FIFO head has ``frame_event`` = 1, then holds it. When all four links
+hold, their four frames leave as one set with ``sample_first`` = 1, the
+state becomes aligned, EVENT_SETS counts and IRQ_STATUS bit 0 is set. In
+aligned, a set leaves whenever all four FIFOs hold a frame, and the four
+head frames are removed together.
+
+The time-out counter is 0 in the first cycle in which a link holds and
+counts each further cycle while armed with a link holding. The time-out is
+taken in a cycle in which the counter is at least EVENT_TIMEOUT and not all
+four links hold. The state then becomes idle, TIMEOUTS counts and
+IRQ_STATUS bit 1 is set. With EVENT_TIMEOUT = 0, the aligner times out in
+the first holding cycle unless all four links hold in it.
+
+A ``link_fault`` of any link ends armed and aligned. The state becomes
+idle, IRQ_STATUS bit 2 is set, and ALIGN_LOSSES counts if the state was
+aligned. The aligner decides once a cycle, with the priorities of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Effect
+   * - link_fault of any link
+     - state idle, no release and no arming in that cycle
+   * - armed, all four links hold
+     - release with sample_first, state aligned
+   * - armed, time-out reached
+     - state idle
+   * - aligned, all four FIFOs hold a frame
+     - release
+   * - idle or aligned, tx_event
+     - state armed, a release of that cycle still leaves
+   * - armed, tx_event
+     - ignored
+
+A frame with ``frame_error`` leaves as sixteen zero channels when CONTROL
+bit 0 is 1, and as received otherwise. A CONTROL write applies to all sets
+that leave after its write response. Note that an event frame that
+reaches the head of its FIFO while the aligner is idle is dropped like any
+other frame, so ``tx_event`` must arm the aligner before the first of the
+four event frames arrives.
+
+The latencies of the following table are counted in edges. Each edge at which
+``tx_event`` is sampled as 1 is one event.
+
+=============================================  ==================================
+From                                           To
+=============================================  ==================================
+tx_event sampled at edge e                     state armed at e+4
+last frame of a set transferred at edge a      sample outputs at a+3
+first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT
+link_fault high after edge f                   state idle at f+3, last
+                                               sample_valid at f+3
+=============================================  ==================================
+
+4.7 Test access port
+--------------------
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register whose capture value is 0001. It is reset asynchronously by
+``trst_n`` and by five ``tck`` edges with ``tms`` high. The instructions
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - IR
+     - Instruction
+     - Data register
+     - Effect
+   * - 0001
+     - IDCODE, after reset
+     - 32 bits, captures 0x1DF0_1001
+     - none
+   * - 1000
+     - SCAN_MODE
+     - BYPASS
+     - test_mode = 1 while current
+   * - 1001
+     - MBIST
+     - 9 bits, captures {bist_fail[3:0], bist_done[3:0], run}
+     - bist_run = 1 to all partitions while current
+   * - others
+     - BYPASS
+     - 1 bit, captures 0
+     - none
+
+Shift registers take ``tdi`` into their most significant bit and shift
+toward bit 0, which drives ``tdo``. In the MBIST register, ``run`` is bit 0
+and shows ``bist_run`` after its synchronizer in the ``clk`` domain, and
+bit ``1+L`` and bit ``5+L`` are ``bist_done`` and ``bist_fail`` of link
+``L``. All nine bits are synchronized into ``tck`` before capture. Data
+shifted into the MBIST and BYPASS registers has no effect.
+
+The instruction, ``test_mode`` and ``bist_run`` change on the falling edge
+of ``tck`` in Update-IR and Test-Logic-Reset. ``tdo`` changes on the
+falling edge of ``tck``, carries data only in Shift-IR and Shift-DR and is
+0 otherwise.
+
+4.8 Scan and BIST control
+-------------------------
+
+The block has three modes: ``func``, ``shift`` and ``bist``. In shift,
+SCAN_MODE is current, ``scan_en`` is 1 and ``clk`` and ``axi_clk`` carry the
+shift clock. ``test_mode`` makes the reset synchronizers pass their reset pins
+straight through, enables the clock gates and masks the BIST hold, so
+shift data cannot reset the design. In bist, MBIST is current and the
+partitions run the March test of section 3.5 on ``clk``. The result is read
+through the MBIST data register.
+
+5. Resets
+=========
+
+5.1 Partition reset
+-------------------
+
+``rst_n`` of the partition resets all of it. The ports behave as follows
+while it is asserted: ``rst_done``, ``frame_valid``, ``link_fault``,
+``cfg_ack``, ``cfg_rdata``, ``bist_done`` and ``bist_fail`` are 0, and the
+lane, frame and register inputs are ignored. When it is released, the
+registers read their reset values, the lanes start from block lock and
+the first frame is the first frame after an AM that both lanes pair on. A
+request in the first cycle after ``rst_done`` rises is answered normally
+and reads the reset values.
+
+5.2 Core reset
+--------------
+
+``rst_n`` of the top resets the core domain: the four partitions, the frame
+FIFOs, the aligner (to idle), the core registers (CONTROL 0, IRQ_ENABLE 0,
+IRQ_STATUS 0, EVENT_TIMEOUT 128, counters 0), the register chain and both
+halves of the register crossing. ID, RESET_STATUS and the AXI channels are
+kept, and ``irq`` falls after the core's IRQ_STATUS has been cleared.
+
+While ``rst_n`` is asserted, the lane inputs and ``tx_event`` are ignored,
+``sample_valid`` and ``sample_first`` are 0 and ``sample_data`` holds its
+last value. The AXI slave keeps working. An access to a core address that
+is open when ``rst_n`` is asserted ends with SLVERR. New core accesses get
+SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
+that completes with OKAY and sees the reset values. ``tx_event`` is sampled
+from the first edge after the core reset ends.
+
+5.3 AXI reset
+-------------
+
+``s_axi_aresetn`` resets the AXI domain: the channels, the ``irq`` register,
+the RESET_STATUS sampling registers and both halves of the register
+crossing. The core keeps running, and the aligner, the counters, the core
+registers and the partitions keep their state. An access to the core that
+is open at the reset is abandoned cleanly. A request enters the core
+complete or not at all, so no partial write can happen, and a request that
+has entered completes in the core while its response is discarded.
+
+While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. The
+ready signals rise one ``axi_clk`` cycle after the reset ends, so an access
+presented in the first cycle is accepted at the next edge. RESET_STATUS
+reads 0x1F from then on if the core is out of reset. A core access
+accepted then waits about two ``axi_clk`` cycles for the crossing to open
+and completes with OKAY.
+
+The reset synchronizers of both domains have no reset of their own, so
+``rst_n`` and ``s_axi_aresetn`` must be held for at least four ``clk``
+cycles with the clocks running at power-up.
+
+5.4 TAP reset
+-------------
+
+``trst_n`` resets the TAP asynchronously and is released without a
+synchronizer. While it is asserted, the TAP is in Test-Logic-Reset with
+IDCODE current, ``test_mode`` and ``bist_run`` are 0 and ``tdo`` is 0. A BIST
+in progress therefore stops. The first ``tck`` edge after release moves the
+state machine from Test-Logic-Reset. Nothing outside the TAP is reset.
+
+5.5 BIST hold
+-------------
+
+While ``bist_run`` is 1, the partitions' data paths, the top's frame FIFOs
+and the aligner are held in reset. The core registers, the counters of both
+levels, LINK_CONFIG and register access are kept. ``frame_ready`` is 0,
+``sample_valid`` is 0, the lane inputs are ignored and ``link_fault`` is
+ignored, so no IRQ_STATUS bit is set at BIST entry. With ``e`` the first
+edge that samples ``bist_run`` in its synchronizer, the hold clears the
+aligner and all four FIFOs at edge e+6, and the data path of partition
+``L`` enters reset just after edge e+4+L. A release decided in the cycle
+before that edge still leaves with its ``sample_valid``. After the hold,
+the lanes start from block lock and the aligner waits in idle for the
+next ``tx_event``.
+
+6. Requests that meet
+=====================
+
+6.1 Registers and control
+-------------------------
+
+The outcome of requests that meet on one register or resource is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Requests
+     - Outcome
+   * - AXI read and write of one register accepted at the same edge
+     - the read goes first and returns the old value
+   * - AXI read and write accepted at different edges, both to core
+       addresses
+     - served in the order accepted
+   * - AXI access to an AXI-domain register and an earlier core access
+     - the order is free
+   * - counter clear and increment of one counter in one cycle, at either
+       level
+     - the clear wins and that increment is lost
+   * - IRQ_STATUS write of 1 and a new event of the same bit in one cycle
+     - the event wins and the bit stays set
+   * - tx_event and a link_fault seen in one cycle
+     - the fault wins, the state becomes idle and the event is lost
+   * - tx_event while armed
+     - ignored, the time-out keeps running
+   * - tx_event and a release in one cycle, aligned
+     - the set leaves without sample_first and the state becomes armed
+   * - release and time-out in one cycle
+     - the release wins
+   * - release decided in the cycle before the BIST hold
+     - the set leaves
+   * - LINK_CONFIG or EVENT_TIMEOUT write and its use in one cycle
+     - the order is free
+   * - register request while the partition is in reset
+     - not issued by the top, which answers SLVERR without reaching the
+       partition
+   * - register access and BIST
+     - served, the registers are not reset by BIST
+   * - BIST and traffic
+     - traffic is discarded, frames in flight are lost, lock loss and
+       link_fault are not reported, and frames resume after relock and
+       pairing
+   * - frame pushed into a full FIFO
+     - cannot happen, frame_ready is 0 while the FIFO is full
+
+6.2 SRAM addresses
+------------------
+
+A read and a write to one SRAM address in one cycle are never issued. An
+assertion in the RTL checks this for each SRAM in all simulations. The
+reasons are the following.
+
+Deskew SRAMs. Each lane's SRAM holds block ``w`` modulo 128 in two words,
+low word first. The low word is written in the cycle the block arrives,
+which advances the write pointer past ``w``, and the high word in the next
+cycle. The reader fetches the block at its read pointer ``r`` as the low
+word and then the high word, and only when ``r`` is behind the write
+pointer of both lanes. In the cycle in which the high word of block ``w``
+is written, the reader can therefore at most read the low word of ``w``,
+and it reads the high word one cycle after it was written. A low-word
+write targets ``w``, which differs from ``r`` modulo 128 because writing
+stops with a deskew restart once the store holds 128 blocks. Nothing is
+read before the deskew is aligned.
+
+Codeword SRAMs. The address is the slot and the block number. Writes go to
+the slot being filled, and to block 30 of a slot that has just been
+completed, one cycle late. Reads go to payload blocks 0 to 28 of a slot
+whose error list is complete. A slot's list completes at least 22 cycles
+after its block 30, and a slot becomes free only at the read of its last
+block and is written again only after it is given to a new codeword, so
+the two ports never address one slot in the same cycle.
+
+BIST. In a read-write March element, each address is written one cycle
+after it is read, while the next address is read, so the two ports always
+address different words.
+
+7. Limits
+=========
+
+The limits of the following table hold at the ports. Each is derived in
+the design specification, in the section given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Limit
+     - Value
+     - Derivation
+   * - skew between the lanes of a link
+     - 64 blocks (132 cycles), either way
+     - section 3.1
+   * - AM age limit (LINK_CONFIG default)
+     - 96 data blocks of the lane, at most 127
+     - section 3.1
+   * - deskew store
+     - 128 blocks a lane
+     - section 3.1
+   * - EVENT and PAD blocks held in a lane's store
+     - 8, a ninth restarts the deskew
+     - section 3.1
+   * - skew between links
+     - 128 cycles (4 codewords)
+     - section 3.2
+   * - event time-out (EVENT_TIMEOUT default)
+     - 128 cycles
+     - section 3.2
+   * - codeword buffer
+     - 8 slots of 31 blocks
+     - section 3.2
+   * - error list
+     - 8 entries a slot
+     - section 3.3
+   * - frame FIFO of the top
+     - 4 frames a link
+     - section 3.4
+   * - decode latency
+     - 64 cycles (plan 56)
+     - section 4
+   * - Chien positions a cycle (P)
+     - 14, allowed 11 to 16
+     - section 12.4
+   * - sample set rate
+     - one set per 3.33 cycles on average at most
+     - section 2.1
+
+8. Figures
+==========
+
+The testbenches print the figures of the following table, which are held
+to the limits of section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Figure
+     - Definition
+   * - decode_latency_cycles
+     - partition testbench, workload run: the largest decode latency of
+       section 3.7 over the run, with the link at line rate and 8 symbol
+       errors in every codeword
+   * - sample_set_cycles
+     - top testbench: all links at line rate, 8 symbol errors in every
+       codeword, the average number of cycles between sample sets after
+       alignment over at least two marker periods (limit 3.33, line rate
+       3.312)
