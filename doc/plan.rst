@@ -22,8 +22,8 @@ and is hardened once and placed four times. The top ``dfr_top`` holds the four
 partitions, the transmit-event aligner, the output register, the AXI4-Lite
 registers and the test access port. Everything seen at the ports and
 registers, including the link format, is specified in the interface
-document (interface.rst). This document gives the structure, the floorplan,
-the clocks and the budgets that the implementation is held to.
+specification. This document gives the structure, the floorplan, the
+clocks and the budgets that the implementation is held to.
 
 The following table lists the main figures.
 
@@ -38,7 +38,8 @@ Code                          RS(248,232) over GF(2^8), t = 8
 Output                        64 channels of 12 bits, one 768-bit word
 Sample set rate               one per 3.312 cycles at line rate
 SRAMs                         16 two-port 256 x 32, four a partition
-Planned cells                 about 17,000 a partition, 15,000 top
+Chien positions a cycle       P = 14
+Cells, first synthesis        33,497 a partition, 18,830 top
 ============================  ==========================================
 
 2. Data flow and throughput
@@ -120,26 +121,40 @@ Clock and reset          reset synchronizers, AXI crossing, wrappers
 ----------
 
 Each deskew SRAM holds 128 blocks (256 words of 32 bits, two words a block).
-The lanes of a link may be skewed by up to 64 blocks either way. The early
-lane stores its blocks until the late lane's matching marker arrives, and
-both lanes are then read at 0.5 blocks a cycle against 0.485 arriving, so
-the store drains to the pipeline depth. A stored AM whose partner has not
-arrived within the AM age limit (96 blocks by default) is dropped. The
-limit lies above the 64-block skew and below the 128-block store, so a
-pairing never needs a block that has been overwritten.
+The lanes of a link may be skewed by up to 64 blocks (132 cycles) either
+way. Pairing starts when both lanes hold an AM with the same marker count.
+From then on a pair is read as soon as both lanes hold its block, so the
+late lane's store stays at the pipeline depth and the early lane's holds
+the skew. At 64 blocks of skew this leaves 64 blocks of margin. The reader
+takes a pair in two cycles, which is 0.5 blocks a cycle a lane against
+0.485 arriving, so it never falls behind the late lane.
+
+A stored AM whose partner has not arrived within the AM age limit (96
+blocks of its lane by default, at most 127) is dropped. The limit lies 32
+blocks above the skew and 32 below the store, so a pairing within the skew
+is always accepted and never needs a block that has been overwritten. Each
+lane also keeps the positions of up to eight EVENT and PAD blocks that are
+still in its store. At 64 blocks of skew this allows one such block in
+every eight data blocks of a lane, far more than the link carries.
 
 3.2 Codeword buffer and link skew
 ---------------------------------
 
-The codeword buffer has 8 slots of 31 blocks. At any time one slot is being
-written and up to two wait for their error lists (Berlekamp-Massey and the
-search take about 40 cycles after the last block). The remaining five slots
-hold decoded codewords while a link waits for the others. At 32 cycles a
+The codeword buffer has 8 slots of 31 blocks. At P = 14 a codeword's error
+list completes 39 to 46 cycles after its last block, which is less than
+two codeword periods (64 cycles). At any time one slot is therefore being
+written and at most two wait for their lists. The remaining five slots
+hold decoded codewords while a link waits for the others. At 32.01 cycles a
 codeword this is 160 cycles of hold room, to which the top's four-frame
-FIFO adds 13 cycles. The tolerated link-to-link skew is set at 128 cycles,
-and the default event time-out at 128 cycles, both inside that room. A
-skew beyond it overflows the buffer, which is counted and ends the aligned
-state.
+FIFO adds 13 cycles, 173 in all.
+
+The tolerated link-to-link skew and the default event time-out are both
+set at 128 cycles, which leaves 45 cycles of margin. An event time-out
+above about 170 cycles lets the early link overflow before the time-out. A
+skew beyond the hold room overflows the buffer, which is counted and ends
+the aligned state. The backpressure run of the partition testbench
+throttled frame_ready for 3,000 cycles without an overflow, and a 600-cycle
+stall gave 14 counted overflows.
 
 3.3 Error lists
 ---------------
@@ -150,6 +165,20 @@ flag. With a link-to-link skew of 128 cycles, four decoded codewords can
 wait in the early link's buffer, so a list shared between codewords would
 be overwritten before use.
 
+3.4 Frame FIFO
+--------------
+
+Each link's frame FIFO in the top holds four frames. frame_ready is
+registered from the count after each edge, so a transfer is only offered
+into a free entry and no frame can be lost. A frame transferred at edge a is
+counted at a, seen by the aligner at a+1 and can leave the top at a+3. When
+a set leaves, the count falls to three at edge p, frame_ready rises from the
+same edge and the partition refills the entry at p+1. An early link
+therefore always has three frames ready for the next set, and sets leave
+at the rate of the latest link. The fourth frame gives the 13 cycles of
+hold room counted in section 3.2. The aligner's unit testbench (test align,
+links skewed by up to 80 cycles) measured 3.310 cycles a set over 300 sets.
+
 4. Decode latency
 =================
 
@@ -157,25 +186,39 @@ The decode latency runs from the clock edge at which the last word of a
 codeword's last parity block is on the lane pins to the clock edge at
 which the first frame holding a payload block of that codeword leaves the
 partition. The limit is 64 cycles and the plan is 56 at most. The
-following table gives the plan by stage at P = 12. The measured values are
-given in section 12.
+following table gives each stage at P = 14. The decoder's stages are those
+checked cycle by cycle by its unit testbench, and the others are counted
+from the registers of the RTL.
 
-===========================================  ==============
-Stage                                        Cycles (plan)
-===========================================  ==============
-Lane unit (gearbox, descrambler, decode)     3
-Deskew (write, SRAM read, capture, merge)    5
-Syndrome close and hand-over                 2
-Berlekamp-Massey                             16
-Chien search, 248 / 12 positions             21
-Forney and list completion                   3
-Corrector (SRAM read, capture, correct)      4
-Frame assembly and output register           2
-Total                                        56
-===========================================  ==============
+=====================================================  ==============
+Stage                                                  Cycles
+=====================================================  ==============
+Lane unit (pin register, gearbox, lock, descrambler)   3
+Deskew (SRAM write, two-word read, capture, merge)     5 to 6
+Syndrome close and Berlekamp-Massey load               2
+Berlekamp-Massey                                       16
+Chien search, 248 / 14 positions                       18
+Root selection, error value and list end               3
+Corrector (SRAM read, capture, correction)             2
+Frame register and transfer                            1 to 3
+Total without shared search cycles                     50 to 53
+Roots that share a search cycle                        0 to 7
+Total, worst case                                      60
+=====================================================  ==============
 
-P is the smallest value that meets 56 cycles. P = 8 would add 10 cycles of
-search and miss the plan.
+The deskew takes one cycle more when the codeword's last block is on lane
+1, because a pair is merged lane 0 first. The frame stage depends on the
+place of the codeword's first payload block in its frame. A block that
+completes a frame leaves one cycle after its correction, and a block that
+starts one leaves three cycles after. The search delivers one root a cycle,
+so each root that shares a search cycle with another and delays the end of
+the search adds one cycle, seven at most.
+
+At P = 12 the same count gives 53 to 56 cycles without shared search
+cycles. The workload run of the partition testbench measured 58 cycles at
+P = 12 (figure decode_latency_cycles), and 58 to 59 with six other traffic
+seeds. The figure at P = 14 has not been measured yet. The choice of P is
+given in section 12.4.
 
 5. Memories
 ===========
@@ -186,7 +229,8 @@ pins are tied high and the bit masks are all ones. Read data leaves the
 macro about 5.4 ns after the clock edge at the slow corner, so every read
 is captured by a register inside the wrapper with no logic in front of it.
 A read and a write to one address in one cycle are never issued. The
-reasons are given for each memory in the interface document. The BIST ports
+reasons are given for each memory in the interface specification, section
+6.2. The BIST ports
 are driven by the partition's BIST engine, and both ports are idle in the
 cycle before and the cycle after BIST_EN changes.
 
@@ -230,7 +274,7 @@ synchronizer passes the pin straight through, so shift data never resets
 the design. ``trst_n`` resets the TAP asynchronously and is released
 without a synchronizer. Each partition resynchronizes the top's core reset
 and returns ``rst_done``. What each reset does alone is specified in the
-interface document.
+interface specification, section 5.
 
 7. Floorplan
 ============
@@ -384,3 +428,163 @@ Link-to-link skew beyond the codeword buffer    stated limit, overflow detected,
 Decode latency at 64 cycles                     plan of 56, P chosen for it, measured by the
                                                 partition testbench
 ==============================================  =====================================================
+
+12. First synthesis
+===================
+
+12.1 Partition
+--------------
+
+The partition was synthesized whole at P = 14 (``make synth
+LEVEL=dfr_link``, slow corner, 7.5 ns, every module border kept). The
+counts of the following table are estimates before layout. They count
+every instance of the netlist, buffers, ties and the 64 clock gates of the
+error lists included, and each SRAM as one cell. Scan, clock tree and
+repair buffers are not yet in them.
+
+==============================================  =======  ==========
+Unit                                            Cells    Flip-flops
+==============================================  =======  ==========
+Lane unit 0 (gearbox 1,016, descrambler 323)    1,680    312
+Lane unit 1                                     1,679    312
+Deskew, with its two SRAMs                      2,968    653
+Syndrome                                        2,555    133
+Berlekamp-Massey                                9,708    422
+Chien search (P = 14)                           5,644    419
+Forney                                          695      61
+Decoder, other logic                            78       0
+Codeword buffer, with its two SRAMs             6,222    1,948
+Link registers                                  1,794    379
+Memory BIST                                     408      85
+Reset synchronizers and partition top           66       6
+Total                                           33,497   4,730
+==============================================  =======  ==========
+
+The standard cells take 528,810 um2 and the four SRAMs 385,067 um2.
+Synthesis's own estimate of the layout meets 7.5 ns with 0.02 ns to spare.
+The partition's outline was sized from the first synthesis for 54% at the
+final layout, with the scan flip-flops and 15% for repair, clock tree and
+hold buffers added. Its core is 1404.48 x 1406.16 um, and the die of the
+top becomes 5833.44 x 1670.76 um, still about 3.5 to 1.
+
+12.2 Top
+--------
+
+The top's own logic was synthesized with the four partitions as black boxes
+(``make synth LEVEL=dfr_top``), before its RTL was committed. The counts of
+the following table have the same meaning as in section 12.1.
+
+==============================================  =======  ==========
+Unit                                            Cells    Flip-flops
+==============================================  =======  ==========
+Four slices (FIFO, unpacker, sample register)   16,281   4,274
+Core registers                                  1,110    188
+AXI4-Lite slave                                 572      154
+Transmit-event aligner                          313      75
+Register crossing, core half                    270      84
+TAP                                             251      65
+Reset synchronizers, BIST synchronizer, glue    33       6
+Total                                           18,830   4,846
+==============================================  =======  ==========
+
+The four frame FIFOs take 13,416 cells, 71% of the top, of which 3,104 are
+storage flip-flops. The sample registers hold 768 flip-flops. In the first
+placement of the top, its four scan chains hold 1,195 and 1,196 flip-flops
+of the 1,200 allowed, so the top has almost no room for more registers.
+
+12.3 Correction of the estimate
+-------------------------------
+
+The plan estimated about 17,000 cells a partition and 15,000 for the top,
+83,000 in all. The first synthesis gives 33,497 a partition and 18,830 for
+the top, about 153,000 in all, and the estimate is corrected to these
+counts. No logic was added to reach a size and no function was removed to
+meet the estimate. P is set by the latency alone (section 12.4).
+
+The decoder alone (18,680 cells) is above the old estimate of the whole
+partition. Its Berlekamp-Massey array has 25 processing elements with two
+general GF(2^8) multipliers each and takes 9,708 cells, 29% of the
+partition. The Chien search evaluates the locator and the evaluator at 14
+positions a cycle, and the syndrome unit adds 8 symbols a cycle into 16
+syndromes. The codeword buffer keeps eight error lists of eight 16-bit
+entries in flip-flops, with the logic that applies them, and its frame
+assembly, output and skid registers. The link registers hold nine 32-bit
+saturating counters. In the top, the frame FIFOs alone are 13,416 cells.
+
+12.4 Chien positions per cycle
+------------------------------
+
+P is the number of positions that the Chien search evaluates in a cycle.
+It was first set at 12, the smallest value that met the 56-cycle plan on
+paper. At P = 12 the workload run of the partition testbench measured 58
+cycles, and eight roots in one search cycle would have added seven more,
+65 against the limit of 64. P is therefore 14 in the RTL. At P = 14 the
+decoder takes 21 + ceil(248 / 14) = 39 cycles from the last block to the
+end of the list, plus one for each extra root in a search cycle, 46 at
+most. The worst case of section 4 is then 60 cycles.
+
+P also has a lower bound. The decoder accepts a codeword every 31 cycles,
+and below P = 11 a search with roots in its last cycle can still be running
+when the next locator arrives. Such a search is cut and its list is flagged
+uncorrectable. A run of the decoder's unit testbench at P = 8 lost 36 of
+166 back-to-back codewords in this way, 30 of them correctable. P may
+therefore range from 11 to 16. The two positions added to reach 14 cost
+about 660 cells in the search (4,984 at P = 12 with the unit synthesized
+alone, 5,644 at P = 14 in the partition).
+
+13. Partition port budgets
+==========================
+
+The partition's port budgets are derived from those of the top. They are
+port delays against the mean clock arrival at the partition's own
+registers, with the 7.5 ns clock, 0.23 ns of setup uncertainty and 5%
+derate, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Ports
+     - Input min, max
+     - Output min, max
+   * - lane0_data, lane1_data
+     - -0.4, 3.5 ns
+     -
+   * - frame_ready, cfg_valid, cfg_write, cfg_addr, cfg_wdata, link_id,
+       scan_in
+     - 0.0, 3.0 ns
+     -
+   * - rst_done, frame_data, frame_valid, frame_event, frame_error,
+       link_fault, cfg_ack, cfg_rdata, bist_done, bist_fail, scan_out
+     -
+     - 0.0, 4.0 ns
+
+The lanes enter the top directly under their partition, so the top's path
+from a lane pin to the partition pin is an input buffer (0.25 ns with
+derate) and a wire of less than 60 um with one repair buffer (0.25 ns). The
+top's budget of 3.0 ns therefore becomes 3.5 ns at the partition, which
+leaves 7.5 - 3.5 - 0.23 = 3.77 ns for the partition's input buffer, hold
+delay and setup. The partition cannot see the top part of the clock tree.
+Its pin's branch and the registers that set the top's mean arrival share
+only the trunk, so about 1.9 ns of the 2.4 ns top tree is unshared and
+costs 2 x 5% x 1.9 = 0.19 ns under derate, and 0.2 ns of skew is allowed
+between partition pins and band groups. The lane inputs are therefore taken
+with a minimum of -0.4 ns. The hold delay that they need (about 0.5 ns) is
+placed in the partition next to its lane pins, and the top routes the lanes
+with buffers only.
+
+The north-edge ports face the slice of the same link, which is clocked from
+the partition's branch. Their budgets split the cycle so that each side
+keeps at least 3 ns. An output at 4.0 ns leaves the partition 3.27 ns for
+clock-to-output (0.4 ns), the output buffer (0.2 ns) and the route from the
+codeword band past the north SRAM strip (about 0.6 ns), and the top uses
+about 1.2 ns of its 3.77 ns. An input at 3.0 ns leaves the partition
+4.27 ns for address decode, write enables and the frame hold logic, and
+the top uses about 1.2 ns of its 3.0 ns, with up to 1.5 ns of FIFO flag
+logic in front of frame_ready. Hold at the slice registers is repaired in
+the top. The scan ports take the same budgets in every mode.
+
+``rst_n`` is timed as a maximum delay of 7.5 ns from the port, without clock
+latency and without a hold check, because it asserts asynchronously and in
+test mode reaches the registers directly. ``scan_en``, ``test_mode`` and
+``bist_run`` are constant in each mode and are set by case analysis.
