@@ -123,8 +123,10 @@ A block is a control block of a type only when its header is 10 (bit 0 set)
 and its byte 0 equals that type's code. The other bytes are not checked,
 except that bytes 1 and 2 of an AM are read. Every other block is stored as
 a data block. This includes a block with a data header, a block with an
-invalid header and a control block with an unknown type. A header error
-therefore costs at most symbol errors, which the code corrects. IDLE blocks
+invalid header and a control block with an unknown type. A header error on
+a data block therefore costs at most symbol errors, which the code
+corrects. A header error on an AM, EVENT or PAD turns it into a data block,
+which the 744-block check at the next AM reports (section 2.7). IDLE blocks
 are dropped in the lane unit.
 
 2.6 Striping and block slots
@@ -235,7 +237,8 @@ any control block, it occupies one block slot on both lanes.
 
 Before the transmitter idles, it completes the codeword that holds its last
 real payload block. It sends a PAD between frames, so that the last real
-frame is complete, then zero data blocks up to payload block 28, then the
+frame is complete, then data blocks of zero payload up to payload block
+28, then the
 two parity blocks computed over the whole codeword. The receiver decodes
 that codeword and discards its payload blocks from the PAD on. The next
 frame starts at payload block 0 of the next codeword. A PAD is not sent
@@ -264,8 +267,8 @@ design specification, section 2.1.
 3.1 Ports
 ---------
 
-The partition has the ports of the following table. Every port is timed on
-``clk``. Edge N is the north edge, toward the top's band, and edge S the
+The partition has the ports of the following table. All ports except
+``rst_n`` are synchronous to ``clk``. Edge N is the north edge, toward the top's band, and edge S the
 south edge.
 
 .. list-table::
@@ -410,7 +413,7 @@ high, it stays high with the same ``frame_data``, ``frame_event`` and
 ``frame_error`` until a transfer. ``frame_ready`` may change in any cycle.
 ``frame_data`` and the two flags are not defined while ``frame_valid`` is 0.
 
-Frames leave in link order. Their data is the corrected payload, or the
+Frames leave in the order in which they were sent. Their data is the corrected payload, or the
 received payload for an uncorrectable codeword. With ``frame_ready`` held at
 1, the partition keeps up with the line and delivers a backlog at up to one
 frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
@@ -428,7 +431,7 @@ frame FIFO at the same time.
 A request is a ``cfg_valid`` pulse with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata``, which are sampled at the edge at which ``cfg_valid`` is 1.
 The partition ends each request with one ``cfg_ack`` pulse, 1 to 3 cycles
-after ``cfg_valid``, and this partition answers after 2 cycles.
+after ``cfg_valid``. The implementation answers after 2 cycles.
 ``cfg_rdata`` is valid in the ``cfg_ack`` cycle and is 0 for writes and in
 all other cycles. A write has taken effect by the ``cfg_ack`` cycle.
 
@@ -466,7 +469,8 @@ any read differed from the expected word. Both hold until ``bist_run``
 falls and clear two cycles later. If ``bist_run`` falls before the test
 ends, the test stops and ``bist_done`` stays 0. When ``bist_run`` falls, the
 data path leaves reset through its synchronizer and each lane starts again
-from block lock. The registers of section 3.6 are not reset by BIST.
+from block lock. LINK_CONFIG and the counters of section 3.6 are not
+reset by BIST.
 
 3.6 Register map
 ----------------
@@ -1050,8 +1054,9 @@ has entered completes in the core while its response is discarded.
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. The
-ready signals rise one ``axi_clk`` cycle after the reset ends, so an access
-presented in the first cycle is accepted at the next edge. RESET_STATUS
+ready signals rise at the first ``axi_clk`` edge after the reset ends, so an
+access presented in the first cycle is accepted at the second edge.
+RESET_STATUS
 reads 0x1F from then on if the core is out of reset. A core access
 accepted then waits about two ``axi_clk`` cycles for the crossing to open
 and completes with OKAY.
@@ -1079,8 +1084,9 @@ levels, LINK_CONFIG and register access are kept. ``frame_ready`` is 0,
 ignored, so no IRQ_STATUS bit is set at BIST entry. With ``e`` the first
 edge that samples ``bist_run`` in its synchronizer, the hold clears the
 aligner and all four FIFOs at edge e+6, and the data path of partition
-``L`` enters reset just after edge e+4+L. A release decided in the cycle
-before that edge still leaves with its ``sample_valid``. After the hold,
+``L`` enters reset just after edge e+4+L. The last set that can leave is
+the one decided in the cycle that ends at edge e+5, and it leaves with its
+``sample_valid``. After the hold,
 the lanes start from block lock and the aligner waits in idle for the
 next ``tx_event``.
 
