@@ -718,8 +718,9 @@ set is ``sample_data`` bits ``12c+11`` to ``12c``, where ``k`` is the
 channel of link ``L``'s frame (section 2.9). ``sample_valid`` is high for one
 cycle for each set, and ``sample_first`` is 1 with the first set after an
 event release. ``sample_data``, ``sample_valid`` and ``sample_first`` come
-from registers next to their pins. ``sample_data`` has no reset and holds
-its value while ``sample_valid`` is 0. The bus has no back-pressure.
+from registers next to their pins. ``sample_data`` has no reset and, except
+while SCAN_MODE is current, holds its value while ``sample_valid`` is 0. The
+bus has no back-pressure.
 
 A set leaves at the rate of the latest link, which is one set per 3.312
 cycles on average at line rate.
@@ -1006,7 +1007,8 @@ shift clock. ``test_mode`` makes the reset synchronizers pass their reset pins
 straight through, enables the clock gates and masks the BIST hold, so
 shift data cannot reset the design. In bist, MBIST is current and the
 partitions run the March test of section 3.5 on ``clk``. The result is read
-through the MBIST data register.
+through the MBIST data register. The data path is not specified to work
+while SCAN_MODE is current, because its clock gates are then held open.
 
 5. Resets
 =========

@@ -149,8 +149,11 @@ codeword this is 160 cycles of hold room, to which the top's four-frame
 FIFO adds 13 cycles, 173 in all.
 
 The tolerated link-to-link skew and the default event time-out are both
-set at 128 cycles, which leaves 45 cycles of margin. An event time-out
-above about 170 cycles lets the early link overflow before the time-out. A
+set at 128 cycles, which leaves 45 cycles of hold room unused. At the
+default, an event skew of exactly 128 cycles completes the holding set in
+the cycle in which the time-out is reached, and the release wins. An
+EVENT_TIMEOUT between the skew and about 170 cycles gives margin on both
+sides, and above that the early link can overflow before the time-out. A
 skew beyond the hold room overflows the buffer, which is counted and ends
 the aligned state. The backpressure run of the partition testbench
 throttled frame_ready for 3,000 cycles without an overflow, and a 600-cycle
@@ -465,7 +468,8 @@ Synthesis's own estimate of the layout meets 7.5 ns with 0.02 ns to spare.
 The partition's outline was sized from the first synthesis for 54% at the
 final layout, with the scan flip-flops and 15% for repair, clock tree and
 hold buffers added. Its core is 1404.48 x 1406.16 um, and the die of the
-top becomes 5833.44 x 1670.76 um, still about 3.5 to 1.
+top becomes 5833.44 x 1670.76 um, still about 3.5 to 1. Placed in that
+outline, the synthesis at P = 14 projects to 54.0%.
 
 12.2 Top
 --------
