@@ -232,6 +232,11 @@ and the parity blocks. It marks the next frame to start as the link's first
 post-event frame, which leaves the partition with ``frame_event`` = 1. Like
 any control block, it occupies one block slot on both lanes.
 
+At most one EVENT is sent in a codeword, because a codeword slot keeps one
+event position. Transmit events of the beamformer are many codewords apart,
+so the rule costs nothing. If a second EVENT arrives in the same codeword,
+only the later one marks a frame.
+
 2.11 PAD and IDLE
 -----------------
 
@@ -829,7 +834,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - EVENT_TIMEOUT
      - core
      - RW
-     - 128
+     - 160
      - bits 15:0 time-out in cycles
    * - 0x024
      - EVENT_SETS
@@ -1030,7 +1035,7 @@ and reads the reset values.
 
 ``rst_n`` of the top resets the core domain: the four partitions, the frame
 FIFOs, the aligner (to idle), the core registers (CONTROL 0, IRQ_ENABLE 0,
-IRQ_STATUS 0, EVENT_TIMEOUT 128, counters 0), the register chain and both
+IRQ_STATUS 0, EVENT_TIMEOUT 160, counters 0), the register chain and both
 halves of the register crossing. ID, RESET_STATUS and the AXI channels are
 kept, and ``irq`` falls after the core's IRQ_STATUS has been cleared.
 
@@ -1203,7 +1208,7 @@ the design specification, in the section given.
      - 128 cycles (4 codewords)
      - section 3.2
    * - event time-out (EVENT_TIMEOUT default)
-     - 128 cycles
+     - 160 cycles
      - section 3.2
    * - codeword buffer
      - 8 slots of 31 blocks

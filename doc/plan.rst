@@ -148,12 +148,13 @@ hold decoded codewords while a link waits for the others. At 32.01 cycles a
 codeword this is 160 cycles of hold room, to which the top's four-frame
 FIFO adds 13 cycles, 173 in all.
 
-The tolerated link-to-link skew and the default event time-out are both
-set at 128 cycles, which leaves 45 cycles of hold room unused. At the
-default, an event skew of exactly 128 cycles completes the holding set in
-the cycle in which the time-out is reached, and the release wins. An
-EVENT_TIMEOUT between the skew and about 170 cycles gives margin on both
-sides, and above that the early link can overflow before the time-out. A
+The tolerated link-to-link skew is set at 128 cycles and the default
+event time-out at 160 cycles. The time-out then lies 32 cycles above the
+largest skew, so a set at the tolerated skew is never timed out, and
+13 cycles below the hold room, so the early link never overflows before
+the time-out ends the wait. A larger EVENT_TIMEOUT than about 170 cycles
+lets the early link overflow first, which is counted and also ends the
+wait. A
 skew beyond the hold room overflows the buffer, which is counted and ends
 the aligned state. The backpressure run of the partition testbench
 throttled frame_ready for 3,000 cycles without an overflow, and a 600-cycle

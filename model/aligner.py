@@ -62,7 +62,7 @@ class Aligner:
     the RTL may differ, the sequence of sample sets and the counters do not.
     """
 
-    def __init__(self, fifo_depth=4, event_timeout=128, blanking=False):
+    def __init__(self, fifo_depth=4, event_timeout=160, blanking=False):
         self.fifo_depth = fifo_depth
         self.event_timeout = event_timeout
         self.blanking = blanking
