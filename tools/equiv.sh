@@ -62,19 +62,31 @@ cp -r "$stages" "$work/in/stages"
 # Job
 # ------------------------------------------------------------------------------
 
-# Several clocks need the control rule off, so glitches and crossings between
-# clk, axi_clk and tck are left to timing and the crossing check.
-control=""
+# The control rule (no pulse on a clock or clear that the RTL lacks) is off at
+# both levels. The top has three clocks, and at the partition every register
+# that resets to 1 is a clear flip-flop that stores the complement (the kit's
+# only flip-flop with a set pin is barred), for which the rule finds no
+# partner. Glitches on clocks and resets are then left to timing and the
+# crossing check.
+control="control_rule: off"
 constants="{scan_en: 0}"
+resets="{rst_n: 0}"
 if [ "$level" = dfr_top ]; then
-    control="control_rule: off"
+    resets="{rst_n: 0, s_axi_aresetn: 0, trst_n: 0}"
 fi
 
-# The partition's test_mode is a port, held low in functional operation. The
-# reset synchronizer's bypass multiplexer is built of gates, which could pulse
-# the reset only while test_mode changes, so the proof holds it at 0.
-if [ "$level" = dfr_link ]; then
-    constants="{scan_en: 0, test_mode: 0}"
+# The data path reset masks the BIST hold while test_mode bypasses the
+# synchronizer, so that clear is wired to the hold but does not depend on it
+# in either mode. That is the RTL's own structure, so it is allowed.
+cancels="logic_that_cancels: allow"
+
+# An x of the RTL (a read past the end of a vector, say) may take any value in
+# the netlist, as in sign-off's own comparison. The findings name each one.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "the RTL leaves values open, compared as don't-care:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
 fi
 
 cat > "$work/job.yaml" <<JOB
@@ -85,16 +97,19 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: ['$LIB_SLOW', '$SRAM_LIB_SLOW']
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: $clocks
 constants: $constants
+reset: $resets
+reset_cycles: 8
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 $control
+$cancels
 JOB
 
 # ------------------------------------------------------------------------------

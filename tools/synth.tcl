@@ -73,5 +73,6 @@ report_cell_usage                 > $reports/synth_cells.txt
 report_cell_usage -flat           > $reports/synth_cells_flat.txt
 report_estimate -path_count 4     > $reports/synth_estimate.txt
 report_checks -path_count 40      > $reports/synth_paths.txt
+report_checks -path_count 20000 -format end > $reports/synth_endpoints.txt
 report_check_types -violators     > $reports/synth_checks.txt
 report_self_check                 > $reports/synth_self_check.txt
