@@ -171,7 +171,7 @@ module tb_deskew;
     int     blocks_out;
     int     tolerated;
     int     lone_markers;
-    bit     restart_due;
+    bit [1:0] restart_due;
     int     lane0_since_marker;
     int     probe_marker;
     int     probe_offset;
@@ -202,12 +202,12 @@ module tb_deskew;
         if (lane0_valid && lane0_type == 2'd1 && !lane1_locked) begin
             lone_markers++;
         end
-        // a lock loss restarts in the next cycle, a marker error together
+        // a lock loss restarts two cycles later, a marker error together
         // with its restart
-        if (restart_due && !deskew_restart) begin
-            fail("no deskew_restart after a lock loss");
+        if (restart_due[1] && !deskew_restart) begin
+            fail("no deskew_restart two cycles after a lock loss");
         end
-        restart_due = lane0_lock_lost | lane1_lock_lost;
+        restart_due = {restart_due[0], lane0_lock_lost | lane1_lock_lost};
         if (marker_error && !deskew_restart) begin
             fail("marker_error without deskew_restart");
         end
@@ -324,7 +324,7 @@ module tb_deskew;
         blocks_out    = 0;
         tolerated     = 0;
         lone_markers  = 0;
-        restart_due   = 1'b0;
+        restart_due   = 2'b00;
         events_seen   = 0;
         pads_seen     = 0;
         am_age_limit  = 7'(limit);
@@ -395,7 +395,7 @@ module tb_deskew;
     // before it. Skew is set by noise bits in front of one lane.
     localparam longint FIRST = 3 * MARKER - 700;
 
-    task automatic skew_case(string name, logic [63:0] seed, int skew_blocks);
+    task automatic skew_case(string name, logic [63:0] seed, int skew_blocks, int limit);
         int prefix0;
         int prefix1;
         longint total;
@@ -416,7 +416,7 @@ module tb_deskew;
         end else begin
             prefix0 = prefix0 - 66 * skew_blocks;
         end
-        run(prefix0, prefix1, 96, -1, 0);
+        run(prefix0, prefix1, limit, -1, 0);
         expect_result(name, '{3}, 0, 0, FIRST + total - 40);
     endtask
 
@@ -628,9 +628,11 @@ module tb_deskew;
         lane0_since_marker = 0;
 
         bist_case();
-        skew_case("skew 0", 64'h1234_5678_9ABC_DEF0, 0);
-        skew_case("skew +64 blocks", 64'h2468_ACE0_1357_9BDF, 64);
-        skew_case("skew -64 blocks", 64'hFEDC_BA98_7654_3210, -64);
+        skew_case("skew 0", 64'h1234_5678_9ABC_DEF0, 0, 96);
+        skew_case("skew +64 blocks", 64'h2468_ACE0_1357_9BDF, 64, 96);
+        skew_case("skew -64 blocks", 64'hFEDC_BA98_7654_3210, -64, 96);
+        skew_case("skew +120 blocks, limit 127", 64'h0BAD_CAFE_1234_0001, 120, 127);
+        skew_case("skew -120 blocks, limit 127", 64'h0BAD_CAFE_1234_0002, -120, 127);
         marker_apart_case();
         missing_block_case();
         marker_count_case();
