@@ -1061,10 +1061,11 @@ has entered completes in the core while its response is discarded.
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. The
-ready signals rise at the first ``axi_clk`` edge after the reset ends, so an
-access presented in the first cycle is accepted at the second edge.
-RESET_STATUS
-reads 0x1F from then on if the core is out of reset. A core access
+reset is released through a two-stage synchronizer, so the ready signals
+rise at the third ``axi_clk`` edge after ``s_axi_aresetn`` rises. An access
+presented in the first cycle after the pin rises is accepted at the fourth
+edge at the latest. RESET_STATUS reads 0x1F from then on if the core is out
+of reset. A core access
 accepted then waits about two ``axi_clk`` cycles for the crossing to open
 and completes with OKAY.
 
