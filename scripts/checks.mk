@@ -1,0 +1,48 @@
+# ==============================================================================
+# checks.mk
+# Own checks beyond sign-off, with their bad cases
+# ==============================================================================
+
+include tools/checks.mk
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# The checks read the final views. CHECK_STAGE=placed runs them on the placed
+# netlists.
+CHECK_STAGE        ?= final
+CHECK_THREADS      ?= 3
+CHECKS             := build/checks
+
+CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
+
+OWN_CHECKS := check-scan check-scan-bad
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every own check runs even when one fails, and the target fails at the end
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+$(OWN_CHECKS): THREADS = $(CHECK_THREADS)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+check-scan:
+	@python3 scripts/check_scan.py --level dfr_link --netlist $(CHECK_LINK_NETLIST) \
+	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/scan/dfr_link
+	@python3 scripts/check_scan.py --level dfr_top --netlist $(CHECK_TOP_NETLIST) \
+	    --link-netlist $(CHECK_LINK_NETLIST) --sim "$(SIM_NETLIST)" --build $(CHECKS)/scan/dfr_top
+
+check-scan-bad:
+	@mkdir -p $(CHECKS)/scan/swapped
+	@python3 tests/cases/scan/swap_links.py $(CHECK_LINK_NETLIST) $(CHECKS)/scan/swapped/dfr_link.v
+	@python3 scripts/check_scan.py --level dfr_link --netlist $(CHECKS)/scan/swapped/dfr_link.v \
+	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/scan/swapped --expect-failure "chain 0"
