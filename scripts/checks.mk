@@ -17,7 +17,7 @@ CHECKS             := build/checks
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
 
-OWN_CHECKS := check-scan check-scan-bad
+OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -46,3 +46,15 @@ check-scan-bad:
 	@python3 tests/cases/scan/swap_links.py $(CHECK_LINK_NETLIST) $(CHECKS)/scan/swapped/dfr_link.v
 	@python3 scripts/check_scan.py --level dfr_link --netlist $(CHECKS)/scan/swapped/dfr_link.v \
 	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/scan/swapped --expect-failure "chain 0"
+
+# ------------------------------------------------------------------------------
+# Memory BIST through the TAP
+# ------------------------------------------------------------------------------
+check-mbist:
+	@python3 scripts/check_mbist.py --top-netlist $(CHECK_TOP_NETLIST) \
+	    --link-netlist $(CHECK_LINK_NETLIST) --sim "$(SIM_NETLIST)" --build $(CHECKS)/mbist/good
+
+check-mbist-bad:
+	@python3 scripts/check_mbist.py --top-netlist $(CHECK_TOP_NETLIST) \
+	    --link-netlist $(CHECK_LINK_NETLIST) --sim "$(SIM_NETLIST)" --build $(CHECKS)/mbist/stuck \
+	    --case tests/cases/mbist/stuck_bit.json --expect-failure "fail:"
