@@ -17,7 +17,8 @@ CHECKS             := build/checks
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
 
-OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad
+OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
+              check-xprop check-xprop-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -58,3 +59,15 @@ check-mbist-bad:
 	@python3 scripts/check_mbist.py --top-netlist $(CHECK_TOP_NETLIST) \
 	    --link-netlist $(CHECK_LINK_NETLIST) --sim "$(SIM_NETLIST)" --build $(CHECKS)/mbist/stuck \
 	    --case tests/cases/mbist/stuck_bit.json --expect-failure "fail:"
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset
+# ------------------------------------------------------------------------------
+check-xprop:
+	@python3 scripts/check_xprop.py --rtl --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/rtl
+	@python3 scripts/check_xprop.py --netlists $(CHECK_TOP_NETLIST) $(CHECK_LINK_NETLIST) \
+	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/xprop/netlist
+
+check-xprop-bad:
+	@python3 scripts/check_xprop.py --rtl --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/unreset \
+	    --case tests/cases/xprop/rvalid_unreset.json --expect-failure "unknown s_axi_rvalid"
