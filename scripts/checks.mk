@@ -9,16 +9,24 @@ include tools/checks.mk
 # Inputs
 # ------------------------------------------------------------------------------
 # The checks read the final views. CHECK_STAGE=placed runs them on the placed
-# netlists.
+# netlists, with parasitics estimated from the placement and ideal clocks.
 CHECK_STAGE        ?= final
 CHECK_THREADS      ?= 3
 CHECKS             := build/checks
 
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
+CHECK_LINK_SPEF    ?= build/dfr_link/final.spef
+CHECK_TOP_SPEF     ?= build/dfr_top/final.spef
+
+ifeq ($(CHECK_STAGE),placed)
+FLAT_PARASITICS := --estimate build/dfr_top/placed.odb build/dfr_link/placed.odb
+else
+FLAT_PARASITICS := --top-spef $(CHECK_TOP_SPEF) --link-spef $(CHECK_LINK_SPEF)
+endif
 
 OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
-              check-xprop check-xprop-bad
+              check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -71,3 +79,17 @@ check-xprop:
 check-xprop-bad:
 	@python3 scripts/check_xprop.py --rtl --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/unreset \
 	    --case tests/cases/xprop/rvalid_unreset.json --expect-failure "unknown s_axi_rvalid"
+
+# ------------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------------------------
+check-flat-timing:
+	@python3 scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
+	    --build $(CHECKS)/flat_timing/$(CHECK_STAGE)
+
+check-flat-timing-bad:
+	@python3 scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
+	    --build $(CHECKS)/flat_timing/tight_period --case tests/cases/flat_timing/tight_period.json \
+	    --expect-failure "setup slow clk"
