@@ -18,6 +18,7 @@ CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
 CHECK_LINK_SPEF    ?= build/dfr_link/final.spef
 CHECK_TOP_SPEF     ?= build/dfr_top/final.spef
+CHECK_SIGNOFF      ?= build/signoff
 
 ifeq ($(CHECK_STAGE),placed)
 FLAT_PARASITICS := --estimate build/dfr_top/placed.odb build/dfr_link/placed.odb
@@ -26,7 +27,8 @@ FLAT_PARASITICS := --top-spef $(CHECK_TOP_SPEF) --link-spef $(CHECK_LINK_SPEF)
 endif
 
 OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
-              check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad
+              check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
+              check-ir check-ir-bad check-decoder-interval check-floorplans
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -93,3 +95,31 @@ check-flat-timing-bad:
 	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
 	    --build $(CHECKS)/flat_timing/tight_period --case tests/cases/flat_timing/tight_period.json \
 	    --expect-failure "setup slow clk"
+
+# ------------------------------------------------------------------------------
+# IR drop and current density at 1.25 times peak
+# ------------------------------------------------------------------------------
+check-ir:
+	@python3 scripts/check_ir.py --level dfr_link --run $(CHECK_SIGNOFF)/dfr_link \
+	    --maps $(CHECKS)/ir/dfr_link
+	@python3 scripts/check_ir.py --level dfr_top --run $(CHECK_SIGNOFF)/dfr_top \
+	    --maps $(CHECKS)/ir/dfr_top --note doc/grid_note.rst
+
+check-ir-bad:
+	@python3 scripts/check_ir.py --level dfr_link --run tests/cases/ir/run \
+	    --maps $(CHECKS)/ir/bad --expect-failure "current"
+
+# ------------------------------------------------------------------------------
+# Checks of other scripts
+# ------------------------------------------------------------------------------
+# Decoder initiation interval of 31 cycles, by its unit testbench
+check-decoder-interval:
+	@tests/unit/decoder/run.sh
+
+# Utilization, channels, pins and chains of both placed levels. The placed
+# views are read as they are, so that the check never starts the flow.
+check-floorplans:
+	@python3 scripts/check_floorplan.py --level dfr_link --def build/dfr_link/placed.def
+	@python3 scripts/check_floorplan.py --level dfr_top --def build/dfr_top/placed.def
+	@python3 scripts/check_floorplan.py --expect-failure orientation --level dfr_link \
+	    --def tests/cases/floorplan/flipped_sram.def --settings tests/cases/floorplan/flipped_sram.tcl

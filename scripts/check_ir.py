@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_ir.py
+# IR drop and supply current density at 1.25 times peak
+# ==============================================================================
+
+import argparse
+import csv
+import json
+import os
+import re
+import struct
+import textwrap
+import tomllib
+import zlib
+
+from check_common import CheckError, ROOT, finish, kit_path, main_guard, require_files
+
+# The workload reaches 97.4% of the defined peak power, and static drop and
+# current scale with power.
+PEAK_FACTOR = 1.25 / 0.974
+
+# Drop shares at 1.25 times peak, V
+DROP_SHARE = {"dfr_link": 9.2e-3, "dfr_top": 14.6e-3}
+
+# Share of the technology LEF's DC current limit allowed at 1.25 times peak
+DENSITY_SHARE = 0.70
+
+CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                  "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+VOLTAGE_COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
+
+# Half size of the window around a supply tap, um: the taps are 10 um long
+# on 10 um wide TopMetal2 straps.
+TAP_WINDOW = 5.0
+
+
+# ------------------------------------------------------------------------------
+# Technology
+# ------------------------------------------------------------------------------
+
+def read_tech(path):
+    """Layers in stack order, each with its type and DC current limit (mA per
+    um for routing layers, mA per cut for cut layers)."""
+    require_files(path)
+    layers = []
+    current = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            current = {"name": words[1], "type": None, "limit": None}
+        elif current and words[:1] == ["TYPE"]:
+            current["type"] = words[1].rstrip(";")
+        elif current and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+            if len(words) < 4 or words[3] != ";":
+                raise CheckError(f"{path}: DC current limit of {current['name']} is not one value")
+            current["limit"] = float(words[2])
+        elif current and words[:2] == ["END", current["name"]]:
+            if current["type"] in ("ROUTING", "CUT"):
+                layers.append(current)
+            current = None
+    return layers
+
+
+def cut_layers_between(layers, lower, upper):
+    names = [layer["name"] for layer in layers]
+    if lower not in names or upper not in names:
+        raise CheckError(f"unknown layers {lower}, {upper}")
+    first, last = sorted((names.index(lower), names.index(upper)))
+    return [layer for layer in layers[first + 1:last] if layer["type"] == "CUT"]
+
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+def read_def_grid(path, nets):
+    """Supply wires and vias of the nets from a DEF: wires as (layer, x0, y0,
+    x1, y1, width) and vias as (x, y, name), in um, and the cut layer and cut
+    count of each via."""
+    require_files(path)
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    area = tuple(int(value) / scale for value in die.groups())
+
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
+        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", entry)
+        if name and layers:
+            cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+            vias[name.group(1)] = (layers.group(2), cuts)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise CheckError(f"{path}: no SPECIALNETS")
+    grid = {net: {"wires": [], "vias": []} for net in nets}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1) not in grid:
+            continue
+        shapes = grid[head.group(1)]
+        for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            match = re.match(r"\s*(\S+)\s+(\d+)", part)
+            if not match:
+                continue
+            layer, width = match.group(1), int(match.group(2)) / scale
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part)
+            via = re.search(r"\)\s*([A-Za-z]\S*)\s*$", part.strip())
+            coordinates = []
+            for x, y in points:
+                last = coordinates[-1] if coordinates else (None, None)
+                coordinates.append((last[0] if x == "*" else int(x) / scale,
+                                    last[1] if y == "*" else int(y) / scale))
+            if via and coordinates:
+                shapes["vias"].append((*coordinates[-1], via.group(1)))
+            elif width > 0:
+                for start, end in zip(coordinates, coordinates[1:]):
+                    shapes["wires"].append((layer, *start, *end, width))
+    return area, vias, grid
+
+
+def read_lef_vias(path):
+    """Cut layer and cut count of the technology LEF's fixed vias."""
+    vias = {}
+    name = None
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name, layer = words[1], None
+            vias[name] = [None, 0]
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1].rstrip(";").strip()
+        elif name and words[:1] == ["RECT"] and layer and re.match(r"(Top)?Via", layer):
+            vias[name][0] = layer
+            vias[name][1] += 1
+        elif name and words[:2] == ["END", name]:
+            name = None
+    return {key: tuple(value) for key, value in vias.items() if value[0]}
+
+
+class Grid:
+    """Looks up the width of the wire under a segment and the cuts of the
+    via under a node."""
+
+    def __init__(self, shapes, vias, tolerance=0.005):
+        self.tolerance = tolerance
+        self.wires = {}
+        for layer, x0, y0, x1, y1, width in shapes["wires"]:
+            self.wires.setdefault(layer, []).append(
+                (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), width))
+        self.vias = {}
+        for x, y, name in shapes["vias"]:
+            if name not in vias:
+                raise CheckError(f"via {name} has no definition")
+            cut_layer, cuts = vias[name]
+            self.vias.setdefault(cut_layer, []).append((x, y, cuts))
+
+    def width(self, layer, x0, y0, x1, y1):
+        """Width of the widest wire whose body holds the whole segment."""
+        found = 0.0
+        low_x, high_x = min(x0, x1), max(x0, x1)
+        low_y, high_y = min(y0, y1), max(y0, y1)
+        for left, bottom, right, top, width in self.wires.get(layer, ()):
+            half = width / 2 + self.tolerance
+            if left == right:
+                inside = (abs(low_x - left) <= half and abs(high_x - left) <= half
+                          and low_y >= bottom - half and high_y <= top + half)
+            else:
+                inside = (abs(low_y - bottom) <= half and abs(high_y - bottom) <= half
+                          and low_x >= left - half and high_x <= right + half)
+            if inside:
+                found = max(found, width)
+        return found
+
+    def cuts(self, cut_layer, x, y, reach):
+        """Cuts of the nearest via on the cut layer within reach of a node."""
+        best = None
+        for via_x, via_y, cuts in self.vias.get(cut_layer, ()):
+            distance = max(abs(via_x - x), abs(via_y - y))
+            if distance <= reach and (best is None or distance < best[0]):
+                best = (distance, cuts)
+        return best[1] if best else 0
+
+
+# ------------------------------------------------------------------------------
+# Solver files
+# ------------------------------------------------------------------------------
+
+def number(text, path, line):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"{path}:{line}: not a number: {text!r}")
+
+
+def read_currents(path):
+    require_files(path)
+    segments = []
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle)
+        header = [field.strip() for field in next(rows, [])]
+        if header != CURRENT_HEADER:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for line, row in enumerate(rows, start=2):
+            if len(row) != len(CURRENT_HEADER):
+                raise CheckError(f"{path}:{line}: {len(row)} fields")
+            segments.append((row[0].strip(), number(row[1], path, line), number(row[2], path, line),
+                             row[3].strip(), number(row[4], path, line), number(row[5], path, line),
+                             number(row[6], path, line)))
+    if not segments:
+        raise CheckError(f"{path}: no segments")
+    return segments
+
+
+def read_voltages(path):
+    require_files(path)
+    nodes = []
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle)
+        header = [field.strip() for field in next(rows, [])]
+        missing = [column for column in VOLTAGE_COLUMNS if column not in header]
+        if missing:
+            raise CheckError(f"{path}: no column {missing} in header {header}")
+        index = {column: header.index(column) for column in VOLTAGE_COLUMNS}
+        for line, row in enumerate(rows, start=2):
+            if len(row) != len(header):
+                raise CheckError(f"{path}:{line}: {len(row)} fields, header has {len(header)}")
+            nodes.append((row[index["Instance"]].strip(),
+                          number(row[index["X location"]], path, line),
+                          number(row[index["Y location"]], path, line),
+                          number(row[index["Voltage"]], path, line)))
+    if not nodes:
+        raise CheckError(f"{path}: no voltages")
+    return nodes
+
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+def colour(value):
+    """0 dark blue, 0.5 green, 1 red; above 1 white."""
+    if value > 1:
+        return (255, 255, 255)
+    value = max(0.0, value)
+    if value < 0.5:
+        share = value / 0.5
+        return (0, int(80 + 175 * share), int(160 * (1 - share)))
+    share = (value - 0.5) / 0.5
+    return (int(255 * share), int(255 * (1 - share)), 0)
+
+
+def write_png(path, pixels, width, height, source):
+    """pixels: dict (column, row) -> value against the limit. The source run
+    is named in a text chunk."""
+    background = (40, 40, 40)
+    raw = bytearray()
+    for row in range(height):
+        raw.append(0)
+        for column in range(width):
+            value = pixels.get((column, row))
+            raw.extend(background if value is None else colour(value))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"tEXt", b"Source\x00" + source.encode("latin-1", "replace")))
+        handle.write(chunk(b"IDAT", zlib.compress(bytes(raw), 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+class Raster:
+    def __init__(self, area, width=1200):
+        self.left, self.bottom, right, top = area
+        self.scale = width / max(right - self.left, 1e-9)
+        self.width = width
+        self.height = max(60, int((top - self.bottom) * self.scale) + 1)
+        self.pixels = {}
+
+    def mark(self, x, y, value):
+        """A point of three by three pixels keeps the largest value."""
+        center_column = int((x - self.left) * self.scale)
+        center_row = self.height - 1 - int((y - self.bottom) * self.scale)
+        for column in range(center_column - 1, center_column + 2):
+            for row in range(center_row - 1, center_row + 2):
+                if 0 <= column < self.width and 0 <= row < self.height \
+                        and value > self.pixels.get((column, row), -1):
+                    self.pixels[column, row] = value
+
+    def line(self, x0, y0, x1, y1, value):
+        steps = max(1, 2 * int(max(abs(x1 - x0), abs(y1 - y0)) * self.scale))
+        for step in range(steps + 1):
+            share = step / steps
+            self.mark(x0 + (x1 - x0) * share, y0 + (y1 - y0) * share, value)
+
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+def describe_run(folder):
+    """Names the sign-off run by its folder, verdict and layout hash."""
+    report = os.path.join(folder, "report.json")
+    require_files(report)
+    data = json.load(open(report))
+    layout = next((f"{os.path.basename(path)} {digest[:12]}"
+                   for path, digest in data.get("inputs", {}).items() if path.endswith(".def")),
+                  "layout not listed")
+    return f"{os.path.relpath(os.path.abspath(folder), ROOT)} ({data.get('name', '?')}, " \
+           f"verdict {data.get('verdict', '?')}, {layout})", data
+
+
+def supply_voltage():
+    library = os.environ.get("LIB_TYP") or kit_path(
+        "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    require_files(library)
+    match = re.search(r"nom_voltage\s*:\s*([\d.]+)", open(library).read())
+    if not match:
+        raise CheckError(f"{library}: no nom_voltage")
+    return float(match.group(1))
+
+
+def tap_currents(segments, sources):
+    """Current into the grid at each source: the sum over segments with one
+    end inside the tap's window."""
+    taps = []
+    for layer, x, y in sources:
+        def inside(node_layer, node_x, node_y):
+            return (node_layer == layer and abs(node_x - x) <= TAP_WINDOW
+                    and abs(node_y - y) <= TAP_WINDOW)
+        total = 0.0
+        for layer0, x0, y0, layer1, x1, y1, current in segments:
+            if inside(layer0, x0, y0) != inside(layer1, x1, y1):
+                total += abs(current)
+        taps.append((layer, x, y, total))
+    return taps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(DROP_SHARE))
+    parser.add_argument("--run", required=True, help="sign-off output folder with ir/")
+    parser.add_argument("--def", dest="def_file", help="default: the run's layout/final.def")
+    parser.add_argument("--maps", required=True, help="folder for the PNG maps")
+    parser.add_argument("--note", help="write the grid note (top only)")
+    parser.add_argument("--expect-failure", metavar="FAILURE")
+    args = parser.parse_args()
+
+    # --------------------------------------------------------------------------
+    # Inputs
+    # --------------------------------------------------------------------------
+    run, report = describe_run(args.run)
+    folder = os.path.join(args.run, "ir")
+    if not os.path.isdir(folder):
+        raise CheckError(f"{folder} does not exist: the sign-off run has no IR output")
+    nets = sorted(name[:-len(".current.csv")] for name in os.listdir(folder)
+                  if name.endswith(".current.csv"))
+    if sorted(nets) != ["VDD", "VSS"]:
+        raise CheckError(f"{folder}: expected VDD and VSS, found {nets}")
+    tech_lef = os.environ.get("TECH_LEF") or kit_path("sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+    layers = read_tech(tech_lef)
+    limits = {layer["name"]: layer["limit"] for layer in layers}
+    def_file = args.def_file or os.path.join(args.run, "layout", "final.def")
+    area, def_vias, shapes = read_def_grid(def_file, nets)
+    vias = dict(read_lef_vias(tech_lef), **def_vias)
+    nominal = supply_voltage()
+    os.makedirs(args.maps, exist_ok=True)
+    print(f"IR drop and current density of {args.level} from the sign-off run {run}")
+    print(f"figures at 1.25 times peak: the workload's scaled by {PEAK_FACTOR:.4f}")
+
+    failures = []
+    notes = []
+    densities = {}
+    currents = {}
+    drops = {}
+
+    for net in nets:
+        segments = read_currents(os.path.join(folder, f"{net}.current.csv"))
+        nodes = read_voltages(os.path.join(folder, f"{net}.voltage.csv"))
+        currents[net] = segments
+        grid = Grid(shapes[net], vias)
+
+        # ----------------------------------------------------------------------
+        # Drop
+        # ----------------------------------------------------------------------
+        supply = 0.0 if net == "VSS" else nominal
+        drop, instance, x, y = max((abs(volts - supply), name, x, y) for name, x, y, volts in nodes)
+        scaled = drop * PEAK_FACTOR
+        share = DROP_SHARE[args.level]
+        drops[net] = drop
+        print(f"drop {net}: {drop * 1e3:.2f} mV at the workload, {scaled * 1e3:.2f} mV at 1.25 times peak "
+              f"(share {share * 1e3:.1f} mV), at {instance} ({x:g}, {y:g})")
+        if scaled > share:
+            failures.append(f"drop {net}: {scaled * 1e3:.2f} mV over the share of {share * 1e3:.1f} mV")
+        raster = Raster(area)
+        for name, node_x, node_y, volts in nodes:
+            raster.mark(node_x, node_y, abs(volts - supply) * PEAK_FACTOR / share)
+        write_png(os.path.join(args.maps, f"{net}_drop.png"), raster.pixels,
+                  raster.width, raster.height, f"{args.level} {net} drop against {share * 1e3:.1f} mV; {run}")
+
+        # ----------------------------------------------------------------------
+        # Current density
+        # ----------------------------------------------------------------------
+        raster = Raster(area)
+        unmatched = []
+        for layer0, x0, y0, layer1, x1, y1, current in segments:
+            amperes = abs(current) * PEAK_FACTOR
+            if layer0 == layer1:
+                width = grid.width(layer0, x0, y0, x1, y1)
+                if width == 0:
+                    unmatched.append(f"{layer0} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                    continue
+                if limits.get(layer0) is None:
+                    raise CheckError(f"{layer0} has no DC current limit")
+                ratio = amperes * 1e3 / width / (DENSITY_SHARE * limits[layer0])
+                key = layer0
+                raster.line(x0, y0, x1, y1, ratio)
+            else:
+                if (x0, y0) != (x1, y1):
+                    raise CheckError(f"{net}: via from {layer0} to {layer1} joins two places")
+                ratio = 0.0
+                for cut_layer in cut_layers_between(layers, layer0, layer1):
+                    name = cut_layer["name"]
+                    cuts = grid.cuts(name, x0, y0, reach=2.0)
+                    if cuts == 0:
+                        unmatched.append(f"{name} ({x0:g}, {y0:g})")
+                        continue
+                    cut_ratio = amperes * 1e3 / cuts / (DENSITY_SHARE * cut_layer["limit"])
+                    if cut_ratio > densities.get(name, (0,))[0]:
+                        densities[name] = (cut_ratio, net, x0, y0)
+                    ratio = max(ratio, cut_ratio)
+                    if cut_ratio > 1:
+                        failures.append(f"current {net} {name}: {cut_ratio * 100:.0f}% of the allowed "
+                                        f"current a cut at ({x0:g}, {y0:g})")
+                raster.mark(x0, y0, ratio)
+                continue
+            if ratio > densities.get(key, (0,))[0]:
+                densities[key] = (ratio, net, x0, y0)
+            if ratio > 1:
+                failures.append(f"current {net} {key}: {ratio * 100:.0f}% of the allowed density "
+                                f"at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+        if unmatched:
+            failures.append(f"geometry {net}: {len(unmatched)} segments or vias not found in "
+                            f"{def_file}, first {unmatched[0]}")
+        write_png(os.path.join(args.maps, f"{net}_current.png"), raster.pixels,
+                  raster.width, raster.height,
+                  f"{args.level} {net} current against 70% of the DC limit; {run}")
+
+    print(f"{'Layer':<10}  {'Worst % of 70% limit':>20}  {'Net':<4}  Place")
+    for layer in layers:
+        if layer["name"] in densities:
+            ratio, net, x, y = densities[layer["name"]]
+            print(f"{layer['name']:<10}  {ratio * 100:>20.1f}  {net:<4}  ({x:g}, {y:g})")
+    print(f"maps: {args.maps}/VDD_drop.png, VSS_drop.png, VDD_current.png, VSS_current.png")
+
+    # --------------------------------------------------------------------------
+    # Grid note
+    # --------------------------------------------------------------------------
+    if args.note:
+        if args.level != "dfr_top":
+            raise CheckError("the grid note covers the top's taps")
+        write_note(args.note, run, report, currents, drops,
+                   {layer["name"]: densities[layer["name"]] for layer in layers
+                    if layer["name"] in densities})
+        print(f"grid note: {args.note}")
+
+    if len(failures) > 20:
+        failures = failures[:20] + [f"{len(failures) - 20} more failures"]
+    return finish(f"IR and current density {args.level}", failures, args.expect_failure, notes)
+
+
+def rst_table(headings, rows):
+    widths = [max(len(heading), *(len(row[index]) for row in rows))
+              for index, heading in enumerate(headings)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return [rule, line(headings), rule, *(line(row) for row in rows), rule]
+
+
+def write_note(path, run, report, currents, drops, densities):
+    config = tomllib.load(open(os.path.join(ROOT, "signoff", "dfr_top.toml"), "rb"))
+    sources = config.get("power", {}).get("sources", {})
+    if sorted(sources) != ["VDD", "VSS"]:
+        raise CheckError("signoff/dfr_top.toml names no VDD and VSS sources")
+    names = ["west 0", "west 1", "east 0", "east 1", "north"]
+    tap_rows = []
+    for net in ("VDD", "VSS"):
+        taps = tap_currents(currents[net], sources[net])
+        total = sum(tap[3] for tap in taps)
+        if total == 0:
+            raise CheckError(f"no current found at the {net} taps")
+        for name, (layer, x, y, current) in zip(names, taps):
+            tap_rows.append((net, name, f"{x:.2f}", f"{y:.2f}", f"{current * 1e3:.2f}",
+                             f"{current * PEAK_FACTOR * 1e3:.2f}", f"{100 * current / total:.1f}"))
+    drop_rows = [(net, f"{drop * 1e3:.2f}", f"{drop * PEAK_FACTOR * 1e3:.2f}",
+                  f"{DROP_SHARE['dfr_top'] * 1e3:.1f}") for net, drop in sorted(drops.items())]
+    density_rows = [(layer, f"{densities[layer][0] * 100:.1f}", densities[layer][1])
+                    for layer in densities]
+    power = report.get("figures", {}).get("power_mw")
+    power_text = f", at a workload power of {power:.1f} mW" if isinstance(power, (int, float)) else ""
+
+    def paragraph(text):
+        return textwrap.fill(text, width=78).split("\n") + [""]
+
+    text = [
+        ".. Generated by scripts/check_ir.py (make check-ir) from a sign-off run.",
+        "",
+        "=========",
+        "Grid note",
+        "=========",
+        "",
+        *paragraph(
+            "The top is fed only at five VDD and five VSS taps on TopMetal2, where the "
+            "chip's core ring reaches it. Every figure of this note comes from the static "
+            f"solution of the sign-off run {run}{power_text}. Figures at 1.25 times peak "
+            f"scale the workload's by 1.25 / 0.974 = {PEAK_FACTOR:.4f}."),
+        "1. Tap currents",
+        "===============",
+        "",
+        *paragraph(
+            "The current of a tap is the current that crosses the edge of a "
+            f"{2 * TAP_WINDOW:g} um square around it. The taps carry the currents of the "
+            "following table."),
+        *rst_table(("Net", "Tap", "x um", "y um", "Workload mA", "1.25 x peak mA", "Share %"),
+                   tap_rows),
+        "",
+        "2. Drop and current density",
+        "===========================",
+        "",
+        *paragraph(
+            "The drop of the top runs from the taps to the partitions' supply pins and "
+            "the band's cells. It is compared with the top's share in the next table."),
+        *rst_table(("Net", "Workload mV", "1.25 x peak mV", "Share mV"), drop_rows),
+        "",
+        *paragraph(
+            "The densest segment or via of each layer, as a share of 70% of the "
+            "technology LEF's DC limit at 1.25 times peak, is given in the next table."),
+        *rst_table(("Layer", "Share of allowed %", "Net"), density_rows),
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+
+if __name__ == "__main__":
+    main_guard("IR and current density", main)
