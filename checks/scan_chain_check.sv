@@ -18,9 +18,9 @@ module scan_chain_check #(
 
     int          errors;
     int          chain_errors [CHAINS];
-    int          length   [CHAINS];
-    logic        expected [CHAINS][PATTERN];
-    logic [31:0] lfsr     [CHAINS];
+    int          length       [CHAINS];
+    logic        expected     [CHAINS][PATTERN];
+    logic [31:0] lfsr         [CHAINS];
 
     initial begin
         scan_in = '0;
@@ -38,13 +38,13 @@ module scan_chain_check #(
         int matched [CHAINS];
 
         // ---------------------------------------------------------------------
-        // Flush with zeros
+        // Patterns, then a flush with zeros
         // ---------------------------------------------------------------------
         for (int chain = 0; chain < CHAINS; chain++) begin
-            lfsr[chain]    = 32'hACE1_0000 + 32'h0137 * (chain + 1);
-            length[chain]  = 0;
+            lfsr[chain]         = 32'hACE1_0000 + 32'h0137 * (chain + 1);
+            length[chain]       = 0;
             chain_errors[chain] = 0;
-            matched[chain] = 0;
+            matched[chain]      = 0;
             for (int bit_index = 0; bit_index < PATTERN; bit_index++) begin
                 lfsr[chain] = lfsr_next(lfsr[chain]);
                 expected[chain][bit_index] = lfsr[chain][0];
