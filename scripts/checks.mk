@@ -33,10 +33,12 @@ OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every own check runs even when one fails, and the target fails at the end
+CHECKS_ENTRY := $(firstword $(MAKEFILE_LIST))
+
 own-checks:
 	@failed=""; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory -f $(CHECKS_ENTRY) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
