@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import bisect
 import csv
 import json
 import os
@@ -30,6 +31,10 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
 
+# Distance from a solver node within which its via is sought, um: half the
+# length of the largest via array over an SRAM pin, 4.4 um, and a margin
+VIA_REACH = 3.0
+
 # Half size of the window around a supply tap, um: the taps are 10 um long
 # on 10 um wide TopMetal2 straps.
 TAP_WINDOW = 5.0
@@ -40,17 +45,19 @@ TAP_WINDOW = 5.0
 # ------------------------------------------------------------------------------
 
 def read_tech(path):
-    """Layers in stack order, each with its type and DC current limit (mA per
-    um for routing layers, mA per cut for cut layers)."""
+    """Layers in stack order, each with its type, least width and DC current
+    limit (mA per um for routing layers, mA per cut for cut layers)."""
     require_files(path)
     layers = []
     current = None
     for line in open(path):
         words = line.split()
         if len(words) >= 2 and words[0] == "LAYER":
-            current = {"name": words[1], "type": None, "limit": None}
+            current = {"name": words[1], "type": None, "limit": None, "width": None}
         elif current and words[:1] == ["TYPE"]:
             current["type"] = words[1].rstrip(";")
+        elif current and words[:1] == ["WIDTH"] and current["width"] is None:
+            current["width"] = float(words[1].rstrip(";"))
         elif current and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
             if len(words) < 4 or words[3] != ";":
                 raise CheckError(f"{path}: DC current limit of {current['name']} is not one value")
@@ -123,7 +130,7 @@ def read_def_grid(path, nets):
             elif width > 0:
                 for start, end in zip(coordinates, coordinates[1:]):
                     shapes["wires"].append((layer, *start, *end, width))
-    return area, vias, grid
+    return area, vias, grid, text, scale
 
 
 def read_lef_vias(path):
@@ -146,48 +153,151 @@ def read_lef_vias(path):
     return {key: tuple(value) for key, value in vias.items() if value[0]}
 
 
+def read_lef_supply_pins(paths):
+    """Supply pin rectangles of each macro, by net (POWER to VDD, GROUND to
+    VSS), with the macro's size and whether it is a block."""
+    macros = {}
+    for path in paths:
+        require_files(path)
+        macro = pin = layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"size": None, "block": False, "pins": []}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["block"] = words[1] == "BLOCK"
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"net": None}
+            elif pin is not None and words[0] == "USE":
+                pin["net"] = {"POWER": "VDD", "GROUND": "VSS"}.get(words[1])
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT" and pin["net"]:
+                values = [float(value) for value in words[-4:]]
+                macro["pins"].append((pin["net"], layer, *values))
+            elif pin is not None and words[0] == "POLYGON" and pin["net"]:
+                raise CheckError(f"{path}: supply pin polygons are not read")
+            elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] != "PORT":
+                pin = None
+    return macros
+
+
+def place_rect(rect, origin, orient, size):
+    """A macro's rectangle in die coordinates for the orientations in use."""
+    x0, y0, x1, y1 = rect
+    width, height = size
+    if orient == "N":
+        xs, ys = (x0, x1), (y0, y1)
+    elif orient == "FS":
+        xs, ys = (x0, x1), (height - y1, height - y0)
+    elif orient == "FN":
+        xs, ys = (width - x1, width - x0), (y0, y1)
+    elif orient == "S":
+        xs, ys = (width - x1, width - x0), (height - y1, height - y0)
+    else:
+        raise CheckError(f"orientation {orient} is not read")
+    return (origin[0] + xs[0], origin[1] + ys[0], origin[0] + xs[1], origin[1] + ys[1])
+
+
+class PinShapes:
+    """Supply pin rectangles of the placed instances of one net, binned."""
+
+    BIN = 10.0
+
+    def __init__(self, text, scale, macros, net):
+        self.bins = {}
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+        if not section:
+            raise CheckError("the DEF has no COMPONENTS")
+        placement = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                               re.S)
+        for entry in section.group(1).split(";"):
+            match = placement.search(entry)
+            if not match or match.group(2) not in macros:
+                continue
+            macro = macros[match.group(2)]
+            origin = (int(match.group(3)) / scale, int(match.group(4)) / scale)
+            for pin_net, layer, *rect in macro["pins"]:
+                if pin_net != net:
+                    continue
+                box = place_rect(rect, origin, match.group(5), macro["size"])
+                entry_data = (layer, box, macro["block"])
+                for column in range(int(box[0] // self.BIN), int(box[2] // self.BIN) + 1):
+                    for row in range(int(box[1] // self.BIN), int(box[3] // self.BIN) + 1):
+                        self.bins.setdefault((column, row), []).append(entry_data)
+
+    def holding(self, layer, x, y, tolerance=0.005):
+        found = []
+        for entry_layer, box, block in self.bins.get((int(x // self.BIN), int(y // self.BIN)), ()):
+            if entry_layer == layer and box[0] - tolerance <= x <= box[2] + tolerance \
+                    and box[1] - tolerance <= y <= box[3] + tolerance:
+                found.append((box, block))
+        return found
+
+
 class Grid:
-    """Looks up the width of the wire under a segment and the cuts of the
-    via under a node."""
+    """Looks up the width of the wire under a segment and the via near a
+    node."""
 
     def __init__(self, shapes, vias, tolerance=0.005):
         self.tolerance = tolerance
-        self.wires = {}
+        self.lines = {}
+        self.widest = 0.0
         for layer, x0, y0, x1, y1, width in shapes["wires"]:
-            self.wires.setdefault(layer, []).append(
-                (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), width))
+            if x0 == x1:
+                key, center, low, high = (layer, "x"), x0, min(y0, y1), max(y0, y1)
+            else:
+                key, center, low, high = (layer, "y"), y0, min(x0, x1), max(x0, x1)
+            self.lines.setdefault(key, []).append((center, low, high, width))
+            self.widest = max(self.widest, width)
+        for entries in self.lines.values():
+            entries.sort()
         self.vias = {}
         for x, y, name in shapes["vias"]:
             if name not in vias:
                 raise CheckError(f"via {name} has no definition")
             cut_layer, cuts = vias[name]
-            self.vias.setdefault(cut_layer, []).append((x, y, cuts))
+            self.vias.setdefault(cut_layer, {}).setdefault((round(x), round(y)), []).append((x, y, cuts))
 
     def width(self, layer, x0, y0, x1, y1):
-        """Width of the widest wire whose body holds the whole segment."""
+        """Width of the widest wire whose body holds the whole segment, in
+        either direction, since a short segment may cross a wide strap."""
         found = 0.0
-        low_x, high_x = min(x0, x1), max(x0, x1)
-        low_y, high_y = min(y0, y1), max(y0, y1)
-        for left, bottom, right, top, width in self.wires.get(layer, ()):
-            half = width / 2 + self.tolerance
-            if left == right:
-                inside = (abs(low_x - left) <= half and abs(high_x - left) <= half
-                          and low_y >= bottom - half and high_y <= top + half)
-            else:
-                inside = (abs(low_y - bottom) <= half and abs(high_y - bottom) <= half
-                          and low_x >= left - half and high_x <= right + half)
-            if inside:
-                found = max(found, width)
+        reach = self.widest / 2 + self.tolerance
+        for axis, low_center, high_center in (("x", min(x0, x1), max(x0, x1)),
+                                              ("y", min(y0, y1), max(y0, y1))):
+            entries = self.lines.get((layer, axis), [])
+            first = bisect.bisect_left(entries, (high_center - reach,))
+            for center, low, high, width in entries[first:]:
+                if center > low_center + reach:
+                    break
+                half = width / 2 + self.tolerance
+                points = ((x0, y0), (x1, y1)) if axis == "x" else ((y0, x0), (y1, x1))
+                if all(abs(across - center) <= half and low - half <= along <= high + half
+                       for across, along in points):
+                    found = max(found, width)
         return found
 
-    def cuts(self, cut_layer, x, y, reach):
-        """Cuts of the nearest via on the cut layer within reach of a node."""
+    def via(self, cut_layer, x, y, reach):
+        """The nearest via (x, y, cuts) on the cut layer within reach of a
+        node, or None."""
         best = None
-        for via_x, via_y, cuts in self.vias.get(cut_layer, ()):
-            distance = max(abs(via_x - x), abs(via_y - y))
-            if distance <= reach and (best is None or distance < best[0]):
-                best = (distance, cuts)
-        return best[1] if best else 0
+        cells = self.vias.get(cut_layer, {})
+        span = int(reach) + 1
+        for column in range(round(x) - span, round(x) + span + 1):
+            for row in range(round(y) - span, round(y) + span + 1):
+                for entry in cells.get((column, row), ()):
+                    distance = max(abs(entry[0] - x), abs(entry[1] - y))
+                    if distance <= reach and (best is None or distance < best[0]):
+                        best = (distance, entry)
+        return best[1] if best else None
 
 
 # ------------------------------------------------------------------------------
@@ -373,7 +483,13 @@ def main():
     layers = read_tech(tech_lef)
     limits = {layer["name"]: layer["limit"] for layer in layers}
     def_file = args.def_file or os.path.join(args.run, "layout", "final.def")
-    area, def_vias, shapes = read_def_grid(def_file, nets)
+    area, def_vias, shapes, def_text, scale = read_def_grid(def_file, nets)
+    lefs = [os.environ.get(name) or kit_path(*default) for name, default in (
+        ("CELL_LEF", ("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")),
+        ("SRAM_LEF", ("sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")))]
+    if args.level == "dfr_top":
+        lefs.append(os.environ.get("LINK_LEF") or os.path.join(ROOT, "build", "dfr_link", "dfr_link.lef"))
+    macros = read_lef_supply_pins(lefs)
     vias = dict(read_lef_vias(tech_lef), **def_vias)
     nominal = supply_voltage()
     os.makedirs(args.maps, exist_ok=True)
@@ -415,45 +531,71 @@ def main():
         # ----------------------------------------------------------------------
         raster = Raster(area)
         unmatched = []
+        in_cells = 0
+        in_cells_current = 0.0
+        via_currents = {}
+        pins = PinShapes(def_text, scale, macros, net)
         for layer0, x0, y0, layer1, x1, y1, current in segments:
             amperes = abs(current) * PEAK_FACTOR
-            if layer0 == layer1:
-                width = grid.width(layer0, x0, y0, x1, y1)
-                if width == 0:
-                    unmatched.append(f"{layer0} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
-                    continue
-                if limits.get(layer0) is None:
-                    raise CheckError(f"{layer0} has no DC current limit")
-                ratio = amperes * 1e3 / width / (DENSITY_SHARE * limits[layer0])
-                key = layer0
-                raster.line(x0, y0, x1, y1, ratio)
-            else:
-                if (x0, y0) != (x1, y1):
-                    raise CheckError(f"{net}: via from {layer0} to {layer1} joins two places")
-                ratio = 0.0
+
+            # Vias: the solver may join a via to the nearest node of a rail
+            # rather than to a node at the via, and splits an array into
+            # several edges. The via is sought from both ends, and the
+            # currents of its edges add up.
+            if layer0 != layer1:
                 for cut_layer in cut_layers_between(layers, layer0, layer1):
                     name = cut_layer["name"]
-                    cuts = grid.cuts(name, x0, y0, reach=2.0)
-                    if cuts == 0:
-                        unmatched.append(f"{name} ({x0:g}, {y0:g})")
-                        continue
-                    cut_ratio = amperes * 1e3 / cuts / (DENSITY_SHARE * cut_layer["limit"])
-                    if cut_ratio > densities.get(name, (0,))[0]:
-                        densities[name] = (cut_ratio, net, x0, y0)
-                    ratio = max(ratio, cut_ratio)
-                    if cut_ratio > 1:
-                        failures.append(f"current {net} {name}: {cut_ratio * 100:.0f}% of the allowed "
-                                        f"current a cut at ({x0:g}, {y0:g})")
-                raster.mark(x0, y0, ratio)
+                    via = grid.via(name, x1, y1, VIA_REACH) or grid.via(name, x0, y0, VIA_REACH)
+                    if via is None:
+                        unmatched.append(f"{name} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                    else:
+                        via_currents[name, via] = via_currents.get((name, via), 0.0) + amperes
                 continue
-            if ratio > densities.get(key, (0,))[0]:
-                densities[key] = (ratio, net, x0, y0)
+
+            # Segments: off the special wiring a segment lies in the supply
+            # pins of an instance. A block's pin is a plain strip and is
+            # judged at its width. Inside a cell the solver joins the pin's
+            # shapes by edges that are no wires, so these are counted and
+            # left out.
+            if limits.get(layer0) is None:
+                raise CheckError(f"{layer0} has no DC current limit")
+            width = grid.width(layer0, x0, y0, x1, y1)
+            if width == 0:
+                first = pins.holding(layer0, x0, y0)
+                second = pins.holding(layer1, x1, y1)
+                shared = [box for box, block in first if block and (box, block) in second]
+                if shared:
+                    width = max(min(box[2] - box[0], box[3] - box[1]) for box in shared)
+                elif first and second and not any(block for _, block in first + second):
+                    in_cells += 1
+                    in_cells_current = max(in_cells_current, amperes)
+                    continue
+                else:
+                    unmatched.append(f"{layer0} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+                    continue
+            ratio = amperes * 1e3 / width / (DENSITY_SHARE * limits[layer0])
+            raster.line(x0, y0, x1, y1, ratio)
+            if ratio > densities.get(layer0, (0,))[0]:
+                densities[layer0] = (ratio, net, x0, y0)
             if ratio > 1:
-                failures.append(f"current {net} {key}: {ratio * 100:.0f}% of the allowed density "
+                failures.append(f"current {net} {layer0}: {ratio * 100:.0f}% of the allowed density "
                                 f"at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+
+        for (name, via), amperes in via_currents.items():
+            via_x, via_y, cuts = via
+            ratio = amperes * 1e3 / cuts / (DENSITY_SHARE * limits[name])
+            raster.mark(via_x, via_y, ratio)
+            if ratio > densities.get(name, (0,))[0]:
+                densities[name] = (ratio, net, via_x, via_y)
+            if ratio > 1:
+                failures.append(f"current {net} {name}: {ratio * 100:.0f}% of the allowed current "
+                                f"a cut at ({via_x:g}, {via_y:g}), {cuts} cuts")
+        if in_cells:
+            notes.append(f"{net}: {in_cells} solver edges inside cells' supply pins not judged, "
+                         f"largest current {in_cells_current * 1e3:.3f} mA at 1.25 times peak")
         if unmatched:
             failures.append(f"geometry {net}: {len(unmatched)} segments or vias not found in "
-                            f"{def_file}, first {unmatched[0]}")
+                            f"{def_file} or in supply pins, first {unmatched[0]}")
         write_png(os.path.join(args.maps, f"{net}_current.png"), raster.pixels,
                   raster.width, raster.height,
                   f"{args.level} {net} current against 70% of the DC limit; {run}")

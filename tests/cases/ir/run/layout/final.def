@@ -8,6 +8,8 @@ VIAS 2 ;
     - via4_5_case_2_4 + VIARULE via4Array + CUTSIZE 190 190  + LAYERS Metal4 Via4 Metal5  + CUTSPACING 290 290  + ENCLOSURE 195 285 50 285  + ROWCOL 2 4  ;
     - via4_5_case_4_4 + VIARULE via4Array + CUTSIZE 190 190  + LAYERS Metal4 Via4 Metal5  + CUTSPACING 290 290  + ENCLOSURE 195 285 50 285  + ROWCOL 4 4  ;
 END VIAS
+COMPONENTS 0 ;
+END COMPONENTS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED Metal4 2000 + SHAPE STRIPE ( 0 10000 ) ( 100000 10000 )
