@@ -95,8 +95,9 @@ $(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 # Checks
 # ------------------------------------------------------------------------------
 
-# Equivalence of the flow's last netlist with the RTL
-EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(BUILD)/placed.v))
+# Equivalence of the flow's last netlist with the RTL, in stage order
+FLOW_NETLISTS := $(foreach stage,placed cts routed final,$(wildcard $(BUILD)/$(stage).v))
+EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(FLOW_NETLISTS))
 
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST) | $(LOGS)
