@@ -129,6 +129,9 @@ def main():
     else:
         if not args.top_spef or not args.link_spef:
             raise CheckError("give --top-spef and --link-spef, or --estimate")
+        for level, pattern in (("dfr_top", args.top_spef), ("dfr_link", args.link_spef)):
+            if "%" not in pattern:
+                notes.append(f"{pattern} serves both corners")
         for corner in CORNERS:
             name = corner_name(corner)
             for level, pattern in (("dfr_top", args.top_spef), ("dfr_link", args.link_spef)):
