@@ -8,10 +8,6 @@ create_clock -name tck -period 40.000 -waveform {0.000 20.000} [get_ports tck]
 set_clock_uncertainty -setup 0.230 [get_clocks tck]
 set_clock_uncertainty -hold  0.050 [get_clocks tck]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
