@@ -94,7 +94,8 @@
   "spec": "doc/interface.rst",
   "model": "model/aligner.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dfr_link"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
