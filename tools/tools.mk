@@ -13,6 +13,9 @@ SYNTH  = gatesyn tools/synth.tcl
 SIM    = poppy sim
 EQUIV  = tools/equiv.sh
 
+# Options of the router's own, sourced by the flow's steps by name
+PNR_HOOKS = tools/hooks
+
 # ------------------------------------------------------------------------------
 # PDK views
 # ------------------------------------------------------------------------------
@@ -51,4 +54,4 @@ SYNTH_DONT_USE := $(DONT_USE) sg13g2_dlygate4sd* sg13g2_sdf*
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_GDS SRAM_GDS CELL_VERILOG SRAM_VERILOG
 export LIB_SLOW LIB_TYP LIB_FAST SRAM_LIB_SLOW SRAM_LIB_TYP SRAM_LIB_FAST
-export DONT_USE SYNTH_DONT_USE
+export DONT_USE SYNTH_DONT_USE PNR_HOOKS
