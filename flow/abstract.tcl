@@ -3,7 +3,7 @@
 # Partition LEF and timing view of one corner
 # ============================================================================
 
-set previous_stage placed
+set previous_stage final
 source flow/load.tcl
 
 # ----------------------------------------------------------------------------
@@ -15,10 +15,18 @@ source flow/load.tcl
 # at 0: with it free, the reset bypass would put the whole reset tree into
 # the rst_n arc (a setup time of 5 ns), which no mode of the top times.
 set ::port_drivers 0
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en bist_run}]
 
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Routed wires
+# ----------------------------------------------------------------------------
+# The view carries the partition's own clock tree, so the top's tree is
+# balanced against the latency of the routed partition.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views

@@ -97,6 +97,17 @@ proc place_edge_pins {ports edge start end layer} {
 }
 
 # ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+# Options that only the router knows stay in its own folder (PNR_HOOKS), one
+# file a step. A step runs without them when the folder has no such file.
+proc source_hook {name} {
+    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 proc save_stage {name} {

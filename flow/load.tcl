@@ -39,6 +39,9 @@ if {$level eq "dfr_top"} {
 if {[info exists previous_stage]} {
     read_db $build/$previous_stage.odb
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    if {[info exists clock_trunk_layers]} {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+    }
 }
 
 # ----------------------------------------------------------------------------

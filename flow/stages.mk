@@ -11,12 +11,18 @@ FLOW_SETTINGS := flow/load.tcl flow/common.tcl flow/$(LEVEL)/settings.tcl
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
 
 .PHONY: floorplan scan pdn place abstract picture check-floorplan
+.PHONY: cts route finish gds final-picture
 
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/placed.odb
 picture:   $(BUILD)/placed.png
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/routed.odb
+finish:    $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
+final-picture: $(BUILD)/final.png
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
@@ -72,6 +78,57 @@ $(BUILD)/placed.png: $(call hashed,flow/picture.tcl $(BUILD)/placed.odb) | $(LOG
 	    > $(LOGS)/picture.log 2>&1 || $(fail) $(LOGS)/picture.log
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ------------------------------------------------------------------------------
+
+TIMING_SETTINGS := flow/scenes.tcl $(SDC_FILES)
+
+$(BUILD)/cts.odb: $(call hashed,flow/cts.tcl flow/$(LEVEL)/clock_tree.tcl $(FLOW_SETTINGS) \
+                  $(TIMING_SETTINGS) $(wildcard $(PNR_HOOKS)/clock_tree.tcl) \
+                  $(BUILD)/placed.odb) | $(LOGS)
+	@echo "[$(LEVEL)] clock tree"
+	@$(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || $(fail) $(LOGS)/cts.log
+	@grep -h "^worst slack\|^tns" $(LOGS)/cts.log
+
+$(BUILD)/routed.odb: $(call hashed,flow/route.tcl $(FLOW_SETTINGS) $(TIMING_SETTINGS) \
+                     $(BUILD)/cts.odb) | $(LOGS)
+	@echo "[$(LEVEL)] routing"
+	@$(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || $(fail) $(LOGS)/route.log
+	@grep -h "^worst slack\|^tns" $(LOGS)/route.log | tail -n 4
+
+$(BUILD)/final.odb: $(call hashed,flow/finish.tcl $(FLOW_SETTINGS) $(TIMING_SETTINGS) \
+                    $(BUILD)/routed.odb) | $(LOGS)
+	@echo "[$(LEVEL)] fill and final views"
+	@$(PNR) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || $(fail) $(LOGS)/finish.log
+	@grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/finish.log
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The layer map of the kit's flow platform, used where it lies
+LAYER_MAP ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/sg13g2.map
+
+GDS_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+GDS_LAYOUTS := $(CELL_GDS) $(SRAM_GDS)
+ifeq ($(LEVEL),dfr_top)
+GDS_LEFS    += $(LINK_LEF)
+GDS_LAYOUTS += $(dir $(LINK_LEF))final.gds
+endif
+
+$(BUILD)/final.gds: $(call hashed,flow/gds.py $(BUILD)/final.odb $(GDS_LAYOUTS) $(GDS_LEFS)) | $(LOGS)
+	@echo "[$(LEVEL)] GDS"
+	@python3 flow/gds.py --def $(BUILD)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --layouts ,$(GDS_LAYOUTS)) \
+	    > $(LOGS)/gds.log 2>&1 || $(fail) $(LOGS)/gds.log
+	@tail -n 1 $(LOGS)/gds.log
+
+$(BUILD)/final.png: $(call hashed,flow/picture.tcl $(BUILD)/final.odb) | $(LOGS)
+	@echo "[$(LEVEL)] final picture"
+	@PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl \
+	    > $(LOGS)/final_picture.log 2>&1 || $(fail) $(LOGS)/final_picture.log
+
+# ------------------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------------------
 
@@ -79,7 +136,7 @@ $(BUILD)/placed.png: $(call hashed,flow/picture.tcl $(BUILD)/placed.odb) | $(LOG
 # corner's clock-to-output.
 ifeq ($(LEVEL),dfr_link)
 $(LINK_VIEWS) &: $(call hashed,flow/abstract.tcl $(FLOW_SETTINGS) $(SDC_FILES) \
-                 $(BUILD)/placed.odb) | $(LOGS)
+                 $(BUILD)/final.odb) | $(LOGS)
 	@echo "[$(LEVEL)] abstract and timing views"
 	@for corner in slow typ fast; do \
 	    CORNER=$$corner $(PNR) flow/abstract.tcl > $(LOGS)/abstract_$$corner.log 2>&1 \

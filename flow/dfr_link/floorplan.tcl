@@ -23,6 +23,24 @@ foreach {path orient} $sram_strips band [list $lane_band $deskew_band $decoder_b
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # ----------------------------------------------------------------------------
+# Band mouths
+# ----------------------------------------------------------------------------
+# Every wire between a band and the logic column turns round a west corner
+# of an SRAM strip, and the column's own north-south wires pass the same
+# corners. Cells there are held to a partial density, so that their pins
+# leave room for those wires.
+set corner_y $core_y0
+foreach band [list $lane_band $deskew_band $decoder_band $codeword_band] {
+    set corner_y [expr {$corner_y + $band}]
+    foreach y [list $corner_y [expr {$corner_y + $sram_height}]] {
+        create_blockage -max_density $mouth_density -region [list \
+            [expr {$sram_x - $sram_halo - $mouth_width}] [expr {$y - $mouth_height / 2}] \
+            [expr {$sram_x + $mouth_width}] [expr {$y + $mouth_height / 2}]]
+    }
+    set corner_y [expr {$corner_y + $sram_height}]
+}
+
+# ----------------------------------------------------------------------------
 # East margin
 # ----------------------------------------------------------------------------
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -25,6 +25,9 @@ set lane_band           50.0
 set deskew_band         110.0
 set decoder_band        370.0
 set codeword_band       270.0
+set mouth_width         60.0
+set mouth_height        100.0
+set mouth_density       40
 set sram_strips {
     u_deskew/u_ram0         MX
     u_deskew/u_ram1         R0
@@ -89,4 +92,28 @@ set place_density       0.62
 set place_options       {-timing_driven}
 set mode_ports          {scan_en test_mode}
 set growth_after_place  0.10
-set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global-route capacity held back a layer. With more held back, the corners
+# of the SRAM strips overflowed the global route while detailed routing
+# still found free tracks there.
+set route_adjustments   {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on the tree too, so no leaf cluster is
+# larger. Hold into the SRAMs needs 0.1 ns in hand at the fast corner.
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer   sg13g2_buf_16
+set clock_cluster_size  8
+set clock_max_skew      0.300
+set timing_modes        {func shift bist}
+set setup_margin        0.050
+set hold_margin         0.100
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set route_iterations    64
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
