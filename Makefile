@@ -111,14 +111,14 @@ EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/placed.def) $(SYNTH_NETLIST))
 .PHONY: early
 early: $(SYNTH_NETLIST) | $(LOGS)
 	@echo "[$(LEVEL)] early sign-off on $(EARLY_INPUT)"
-	@signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) > $(LOGS)/early.log 2>&1 || $(fail) $(LOGS)/early.log
+	@signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(EARLY_INPUT) > $(LOGS)/early.log 2>&1 || $(fail) $(LOGS)/early.log
 	@tail -n 1 $(LOGS)/early.log
 
 # Sign-off groups that need only the sources
 .PHONY: front
 front: | $(LOGS)
 	@echo "[$(LEVEL)] sign-off: lock, design, bench"
-	@signoff run signoff/$(LEVEL).toml --only lock,design,bench > $(LOGS)/front.log 2>&1 || $(fail) $(LOGS)/front.log
+	@signoff run -j $(THREADS) signoff/$(LEVEL).toml --only lock,design,bench > $(LOGS)/front.log 2>&1 || $(fail) $(LOGS)/front.log
 	@tail -n 1 $(LOGS)/front.log
 
 # ------------------------------------------------------------------------------
