@@ -39,3 +39,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["lane*"]
+input_ns = [-0.4, 3.5]
+
+[[timing.port]]
+name     = ["frame_ready", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "link_id", "scan_in"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["rst_done", "frame_data", "frame_valid", "frame_event", "frame_error", "link_fault", "cfg_ack", "cfg_rdata", "bist_done", "bist_fail", "scan_out"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10

@@ -59,3 +59,38 @@ sources.VDD = [["TopMetal2", 5.0, 540.24], ["TopMetal2", 5.0, 1100.24],
 sources.VSS = [["TopMetal2", 5.0, 560.24], ["TopMetal2", 5.0, 1120.24],
                ["TopMetal2", 5828.44, 560.24], ["TopMetal2", 5828.44, 1120.24],
                ["TopMetal2", 2916.72, 1600.24]]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's limits (test pins, shift mode)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["tms", "tdi", "trst_n"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["tdo"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name     = ["scan_in"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = ["lane*", "tx_event", "s_axi_*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["sample_*", "s_axi_*", "irq"]
+modes     = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
