@@ -90,6 +90,7 @@ $(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 # ------------------------------------------------------------------------------
 
 -include flow/stages.mk
+-include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -116,9 +117,11 @@ early: $(SYNTH_NETLIST) | $(LOGS)
 
 # Sign-off groups that need only the sources
 .PHONY: front
+FRONT_CHECKS ?= lock,design,bench,mutants
+
 front: | $(LOGS)
-	@echo "[$(LEVEL)] sign-off: lock, design, bench"
-	@signoff run -j $(THREADS) signoff/$(LEVEL).toml --only lock,design,bench > $(LOGS)/front.log 2>&1 || $(fail) $(LOGS)/front.log
+	@echo "[$(LEVEL)] sign-off: $(FRONT_CHECKS)"
+	@signoff run -j $(THREADS) signoff/$(LEVEL).toml --only $(FRONT_CHECKS) --out build/signoff/$(LEVEL).front > $(LOGS)/front.log 2>&1 || $(fail) $(LOGS)/front.log
 	@tail -n 1 $(LOGS)/front.log
 
 # ------------------------------------------------------------------------------
