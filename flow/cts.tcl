@@ -9,6 +9,13 @@ source flow/scenes.tcl
 set_dont_use $::env(DONT_USE)
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer before any logic, so that the
+# level's timing does not hang on the wire outside it.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -12,6 +12,10 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+if {[file exists flow/$level/antennas.tcl]} {
+    source flow/$level/antennas.tcl
+}
+
 # No -allow_congestion: a route that ends with overflow stops the stage.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

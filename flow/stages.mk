@@ -156,3 +156,49 @@ check-floorplan: $(BUILD)/placed.odb
 	@python3 scripts/check_floorplan.py --expect-failure orientation \
 	    --level dfr_link --def tests/cases/floorplan/flipped_sram.def \
 	    --settings tests/cases/floorplan/flipped_sram.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode,
+# of both levels, in build/handoff/<level>. The partition hands off the LEF
+# and Liberty that the top was built with.
+HANDOFF        := build/handoff/$(LEVEL)
+HANDOFF_SPEF   := $(foreach corner,slow typ fast,$(HANDOFF)/$(LEVEL)_$(corner).spef)
+HANDOFF_LIBS   := $(foreach corner,slow typ fast,$(HANDOFF)/$(LEVEL)_$(corner).lib)
+HANDOFF_SDC    := $(foreach mode,func shift bist,$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+HANDOFF_VIEWS  := $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/$(LEVEL).v
+ifeq ($(LEVEL),dfr_top)
+HANDOFF_VIEWS  += $(HANDOFF_LIBS) $(HANDOFF)/$(LEVEL).lef
+endif
+
+.PHONY: handoff handoff-level
+handoff:
+	@$(MAKE) --no-print-directory LEVEL=dfr_link handoff-level
+	@$(MAKE) --no-print-directory LEVEL=dfr_top handoff-level
+
+handoff-level: $(HANDOFF)/$(LEVEL).gds $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF)/$(LEVEL).lef
+
+$(HANDOFF)/$(LEVEL).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+ifeq ($(LEVEL),dfr_link)
+$(HANDOFF)/$(LEVEL).lef: $(LINK_LEF)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/$(LEVEL)_%.lib: $(BUILD)/$(LEVEL)_%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+endif
+
+# One corner a session, as for the partition's own views
+$(HANDOFF_VIEWS) &: $(call hashed,flow/handoff.tcl flow/spef_scale.py $(FLOW_SETTINGS) \
+                    $(SDC_FILES) $(BUILD)/final.odb) | $(LOGS)
+	@echo "[$(LEVEL)] hand-off views"
+	@for corner in slow typ fast; do \
+	    CORNER=$$corner HANDOFF=$(HANDOFF) $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	        || { $(fail) $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done

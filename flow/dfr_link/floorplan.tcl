@@ -23,21 +23,20 @@ foreach {path orient} $sram_strips band [list $lane_band $deskew_band $decoder_b
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # ----------------------------------------------------------------------------
-# Band mouths
+# Strip sides
 # ----------------------------------------------------------------------------
 # Every wire between a band and the logic column turns round a west corner
-# of an SRAM strip, and the column's own north-south wires pass the same
-# corners. Cells there are held to a partial density, so that their pins
+# of an SRAM strip, and the column's own north-south wires pass along the
+# strips' west sides. Cells beside each strip, from below its south corner to
+# above its north corner, are held to a partial density so that their pins
 # leave room for those wires.
-set corner_y $core_y0
+set strip_y $core_y0
 foreach band [list $lane_band $deskew_band $decoder_band $codeword_band] {
-    set corner_y [expr {$corner_y + $band}]
-    foreach y [list $corner_y [expr {$corner_y + $sram_height}]] {
-        create_blockage -max_density $mouth_density -region [list \
-            [expr {$sram_x - $sram_halo - $mouth_width}] [expr {$y - $mouth_height / 2}] \
-            [expr {$sram_x + $mouth_width}] [expr {$y + $mouth_height / 2}]]
-    }
-    set corner_y [expr {$corner_y + $sram_height}]
+    set strip_y [expr {$strip_y + $band}]
+    create_blockage -max_density $strip_side_density -region [list \
+        [expr {$sram_x - $sram_halo - $strip_side_width}] [expr {$strip_y - $strip_side_reach}] \
+        [expr {$sram_x + $strip_side_width}] [expr {$strip_y + $sram_height + $strip_side_reach}]]
+    set strip_y [expr {$strip_y + $sram_height}]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,9 +25,9 @@ set lane_band           50.0
 set deskew_band         110.0
 set decoder_band        370.0
 set codeword_band       270.0
-set mouth_width         60.0
-set mouth_height        100.0
-set mouth_density       40
+set strip_side_width    60.0
+set strip_side_reach    50.0
+set strip_side_density  40
 set sram_strips {
     u_deskew/u_ram0         MX
     u_deskew/u_ram1         R0
@@ -95,7 +95,7 @@ set growth_after_place  0.10
 # Global-route capacity held back a layer. With more held back, the corners
 # of the SRAM strips overflowed the global route while detailed routing
 # still found free tracks there.
-set route_adjustments   {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
