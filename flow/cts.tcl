@@ -12,8 +12,17 @@ set_dont_use $::env(DONT_USE)
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every port that switches meets a buffer before any logic, so that the
-# level's timing does not hang on the wire outside it.
+# level's timing does not hang on the wire outside it. Ports that the
+# settings name keep their nets as they are.
+set kept_nets {}
+if {[llength $unbuffered_ports] > 0} {
+    set kept_nets [get_nets -of_objects [get_ports $unbuffered_ports]]
+    set_dont_touch $kept_nets
+}
 buffer_ports -inputs -outputs
+if {[llength $kept_nets] > 0} {
+    unset_dont_touch $kept_nets
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -5,9 +5,28 @@
 # ============================================================================
 
 import argparse
+import os
+import re
 import sys
 
 import klayout.db as db
+
+
+def merge_copies(layout):
+    copies = {}
+    for cell in layout.each_cell():
+        match = re.fullmatch(r"(.+)\$\d+", cell.name)
+        if match and layout.has_cell(match.group(1)):
+            original = layout.cell(match.group(1))
+            if cell.bbox() != original.bbox():
+                sys.exit(f"{cell.name} differs from {original.name}")
+            copies[cell.cell_index()] = original.cell_index()
+    for cell in layout.each_cell():
+        for instance in cell.each_inst():
+            if instance.cell_index in copies:
+                instance.cell_index = copies[instance.cell_index]
+    for index in copies:
+        layout.delete_cell(index)
 
 
 def main():
@@ -23,8 +42,10 @@ def main():
     # Reader settings
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.map_file = args.map
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, so every path
+    # is made absolute first.
+    config.map_file = os.path.abspath(args.map)
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
@@ -34,10 +55,16 @@ def main():
 
     # Every LEF macro is taken from its GDS (FOREIGN), never drawn from LEF.
     config.macro_resolution_mode = 2
-    config.macro_layout_files = args.layouts
+    config.macro_layout_files = [os.path.abspath(path) for path in args.layouts]
 
     layout = db.Layout()
     layout.read(args.def_file, options)
+
+    # A hardened partition's GDS holds its own copy of the kit's cells, which
+    # the reader keeps apart under a suffix (sg13g2_inv_1$1). Each copy is
+    # merged back into the cell of the same name, so that every instance
+    # refers to one layout of each kit cell.
+    merge_copies(layout)
 
     # A placed cell without a layout would reach the decks as an empty box.
     # Only cells placed by the DEF are checked, because the SRAM's own layout

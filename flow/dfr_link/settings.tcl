@@ -102,6 +102,7 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on the tree too, so no leaf cluster is
 # larger. Hold into the SRAMs needs 0.1 ns in hand at the fast corner.
+set unbuffered_ports    {}
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
 set clock_cluster_size  8

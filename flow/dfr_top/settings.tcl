@@ -18,6 +18,7 @@ set east_channel        10.08
 set band_height         181.44
 set min_routing_layer   Metal2
 set max_routing_layer   TopMetal1
+set clock_trunk_layers  Metal4-TopMetal1
 
 set partitions          {u_link0 u_link1 u_link2 u_link3}
 set partition_halo      5.0
@@ -89,3 +90,39 @@ set place_options       {-timing_driven}
 set mode_ports          {scan_en}
 set growth_after_place  0.10
 set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The trunk and the band tree are built by script from sg13g2_buf_16
+# repeaters, one every tree_step um. The trunk runs up the west channel at
+# trunk_x, the band tree at tree_height above the partitions' north edge.
+# The AXI clock's trunk runs axi_offset um east of the core trunk.
+set tree_buffer_cell    sg13g2_buf_16
+set tree_step           1000.0
+set trunk_x             45.0
+set axi_offset          10.0
+set tree_height         15.0
+set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set axi_delay_cell      sg13g2_dlygate4sd3_1
+set axi_delay_limit     12
+
+# Lane ports stand under their partition pins with no row between, and the
+# partition buffers its lane inputs itself, so they keep a plain wire.
+set unbuffered_ports    {lane*}
+
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer   sg13g2_buf_16
+set clock_cluster_size  8
+set clock_max_skew      0.200
+set timing_modes        {func shift bist}
+set setup_margin        0.050
+set hold_margin         0.100
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set route_iterations    64
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

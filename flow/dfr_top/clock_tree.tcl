@@ -1,0 +1,186 @@
+# ============================================================================
+# flow/dfr_top/clock_tree.tcl
+# Core clock trunk, band tree and AXI clock trunk
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+# One repeater of the given cell, placed at a point and driven by a net.
+# Returns the net that it drives.
+proc tree_repeater {name cell net point} {
+    make_instance $name $cell
+    place_inst -name $name -location $point
+    make_net ${name}_net
+    connect_pin $net $name/A
+    connect_pin ${name}_net $name/X
+    set_dont_touch $name
+    return ${name}_net
+}
+
+# Repeaters spaced evenly along a straight run, the last one at its end.
+# Returns the net at the far end.
+proc repeater_run {name net from to} {
+    global tree_buffer_cell tree_step
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {max(1, int(ceil($length / $tree_step)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {double($step) / $count}]
+        set point [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        set net [tree_repeater ${name}_$step $tree_buffer_cell $net $point]
+    }
+    return $net
+}
+
+# Every pin on a clock port's net is a load, because the port drives it.
+proc port_loads {port} {
+    return [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+set link_pins {}
+foreach name $partitions {
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    lappend link_pins [list [microns [$box xCenter]] [microns [$box yMax]]]
+}
+set tree_y [expr {[lindex $link_pins 0 1] + $tree_height}]
+set pin_x  [lmap pin $link_pins {lindex $pin 0}]
+
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_y   [microns [$clock_pin yCenter]]
+set axi_pin   [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set axi_y     [microns [$axi_pin yCenter]]
+
+# ----------------------------------------------------------------------------
+# Core clock loads by branch
+# ----------------------------------------------------------------------------
+# Each load joins the branch of the partition below it, so that every slice
+# of the band shares its partition's branch. Loads west of link 0 or east of
+# link 3 take the outer branches.
+set core_loads [port_loads clk]
+foreach iterm $core_loads {
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Core trunk and band tree
+# ----------------------------------------------------------------------------
+# The trunk climbs the west channel and runs east in the band to the middle
+# of the four partition pins. From there a balanced tree of equal runs
+# (middle to pair, pair to pin) reaches one leaf repeater over each
+# partition pin.
+set root_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2.0}]
+set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
+set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
+
+# The port's own driver sees one repeater beside the pin, not the trunk.
+set net [[[$block findBTerm clk] getNet] getName]
+set net [tree_repeater clk_port $tree_buffer_cell $net [list $trunk_x $clock_y]]
+set net [repeater_run clk_trunk_up $net [list $trunk_x $clock_y] [list $trunk_x $tree_y]]
+set net [repeater_run clk_trunk_east $net [list $trunk_x $tree_y] [list $root_x $tree_y]]
+
+set leaf_nets {}
+foreach {side side_x pins} [list west $west_x [lrange $pin_x 0 1] east $east_x [lrange $pin_x 2 3]] {
+    set pair_net [repeater_run clk_band_$side $net [list $root_x $tree_y] [list $side_x $tree_y]]
+    foreach x $pins {
+        set link [llength $leaf_nets]
+        lappend leaf_nets [repeater_run clk_band_link$link $pair_net [list $side_x $tree_y] [list $x $tree_y]]
+    }
+}
+
+foreach iterm $core_loads {
+    set inst [$iterm getInst]
+    set x [microns [[$inst getBBox] xCenter]]
+    set branch 0
+    foreach edge [lrange $pin_x 0 2] next [lrange $pin_x 1 3] {
+        if {$x > ($edge + $next) / 2.0} {
+            incr branch
+        }
+    }
+    $iterm connect [$block findNet [lindex $leaf_nets $branch]]
+}
+
+# ----------------------------------------------------------------------------
+# AXI clock trunk
+# ----------------------------------------------------------------------------
+# The AXI registers stand at the west end of the band. The trunk follows the
+# core trunk up the channel, and a delay line at the port (below) brings
+# their latency to that of the core registers.
+set axi_loads [port_loads axi_clk]
+set axi_x 0.0
+foreach iterm $axi_loads {
+    set axi_x [expr {$axi_x + [microns [[[$iterm getInst] getBBox] xCenter]]}]
+    $iterm disconnect
+}
+set axi_x [expr {$axi_x / max(1, [llength $axi_loads])}]
+
+set axi_trunk_x [expr {$trunk_x + $axi_offset}]
+set axi_root [[[$block findBTerm axi_clk] getNet] getName]
+set net [tree_repeater axi_clk_port $tree_buffer_cell $axi_root [list $axi_trunk_x $axi_y]]
+set net [repeater_run axi_clk_trunk_up $net [list $axi_trunk_x $axi_y] [list $axi_trunk_x $tree_y]]
+set axi_leaf [repeater_run axi_clk_trunk_east $net [list $axi_trunk_x $tree_y] [list $axi_x $tree_y]]
+foreach iterm $axi_loads {
+    $iterm connect [$block findNet $axi_leaf]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+# The tree builder fills in below each leaf repeater. It balances the slice
+# registers against the partition's own clock tree, which the partition's
+# timing view gives as the pin's insertion delay. The TAP clock gets a tree
+# of its own.
+set tree_nets [concat $leaf_nets [list $axi_leaf [[[$block findBTerm tck] getNet] getName]]]
+
+# A net behind a clock gate gets a tree only when it is listed, and a listed
+# gated net is not balanced against the rest. The gated trees are therefore
+# built first, so that the leaf trees see the time behind each gate.
+set gated_nets {}
+foreach name $tree_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0} {
+            lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+
+foreach nets [list $gated_nets $tree_nets] {
+    set clock_tree_options [list \
+        -clk_nets             $nets \
+        -buf_list             $clock_buffers \
+        -root_buf             $clock_root_buffer \
+        -sink_clustering_size $clock_cluster_size]
+    source_hook clock_tree
+    clock_tree_synthesis {*}$clock_tree_options
+}
+
+# ----------------------------------------------------------------------------
+# AXI delay line
+# ----------------------------------------------------------------------------
+# Delay cells go in one at a time between the port and its first repeater
+# until the mean arrival at the AXI registers is within half a cell of the
+# core registers' mean, at the slow corner.
+set ::clock_tree_built 1
+set scene [lindex $timing_modes 0]_slow
+estimate_parasitics -placement
+set gap [expr {[mean_clock_arrival clk $scene] - [mean_clock_arrival axi_clk $scene]}]
+set step_delay $gap
+set delay_cells 0
+while {$gap > $step_delay / 2 && $delay_cells < $axi_delay_limit} {
+    incr delay_cells
+    insert_buffer -net $axi_root -buffer_cell $axi_delay_cell -location [list $axi_trunk_x $axi_y] \
+        -buffer_name axi_clk_delay_$delay_cells -net_name axi_clk_delay_$delay_cells
+    estimate_parasitics -placement
+    set next_gap [expr {[mean_clock_arrival clk $scene] - [mean_clock_arrival axi_clk $scene]}]
+    set step_delay [expr {$gap - $next_gap}]
+    set gap $next_gap
+}
+set_dont_touch [get_cells axi_clk_delay_*]
+puts [format "axi_clk delay line: %d cells, %.3f ns from the core clock's mean arrival" $delay_cells $gap]
