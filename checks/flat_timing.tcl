@@ -86,7 +86,13 @@ proc arrival_range {pins} {
 if {!$::clock_tree_built} {
     puts $results "clock ideal"
 } else {
-    set register_pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    # The SRAMs count for insertion only, as the tree's sinks are the registers
+    set register_pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] ref_name] ne $sram} {
+            lappend register_pins $pin
+        }
+    }
     set sram_pins {}
     foreach cell [get_cells -hierarchical -filter "ref_name == $sram"] {
         foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
@@ -98,9 +104,10 @@ if {!$::clock_tree_built} {
     # Insertion with the derates of the constraints
     puts $results [list insertion {*}[arrival_range [concat $register_pins $sram_pins]]]
 
-    # Skew over the registers, without derate
+    # Skew over the registers, without derate, and the SRAMs' arrivals beside it
     unset_timing_derate
     puts $results [list skew {*}[arrival_range $register_pins]]
+    puts $results [list srams {*}[arrival_range $sram_pins]]
 }
 
 close $results

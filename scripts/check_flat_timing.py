@@ -56,7 +56,7 @@ def read_results(path):
             results["ideal"] = True
         elif words[0] == "pins" and len(words) == 3:
             results["pins"] = (int(words[1]), int(words[2]))
-        elif words[0] in ("insertion", "skew") and len(words) == 6:
+        elif words[0] in ("insertion", "skew", "srams") and len(words) == 6:
             results[words[0]] = (int(words[1]), float(words[2]), words[3], float(words[4]), words[5])
         else:
             raise CheckError(f"{path}: unparsed line: {line}")
@@ -237,6 +237,11 @@ def main():
             failures.append(f"clock {corner}: skew {spread:.3f} ns over {SKEW_LIMIT} ns")
         elif spread > SKEW_BUDGET:
             notes.append(f"{corner}: skew {spread:.3f} ns is over the plan's {SKEW_BUDGET} ns")
+        if "srams" not in result:
+            raise CheckError(f"no SRAM clock arrival at the {corner} corner")
+        _, sram_earliest, _, sram_latest, _ = result["srams"]
+        notes.append(f"{corner}: SRAM clock pins {sram_earliest:.3f} to {sram_latest:.3f} ns, "
+                     f"registers {earliest:.3f} to {latest:.3f} ns, without derate")
 
     return finish("flat timing", failures, args.expect_failure, notes)
 
