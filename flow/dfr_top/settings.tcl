@@ -89,7 +89,10 @@ set place_density       0.60
 set place_options       {-timing_driven}
 set mode_ports          {scan_en}
 set growth_after_place  0.10
-set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global-route capacity held back a layer, as in the partition. At 0.65 and
+# 0.5 on Metal2 and Metal3 the band overflowed by 25 tracks beside the
+# partition pins, where detailed routing still found free tracks.
+set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
