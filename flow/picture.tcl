@@ -15,7 +15,13 @@ if {$::env(LEVEL) eq "dfr_top"} {
 read_def $build/$stage.def
 
 # Supply straps are left out so that the cells and macros show.
-save_image -width 1600 \
+set image $build/$stage.png
+set width 1600
+if {[info exists ::env(PICTURE_FILE)]} {
+    set image $::env(PICTURE_FILE)
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $build/$stage.png
+    $image

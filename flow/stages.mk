@@ -202,3 +202,16 @@ $(HANDOFF_VIEWS) &: $(call hashed,flow/handoff.tcl flow/spef_scale.py $(FLOW_SET
 	    CORNER=$$corner HANDOFF=$(HANDOFF) $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
 	        || { $(fail) $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# Layout picture for the documents
+# ------------------------------------------------------------------------------
+
+# doc/layout.png is made by this rule from the top's final DEF
+.PHONY: doc-picture
+doc-picture:
+	@$(MAKE) --no-print-directory LEVEL=dfr_top build/dfr_top/final.odb
+	@echo "[dfr_top] picture for doc/layout.png"
+	@PICTURE_STAGE=final PICTURE_FILE=doc/layout.png PICTURE_WIDTH=1200 LEVEL=dfr_top BUILD=build/dfr_top \
+	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > build/dfr_top/logs/doc_picture.log 2>&1 \
+	    || $(fail) build/dfr_top/logs/doc_picture.log
