@@ -17,7 +17,7 @@ if {$level eq "dfr_top"} {
     set link_width  [microns [$link getWidth]]
     set link_height [microns [$link getHeight]]
     set core_width  [expr {$west_channel + 4 * $link_width + 3 * $link_channel + $east_channel}]
-    set core_height [expr {$link_height + $band_height}]
+    set core_height [expr {$lane_strip + $link_height + $band_height}]
 }
 
 # Margins are whole sites and whole rows, so that rows and tracks start on

@@ -8,7 +8,8 @@
 # ----------------------------------------------------------------------------
 set link_x [expr {$core_x0 + $west_channel}]
 foreach name $partitions {
-    place_macro -macro_name $name -location [list $link_x $core_y0] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $link_x [expr {$core_y0 + $lane_strip}]] \
+        -orientation R0 -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     set link_x [expr {$link_x + $link_width + $link_channel}]
 }
@@ -47,7 +48,7 @@ foreach prefix $west_pins {
     }
     lappend west_ports {*}$ports
 }
-set band_y0 [expr {$core_y0 + $link_height}]
+set band_y0 [expr {$core_y0 + $lane_strip + $link_height}]
 place_edge_pins $west_ports west $band_y0 $core_y1 $pin_layer_west
 lappend taken {*}$west_ports
 

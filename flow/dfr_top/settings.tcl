@@ -15,7 +15,12 @@ set core_margin_y       30.24
 set west_channel        40.32
 set link_channel        20.16
 set east_channel        10.08
-set band_height         181.44
+set band_height         170.10
+# Three rows under the partitions, of which the partition halo leaves the
+# lowest, hold the lane port buffers straight under the lane pins that they
+# feed. The band gives up their height, so the die and the supply straps
+# stay where they were.
+set lane_strip          11.34
 set min_routing_layer   Metal2
 set max_routing_layer   TopMetal1
 set clock_trunk_layers  Metal4-TopMetal1
@@ -110,9 +115,7 @@ set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set axi_delay_cell      sg13g2_dlygate4sd3_1
 set axi_delay_limit     12
 
-# Lane ports stand under their partition pins with no row between, and the
-# partition buffers its lane inputs itself, so they keep a plain wire.
-set unbuffered_ports    {lane*}
+set unbuffered_ports    {}
 
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
