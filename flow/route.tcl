@@ -25,6 +25,9 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+if {[file exists flow/$level/clock_balance.tcl]} {
+    source flow/$level/clock_balance.tcl
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
