@@ -1,0 +1,15 @@
+name,figure,value
+dfr_link,bench_decode_latency_cycles,55
+dfr_link,cell_area_um2,657359
+dfr_link,core_area_um2,1.97492e+06
+dfr_link,die_area_um2,2.02255e+06
+dfr_link,excepted_endpoints,1534
+dfr_link,exceptions,11
+dfr_link,hold_slack_ns,0.069032
+dfr_link,max_delays_ns,7.5
+dfr_link,period_ns,7.5
+dfr_link,power_mw,70.9401
+dfr_link,setup_slack_ns,1.16812
+dfr_link,synth_cells,34841
+dfr_link,timed_endpoints,32732
+dfr_link,wire_length_um,2.45866e+06
