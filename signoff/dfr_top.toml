@@ -7,6 +7,10 @@ include  = "signoff/dfr_top.limits.toml"
 design   = "designs/dfr_top.json"
 patience = 3
 
+# axi_clk is clk divided by two outside the block, with its rising edges on
+# every other rising edge of clk, and the constraints time the two together
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/dfr_top/synth.v"
 def   = "build/dfr_top/final.def"
@@ -94,3 +98,38 @@ output_ns = [0.0, 3.8]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Structure and crossings
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offset inside a 32-bit register; the register map is word addressed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage"]
+reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_axi_reset.stage[1]", "u_bist_sync.stage[1]"]
+reason = "the synchronized AXI reset and the BIST request enter the core side only through synchronizers of their own, so that assertion too reaches the core after a clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slice0.bist_done_out", "u_slice0.bist_fail_out"]
+reason = "BIST status levels, held until bist_run falls, into the TAP's tck domain"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The top's main deck runs in full. Its extra rules are left out as at a
+# release of over 10,000 cells, because their run time follows the 9.7 mm2
+# die; the partition's own whole run passed them on the same partition GDS.
+[decks]
+extra_rules = false
