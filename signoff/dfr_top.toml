@@ -116,8 +116,8 @@ reason = "core reset pin, asserted asynchronously and released through its own s
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_axi_reset.stage[1]", "u_bist_sync.stage[1]"]
-reason = "the synchronized AXI reset and the BIST request enter the core side only through synchronizers of their own, so that assertion too reaches the core after a clk edge"
+from   = ["u_bist_sync.stage[1]"]
+reason = "the BIST request from the TAP, synchronized into clk, holds the data paths in reset through their own synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
