@@ -7,6 +7,7 @@
 import argparse
 import bisect
 import csv
+import datetime
 import json
 import os
 import re
@@ -421,15 +422,18 @@ class Raster:
 # ------------------------------------------------------------------------------
 
 def describe_run(folder):
-    """Names the sign-off run by its folder, verdict and layout hash."""
+    """Names the sign-off run by its folder, verdict, layout hash and the
+    time its report was written."""
     report = os.path.join(folder, "report.json")
     require_files(report)
     data = json.load(open(report))
     layout = next((f"{os.path.basename(path)} {digest[:12]}"
                    for path, digest in data.get("inputs", {}).items() if path.endswith(".def")),
                   "layout not listed")
+    written = datetime.datetime.fromtimestamp(os.path.getmtime(report), datetime.timezone.utc)
     return f"{os.path.relpath(os.path.abspath(folder), ROOT)} ({data.get('name', '?')}, " \
-           f"verdict {data.get('verdict', '?')}, {layout})", data
+           f"verdict {data.get('verdict', '?')}, {layout}, report written " \
+           f"{written:%Y-%m-%d %H:%M} UTC)", data
 
 
 def supply_voltage():
