@@ -593,3 +593,25 @@ the top. The scan ports take the same budgets in every mode.
 latency and without a hold check, because it asserts asynchronously and in
 test mode reaches the registers directly. ``scan_en``, ``test_mode`` and
 ``bist_run`` are constant in each mode and are set by case analysis.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at the commit that last changed rtl/ before the first
+whole sign-off runs (3fa8985). A later change of the RTL needs a reason
+from a sign-off report, a review finding or a failing test, and is made as
+an ECO. The outline of both levels is fixed with it. The following table
+gives each level's die as the 54% utilization of the partition gives it.
+
+===========  ===========  ===========  ============  ==========================
+Level        Width (um)   Height (um)  Area (mm2)    Basis
+===========  ===========  ===========  ============  ==========================
+dfr_link     1,415.52     1,428.84     2.023         54% of the core with the
+                                                     four SRAMs (52.8% final)
+dfr_top      5,833.44     1,670.76     9.746         four partitions, 20 um
+                                                     channels, 181 um band
+===========  ===========  ===========  ============  ==========================
+
+The partition's final utilization (52.8%) is that of the whole sign-off run
+of the partition recorded in runs/signoff.csv: 657,359 um2 of cells and
+385,067 um2 of SRAM in a core of 1,974,920 um2.
