@@ -129,14 +129,19 @@ front: | $(LOGS)
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
+# The top's bench and mutants take longest, so they run beside the
+# partition's chain and are waited for at the end.
 ci:
-	@$(MAKE) --no-print-directory LEVEL=dfr_link front
-	@$(MAKE) --no-print-directory LEVEL=dfr_top front
-	@$(MAKE) --no-print-directory LEVEL=dfr_link place
-	@$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/placed.v
-	@$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/placed.def
-	@$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v
-	@$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan
+	@mkdir -p build
+	@$(MAKE) --no-print-directory LEVEL=dfr_top front > build/ci-top-front.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory LEVEL=dfr_link front && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link place && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/placed.v && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/placed.def && \
+	$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan; \
+	chain=$$?; wait $$top; front=$$?; cat build/ci-top-front.log; \
+	test $$chain -eq 0 && test $$front -eq 0
 
 # ------------------------------------------------------------------------------
 # Housekeeping
