@@ -9,6 +9,7 @@ import bisect
 import csv
 import datetime
 import json
+import math
 import os
 import re
 import struct
@@ -31,10 +32,6 @@ DENSITY_SHARE = 0.70
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
-
-# Distance from a solver node within which its via is sought, um: half the
-# length of the largest via array over an SRAM pin, 4.4 um, and a margin
-VIA_REACH = 3.0
 
 # Half size of the window around a supply tap, um: the taps are 10 um long
 # on 10 um wide TopMetal2 straps.
@@ -95,15 +92,29 @@ def read_def_grid(path, nets):
     scale = float(units.group(1))
     area = tuple(int(value) / scale for value in die.groups())
 
+    # Each via: cut layer, cuts, and half its footprint in x and y
     vias = {}
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
     for entry in (section.group(1).split(";") if section else []):
         name = re.search(r"-\s+(\S+)", entry)
         layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
+        if not name or not layers:
+            continue
         rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", entry)
-        if name and layers:
-            cuts = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
-            vias[name.group(1)] = (layers.group(2), cuts)
+        rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+        size = re.search(r"\+ CUTSIZE (\d+) (\d+)", entry)
+        spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", entry)
+        enclosure = re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", entry)
+        if size and spacing and enclosure:
+            cut_x, cut_y = int(size.group(1)), int(size.group(2))
+            space_x, space_y = int(spacing.group(1)), int(spacing.group(2))
+            margin_x = max(int(enclosure.group(1)), int(enclosure.group(3)))
+            margin_y = max(int(enclosure.group(2)), int(enclosure.group(4)))
+            half_x = (columns * cut_x + (columns - 1) * space_x + 2 * margin_x) / 2 / scale
+            half_y = (rows * cut_y + (rows - 1) * space_y + 2 * margin_y) / 2 / scale
+        else:
+            half_x = half_y = 0.5
+        vias[name.group(1)] = (layers.group(2), rows * columns, half_x, half_y)
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if not section:
@@ -135,7 +146,8 @@ def read_def_grid(path, nets):
 
 
 def read_lef_vias(path):
-    """Cut layer and cut count of the technology LEF's fixed vias."""
+    """Cut layer and cut count of the technology LEF's fixed vias, which are
+    taken to reach half a micron from their centre."""
     vias = {}
     name = None
     layer = None
@@ -151,7 +163,7 @@ def read_lef_vias(path):
             vias[name][1] += 1
         elif name and words[:2] == ["END", name]:
             name = None
-    return {key: tuple(value) for key, value in vias.items() if value[0]}
+    return {key: (value[0], value[1], 0.5, 0.5) for key, value in vias.items() if value[0]}
 
 
 def read_lef_supply_pins(paths):
@@ -261,11 +273,14 @@ class Grid:
         for entries in self.lines.values():
             entries.sort()
         self.vias = {}
+        self.reach = 0.0
         for x, y, name in shapes["vias"]:
             if name not in vias:
                 raise CheckError(f"via {name} has no definition")
-            cut_layer, cuts = vias[name]
-            self.vias.setdefault(cut_layer, {}).setdefault((round(x), round(y)), []).append((x, y, cuts))
+            cut_layer, cuts, half_x, half_y = vias[name]
+            self.vias.setdefault(cut_layer, {}).setdefault((round(x), round(y)), []).append(
+                (x, y, cuts, half_x, half_y))
+            self.reach = max(self.reach, half_x, half_y)
 
     def width(self, layer, x0, y0, x1, y1):
         """Width of the widest wire whose body holds the whole segment, in
@@ -286,18 +301,24 @@ class Grid:
                     found = max(found, width)
         return found
 
-    def via(self, cut_layer, x, y, reach):
-        """The nearest via (x, y, cuts) on the cut layer within reach of a
-        node, or None."""
+    def via(self, cut_layer, x0, y0, x1, y1):
+        """The via (x, y, cuts) on the cut layer that lies between the two
+        nodes of a solver edge: the sum of the distances from the nodes to
+        its footprint is least and no longer than the edge. None if there
+        is no such via."""
+        length = math.hypot(x1 - x0, y1 - y0)
         best = None
         cells = self.vias.get(cut_layer, {})
-        span = int(reach) + 1
-        for column in range(round(x) - span, round(x) + span + 1):
-            for row in range(round(y) - span, round(y) + span + 1):
-                for entry in cells.get((column, row), ()):
-                    distance = max(abs(entry[0] - x), abs(entry[1] - y))
-                    if distance <= reach and (best is None or distance < best[0]):
-                        best = (distance, entry)
+        span = int(self.reach + length) + 1
+        center_x, center_y = round((x0 + x1) / 2), round((y0 + y1) / 2)
+        for column in range(center_x - span, center_x + span + 1):
+            for row in range(center_y - span, center_y + span + 1):
+                for via_x, via_y, cuts, half_x, half_y in cells.get((column, row), ()):
+                    distance = sum(math.hypot(max(0.0, abs(via_x - x) - half_x),
+                                              max(0.0, abs(via_y - y) - half_y))
+                                   for x, y in ((x0, y0), (x1, y1)))
+                    if distance <= length + self.tolerance and (best is None or distance < best[0]):
+                        best = (distance, (via_x, via_y, cuts))
         return best[1] if best else None
 
 
@@ -542,14 +563,14 @@ def main():
         for layer0, x0, y0, layer1, x1, y1, current in segments:
             amperes = abs(current) * PEAK_FACTOR
 
-            # Vias: the solver may join a via to the nearest node of a rail
-            # rather than to a node at the via, and splits an array into
-            # several edges. The via is sought from both ends, and the
-            # currents of its edges add up.
+            # Vias: the solver joins a via to the nearest nodes of the wires
+            # above and below, which may lie off the via, and splits an
+            # array into several edges. Each edge is given to the via that
+            # lies between its nodes, and the currents of its edges add up.
             if layer0 != layer1:
                 for cut_layer in cut_layers_between(layers, layer0, layer1):
                     name = cut_layer["name"]
-                    via = grid.via(name, x1, y1, VIA_REACH) or grid.via(name, x0, y0, VIA_REACH)
+                    via = grid.via(name, x0, y0, x1, y1)
                     if via is None:
                         unmatched.append(f"{name} ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
                     else:
