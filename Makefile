@@ -144,6 +144,22 @@ ci:
 	test $$chain -eq 0 && test $$front -eq 0
 
 # ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# Every level to GDS, then one whole sign-off run at a time and the own
+# checks; every step runs even when an earlier one fails.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=dfr_link gds abstract || status=1; \
+	signoff run -j $(THREADS) signoff/dfr_link.toml --out build/signoff/dfr_link || status=1; \
+	$(MAKE) --no-print-directory LEVEL=dfr_top gds || status=1; \
+	signoff run -j $(THREADS) signoff/dfr_top.toml --out build/signoff/dfr_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 
@@ -154,3 +170,4 @@ clean:
 help:
 	@echo "make synth|equiv|early|front [LEVEL=dfr_link|dfr_top] [THREADS=4]"
 	@echo "make ci    source checks, partition flow to global placement, equivalence, early sign-off"
+	@echo "make signoff    both levels to GDS, whole sign-off runs and own checks"
