@@ -1,0 +1,11 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area_um2
+001,2026-12-20,9294d5e,dfr_link,placed,1.185,0,,9,,1002656
+001,2026-12-20,cddf425,dfr_link,final,1.357,0,0.029,2,0,1041798
+001,2026-12-20,53e71cb,dfr_link,final,1.444,0,0.065,0,0,1042425
+004,2026-12-20,cddf425,dfr_link,signoff,1.230,0,0.046,,0,1041798
+004,2026-12-20,3498fe7,dfr_link,signoff,1.168,0,0.069,0,0,1042425
+003,2026-12-20,3498fe7,dfr_top,final,1.195,0,0.101,25,0,8596941
+003,2026-12-20,bb137c9,dfr_top,final,1.121,0,0.101,1,0,8595744
+003,2026-12-20,1a77cf0,dfr_top,final,0.842,0,0.086,0,0,8598039
+004,2026-12-20,1a77cf0,dfr_top,signoff-quick,0.640,0,0.106,0,,8598039
+002,2026-12-20,77b94fa,dfr_top,final,0.985,0,0.087,0,0,8594209
