@@ -24,9 +24,9 @@ figures come from its whole sign-off run on the layout of commit 3498fe7
 | Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off, dfr_link (3498fe7) |
 | Core clock, setup at slow corner with OCV | slack >= 0 | +1.168 ns partition, +0.640 ns top | sign-off (3498fe7; top quick run 1a77cf0) |
 | Hold, slow and fast | slack >= 0 | +0.069 ns partition, +0.106 ns top | sign-off (3498fe7; 1a77cf0) |
-| Flat timing across both levels, clk | slack >= 0 | setup +1.195 ns slow, hold +0.065 ns fast | own check, final netlists and SPEF (77b94fa) |
-| Clock insertion, port to any register or SRAM | 5.1 ns (plan 3.8) | 3.64 ns slow | own check, flat (77b94fa) |
-| Clock skew, any two registers | 0.8 ns (plan 0.5) | 0.52 ns slow | own check, flat (77b94fa) |
+| Flat timing across both levels, clk | slack >= 0 | setup +0.985 ns slow, hold +0.065 ns fast | own check, final netlists and SPEF (77b94fa) |
+| Clock insertion, port to any register or SRAM | 5.1 ns (plan 3.8) | 3.57 ns slow | own check, flat (77b94fa) |
+| Clock skew, any two registers | 0.8 ns (plan 0.5) | 0.37 ns slow | own check, flat (77b94fa) |
 | Port budgets: lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns | met against the mean clock arrival | met (sdc and slack checks pass) | sign-off (top whole run, 77b94fa) |
 | Partition utilization | 54% | 52.8% final, 54.4% projected at placement | sign-off figures; own check |
 | Channels between partitions | at most 40 um | 20 um | own floorplan check |
