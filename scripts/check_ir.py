@@ -678,6 +678,12 @@ def write_note(path, run, report, currents, drops, densities):
                   f"{DROP_SHARE['dfr_top'] * 1e3:.1f}") for net, drop in sorted(drops.items())]
     density_rows = [(layer, f"{densities[layer][0] * 100:.1f}", densities[layer][1])
                     for layer in densities]
+    over = [net for net, drop in sorted(drops.items()) if drop * PEAK_FACTOR > DROP_SHARE["dfr_top"]]
+    if over:
+        verdict = (f"The drop of {' and '.join(over)} exceeds the top's share, so the grid does not "
+                   "meet the drop budget in this run.")
+    else:
+        verdict = "The drop of both nets is within the top's share."
     power = report.get("figures", {}).get("power_mw")
     power_text = f", at a workload power of {power:.1f} mW" if isinstance(power, (int, float)) else ""
 
@@ -714,6 +720,7 @@ def write_note(path, run, report, currents, drops, densities):
             "the band's cells. It is compared with the top's share in the next table."),
         *rst_table(("Net", "Workload mV", "1.25 x peak mV", "Share mV"), drop_rows),
         "",
+        *paragraph(verdict),
         *paragraph(
             "The densest segment or via of each layer, as a share of 70% of the "
             "technology LEF's DC limit at 1.25 times peak, is given in the next table."),
