@@ -16,14 +16,15 @@ partition `dfr_link`, hardened once and placed four times, and the top
 The table below holds each target of the requirements against the newest
 measurement. "Sign-off" means the installed sign-off command; "own check"
 means one of the project's scripts (`make own-checks`). The partition
-figures come from its whole sign-off run on the layout of commit 3498fe7
-(recorded in runs/signoff.csv), the top's from the runs named in the row.
+figures come from its whole sign-off run on the layout of commit 3498fe7,
+the top's from its whole run on the layout of commit 77b94fa (both
+recorded in runs/signoff.csv), or from the runs named in the row.
 
 | Target | Limit | Measured | Source (commit) |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off, dfr_link (3498fe7) |
-| Core clock, setup at slow corner with OCV | slack >= 0 | +1.168 ns partition, +0.640 ns top | sign-off (3498fe7; top quick run 1a77cf0) |
-| Hold, slow and fast | slack >= 0 | +0.069 ns partition, +0.106 ns top | sign-off (3498fe7; 1a77cf0) |
+| Core clock, setup at slow corner with OCV | slack >= 0 | +1.168 ns partition, +0.549 ns top | sign-off whole runs (3498fe7; top 77b94fa) |
+| Hold, slow and fast | slack >= 0 | +0.069 ns partition, +0.106 ns top | sign-off whole runs (3498fe7; top 77b94fa) |
 | Flat timing across both levels, clk | slack >= 0 | setup +0.985 ns slow, hold +0.065 ns fast | own check, final netlists and SPEF (77b94fa) |
 | Clock insertion, port to any register or SRAM | 5.1 ns (plan 3.8) | 3.57 ns slow | own check, flat (77b94fa) |
 | Clock skew, any two registers | 0.8 ns (plan 0.5) | 0.37 ns slow | own check, flat (77b94fa) |
