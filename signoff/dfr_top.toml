@@ -123,13 +123,3 @@ reason = "the BIST request from the TAP, synchronized into clk, holds the data p
 scheme = "synchroniser"
 from   = ["u_slice0.bist_done_out", "u_slice0.bist_fail_out"]
 reason = "BIST status levels, held until bist_run falls, into the TAP's tck domain"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The top's main deck runs in full. Its extra rules are left out as at a
-# release of over 10,000 cells, because their run time follows the 9.7 mm2
-# die; the partition's own whole run passed them on the same partition GDS.
-[decks]
-extra_rules = false

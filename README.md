@@ -47,7 +47,7 @@ recorded in runs/signoff.csv), or from the runs named in the row.
 
 The design is **not signed off**. The partition `dfr_link` passes its whole
 sign-off (SIGNOFF PASS). The top `dfr_top` is routed, streamed to GDS and
-passes timing, electrical, LVS, gate-level simulation and coverage, but
+passes timing, electrical, DRC, LVS, gate-level simulation and coverage, but
 stays open on the items of signoff/pending:
 
 - static IR drop at the top, 1.33% against its share of 0.95%, worst in the
@@ -59,9 +59,8 @@ stays open on the items of signoff/pending:
   R2-2), which no script measures yet and which the measured insertion would
   miss by about 0.6 ns.
 
-The top's DRC runs the kit's main deck; its extra rules are left out as at a
-release of over 10,000 cells (signoff/dfr_top.toml), and the partition's
-GDS, which holds all logic outside the band, passed them in its own run.
+The top's whole run passed DRC with the kit's main and extra rules (84
+minutes) and LVS, on the GDS with the four partitions merged.
 
 The RTL is frozen (doc/plan.rst, section 14). The cell count is twice the
 requirements' estimate: the reformulated Berlekamp-Massey array alone is
