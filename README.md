@@ -33,7 +33,7 @@ recorded in runs/signoff.csv), or from the runs named in the row.
 | Channels between partitions | at most 40 um | 20 um | own floorplan check |
 | Static IR drop, partition share | 0.6% | 0.11% | sign-off (3498fe7) |
 | Static IR drop, top share | 0.95% | **1.33%** at u_link2 (open) | sign-off (top whole run, 77b94fa) |
-| Current density at 1.25 x peak | under 70% of the LEF DC limit | partition: worst 26.5% of it (Metal1); top: open | own check (3498fe7) |
+| Current density at 1.25 x peak | under 70% of the LEF DC limit | worst segment at 26.5% (partition, Metal1) and 76% (top, TopMetal2) of the allowed 70% | own check (3498fe7; top 77b94fa) |
 | Decode latency, last symbol to first frame | 64 cycles (plan 56) | 55 cycles | sign-off bench figure |
 | Sample set rate | at most 3.33 cycles a set | 3.308 | sign-off bench figure |
 | Memory BIST, final netlist | pass | done 1111, fail 0000 | own check (77b94fa) |
@@ -53,8 +53,8 @@ stays open on the items of signoff/pending:
 - static IR drop at the top, 1.33% against its share of 0.95%, worst in the
   middle partitions, which are farthest from the side taps;
 - the top bench catches 24 of 30 drawn mutants against 26;
-- the top's own IR and current-density check, which needs the top's whole
-  sign-off report;
+- the own IR check of the top, 20.5 mV at 1.25 times peak against the top's
+  14.6 mV share (tap currents in doc/grid_note.rst);
 - the sample bus's output budget counted from the clock port (second review,
   R2-2), which no script measures yet and which the measured insertion would
   miss by about 0.6 ns.
