@@ -62,10 +62,15 @@ The skew figure includes the 5% derates on both sides of a 3.5 ns tree; the
 plan's budget counts spread without derate. The partitions' pins are 1.8 ns
 before the top registers, which is the partitions' own tree.
 
+After the AXI line was sized again on global routes (commit 77b94fa, 4
+cells) the whole sign-off run gave a clock latency of 3.55 ns and a clock
+skew of 0.23 ns (run 004).
+
 4. Not checked
 ==============
 
-Flat timing across both levels was not run; the top's checks count only
-its own registers and time the partitions by their Liberty views. The
-figures after the AXI line was sized again on global routes are those of
-run 004.
+Flat timing across both levels was not run here; the top's checks count
+only its own registers and time the partitions by their Liberty views. The
+sample registers are clocked with the rest of the band, 3.0 to 3.4 ns after
+the port, which leaves the sample bus's output budget counted from the
+port edge open (listed in signoff/pending).

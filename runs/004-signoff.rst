@@ -51,3 +51,43 @@ A quick run (``--only slack,electrical,clocks``) on the top of commit
 clock latency 4.13 ns, clock skew 0.73 ns, clock pin slew 60 ps. The run
 before it, with the lane ports left without buffers, failed electrical on
 the 256 lane ports (run 003).
+
+The whole run on the top of commit 77b94fa (``--record``, configuration of
+that time) ended in SIGNOFF FAIL with 25 checks passed (excerpt in
+``signoff/reports/dfr_top-summary.txt``). Every layout check passed: timing,
+clocks, electrical, routing, antenna, grid, DRC with the extra rules, LVS
+and the levels check against the partition's passing run. Five checks
+failed, none of them on the layout's own work:
+
+===========  ===========================================================  ================================
+Check        Failure                                                      Owner of the cause
+===========  ===========================================================  ================================
+structure    s_axi_araddr[1:0] and s_axi_awaddr[1:0] unread, not listed   configuration (listed later)
+crossings    210 crossings without a ``[[crossing]]`` entry                configuration (listed later)
+gatesim      every test from seed 2: a_block_spacing in the partition's   not found here; the partition's
+             deskew lane (synthesized and final netlists alike)           own gatesim passes
+mutants      24 of 30 caught (80%, bar 85%)                               top bench
+ir           1.33% (15.9 mV) at u_link2, share 0.95%                      top grid
+===========  ===========================================================  ================================
+
+The next table compares the top's quick run before the AXI delay line was
+sized again on global routes with the whole run after it, slow corner.
+
+==================================  ==========  =========
+Figure                              1a77cf0     77b94fa
+==================================  ==========  =========
+Setup slack (worst mode, corner)    +0.640 ns   +0.549 ns
+Hold slack (worst mode, corner)     +0.106 ns   +0.106 ns
+Clock latency (sign-off figure)     4.13 ns     3.55 ns
+Clock skew (sign-off figure)        0.73 ns     0.23 ns
+Port skew                           not read    0.12 ns
+Clock pin slew, typical             60 ps       57 ps
+DRC markers                         not run     0
+==================================  ==========  =========
+
+3. Not checked
+==============
+
+Flat timing across both levels is not part of either run; the top times
+the partitions by their Liberty views. Density rules were not run at either
+level, and no metal fill was added.
