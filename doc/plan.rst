@@ -609,7 +609,7 @@ Level        Width (um)   Height (um)  Area (mm2)    Basis
 dfr_link     1,415.52     1,428.84     2.023         54% of the core with the
                                                      four SRAMs (52.8% final)
 dfr_top      5,833.44     1,670.76     9.746         four partitions, 20 um
-                                                     channels, 181 um band
+                                                     channels, 170 um band
 ===========  ===========  ===========  ============  ==========================
 
 The partition's final utilization (52.8%) is that of the whole sign-off run
