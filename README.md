@@ -22,7 +22,7 @@ recorded in runs/signoff.csv), or from the runs named in the row.
 
 | Target | Limit | Measured | Source (commit) |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off, dfr_link (3498fe7) |
+| Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with the recorded figures compared | sign-off, dfr_link (3498fe7; again at 41d1034) |
 | Core clock, setup at slow corner with OCV | slack >= 0 | +1.168 ns partition, +0.549 ns top | sign-off whole runs (3498fe7; top 77b94fa) |
 | Hold, slow and fast | slack >= 0 | +0.069 ns partition, +0.106 ns top | sign-off whole runs (3498fe7; top 77b94fa) |
 | Flat timing across both levels, clk | slack >= 0 | setup +0.985 ns slow, hold +0.065 ns fast | own check, final netlists and SPEF (77b94fa) |
