@@ -91,3 +91,32 @@ DRC markers                         not run     0
 Flat timing across both levels is not part of either run; the top times
 the partitions by their Liberty views. Density rules were not run at either
 level, and no metal fill was added.
+
+3. Top, whole run
+=================
+
+The first whole run of the top (``signoff run signoff/dfr_top.toml -j 8
+--record``, layout of commit 77b94fa) ended in SIGNOFF FAIL with 25 checks
+passed, among them slack (setup +0.549 ns, hold +0.106 ns), clocks, DRC with
+the extra rules (84 minutes), LVS, routing, antenna and levels. It failed
+the five checks of the next table.
+
+===========  ==========================================  ===============================
+Check        Failure                                     Followed by
+===========  ==========================================  ===============================
+structure    4 unread AXI byte-offset address bits       allow list (88acd57), passes
+crossings    210 unlisted, mostly axi_clk to clk         related clocks and crossing list
+                                                         (88acd57, 536476e), passes
+gatesim      every run from one random start failed an   bench drives both resets low
+             assertion inside a partition at the first   after time zero (536476e), 20 of
+             clock edge                                  20 pass
+mutants      24 of 30 caught, bar 26                     open, signoff/pending
+ir           1.33% at u_link2 against 0.95%              open, signoff/pending
+===========  ==========================================  ===============================
+
+The three mended checks were confirmed by runs of those checks alone
+(``--only crossings,structure`` and ``--only gatesim``) on the same layout,
+not by a second whole run. The static drop is the next work: the middle
+partitions are farthest from the side taps, and the own IR check puts the
+drop at 20.5 mV at 1.25 times peak against the top's 14.6 mV share, with
+TopMetal2 at 76% of its allowed current.
