@@ -582,7 +582,10 @@ were made without sign-off's release bars (``--release``).
   table, and this is the only failure of the own checks in that run. The
   sample bus passes at the fast corner, and the AXI outputs pass at both
   corners (+0.937 ns slow, +4.564 ns fast). The chip must balance its side
-  to the latency of section 3 instead.
+  to the latency of section 3 instead. Three later layouts of the top
+  (run record 010) lowered the tree's latency by up to 0.46 ns and moved
+  the sample registers onto an early branch, without meeting the reading,
+  and were not taken into the release.
 
   ===================  ==============  ==============
   Group                Slack (slow)    Slack (fast)

@@ -403,22 +403,28 @@ the latency of its capturing register: 0.9 to 1.3 ns at the fast corner and
 1.6 to 2.8 ns at the slow corner on the 256 lane bits, tx_event and the AXI
 inputs.
 
-Meeting both readings needs three changes together, which were weighed and
-not made in this release. First, a faster trunk that brings the partition
-pins from 1.9 ns to about 1.45 ns, so that the partitions' registers, which
-follow their pin by 1.0 to 1.52 ns, end by 3.0 ns. Second, an early branch
-for the sample registers no more than 0.75 ns before the latest register
-(skew limit 0.8 ns), and within 0.5 ns of the mean, which is sign-off's
-window for registers on port paths with macros. Third, about 1 ns of lane
-hold delay at the fast corner inside the partition next to its lane pins,
-with the partition's lane input minimum moved from -0.4 ns to about
--1.1 ns and the partition hardened again, because the top's lane buffer row
-has neither the room nor the setup margin for it (section 13). A first
-layout with a wide-rule trunk at 1,500 um repeater spacing, the early
-branch and repair of the port-edge reading overflowed the lane buffer row
-in global routing with hold delay cells (run record 006). The chip must
-therefore balance its side of the ports to the block's published latency,
-which doc/integration.rst gives.
+On the sample bus the two readings leave a narrow window. Each output's
+T_s + t_out must lie between (T_m + 0.05 ns) / 0.95 for the mean reading's
+hold and 3.30 ns for the port-edge reading's setup at the slow corner, and
+at the fast corner, where T_m is about 1.4 ns, it must still reach about
+1.47 ns. A path meets both corners only if its fast delay is at least 0.445
+of its slow delay. The clock tree keeps about 0.49 of its slow delay, but a
+flip-flop's clock-to-output and a delay cell only about 0.41, so the sample
+registers must be clocked within about 0.1 ns of one arrival near T_m and
+drive the port in about 0.45 ns with no hold delay. That needs T_m well
+below the 3.29 ns of the release, which sets the order of the changes.
+First, the trunk and band tree built from inverters (run record 010,
+trial B: the leaf repeaters 0.5 ns earlier, the registers at 2.6 to
+2.9 ns). Second, the partition's own tree, 0.76 to 1.44 ns from its pin,
+brought to about 1.0 ns with its clock gates nearer the root. Third, about
+1 ns of lane hold delay at the fast corner inside the partition next to its
+lane pins, with the partition's lane input minimum moved from -0.4 ns to
+about -1.1 ns, because the top's lane buffer row has neither the room nor
+the setup margin for it (section 13). The second and third need the
+partition hardened again and were not made. Four layouts tried the port-edge
+reading without the partition changes (run records 006 and 010), and none met
+it. The chip must therefore balance its side of the ports to the block's
+published latency, which doc/integration.rst gives.
 
 9. Power grid and IR drop
 =========================

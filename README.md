@@ -57,10 +57,13 @@ reads the port budgets a second time from the clock port edges, and that
 reading fails on the sample bus (setup) and on every input group (hold).
 Both items stand in signoff/pending with their figures. The block meets its
 port budgets only when the chip balances its side of the ports to the
-block's published clock latency (doc/integration.rst, section 3), and the
-changes that would meet both readings (a faster tree, an early branch for
-the sample registers and lane hold delay inside a partition hardened again)
-are given in doc/plan.rst, section 8.1, and run record 006.
+block's published clock latency (doc/integration.rst, section 3). The
+changes that would meet both readings (an inverter trunk, a shorter tree
+inside the partition and lane hold delay next to the partition's lane
+pins, with the partition hardened again) are given in doc/plan.rst,
+section 8.1. Four layouts of the top tried the port-edge reading without
+hardening the partition again (run records 006 and 010). None met it, and
+the best missed the sample bus by 0.47 ns in its own timing.
 
 The rest is closed in the release run: timing in every mode and corner,
 static drop and current density of both levels, DRC with the kit's main
@@ -80,7 +83,8 @@ hand-off views built, own checks passed but the flat timing check's
 port-edge groups. Between 795435a and the release commit only documents,
 run records, report excerpts and the own IR check's tap window changed
 (run record 009), and the grid note and maps come from that check run again
-on the release run's solution. `make handoff` builds the views of
+on the release run's solution. Commits after the release change only
+documents and run records (run record 010). `make handoff` builds the views of
 doc/integration.rst, section 9.
 
 ## Building and testing
