@@ -573,8 +573,10 @@ first 12 hex digits of the SHA-256 of the views that the release run
 ==============
 
 The following items are open for the release. Every check of both whole
-sign-off runs of the release run (commit 795435a) passed, and those runs
-were made without sign-off's release bars (``--release``).
+sign-off runs of the release run (commit 795435a) passed. Those runs were
+made without sign-off's release bars (``--release``), and both levels
+passed again with the bars on the same build (run record 011), where the
+kit's extra DRC rules are left out for a design of this size.
 
 - Port budgets read from the clock port edge (design specification,
   section 8.1). The flat timing check (``make check-flat-timing``) of the

@@ -416,7 +416,8 @@ below the 3.29 ns of the release, which sets the order of the changes.
 First, the trunk and band tree built from inverters (run record 010,
 trial B: the leaf repeaters 0.5 ns earlier, the registers at 2.6 to
 2.9 ns). Second, the partition's own tree, 0.76 to 1.44 ns from its pin,
-brought to about 1.0 ns with its clock gates nearer the root. Third, about
+brought to about 1.0 ns, which needs a clock structure of the partition's
+own in place of the tree builder's buffer levels. Third, about
 1 ns of lane hold delay at the fast corner inside the partition next to its
 lane pins, with the partition's lane input minimum moved from -0.4 ns to
 about -1.1 ns, because the top's lane buffer row has neither the room nor

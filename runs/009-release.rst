@@ -31,22 +31,22 @@ own checks                 all passed but the flat timing check, which fails
 The main figures of the run are given in the next table, with those of the
 top's first whole run (layout of commit 77b94fa) beside them.
 
-=====================================  =============  =============
-Figure                                 77b94fa        Release run
-=====================================  =============  =============
-Top verdict                            FAIL (25)      PASS (30)
-Top setup slack, worst mode and corner +0.549 ns      +0.653 ns
-Top hold slack                         +0.106 ns      +0.109 ns
-Top clock latency (sign-off)           3.55 ns        3.52 ns
-Top clock skew (sign-off)              0.23 ns        0.14 ns
-Top static drop                        1.33%          0.838% (VDD)
-Top mutants, all and control           24, 18         28, 19
-Partition verdict                      PASS (29)      PASS (29)
-Partition setup and hold slack         +1.168, +0.069 +1.168, +0.069
-Partition static drop                  0.11%          0.114%
-Flat insertion, skew (slow)            3.57, 0.37 ns  3.50, 0.29 ns
-Own IR check, top, 1.25 x peak         20.5 mV        12.9 mV (VDD)
-=====================================  =============  =============
+========================================  ==============  ==============
+Figure                                    77b94fa         Release run
+========================================  ==============  ==============
+Top verdict                               FAIL (25)       PASS (30)
+Top setup slack, worst mode and corner    +0.549 ns       +0.653 ns
+Top hold slack                            +0.106 ns       +0.109 ns
+Top clock latency (sign-off)              3.55 ns         3.52 ns
+Top clock skew (sign-off)                 0.23 ns         0.14 ns
+Top static drop                           1.33%           0.838% (VDD)
+Top mutants, all and control              24, 18          28, 19
+Partition verdict                         PASS (29)       PASS (29)
+Partition setup and hold slack            +1.168, +0.069  +1.168, +0.069
+Partition static drop                     0.11%           0.114%
+Flat insertion, skew (slow)               3.57, 0.37 ns   3.50, 0.29 ns
+Own IR check, top, 1.25 x peak            20.5 mV         12.9 mV (VDD)
+========================================  ==============  ==============
 
 3. Own checks
 =============
@@ -76,5 +76,6 @@ which was not otherwise changed.
 
 Both sign-off runs were made without the release bars (``--release``), at
 which the top's extra bench would not count toward mutants (the main bench
-alone catches 27 of 30). Density rules and metal fill were not run at
+alone catches 27 of 30). Run record 011 judged both levels again with the
+bars on this run's build folder, and both passed. Density rules and metal fill were not run at
 either level (doc/integration.rst, section 8).

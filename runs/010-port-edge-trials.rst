@@ -108,10 +108,14 @@ Below trial B the trunk can give little more. It runs about 6.4 mm from the
 port to each partition pin, and an optimally spaced sg13g2_inv_16 stage
 covers a millimetre in about 0.12 ns, so the floor is near 0.9 ns against
 1.18 ns. A wider window needs T_m lower, which must come from the
-partition's tree (1.36 ns, which would have to fall to about 1.0 ns with
-an inverter trunk inside the partition and its clock gates nearer the
-root) and from the band's balancing stages above each partition pin
-(0.3 ns). Both need the partition hardened again. The input hold of the
+partition's tree. It takes 1.36 ns on average from the pin and would have
+to fall to about 1.0 ns, but the tree builder's five buffer levels to the
+leaf buffers (about 0.15 ns each under the kit's fanout limit of 8) and the
+clock gates with their own trees (about 0.55 ns) leave little room without
+a clock structure of the partition's own, built from inverters, and the
+partition hardened again. The band's balancing stages above each partition
+pin (0.3 ns) follow the partition's latency and would fall with it. The
+input hold of the
 port-edge reading needs about 1 ns of delay at the fast corner on each of
 the 256 lane bits inside the partition (design review R3-2), whatever the
 latency.

@@ -16,3 +16,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 009,2026-12-20,795435a,dfr_top,final,0.984,0,0.106,0,0,8593697
 009,2026-12-20,795435a,dfr_link,signoff,1.168,0,0.069,0,0,1042425
 009,2026-12-20,795435a,dfr_top,signoff,0.653,0,0.109,0,0,8593697
+011,2026-12-20,795435a,dfr_link,signoff,1.168,0,0.069,0,0,1042425
+011,2026-12-20,795435a,dfr_top,signoff,0.653,0,0.109,0,0,8593697

@@ -84,7 +84,10 @@ port-edge groups. Between 795435a and the release commit only documents,
 run records, report excerpts and the own IR check's tap window changed
 (run record 009), and the grid note and maps come from that check run again
 on the release run's solution. Commits after the release change only
-documents and run records (run record 010). `make handoff` builds the views of
+documents, run records and report excerpts (run records 010 and 011).
+Judged again with sign-off's release bars (`--release`) on the release
+run's build, both levels give SIGNOFF PASS, the top's mutants counting the
+main bench alone (27 of 30 and 18 of 20, run record 011). `make handoff` builds the views of
 doc/integration.rst, section 9.
 
 ## Building and testing
