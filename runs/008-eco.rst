@@ -23,18 +23,18 @@ The next table gives the runs of the stage. The three bad cases
 (tests/cases/eco, run by run_case.py on a copy of the routed partition)
 change one constraint each.
 
-=================================  ===============================================  ========
-Case                               Result                                           Exit
-=================================  ===============================================  ========
-dfr_link, routed (3498fe7 flow)    no-op, eco.def equal to routed.def               0
-dfr_top, routed (77b94fa layout)   no-op, final.def equal to the flow's without it  0
-hold uncertainty 0.05 -> 0.15 ns   16 hold misses to 0, worst -0.035 to +0.094 ns;  0
+=================================  ==================================================  ========
+Case                               Result                                              Exit
+=================================  ==================================================  ========
+dfr_link, routed (3498fe7 flow)    no-op, eco.def equal to routed.def                  0
+dfr_top, routed (77b94fa layout)   no-op, final.def equal to the flow's without it     0
+hold uncertainty 0.05 -> 0.15 ns   16 hold misses to 0, worst -0.035 to +0.094 ns;     0
                                    3,435 cells added, 3,228 nets rerouted, none
                                    moved
-north input delay 3.0 -> 4.7 ns    30 setup misses to 0, worst -0.220 to +0.111 ns;  0
+north input delay 3.0 -> 4.7 ns    30 setup misses to 0, worst -0.220 to +0.111 ns;    0
                                    426 cells added, 372 nets rerouted, none moved
-link_fault output delay 7.4 ns     4 setup misses remain at -1.131 ns               2
-=================================  ===============================================  ========
+link_fault output delay 7.4 ns     4 setup misses remain at -1.131 ns                  2
+=================================  ==================================================  ========
 
 Every existing instance kept its location, master and placement status in
 each case, which the stage checks on the database. With every cell locked
