@@ -478,11 +478,11 @@ def tap_currents(segments, sources):
     layer, with one end inside the tap's window."""
     taps = []
     for layer, x, y in sources:
-        def inside(node_layer, node_x, node_y):
+        def inside(node_x, node_y):
             return abs(node_x - x) <= TAP_WINDOW and abs(node_y - y) <= TAP_WINDOW
         total = 0.0
-        for layer0, x0, y0, layer1, x1, y1, current in segments:
-            if inside(layer0, x0, y0) != inside(layer1, x1, y1):
+        for _, x0, y0, _, x1, y1, current in segments:
+            if inside(x0, y0) != inside(x1, y1):
                 total += abs(current)
         taps.append((layer, x, y, total))
     return taps
