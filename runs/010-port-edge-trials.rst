@@ -12,7 +12,10 @@ release run (run record 009), and kept the partition as released. Each ran
 the top from floorplan to the ECO stage at 8 threads (about 3 to 4
 minutes), and trials A and B then ran ``make check-flat-timing`` on the
 final netlists and the router's SPEF. The script changes were not
-committed, and the release layout stands.
+committed, and the release layout stands. runs/runs.csv lists the trials
+as 010-A, 010-B, 010-B2 (trial B with the repair-only constraint) and
+010-C, with the flow's own slack on its extraction (final) or on global
+routes (routed, where the ECO stage stopped).
 
 - Trial A: repeaters every 2,000 um instead of 1,000 um on the trunk and
   band tree, whose runs took a non-default rule of double width and double

@@ -18,3 +18,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 009,2026-12-20,795435a,dfr_top,signoff,0.653,0,0.109,0,0,8593697
 011,2026-12-20,795435a,dfr_link,signoff,1.168,0,0.069,0,0,1042425
 011,2026-12-20,795435a,dfr_top,signoff,0.653,0,0.109,0,0,8593697
+010-A,2026-12-20,ba491b0,dfr_top,final,1.110,0,0.109,0,,8592320
+010-B,2026-12-20,ba491b0,dfr_top,final,0.542,0,0.102,0,,8594049
+010-B2,2026-12-20,ba491b0,dfr_top,routed,-0.757,-109.810,0.008,0,,
+010-C,2026-12-20,ba491b0,dfr_top,routed,-0.561,-52.821,0.002,0,,
