@@ -1,13 +1,21 @@
 # ==============================================================================
 # interface.sdc
-# Top port budgets against the mean clock arrival
+# Top port budgets: functional ports from the clock pin, test ports from the
+# mean clock arrival
 # ==============================================================================
 
 # The mode's file sets core_clock, bus_clock and the case analysis before
 # this file, because at_mean_arrival needs them.
+#
+# The chip clocks every sender and receiver of the lanes, tx_event, the
+# sample bus and the AXI port at the edge of the block's clk and axi_clk
+# pins, so their delays are given against the bare clock, and the tree's
+# insertion counts inside the budget (specification, section 8.1). The scan
+# and TAP ports keep the mean arrival, which the tester's timing follows.
 source /opt/signoff/sdc.tcl
+set core_pin [list -clock $core_clock]
+set bus_pin  [list -clock $bus_clock]
 set core [at_mean_arrival $core_clock]
-set bus  [at_mean_arrival $bus_clock]
 set tap  [at_mean_arrival tck]
 
 # ------------------------------------------------------------------------------
@@ -15,31 +23,31 @@ set tap  [at_mean_arrival tck]
 # ------------------------------------------------------------------------------
 
 set lane_inputs [get_ports {lane*_data[*]}]
-set_input_delay {*}$core -max 3.000 $lane_inputs
-set_input_delay {*}$core -min 0.000 $lane_inputs
+set_input_delay {*}$core_pin -max 3.000 $lane_inputs
+set_input_delay {*}$core_pin -min 0.000 $lane_inputs
 
-set_input_delay {*}$core -max 3.400 [get_ports tx_event]
-set_input_delay {*}$core -min 0.000 [get_ports tx_event]
+set_input_delay {*}$core_pin -max 3.400 [get_ports tx_event]
+set_input_delay {*}$core_pin -min 0.000 [get_ports tx_event]
 
 # ------------------------------------------------------------------------------
 # Sample bus (clk)
 # ------------------------------------------------------------------------------
 
 set sample_outputs [get_ports {sample_data[*] sample_valid sample_first}]
-set_output_delay {*}$core -max 3.800 $sample_outputs
-set_output_delay {*}$core -min 0.000 $sample_outputs
+set_output_delay {*}$core_pin -max 3.800 $sample_outputs
+set_output_delay {*}$core_pin -min 0.000 $sample_outputs
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite and interrupt (axi_clk)
 # ------------------------------------------------------------------------------
 
 set axi_inputs [get_ports {s_axi_* irq} -filter "direction == input"]
-set_input_delay {*}$bus -max 7.500 $axi_inputs
-set_input_delay {*}$bus -min 0.000 $axi_inputs
+set_input_delay {*}$bus_pin -max 7.500 $axi_inputs
+set_input_delay {*}$bus_pin -min 0.000 $axi_inputs
 
 set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
-set_output_delay {*}$bus -max 7.500 $axi_outputs
-set_output_delay {*}$bus -min 0.000 $axi_outputs
+set_output_delay {*}$bus_pin -max 7.500 $axi_outputs
+set_output_delay {*}$bus_pin -min 0.000 $axi_outputs
 
 # ------------------------------------------------------------------------------
 # Scan chains
