@@ -4,6 +4,44 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Sample registers
+# ----------------------------------------------------------------------------
+# The registers that drive the sample bus, found by walking back from each
+# port through buffers and inverters to the first cell with a clock pin. The
+# clock tree gives them an early branch and scan keeps them in one segment.
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [$driver getMaster]
+            if {[$master findMTerm CLK] ne "NULL"} {
+                lappend found $driver
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [llength [$master getMTerms]] > 4} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core leaves a margin for the supply ring on TopMetal1 and TopMetal2.
