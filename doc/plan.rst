@@ -332,100 +332,117 @@ aligner's release) get a register stage in every slice.
 8. Clock distribution
 =====================
 
-The core clock enters at the southwest corner. A trunk runs up the west
-channel to the band, and a balanced tree in the band feeds the four
-partition clock pins. Each link's slice of the band is clocked from the same
-branch as its partition's pin. The budget of the following table holds at
-the slow corner, flat across both levels. Skew is the spread of clock
-arrival without derate.
+The core clock enters at the southwest corner. A trunk of inverters runs up
+the west channel to the band, and a balanced inverter tree in the band feeds
+the four partition clock pins. Each link's slice of the band is clocked from
+the same branch as its partition's pin. The sample registers of each slice,
+and the aligner's sample_valid and sample_first registers, hang on an early
+branch that leaves the band tree one stage ahead of the leaf repeater, so
+that the tree builder's balancing stages below the leaf do not delay them.
+The budget of the following table holds at the slow corner, flat across
+both levels. Arrivals are counted from the clk pin, and skew is the spread
+of clock arrival without derate.
 
-=============================================  ========  =======
-Quantity                                       Budget    Limit
-=============================================  ========  =======
-Top, clk port to partition clock pin           2.4 ns
+=============================================  ==============  =======
+Quantity                                       Budget          Limit
+=============================================  ==============  =======
+Top, clk pin to partition clock pin            1.7 ns
 Partition, clock pin to register               1.4 ns
-Insertion, clk port to any register or SRAM    3.8 ns    5.1 ns
+Sample registers (early branch)                2.4 to 2.7 ns
+Any other register or SRAM clock pin           at most 3.1 ns
+Insertion, clk pin to any register or SRAM     3.1 ns          5.1 ns
 Skew within a partition                        0.3 ns
-Skew between partition pins and band groups    0.2 ns
-Skew, any two registers                        0.5 ns    0.8 ns
-=============================================  ========  =======
+Skew, any two registers, sample branch too     0.7 ns          0.8 ns
+=============================================  ==============  =======
+
+An inverter stage (sg13g2_inv_16, one a millimetre) takes 0.09 to 0.17 ns,
+against 0.18 ns for the buffer stage of the first release, and the 6.4 mm
+from the pin to each partition pin costs about 1.2 ns to the leaf repeater
+(run record 010, trial B). The band's balancing stages above each pin add
+about 0.3 ns. The sample branch is one inverter, the slice's clock gate and
+the tree below it, and was measured at 2.26 to 2.56 ns on global-route
+wires (trial C).
 
 Sign-off derates each side of a path by 5%, and only the shared part of the
-tree earns credit. Two leaves about 3.4 ns apart in the tree therefore lose
-about 0.35 ns more on setup and hold, which is why no path runs between
-distant leaves in one cycle. The axi_clk trunk follows the core trunk, and
-a delay line at its root matches its latency at the AXI registers to that
-of clk there. The two trees share no buffer, so the crossing is repaired for
-the full derate.
+tree earns credit. Paths from the band's late registers into the sample
+registers lose the early branch's offset on setup, and paths out of the
+sample registers gain it, which costs hold only where a sample register
+feeds another register directly (the scan chain, section 8.2). The axi_clk
+trunk follows the core trunk, and a delay line at its root matches its mean
+latency at the AXI registers to that of clk. The two trees share no
+buffer, so the crossing is repaired for the full derate.
 
-8.1 Port budgets and the clock reference
-----------------------------------------
+8.1 Port budgets
+----------------
 
-The port budgets of the specification can be read in two ways. Sign-off
-counts them from the mean clock arrival at the block's registers, which
-serves a chip that balances its lane PHYs, transmit controller and
-beamformer to the block's published latency. The second reading counts them
-from the edge at the clk or axi_clk port, which serves a chip that clocks
-those registers at the port edge. The mean reading binds setup on inputs and
-hold on outputs, the port-edge reading setup on outputs and hold on inputs.
-The checks of each reading are given in the following table, with T_s the
-clock arrival at a sample register, T_p at a partition pin, T_a at an AXI
-register and T_m the mean arrival. Setup is read at the slow corner with the
-launch path derated by 5% late, and hold at the fast corner with the data
-path derated by 5% early.
+Every port budget of the specification counts from the edge at the block's
+clock pin, clk or axi_clk, for setup and for hold, because the chip clocks
+every sender and receiver of these ports at that edge. The tree's insertion
+therefore appears in full on one side of every check. The following table
+gives the checks, with T_s the clock arrival at a sample register, T_r at
+the capturing register of an input (for a lane, inside the partition), T_a
+at an AXI register, t_out the path from the launching clock pin to the port
+and t_in the path from the port to the capturing register. Setup is read at
+the slow corner with the data path derated by 5% late and the capture clock
+5% early, and hold at the fast corner the other way round. The setup
+uncertainty is 0.23 ns and the hold uncertainty 0.05 ns.
 
-==================  ========================================  =====================================
-Check               Mean reading                              Port-edge reading
-==================  ========================================  =====================================
-Sample bus setup    1.05 (T_s + t_out) <= T_m + 3.47 ns       1.05 (T_s + t_out) <= 3.47 ns
-Sample bus hold     0.95 (T_s + t_out) >= T_m + 0.05 ns       0.95 t_out >= 0.05 ns
-Lane hold           0.95 t_in >= 1.05 T_p - T_m + 0.05 ns     0.95 t_in >= 1.05 T_p + 0.05 ns
-                    + t_h                                     + t_h
-AXI input hold      0.95 t_in >= 1.05 T_a - T_m + 0.05 ns     0.95 t_in >= 1.05 T_a + 0.05 ns
-AXI output setup    1.05 (T_a + t_out) <= T_m + 7.27 ns       1.05 (T_a + t_out) <= 7.27 ns
-==================  ========================================  =====================================
+==================  ==================================================
+Check               Condition
+==================  ==================================================
+Sample bus setup    1.05 (T_s + t_out) <= 7.5 - 3.8 - 0.23 = 3.47 ns
+Sample bus hold     0.95 (T_s + t_out) >= 0.05 ns
+Input hold          0.95 t_in >= 1.05 T_r + 0.05 ns + t_h
+Input setup         d_max + 1.05 t_in <= 7.27 ns + 0.95 T_r - t_su
+AXI output setup    1.05 (T_a + t_out) <= 15 - 7.5 - 0.23 = 7.27 ns
+==================  ==================================================
 
-Here t_out is the clock-to-output of the register with the path to the
-port, t_in the path from the port to the register or partition pin and t_h
-the hold of the capturing pin (for a partition pin, that of its timing
-view, which already holds the partition's own lane hold delay). 3.47 ns and
-7.27 ns are the clock periods less the output delay and the setup
-uncertainty of 0.23 ns.
+Here d_max is the input's maximum delay (3.0 ns for a lane, 3.4 ns for
+tx_event, 7.5 ns on the 15 ns axi_clk for an AXI input), and t_h and t_su
+are the capturing pin's hold and setup.
 
-The layout meets the mean reading, which sign-off judges. The flat timing
-check judges both. The port-edge reading is not met, because the tree
-delivers the clock 3.3 to 3.6 ns after the port to the registers on both
-sides of the ports (section 8 budget 3.8 ns), and that latency appears in
-full on one side of every port-edge check. The sample bus needs
-T_s + t_out <= 3.3 ns, which allows a clock arrival of at most about 2.7 ns
-with a short output path. Every input needs about as much hold delay as
-the latency of its capturing register: 0.9 to 1.3 ns at the fast corner and
-1.6 to 2.8 ns at the slow corner on the 256 lane bits, tx_event and the AXI
-inputs.
+The sample bus sets the clock. With 0.15 ns kept in hand, T_s + t_out may
+reach 3.16 ns at the slow corner. The register drives its port through the
+output buffer in about 0.46 ns (trial C), so the sample registers must be
+clocked at 2.7 ns or earlier. The other registers stay at 3.1 ns or less,
+so with the sample registers at 2.4 ns or later the skew stays within its
+budget of 0.7 ns. Hold at the sample outputs is met by the clock alone, and
+no hold delay goes on them.
 
-On the sample bus the two readings leave a narrow window. Each output's
-T_s + t_out must lie between (T_m + 0.05 ns) / 0.95 for the mean reading's
-hold and 3.30 ns for the port-edge reading's setup at the slow corner, and
-at the fast corner, where T_m is about 1.4 ns, it must still reach about
-1.47 ns. A path meets both corners only if its fast delay is at least 0.445
-of its slow delay. The clock tree keeps about 0.49 of its slow delay, but a
-flip-flop's clock-to-output and a delay cell only about 0.41, so the sample
-registers must be clocked within about 0.1 ns of one arrival near T_m and
-drive the port in about 0.45 ns with no hold delay. That needs T_m well
-below the 3.29 ns of the release, which sets the order of the changes.
-First, the trunk and band tree built from inverters (run record 010,
-trial B: the leaf repeaters 0.5 ns earlier, the registers at 2.6 to
-2.9 ns). Second, the partition's own tree, 0.76 to 1.44 ns from its pin,
-brought to about 1.0 ns, which needs a clock structure of the partition's
-own in place of the tree builder's buffer levels. Third, about
-1 ns of lane hold delay at the fast corner inside the partition next to its
-lane pins, with the partition's lane input minimum moved from -0.4 ns to
-about -1.1 ns, because the top's lane buffer row has neither the room nor
-the setup margin for it (section 13). The second and third need the
-partition hardened again and were not made. Four layouts tried the port-edge
-reading without the partition changes (run records 006 and 010), and none met
-it. The chip must therefore balance its side of the ports to the block's
-published latency, which doc/integration.rst gives.
+Every clocked input needs about as much delay as its register's clock
+arrival. At the fast corner the tree keeps about 0.49 of its slow delay, so
+the registers there are clocked at 1.25 to 1.45 ns, and an input needs
+t_in of (1.05 x 1.45 + 0.1) / 0.95 = 1.71 ns at most. The port buffer and
+wire give about 0.15 ns, and the rest is hold delay of six delay cells
+(sg13g2_dlygate4sd3_1, 0.28 ns fast and 0.60 ns slow each in a chain).
+At the slow corner those cells take about 3.6 ns, and t_in is about 4.0 ns.
+That meets the slow corner's hold, which needs (1.05 x 3.1 + 0.1) / 0.95 =
+3.53 ns, because a delay cell keeps a smaller share of its slow delay at
+the fast corner (0.46) than the tree does. Input setup then leaves a lane
+(7.27 + 0.95 x 2.6 - 0.15 - 3.0) / 1.05 = 6.27 ns for t_in, tx_event
+5.89 ns and an AXI input 9.1 ns, all well above 4 ns plus the logic ahead
+of the first register. The lanes take their hold delay inside the
+partition, next to the lane pins (section 13), and tx_event and the AXI
+inputs at the top, next to their pins. A stage of the layout flow places
+it after the clock tree, sized input by input from its hold slack at the
+fast corner and the delay cell's delay. s_axi_aresetn, like rst_n, is an
+asynchronous reset into a synchronizer and takes no hold delay.
+
+AXI outputs leave more than 3 ns of their setup budget at the slow corner.
+The scan and TAP ports are timed by the tester, which follows the block's
+mean arrival, so their budgets keep that reference.
+
+8.2 Scan shift out of the early branch
+--------------------------------------
+
+In shift mode a sample register launches at the early branch's arrival and
+the next register of a chain captures at the band's, about 0.4 ns later at
+the fast corner, with almost no common path. Each scan chain that holds
+sample registers therefore holds them as one segment, followed by a lockup
+latch (sg13g2_dllrq_1) on the segment's clock, which passes the last bit on
+the falling edge. Shift hold out of the segment is then met by half a cycle
+of the 40 ns scan clock, and hold into it is met because the segment is
+clocked early.
 
 9. Power grid and IR drop
 =========================
@@ -688,7 +705,7 @@ derate, as given in the following table.
      - Input min, max
      - Output min, max
    * - lane0_data, lane1_data
-     - -0.4, 3.5 ns
+     - -1.35, 1.0 ns
      -
    * - frame_ready, cfg_valid, cfg_write, cfg_addr, cfg_wdata, link_id,
        scan_in
@@ -699,19 +716,35 @@ derate, as given in the following table.
      -
      - 0.0, 4.0 ns
 
-The lanes enter the top directly under their partition, so the top's path
-from a lane pin to the partition pin is an input buffer (0.25 ns with
-derate) and a wire of less than 60 um with one repair buffer (0.25 ns). The
-top's budget of 3.0 ns therefore becomes 3.5 ns at the partition, which
-leaves 7.5 - 3.5 - 0.23 = 3.77 ns for the partition's input buffer, hold
-delay and setup. The partition cannot see the top part of the clock tree.
-Its pin's branch and the registers that set the top's mean arrival share
-only the trunk, so about 1.9 ns of the 2.4 ns top tree is unshared and
-costs 2 x 5% x 1.9 = 0.19 ns under derate, and 0.2 ns of skew is allowed
-between partition pins and band groups. The lane inputs are therefore taken
-with a minimum of -0.4 ns. The hold delay that they need (about 0.5 ns) is
-placed in the partition next to its lane pins, and the top routes the lanes
-with buffers only.
+The lanes enter the top directly under their partition, and the top's
+lane budget counts from its clk pin (section 8.1), so the partition's lane
+budget follows from the arrival of the partition's own clock. The top's
+path from a lane pin to the partition pin is an input buffer and a wire of
+less than 60 um, at least 0.10 ns at the fast corner and at most 0.5 ns at
+the slow corner. The partition's mean register arrival from the top's clk
+pin is at most 1.40 ns at the fast corner (the first release's figure,
+before the faster trunk) and at least 2.5 ns at the slow corner (run record
+010, trial B: 2.58 ns for the earliest register). Against that mean a lane
+bit therefore arrives no earlier than 0.10 - 1.40 = -1.30 ns, taken as
+-1.35 ns for the 5% derate on the top's unshared part of the tree, and no
+later than 3.0 + 0.5 - 2.5 = 1.0 ns. That leaves 7.5 - 1.0 - 0.23 =
+6.27 ns for the partition's input buffer, hold delay and setup.
+
+One minimum serves both corners, because the partition's constraints are
+one file for every corner. It is the fast corner's value, and it also
+covers the slow corner's hold, which needs relatively less delay (section
+8.1). The top's sign-off reads the hold that the partition's timing view
+gives at each lane pin at each corner, so a shortfall at either corner
+shows there.
+
+The hold delay (about 1.3 ns at the fast corner, five or six delay cells a
+bit) is placed in the partition next to its lane pins, by a stage of the
+layout flow after the clock tree, and sized bit by bit from the lane
+input's hold slack at the fast corner. The top routes the lanes with
+buffers only. The partition's clock tree is unchanged (0.76 to 1.44 ns from
+its pin, 1.36 ns mean), because the skew budget of section 8 holds without
+a structure of its own: its registers lie within 0.3 ns of each other, and
+the sample branch's 2.4 ns lies within 0.7 ns of the latest.
 
 The north-edge ports face the slice of the same link, which is clocked from
 the partition's branch. Their budgets split the cycle so that each side
