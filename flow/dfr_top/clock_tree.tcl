@@ -15,25 +15,46 @@ proc tree_repeater {name cell net point} {
     place_inst -name $name -location $point
     make_net ${name}_net
     connect_pin $net $name/A
-    connect_pin ${name}_net $name/X
+    foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            connect_pin ${name}_net $name/[$mterm getName]
+        }
+    }
     set_dont_touch $name
     return ${name}_net
 }
 
-# Repeaters spaced evenly along a straight run, the last one at its end.
-# Returns the net at the far end.
-proc repeater_run {name net from to} {
-    global tree_buffer_cell tree_step
+proc run_stages {from to} {
+    global tree_step
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count  [expr {max(1, int(ceil($length / $tree_step)))}]
+    return [expr {max(1, int(ceil($length / $tree_step)))}]
+}
+
+# Inverters spaced evenly along a straight run, the last one at its end.
+# Returns the net at the far end.
+proc repeater_run {name net from to} {
+    global tree_inverter_cell
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set count [run_stages $from $to]
     for {set step 1} {$step <= $count} {incr step} {
         set share [expr {double($step) / $count}]
         set point [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-        set net [tree_repeater ${name}_$step $tree_buffer_cell $net $point]
+        set net [tree_repeater ${name}_$step $tree_inverter_cell $net $point]
     }
     return $net
+}
+
+# The repeater beside a clock port inverts only where the runs behind it
+# have an odd number of stages, so that every leaf keeps the port's polarity.
+proc port_repeater_cell {stages} {
+    global tree_inverter_cell tree_buffer_cell
+    if {$stages % 2 == 1} {
+        return $tree_inverter_cell
+    }
+    return $tree_buffer_cell
 }
 
 # Every pin on a clock port's net is a load, because the port drives it.
@@ -79,9 +100,22 @@ set root_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2.0}]
 set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
 
-# The port's own driver sees one repeater beside the pin, not the trunk.
+# Every leaf lies the same number of stages from the port, because the
+# band tree is balanced. The port's own driver sees one repeater beside the
+# pin, not the trunk.
+set stages [expr {[run_stages [list $trunk_x $clock_y] [list $trunk_x $tree_y]] \
+                + [run_stages [list $trunk_x $tree_y] [list $root_x $tree_y]]}]
+foreach {side_x pin} [list $west_x [lindex $pin_x 0] $east_x [lindex $pin_x 3]] {
+    set leaf_stages [expr {$stages + [run_stages [list $root_x $tree_y] [list $side_x $tree_y]] \
+                         + [run_stages [list $side_x $tree_y] [list $pin $tree_y]]}]
+    if {[info exists path_stages] && $leaf_stages != $path_stages} {
+        error "clock leaves lie $path_stages and $leaf_stages stages from the port"
+    }
+    set path_stages $leaf_stages
+}
+
 set net [[[$block findBTerm clk] getNet] getName]
-set net [tree_repeater clk_port $tree_buffer_cell $net [list $trunk_x $clock_y]]
+set net [tree_repeater clk_port [port_repeater_cell $path_stages] $net [list $trunk_x $clock_y]]
 set net [repeater_run clk_trunk_up $net [list $trunk_x $clock_y] [list $trunk_x $tree_y]]
 set net [repeater_run clk_trunk_east $net [list $trunk_x $tree_y] [list $root_x $tree_y]]
 
@@ -122,11 +156,60 @@ set axi_x [expr {$axi_x / max(1, [llength $axi_loads])}]
 
 set axi_trunk_x [expr {$trunk_x + $axi_offset}]
 set axi_root [[[$block findBTerm axi_clk] getNet] getName]
-set net [tree_repeater axi_clk_port $tree_buffer_cell $axi_root [list $axi_trunk_x $axi_y]]
+set axi_stages [expr {[run_stages [list $axi_trunk_x $axi_y] [list $axi_trunk_x $tree_y]] \
+                    + [run_stages [list $axi_trunk_x $tree_y] [list $axi_x $tree_y]]}]
+set net [tree_repeater axi_clk_port [port_repeater_cell $axi_stages] $axi_root [list $axi_trunk_x $axi_y]]
 set net [repeater_run axi_clk_trunk_up $net [list $axi_trunk_x $axi_y] [list $axi_trunk_x $tree_y]]
 set axi_leaf [repeater_run axi_clk_trunk_east $net [list $axi_trunk_x $tree_y] [list $axi_x $tree_y]]
 foreach iterm $axi_loads {
     $iterm connect [$block findNet $axi_leaf]
+}
+
+# ----------------------------------------------------------------------------
+# Sample branch
+# ----------------------------------------------------------------------------
+# The sample bus counts its budget from the clk pin, so its registers are
+# clocked early. Each slice's sample clock gate, and any sample register on
+# the plain clock, moves to a branch inverter driven from the net ahead of
+# its link's leaf repeater, which keeps the leaf's polarity and skips the
+# balancing stages that the tree builder adds below the leaf.
+set branch_loads [dict create]
+foreach register [port_registers sample_*] {
+    set clock_net [[$register findITerm CLK] getNet]
+    set load [$register findITerm CLK]
+    foreach iterm [$clock_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [lsearch -exact $clock_gate_cells [$master getName]] >= 0} {
+            set load [[$iterm getInst] findITerm CLK]
+        }
+    }
+    set leaf [lsearch -exact $leaf_nets [[$load getNet] getName]]
+    if {$leaf < 0} {
+        error "sample clock load [[$load getInst] getName] is on no leaf net"
+    }
+    dict set branch_loads $leaf [$load getInst] $load
+}
+
+set branch_nets {}
+dict for {link loads} $branch_loads {
+    set leaf_repeater [[[$block findNet [lindex $leaf_nets $link]] getFirstOutput] getInst]
+    set ahead [[[$leaf_repeater findITerm A] getNet] getName]
+    set x 0.0
+    set y 0.0
+    dict for {inst iterm} $loads {
+        set box [$inst getBBox]
+        set x [expr {$x + [microns [$box xCenter]]}]
+        set y [expr {$y + [microns [$box yCenter]]}]
+        $iterm disconnect
+    }
+    set count [dict size $loads]
+    set net [tree_repeater clk_sample_link$link $sample_branch_cell $ahead \
+        [list [expr {$x / $count}] [expr {$y / $count}]]]
+    dict for {inst iterm} $loads {
+        $iterm connect [$block findNet $net]
+    }
+    lappend branch_nets $net
+    puts [format "sample branch %d: %d loads" $link $count]
 }
 
 # ----------------------------------------------------------------------------
@@ -142,7 +225,7 @@ set tree_nets [concat $leaf_nets [list $axi_leaf [[[$block findBTerm tck] getNet
 # gated net is not balanced against the rest. The gated trees are therefore
 # built first, so that the leaf trees see the time behind each gate.
 set gated_nets {}
-foreach name $tree_nets {
+foreach name [concat $tree_nets $branch_nets] {
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0} {

@@ -149,11 +149,16 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The trunk and the band tree are built by script from sg13g2_buf_16
-# repeaters, one every tree_step um. The trunk runs up the west channel at
-# trunk_x, the band tree at tree_height above the partitions' north edge.
-# The AXI clock's trunk runs axi_offset um east of the core trunk.
+# The trunk and the band tree are built by script from sg13g2_inv_16
+# repeaters, one every tree_step um, which take about 0.1 ns less a stage
+# than buffers. A buffer stands at the port where the stage count is odd.
+# The trunk runs up the west channel at trunk_x, the band tree at
+# tree_height above the partitions' north edge. The AXI clock's trunk runs
+# axi_offset um east of the core trunk. One inverter a link drives the
+# early branch of the sample registers.
+set tree_inverter_cell  sg13g2_inv_16
 set tree_buffer_cell    sg13g2_buf_16
+set sample_branch_cell  sg13g2_inv_8
 set tree_step           1000.0
 set trunk_x             45.0
 set axi_offset          10.0
@@ -171,6 +176,15 @@ set clock_max_skew      0.200
 set timing_modes        {func shift bist}
 set setup_margin        0.050
 set hold_margin         0.100
+
+# tx_event and the AXI inputs take their hold delay next to their pins. The
+# lanes take theirs inside the partition, and s_axi_aresetn, an asynchronous
+# reset into a synchronizer, takes none.
+# A chained delay cell takes 0.28 ns at the fast corner.
+set hold_delay_inputs   {tx_event s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+set hold_delay_cell     sg13g2_dlygate4sd3_1
+set hold_delay_step     0.280
+set hold_delay_target   0.150
 
 # ----------------------------------------------------------------------------
 # Routing and fill
