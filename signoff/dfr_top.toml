@@ -62,6 +62,14 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan; the RTL ties the top's scan_out low"
 
 # ----------------------------------------------------------------------------
+# Sample registers on the early clock branch
+# ----------------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_slice*.sample_data*", "u_aligner.sample_valid*", "u_aligner.sample_first*"]
+reason = "the sample bus counts its output budget from the clk pin, so its registers hang on an early branch about 0.4 ns ahead of the other registers on port paths (specification, section 8)"
+
+# ----------------------------------------------------------------------------
 # Supply taps on TopMetal2 from the chip's core ring
 # ----------------------------------------------------------------------------
 
@@ -126,6 +134,12 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage"]
 reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axi_aresetn"]
+to     = ["u_axi_reset.stage"]
+reason = "AXI reset pin, asserted asynchronously and released through its own synchronizer in axi_clk"
 
 [[crossing]]
 scheme = "reset"
