@@ -346,8 +346,8 @@ of clock arrival without derate.
 =============================================  ==============  =======
 Quantity                                       Budget          Limit
 =============================================  ==============  =======
-Top, clk pin to partition clock pin            1.7 ns
-Partition, clock pin to register               1.4 ns
+Top, clk pin to partition clock pin            1.65 ns
+Partition, clock pin to register or SRAM       1.15 to 1.45 ns
 Sample registers (early branch)                2.4 to 2.7 ns
 Any other register or SRAM clock pin           at most 3.1 ns
 Insertion, clk pin to any register or SRAM     3.1 ns          5.1 ns
@@ -355,13 +355,22 @@ Skew within a partition                        0.3 ns
 Skew, any two registers, sample branch too     0.7 ns          0.8 ns
 =============================================  ==============  =======
 
+The partition's figures are those of its released tree, which is kept:
+its registers and SRAM clock pins lie 1.15 to 1.44 ns after its pin (mean
+1.36 ns, 98% of them within 1.28 to 1.43 ns), and only its clock gates'
+own pins come earlier. A partition pin at 1.65 ns therefore keeps every
+register at 3.1 ns or less, and the sample registers, at 2.4 ns or later,
+within 0.7 ns of the latest. The flat timing check measures every arrival
+on the routed layout.
+
 An inverter stage (sg13g2_inv_16, one a millimetre) takes 0.09 to 0.17 ns,
 against 0.18 ns for the buffer stage of the first release, and the 6.4 mm
 from the pin to each partition pin costs about 1.2 ns to the leaf repeater
 (run record 010, trial B). The band's balancing stages above each pin add
 about 0.3 ns. The sample branch is one inverter, the slice's clock gate and
 the tree below it, and was measured at 2.26 to 2.56 ns on global-route
-wires (trial C).
+wires (trial C). Its arrival is set by the branch inverter's place and the
+tree below the gate, not by delay cells.
 
 Sign-off derates each side of a path by 5%, and only the shared part of the
 tree earns credit. Paths from the band's late registers into the sample
@@ -411,21 +420,22 @@ no hold delay goes on them.
 
 Every clocked input needs about as much delay as its register's clock
 arrival. At the fast corner the tree keeps about 0.49 of its slow delay, so
-the registers there are clocked at 1.25 to 1.45 ns, and an input needs
-t_in of (1.05 x 1.45 + 0.1) / 0.95 = 1.71 ns at most. The port buffer and
-wire give about 0.15 ns, and the rest is hold delay of six delay cells
-(sg13g2_dlygate4sd3_1, 0.28 ns fast and 0.60 ns slow each in a chain).
-At the slow corner those cells take about 3.6 ns, and t_in is about 4.0 ns.
-That meets the slow corner's hold, which needs (1.05 x 3.1 + 0.1) / 0.95 =
-3.53 ns, because a delay cell keeps a smaller share of its slow delay at
-the fast corner (0.46) than the tree does. Input setup then leaves a lane
-(7.27 + 0.95 x 2.6 - 0.15 - 3.0) / 1.05 = 6.27 ns for t_in, tx_event
-5.89 ns and an AXI input 9.1 ns, all well above 4 ns plus the logic ahead
-of the first register. The lanes take their hold delay inside the
+the registers there are clocked at 0.49 x (2.4 to 3.1) = 1.18 to 1.52 ns,
+and an input needs t_in of up to (1.05 x 1.52 + 0.1) / 0.95 = 1.79 ns. The
+port buffer and wire give about 0.15 ns, and the rest is hold delay of six
+or seven delay cells (sg13g2_dlygate4sd3_1, 0.28 ns fast and 0.60 ns slow
+each in a chain). At the slow corner seven cells take about 4.2 ns, and t_in
+is about 4.6 ns. That meets the slow corner's hold, which needs (1.05 x 3.1
++ 0.1) / 0.95 = 3.53 ns, because a delay cell keeps a smaller share of its
+slow delay at the fast corner (0.46) than the tree does. Input setup then
+leaves a lane (7.27 + 0.95 x 2.46 - 0.15 - 3.0) / 1.05 = 6.15 ns for t_in,
+tx_event 5.77 ns and an AXI input 9.0 ns, above 4.6 ns plus the logic ahead
+of the first register, which for a lane is none (each lane bit goes straight
+into its lane's pin register). The lanes take their hold delay inside the
 partition, next to the lane pins (section 13), and tx_event and the AXI
-inputs at the top, next to their pins. A stage of the layout flow places
-it after the clock tree, sized input by input from its hold slack at the
-fast corner and the delay cell's delay. s_axi_aresetn, like rst_n, is an
+inputs at the top, next to their pins. A stage of the layout flow places it
+after the clock tree, sized input by input from its hold slack at the fast
+corner and the delay cell's delay. s_axi_aresetn, like rst_n, is an
 asynchronous reset into a synchronizer and takes no hold delay.
 
 AXI outputs leave more than 3 ns of their setup budget at the slow corner.
@@ -442,7 +452,10 @@ sample registers therefore holds them as one segment, followed by a lockup
 latch (sg13g2_dllrq_1) on the segment's clock, which passes the last bit on
 the falling edge. Shift hold out of the segment is then met by half a cycle
 of the 40 ns scan clock, and hold into it is met because the segment is
-clocked early.
+clocked early. The four slices' branches share no buffer below the trunk
+and differ by up to 0.3 ns, so a chain that holds sample registers of two
+slices gets one segment, and one latch, for each slice's clock. The flow's
+shift-mode hold repair covers what remains inside a segment.
 
 9. Power grid and IR drop
 =========================
@@ -705,7 +718,7 @@ derate, as given in the following table.
      - Input min, max
      - Output min, max
    * - lane0_data, lane1_data
-     - -1.35, 1.0 ns
+     - -1.55, 1.2 ns
      -
    * - frame_ready, cfg_valid, cfg_write, cfg_addr, cfg_wdata, link_id,
        scan_in
@@ -718,33 +731,38 @@ derate, as given in the following table.
 
 The lanes enter the top directly under their partition, and the top's
 lane budget counts from its clk pin (section 8.1), so the partition's lane
-budget follows from the arrival of the partition's own clock. The top's
-path from a lane pin to the partition pin is an input buffer and a wire of
-less than 60 um, at least 0.10 ns at the fast corner and at most 0.5 ns at
-the slow corner. The partition's mean register arrival from the top's clk
-pin is at most 1.40 ns at the fast corner (the first release's figure,
-before the faster trunk) and at least 2.5 ns at the slow corner (run record
-010, trial B: 2.58 ns for the earliest register). Against that mean a lane
-bit therefore arrives no earlier than 0.10 - 1.40 = -1.30 ns, taken as
--1.35 ns for the 5% derate on the top's unshared part of the tree, and no
-later than 3.0 + 0.5 - 2.5 = 1.0 ns. That leaves 7.5 - 1.0 - 0.23 =
-6.27 ns for the partition's input buffer, hold delay and setup.
+budget follows from the arrival of the partition's own clock. Like every
+budget of this table it is given against the mean clock arrival at the
+partition's registers, at each corner, which the constraints take from the
+built tree. The top's path from a lane pin to the partition pin is an input
+buffer and a wire of less than 60 um, at least 0.10 ns at the fast corner
+and at most 0.5 ns at the slow corner.
+
+At the fast corner the partition's mean register arrival from the top's clk
+pin is at most 0.49 x (1.65 + 1.36) = 1.47 ns. Against it a lane bit arrives
+no earlier than 0.10 - 1.47 = -1.37 ns, less 0.04 ns for the 5% derate on
+the top's unshared part of the tree and 0.1 ns for the spread between the
+four partition pins, which one hardened partition must serve. The minimum
+is therefore -1.55 ns. At the slow corner the mean arrival is at least
+2.5 ns (run record 010, trial B: 2.58 ns for the earliest register), so a
+lane bit arrives no later than 3.0 + 1.05 x 0.5 - 0.95 x 2.5 = 1.15 ns,
+taken as 1.2 ns. That leaves 7.5 - 1.2 - 0.23 = 6.07 ns, less 0.09 ns for
+the earliest lane register (1.27 ns against the mean of 1.36 ns), for the
+partition's input buffer, hold delay and setup.
 
 One minimum serves both corners, because the partition's constraints are
-one file for every corner. It is the fast corner's value, and it also
-covers the slow corner's hold, which needs relatively less delay (section
-8.1). The top's sign-off reads the hold that the partition's timing view
-gives at each lane pin at each corner, so a shortfall at either corner
-shows there.
+one file for every corner. It is the fast corner's value. Against the slow
+corner's mean the lane bit really arrives about 2.8 ns early, but the delay
+that meets the fast corner also meets the slow one (section 8.1). The top's
+sign-off reads the hold that the partition's timing view gives at each lane
+pin at each corner, so a shortfall at either corner shows there.
 
-The hold delay (about 1.3 ns at the fast corner, five or six delay cells a
+The hold delay (about 1.6 ns at the fast corner, six or seven delay cells a
 bit) is placed in the partition next to its lane pins, by a stage of the
-layout flow after the clock tree, and sized bit by bit from the lane
-input's hold slack at the fast corner. The top routes the lanes with
-buffers only. The partition's clock tree is unchanged (0.76 to 1.44 ns from
-its pin, 1.36 ns mean), because the skew budget of section 8 holds without
-a structure of its own: its registers lie within 0.3 ns of each other, and
-the sample branch's 2.4 ns lies within 0.7 ns of the latest.
+layout flow after the clock tree, sized bit by bit from the lane input's
+hold slack at the fast corner with 0.1 ns in hand. The top routes the lanes
+with buffers only. The partition's clock tree is kept, because the skew
+budget of section 8 holds with it.
 
 The north-edge ports face the slice of the same link, which is clocked from
 the partition's branch. Their budgets split the cycle so that each side
