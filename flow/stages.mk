@@ -84,7 +84,8 @@ $(BUILD)/placed.png: $(call hashed,flow/picture.tcl $(BUILD)/placed.odb) | $(LOG
 
 TIMING_SETTINGS := flow/scenes.tcl $(SDC_FILES)
 
-$(BUILD)/cts.odb: $(call hashed,flow/cts.tcl flow/$(LEVEL)/clock_tree.tcl $(FLOW_SETTINGS) \
+$(BUILD)/cts.odb: $(call hashed,flow/cts.tcl flow/input_delay.tcl flow/$(LEVEL)/clock_tree.tcl \
+                  $(FLOW_SETTINGS) \
                   $(TIMING_SETTINGS) $(wildcard $(PNR_HOOKS)/clock_tree.tcl) \
                   $(BUILD)/placed.odb) | $(LOGS)
 	@echo "[$(LEVEL)] clock tree"

@@ -46,7 +46,7 @@ reason = "scan flip-flops and chains are inserted after the floorplan; the RTL t
 
 [[timing.port]]
 name     = ["lane*"]
-input_ns = [-0.4, 3.5]
+input_ns = [-1.55, 1.2]
 
 [[timing.port]]
 name     = ["frame_ready", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "link_id", "scan_in"]

@@ -12,9 +12,13 @@ set outside [at_mean_arrival $port_clock]
 # Lanes (south edge)
 # ------------------------------------------------------------------------------
 
+# The top counts its lane budget from its clk pin. Against this partition's
+# mean arrival a lane bit comes as early as 1.55 ns before it at the fast
+# corner, which the lane hold delay must cover, and no later than 1.2 ns
+# after it at the slow corner.
 set lane_inputs [get_ports {lane0_data[*] lane1_data[*]}]
-set_input_delay {*}$outside -max 3.500 $lane_inputs
-set_input_delay {*}$outside -min -0.400 $lane_inputs
+set_input_delay {*}$outside -max 1.200 $lane_inputs
+set_input_delay {*}$outside -min -1.550 $lane_inputs
 
 # ------------------------------------------------------------------------------
 # Frame bus, register bus and status (north edge, top slice registers)

@@ -41,7 +41,7 @@ set_output_delay {*}$core_pin -min 0.000 $sample_outputs
 # AXI4-Lite and interrupt (axi_clk)
 # ------------------------------------------------------------------------------
 
-set axi_inputs [get_ports {s_axi_* irq} -filter "direction == input"]
+set axi_inputs [get_ports {s_axi_* irq} -filter "direction == input && name != s_axi_aresetn"]
 set_input_delay {*}$bus_pin -max 7.500 $axi_inputs
 set_input_delay {*}$bus_pin -min 0.000 $axi_inputs
 
@@ -77,7 +77,7 @@ set_output_delay {*}$tap -max 10.000 [get_ports tdo]
 set_output_delay {*}$tap -min  0.000 [get_ports tdo]
 
 # ------------------------------------------------------------------------------
-# Core reset
+# Resets
 # ------------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously and released through the core reset
@@ -86,3 +86,9 @@ set_output_delay {*}$tap -min  0.000 [get_ports tdo]
 # period, and the hold check is dropped because the release is resynchronized.
 set_max_delay 7.500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# s_axi_aresetn is the AXI reset, asserted asynchronously and released
+# through the AXI reset synchronizer, so it is bounded like rst_n, to one
+# axi_clk period.
+set_max_delay 15.000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
+set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -111,6 +111,14 @@ set timing_modes        {func shift bist}
 set setup_margin        0.050
 set hold_margin         0.100
 
+# The lane inputs take their hold delay here, next to the lane pins, because
+# the top counts the lane budget from its clk pin (specification, section 13).
+# A chained delay cell takes 0.28 ns at the fast corner.
+set hold_delay_inputs   {lane0_data[*] lane1_data[*]}
+set hold_delay_cell     sg13g2_dlygate4sd3_1
+set hold_delay_step     0.280
+set hold_delay_target   0.100
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
