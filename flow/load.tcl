@@ -53,3 +53,11 @@ if {[info exists ::env(FLOW_HOME)]} {
     set platform /opt/orfs/flow/platforms/ihp-sg13g2
 }
 source $platform/setRC.tcl
+
+# A level whose clock trunks route above Metal3 prices clock wires on that
+# layer. The platform's clock estimate is a lower layer's, which makes a
+# 1 mm trunk stage about 0.2 ns slower than routed, and the port budgets
+# from the clock pin would be repaired against that.
+if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+}

@@ -62,6 +62,7 @@ set lane_strip          11.34
 set min_routing_layer   Metal2
 set max_routing_layer   TopMetal1
 set clock_trunk_layers  Metal4-TopMetal1
+set clock_wire_layer    Metal4
 
 set partitions          {u_link0 u_link1 u_link2 u_link3}
 set partition_halo      5.0
