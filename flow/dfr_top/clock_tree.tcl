@@ -21,6 +21,10 @@ proc tree_repeater {name cell net point} {
         }
     }
     set_dont_touch $name
+
+    # Marked as a clock net, the run is priced on the clock layer's wire
+    # values before routing, not on the signal layers'.
+    [[ord::get_db_block] findNet ${name}_net] setSigType CLOCK
     return ${name}_net
 }
 
