@@ -3,10 +3,9 @@
 # Flat timing of the top with its four partitions
 # ==============================================================================
 
-set results   [open $::env(FLAT_RESULTS) w]
-set reference $::env(FLAT_REFERENCE)
-set sram      RM_IHPSG13_2P_256x32_c2_bm_bist
-set clock     clk
+set results [open $::env(FLAT_RESULTS) w]
+set sram    RM_IHPSG13_2P_256x32_c2_bm_bist
+set clock   clk
 
 # ------------------------------------------------------------------------------
 # Design
@@ -16,19 +15,8 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# For the port-edge reading the constraints are read as if before the clock
-# tree, so at_mean_arrival gives the bare clock and every port delay counts
-# from the edge at the clock port. The clocks are propagated afterwards.
-if {$reference eq "port_edge"} {
-    set ::clock_tree_built 0
-    read_sdc $::env(FLAT_SDC)
-    if {$::env(FLAT_CLOCK_TREE)} {
-        set_propagated_clock [all_clocks]
-    }
-} else {
-    set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
-    read_sdc $::env(FLAT_SDC)
-}
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
 
 # ------------------------------------------------------------------------------
 # Annotation
@@ -36,43 +24,47 @@ if {$reference eq "port_edge"} {
 write_annotation $results
 
 # ------------------------------------------------------------------------------
-# Port-edge groups
+# Port groups
 # ------------------------------------------------------------------------------
-# The port sets are those of the interface constraints. The port-edge session
-# ends here, because the clock figures come from the mean session.
-if {$reference eq "port_edge"} {
-    set port_groups [list \
-        sample      setup [get_ports {sample_data[*] sample_valid sample_first}] \
-        lanes       hold  [get_ports {lane*_data[*]}] \
-        tx_event    hold  [get_ports tx_event] \
-        axi_inputs  hold  [get_ports {s_axi_* irq} -filter "direction == input"] \
-        axi_outputs setup [get_ports {s_axi_* irq} -filter "direction == output"]]
+# The port sets of the interface constraints
+set port_groups [list \
+    lanes       [get_ports {lane*_data[*]}] \
+    tx_event    [get_ports tx_event] \
+    sample      [get_ports {sample_data[*] sample_valid sample_first}] \
+    axi_inputs  [get_ports {s_axi_* irq} -filter "direction == input"] \
+    axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"] \
+    scan_in     [get_ports {scan_in[*]}] \
+    scan_out    [get_ports {scan_out[*]}] \
+    tap_inputs  [get_ports {tms tdi trst_n}] \
+    tdo         [get_ports tdo]]
 
-    foreach {group side ports} $port_groups {
-        if {![llength $ports]} {
-            error "port-edge group $group has no ports"
-        }
-        set delay [dict get {setup max hold min} $side]
-        if {[get_property [lindex $ports 0] direction] eq "input"} {
+foreach {group ports} $port_groups {
+    if {![llength $ports]} {
+        error "port group $group has no ports"
+    }
+    set direction [get_property [lindex $ports 0] direction]
+    foreach {side delay} {setup max hold min} {
+        if {$direction eq "input"} {
             set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1]
         } else {
             set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1]
         }
 
-        # Worst over the path groups (a reset input also has a removal check)
+        # Worst over the path groups, as an input with a reset pin behind it
+        # also has a recovery or removal check
         set worst {}
         foreach path $ends {
             if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
                 set worst $path
             }
         }
-        # A group without a timed path is left out, and the check stops on it
         if {$worst eq ""} {
+            puts $results [list port $group $side none]
             continue
         }
 
-        # Clock latencies of the worst path, launch then capture, and the path
-        # itself in the log
+        # Clock latencies of the worst path, launch then capture, read from its
+        # report, which goes into the log
         set slack      [get_property $worst slack]
         set startpoint [get_property $worst startpoint]
         set endpoint   [get_property $worst endpoint]
@@ -88,15 +80,13 @@ if {$reference eq "port_edge"} {
         if {[llength $latencies] != 4
             || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $report -> reported]
             || abs($reported - $slack) > 1e-4} {
-            error "port-edge group $group: the report of its worst path does not match:\n$report"
+            error "port group $group: the report of its worst $side path does not match:\n$report"
         }
         puts $report
-        puts $results [list port_edge $group $side $slack \
+        puts $results [list port $group $side $slack \
             [lindex $latencies 1] [lindex $latencies 3] \
             [get_full_name $startpoint] [get_full_name $endpoint]]
     }
-    close $results
-    exit
 }
 
 # ------------------------------------------------------------------------------
@@ -110,8 +100,25 @@ foreach group [concat [lsort $groups] asynchronous {{path delay}}] {
     foreach {side delay} {setup max hold min} {
         set ends [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
         foreach end $ends {
-            set endpoint [get_full_name [get_property $end endpoint]]
-            puts $results [list $side $group [get_property $end slack] $endpoint]
+            puts $results [list $side $group [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]]
+        }
+    }
+}
+
+# Register to register alone, so that a port path can't hide the core's own
+# figure
+set launch_pins  [all_registers -clock_pins]
+set capture_pins [all_registers -data_pins]
+foreach group [concat [lsort $groups] asynchronous] {
+    foreach {side delay} {setup max hold min} {
+        set ends [find_timing_paths -path_group [list $group] -from $launch_pins \
+            -to $capture_pins -path_delay $delay -group_path_count 1]
+        foreach end $ends {
+            puts $results [list internal $side $group [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]]
         }
     }
 }
@@ -139,35 +146,77 @@ proc arrival_range {pins} {
             set latest $entry
         }
     }
+    if {!$count} {
+        return [list 0 0 none 0 none]
+    }
     return [list $count {*}$earliest {*}$latest]
 }
 
 # Before the clock tree the clocks are ideal and there is nothing to measure.
 if {!$::clock_tree_built} {
     puts $results "clock ideal"
-} else {
-    # The SRAMs count for insertion only, as the tree's sinks are the registers
-    set register_pins {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] ne $sram} {
-            lappend register_pins $pin
-        }
-    }
-    set sram_pins {}
-    foreach cell [get_cells -hierarchical -filter "ref_name == $sram"] {
-        foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
-            lappend sram_pins [get_pins [get_full_name $cell]/$name]
-        }
-    }
-    puts $results [list pins [llength $register_pins] [llength $sram_pins]]
-
-    # Insertion with the derates of the constraints
-    puts $results [list insertion {*}[arrival_range [concat $register_pins $sram_pins]]]
-
-    # Skew over the registers, without derate, and the SRAMs' arrivals beside it
-    unset_timing_derate
-    puts $results [list skew {*}[arrival_range $register_pins]]
-    puts $results [list srams {*}[arrival_range $sram_pins]]
+    close $results
+    exit
 }
+
+# Register and SRAM clock pins of clk, through the partitions' netlists
+set register_pins {}
+set register_of {}
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ne $sram} {
+        lappend register_pins $pin
+        dict set register_of [get_full_name [$pin instance]] $pin
+    }
+}
+set sram_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $sram"] {
+    foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+        lappend sram_pins [get_pins [get_full_name $cell]/$name]
+    }
+}
+set partition_pins [lsearch -all -inline -glob [lmap pin $register_pins {get_full_name $pin}] u_link*]
+puts $results [list pins [llength $register_pins] [llength $sram_pins] [llength $partition_pins]]
+
+# Registers that no clock of the mode reaches, the first few by name
+set clocked {}
+foreach clock_object [all_clocks] {
+    foreach pin [all_registers -clock $clock_object -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts $results [list unclocked [llength $unclocked] [lrange [lsort $unclocked] 0 4]]
+
+# Registers that launch the sample bus, wherever the tree feeds them
+set sample_ports [get_ports {sample_data[*] sample_valid sample_first}]
+set ends [find_timing_paths -to $sample_ports -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set sample_pins {}
+set foreign {}
+foreach end $ends {
+    set instance [get_full_name [[get_property $end startpoint] instance]]
+    if {[dict exists $register_of $instance]} {
+        dict set sample_pins $instance [dict get $register_of $instance]
+    } else {
+        lappend foreign $instance
+    }
+}
+puts $results [list sample_launch [llength $ends] [llength [lsort -unique $foreign]] \
+    [lrange [lsort -unique $foreign] 0 4]]
+
+# Insertion with the derates of the constraints
+puts $results [list insertion {*}[arrival_range [concat $register_pins $sram_pins]]]
+
+# Skew without derate, then each kind of pin apart
+unset_timing_derate
+puts $results [list skew {*}[arrival_range [concat $register_pins $sram_pins]]]
+puts $results [list registers {*}[arrival_range $register_pins]]
+puts $results [list srams {*}[arrival_range $sram_pins]]
+puts $results [list sample_registers {*}[arrival_range [dict values $sample_pins]]]
 
 close $results

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import filecmp
 import itertools
 import math
 import os
@@ -15,37 +16,41 @@ from check_common import (CheckError, ROOT, apply_edit, finish, main_guard, requ
                           require_files, run_logged)
 
 CORNERS = ("slow", "fast")
+MODES = ("func", "bist")
 CLOCKS = ("clk", "axi_clk", "tck")
 
-# Port-edge groups, the check that binds each and the port's direction
-PORT_EDGE_GROUPS = {
-    "sample":      ("setup", "output"),
-    "lanes":       ("hold",  "input"),
-    "tx_event":    ("hold",  "input"),
-    "axi_inputs":  ("hold",  "input"),
-    "axi_outputs": ("setup", "output"),
+# Port groups of the interface constraints, with each group's direction and
+# the reference of its budget
+PORT_GROUPS = {
+    "lanes":       ("input",  "pin"),
+    "tx_event":    ("input",  "pin"),
+    "sample":      ("output", "pin"),
+    "axi_inputs":  ("input",  "pin"),
+    "axi_outputs": ("output", "pin"),
+    "scan_in":     ("input",  "mean"),
+    "scan_out":    ("output", "mean"),
+    "tap_inputs":  ("input",  "mean"),
+    "tdo":         ("output", "mean"),
 }
+SIDES = ("setup", "hold")
 
 # Clock limits of the specification and the budgets of the plan, ns
 INSERTION_LIMIT = 5.1
 INSERTION_BUDGET = 3.8
 SKEW_LIMIT = 0.8
 SKEW_BUDGET = 0.5
+SRAM_CLOCK_PINS = 64
 
 # A netlist that does not match its SPEF leaves thousands of nets partly
 # annotated. A few nets that cross the partition edge may stay so.
 PARTIAL_LIMIT = 100
 
+# Drivers that may stay without parasitics, by the loads on their net: an
+# output with no net, or a net that only its driver touches (the SRAMs'
+# unread port A data, buffers left without a load), has no wire to extract.
+NO_WIRE = {-1: "output without a net", 0: "net without a load"}
 
-def corner_name(corner):
-    """slow -> slow_1p08V_125C, after the kit's cell Liberty."""
-    library = os.environ.get("LIB_" + corner.upper())
-    if not library:
-        raise CheckError(f"LIB_{corner.upper()} is not set (run through make)")
-    match = re.search(r"sg13g2_stdcell_(\w+)\.lib$", library)
-    if not match:
-        raise CheckError(f"cannot name the corner of {library}")
-    return match.group(1)
+ARRIVALS = ("insertion", "skew", "registers", "srams", "sample_registers")
 
 
 def tcl_words(line):
@@ -53,47 +58,73 @@ def tcl_words(line):
             for word in re.findall(r"\{[^{}]*\}|\S+", line)]
 
 
-def read_line(results, words, reference):
+def finite(words):
+    values = [float(word) for word in words]
+    if not all(math.isfinite(value) for value in values):
+        raise ValueError(words)
+    return values
+
+
+def read_line(results, words):
     """Files one line of results. A line of another form raises ValueError."""
-    if reference == "port_edge" and words[0] == "port_edge" and len(words) == 8:
+    kind = words[0]
+    if kind == "port" and len(words) == 4 and words[3] == "none":
         group, side = words[1:3]
-        if group not in PORT_EDGE_GROUPS or PORT_EDGE_GROUPS[group][0] != side \
-                or group in results["port_edge"]:
-            raise ValueError(group)
-        figures = [float(word) for word in words[3:6]]
-        if not all(math.isfinite(figure) for figure in figures):
-            raise ValueError(figures)
-        results["port_edge"][group] = (*figures, words[6], words[7])
-    elif reference == "mean" and words[0] in ("setup", "hold") and len(words) == 4:
-        results[words[0]][words[1]] = (float(words[2]), words[3])
-    elif words[0] in ("unannotated", "partial") and len(words) == 2:
-        results[words[0]] = int(words[1])
-    elif reference == "mean" and words == ["clock", "ideal"]:
+        if group not in PORT_GROUPS or side not in SIDES or (group, side) in results["ports"]:
+            raise ValueError(words)
+        results["ports"][group, side] = None
+    elif kind == "port" and len(words) == 8:
+        group, side = words[1:3]
+        if group not in PORT_GROUPS or side not in SIDES or (group, side) in results["ports"]:
+            raise ValueError(words)
+        results["ports"][group, side] = (*finite(words[3:6]), words[6], words[7])
+    elif kind in SIDES and len(words) == 5:
+        results["groups"][kind, words[1]] = (finite(words[2:3])[0], words[3], words[4])
+    elif kind == "internal" and len(words) == 6 and words[1] in SIDES:
+        results["internal"][words[1], words[2]] = (finite(words[3:4])[0], words[4], words[5])
+    elif kind in ("unannotated", "partial") and len(words) == 2:
+        results[kind] = int(words[1])
+    elif kind == "driver" and len(words) == 4:
+        name = re.sub(r"\\([][])", r"\1", words[1])
+        results["drivers"].append((name, int(words[2]), words[3]))
+    elif words == ["clock", "ideal"]:
         results["ideal"] = True
-    elif reference == "mean" and words[0] == "pins" and len(words) == 3:
-        results["pins"] = (int(words[1]), int(words[2]))
-    elif reference == "mean" and words[0] in ("insertion", "skew", "srams") and len(words) == 6:
-        results[words[0]] = (int(words[1]), float(words[2]), words[3], float(words[4]), words[5])
+    elif kind == "pins" and len(words) == 4:
+        results["pins"] = tuple(int(word) for word in words[1:])
+    elif kind == "unclocked" and len(words) == 3:
+        results["unclocked"] = (int(words[1]), words[2].split())
+    elif kind == "sample_launch" and len(words) == 4:
+        results["sample_launch"] = (int(words[1]), int(words[2]), words[3].split())
+    elif kind in ARRIVALS and len(words) == 6:
+        count, earliest, latest = int(words[1]), *finite([words[2], words[4]])
+        results[kind] = (count, earliest, words[3], latest, words[5])
     else:
         raise ValueError(words)
 
 
-def read_results(path, reference):
+def read_results(path):
     """Parses the timing script's results. Any other line is an error."""
-    results = {"setup": {}, "hold": {}, "port_edge": {}}
+    results = {"ports": {}, "groups": {}, "internal": {}, "drivers": []}
     require_files(path)
     for line in open(path).read().splitlines():
         try:
-            read_line(results, tcl_words(line), reference)
+            read_line(results, tcl_words(line))
         except (IndexError, ValueError):
             raise CheckError(f"{path}: unparsed line: {line}")
     for key in ("unannotated", "partial"):
         if key not in results:
             raise CheckError(f"{path}: no {key} count")
-    if reference == "port_edge":
-        missing = sorted(set(PORT_EDGE_GROUPS) - set(results["port_edge"]))
-        if missing:
-            raise CheckError(f"{path}: no port-edge path for {', '.join(missing)}")
+    if len(results["drivers"]) != results["unannotated"]:
+        raise CheckError(f"{path}: {results['unannotated']} drivers without parasitics, "
+                         f"{len(results['drivers'])} named")
+    missing = [f"{group} {side}" for group in PORT_GROUPS for side in SIDES
+               if (group, side) not in results["ports"]]
+    if missing:
+        raise CheckError(f"{path}: no result for the port groups {', '.join(missing)}")
+    if not results.get("ideal"):
+        for key in ("pins", "unclocked", "sample_launch") + ARRIVALS:
+            if key not in results:
+                raise CheckError(f"{path}: no {key} line")
     return results
 
 
@@ -114,7 +145,8 @@ def main():
     parser.add_argument("--link-spef", help="SPEF of the partition, %% for the corner")
     parser.add_argument("--estimate", nargs=2, metavar=("TOP_DB", "LINK_DB"),
                         help="estimate parasitics from placed databases, with ideal clocks")
-    parser.add_argument("--sdc", default="constraints/dfr_top/func.sdc")
+    parser.add_argument("--sdc", default="constraints/dfr_top/%.sdc",
+                        help="constraints of the top, %% for the mode")
     parser.add_argument("--pnr", required=True, help="place-and-route command")
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="edit of the constraints for a bad case")
@@ -155,21 +187,23 @@ def main():
                      os.path.join(build, f"estimate_{level}.log"), args.timeout)
             for corner in CORNERS:
                 spefs[level, corner] = spef
-        notes.append("parasitics estimated from placement; clocks ideal, "
-                     "so clock insertion and skew are not measured and the "
-                     "port-edge groups read as the mean ones")
+        notes.append("parasitics estimated from placement, one estimate for both corners; "
+                     "clocks ideal, so clock insertion and skew are not measured")
     else:
         if not args.top_spef or not args.link_spef:
             raise CheckError("give --top-spef and --link-spef, or --estimate")
         for level, pattern in (("dfr_top", args.top_spef), ("dfr_link", args.link_spef)):
             if "%" not in pattern:
-                notes.append(f"{pattern} serves both corners")
+                raise CheckError(f"{pattern}: the SPEF names no corner (%), and each corner "
+                                 "needs its own extraction")
         for corner in CORNERS:
-            name = corner_name(corner)
             for level, pattern in (("dfr_top", args.top_spef), ("dfr_link", args.link_spef)):
-                path = pattern.replace("%", name)
+                path = pattern.replace("%", corner)
                 require_files(path)
-                spefs[level, corner] = snapshot(path, f"{level}_{name}.spef")
+                spefs[level, corner] = snapshot(path, f"{level}_{corner}.spef")
+        for level in ("dfr_top", "dfr_link"):
+            if filecmp.cmp(spefs[level, "slow"], spefs[level, "fast"], shallow=False):
+                raise CheckError(f"the slow and fast SPEF of {level} are the same file content")
 
     # --------------------------------------------------------------------------
     # Constraints
@@ -184,128 +218,185 @@ def main():
         shutil.copytree(os.path.join(ROOT, "constraints"), os.path.join(workdir, "constraints"))
         apply_edit(args.case, os.path.join(workdir, "constraints", "dfr_top"))
         notes.append(f"constraints edited by {os.path.relpath(args.case, ROOT)}")
-    require_files(os.path.join(workdir, args.sdc))
+    for mode in MODES:
+        require_files(os.path.join(workdir, args.sdc.replace("%", mode)))
 
     # --------------------------------------------------------------------------
-    # Timing, one corner and one reading a session
+    # Timing, one corner and mode a session
     # --------------------------------------------------------------------------
-    # The port-edge reading needs a session of its own, because the timer
-    # can't replace an input delay that has a reference pin.
     script = os.path.join(ROOT, "checks", "flat_timing.tcl")
     results = {}
-    port_edges = {}
-    for corner, reference in itertools.product(CORNERS, ("mean", "port_edge")):
+    for corner, mode in itertools.product(CORNERS, MODES):
         key = corner.upper()
-        name = corner if reference == "mean" else f"{corner}_port_edge"
+        name = f"{corner}_{mode}"
         output = os.path.join(build, f"{name}.txt")
         if os.path.exists(output):
             os.remove(output)
         env = dict(os.environ,
-                   FLAT_CORNER=corner, FLAT_RESULTS=output, FLAT_REFERENCE=reference,
+                   FLAT_RESULTS=output,
                    FLAT_CELL_LIB=os.environ.get("LIB_" + key, ""),
                    FLAT_SRAM_LIB=os.environ.get("SRAM_LIB_" + key, ""),
                    FLAT_TOP_NETLIST=netlists[0], FLAT_LINK_NETLIST=netlists[1],
                    FLAT_TOP_SPEF=spefs["dfr_top", corner],
                    FLAT_LINK_SPEF=spefs["dfr_link", corner],
                    FLAT_CLOCK_TREE="0" if args.estimate else "1",
-                   FLAT_SDC=args.sdc)
+                   FLAT_SDC=args.sdc.replace("%", mode))
         require_files(env["FLAT_CELL_LIB"], env["FLAT_SRAM_LIB"])
         log = os.path.join(build, f"{name}.log")
         status, _ = run_logged(pnr + [script], log, args.timeout, cwd=workdir, env=env)
         if status != 0:
-            raise CheckError(f"timing at the {corner} corner ({reference}) stopped with exit "
+            raise CheckError(f"timing at the {corner} corner in {mode} mode stopped with exit "
                              f"{status} (log {log})")
-        if reference == "mean":
-            results[corner] = read_results(output, reference)
-        else:
-            port_edges[corner] = read_results(output, reference)
+        results[corner, mode] = read_results(output)
 
     # --------------------------------------------------------------------------
-    # Judgement
+    # Parasitics judged
     # --------------------------------------------------------------------------
     failures = []
     print(f"flat timing of {args.top_netlist} with {args.link_netlist} in u_link0..3")
-    print(f"{'Corner':<6}  {'Group':<14}  {'Setup ns':>9}  {'Hold ns':>8}")
-    for corner in CORNERS:
-        result = results[corner]
-        for clock in CLOCKS:
-            if clock not in result["setup"]:
-                raise CheckError(f"no setup path of {clock} at the {corner} corner")
-        groups = sorted(set(result["setup"]) | set(result["hold"]))
-        for group in groups:
-            cells = []
-            for side in ("setup", "hold"):
-                if group in result[side]:
-                    slack, endpoint = result[side][group]
-                    cells.append(f"{slack:.3f}")
-                    if slack < 0:
-                        failures.append(f"{side} {corner} {group}: {slack:.3f} ns at {endpoint}")
-                else:
-                    cells.append("-")
-            print(f"{corner:<6}  {group:<14}  {cells[0]:>9}  {cells[1]:>8}")
+    if args.estimate:
+        print("parasitics: placement estimate")
+    else:
+        print(f"parasitics: {args.top_spef} and {args.link_spef}, % = slow, fast")
+    print("Drivers without parasitics, by level, cell and pin, with the reason they may stay "
+          "so. The full list of each session is in its *_unannotated.txt.")
+    print(f"{'Corner':<6}  {'Mode':<4}  {'Count':>5}  {'Level':<8}  {'Cell/pin':<44}  Reason")
+    for (corner, mode), result in results.items():
+        kinds = {}
+        loaded = 0
+        for driver, loads, cell in result["drivers"]:
+            if loads not in NO_WIRE:
+                loaded += 1
+                if not args.estimate:
+                    failures.append(f"parasitics {corner} {mode}: {driver} ({cell}) drives "
+                                    f"{loads} loads without parasitics")
+                continue
+            level = "u_link*" if re.match(r"u_link\d/", driver) else "dfr_top"
+            kinds.setdefault((level, f"{cell}/{driver.split('/')[-1].split('[')[0]}",
+                              NO_WIRE[loads]), []).append(driver)
+        for (level, pin, reason), drivers in sorted(kinds.items()):
+            print(f"{corner:<6}  {mode:<4}  {len(drivers):>5}  {level:<8}  {pin:<44}  {reason}")
         if result["partial"] > PARTIAL_LIMIT:
-            failures.append(f"parasitics {corner}: {result['partial']} drivers partly annotated, "
-                            "the SPEF does not match its netlist")
-        notes.append(f"{corner}: {result['unannotated']} drivers without parasitics, "
-                     f"{result['partial']} partly annotated")
+            failures.append(f"parasitics {corner} {mode}: {result['partial']} drivers partly "
+                            "annotated, the SPEF does not match its netlist")
+        notes.append(f"{corner} {mode}: {result['unannotated']} drivers without parasitics, "
+                     f"{loaded} of them with loads, {result['partial']} partly annotated")
+        if args.estimate and loaded:
+            notes.append(f"{corner} {mode}: the placement estimate leaves {loaded} nets with "
+                         "loads without parasitics, not judged because the estimate is no "
+                         "extraction")
+        list_file = os.path.join(build, f"{corner}_{mode}_unannotated.txt")
+        with open(list_file, "w") as handle:
+            for driver, loads, cell in result["drivers"]:
+                handle.write(f"{driver} {loads} {cell}\n")
 
-    # Port-edge groups
-    print(f"{'Corner':<6}  {'Port edge':<11}  {'Check':<5}  {'Slack ns':>8}  {'Launch ns':>9}  "
-          f"{'Capture ns':>10}  From .. to")
-    for corner in CORNERS:
-        result = port_edges[corner]
-        for group, (side, direction) in PORT_EDGE_GROUPS.items():
-            slack, launch, capture, start, end = result["port_edge"][group]
-            print(f"{corner:<6}  {group:<11}  {side:<5}  {slack:>8.3f}  {launch:>9.3f}  "
-                  f"{capture:>10.3f}  {start} .. {end}")
+    # --------------------------------------------------------------------------
+    # Port groups
+    # --------------------------------------------------------------------------
+    print("Port groups, each from the reference of its budget: pin is the edge at the clk or "
+          "axi_clk pin, mean the mean clock arrival that the constraints name. Latency is the "
+          "clock network delay on the launch and capture side of the worst path.")
+    print(f"{'Corner':<6}  {'Mode':<4}  {'Group':<11}  {'From':<4}  {'Check':<5}  "
+          f"{'Slack ns':>8}  {'Launch ns':>9}  {'Capture ns':>10}  Start .. end")
+    for (corner, mode), result in results.items():
+        for group, (direction, reference) in PORT_GROUPS.items():
+            for side in SIDES:
+                entry = result["ports"][group, side]
+                if entry is None:
+                    print(f"{corner:<6}  {mode:<4}  {group:<11}  {reference:<4}  {side:<5}  "
+                          f"{'none':>8}")
+                    failures.append(f"{side} {corner} {mode} {group}: no timed path")
+                    continue
+                slack, launch, capture, start, end = entry
+                print(f"{corner:<6}  {mode:<4}  {group:<11}  {reference:<4}  {side:<5}  "
+                      f"{slack:>8.3f}  {launch:>9.3f}  {capture:>10.3f}  {start} .. {end}")
 
-            # A latency on the port's side stops the check, because the port
-            # delay would then not count from the edge at the clock port
-            outside = launch if direction == "input" else capture
-            if abs(outside) > 0.0005:
-                raise CheckError(f"port edge {corner} {group}: the port's clock has a latency of "
-                                 f"{outside:.3f} ns, so the reading is not from the port edge")
-            if slack < 0:
-                failures.append(f"port edge {side} {corner} {group}: {slack:.3f} ns from {start} "
-                                f"to {end}, clock latency {launch:.3f} ns launch, "
-                                f"{capture:.3f} ns capture")
+                # The port's side of a pin budget has no latency. One that has
+                # some counts from a reference pin, which the pin reading bars.
+                outside = launch if direction == "input" else capture
+                if reference == "pin" and not args.estimate and abs(outside) > 0.0005:
+                    failures.append(f"reference {corner} {mode} {group}: the port's clock "
+                                    f"has a latency of {outside:.3f} ns, so its {side} budget "
+                                    "does not count from the clock pin")
+                if slack < 0:
+                    failures.append(f"{side} {corner} {mode} {group}: {slack:.3f} ns from "
+                                    f"{start} to {end}, clock latency {launch:.3f} ns launch, "
+                                    f"{capture:.3f} ns capture")
 
-    print(f"{'Corner':<6}  {'Figure':<10}  {'ns':>6}  {'Budget':>6}  {'Limit':>6}  Pin")
-    for corner in CORNERS:
-        result = results[corner]
+    # --------------------------------------------------------------------------
+    # Path groups
+    # --------------------------------------------------------------------------
+    print("Worst slack by path group, over all paths and over register-to-register paths "
+          "alone.")
+    print(f"{'Corner':<6}  {'Mode':<4}  {'Group':<12}  {'Paths':<9}  {'Check':<5}  "
+          f"{'Slack ns':>8}  Start .. end")
+    for (corner, mode), result in results.items():
+        for clock in CLOCKS:
+            if ("setup", clock) not in result["groups"] or ("setup", clock) not in \
+                    result["internal"]:
+                raise CheckError(f"no setup path of {clock} at the {corner} corner in {mode} "
+                                 "mode")
+        for paths, table in (("all", result["groups"]), ("registers", result["internal"])):
+            for (side, group), (slack, start, end) in sorted(table.items(),
+                                                             key=lambda item: item[0][::-1]):
+                print(f"{corner:<6}  {mode:<4}  {group:<12}  {paths:<9}  {side:<5}  "
+                      f"{slack:>8.3f}  {start} .. {end}")
+                if slack < 0:
+                    where = "" if paths == "all" else " between registers"
+                    failures.append(f"{side} {corner} {mode} {group}{where}: {slack:.3f} ns "
+                                    f"from {start} to {end}")
+
+    # --------------------------------------------------------------------------
+    # Clock insertion and skew
+    # --------------------------------------------------------------------------
+    print(f"Clock clk at every register and SRAM clock pin, the partitions' through their "
+          f"netlists: insertion with the constraints' derate, the rest without.")
+    print(f"{'Corner':<6}  {'Mode':<4}  {'Figure':<16}  {'Pins':>5}  {'ns':>6}  {'Budget':>6}  "
+          f"{'Limit':>6}  Where")
+    for (corner, mode), result in results.items():
         if result.get("ideal"):
-            failures.append(f"clock {corner}: insertion and skew not measured (ideal clocks)")
+            failures.append(f"clock {corner} {mode}: insertion and skew not measured "
+                            "(ideal clocks)")
             continue
-        for figure in ("insertion", "skew"):
-            if figure not in result:
-                raise CheckError(f"no {figure} figure at the {corner} corner")
-        registers, srams = result["pins"]
-        count, _, _, latest, latest_pin = result["insertion"]
-        if count != registers + srams or srams != 64:
-            failures.append(f"clock {corner}: {count} of {registers} register and {srams} SRAM "
-                            "clock pins have an arrival (64 SRAM pins expected)")
-        print(f"{corner:<6}  {'insertion':<10}  {latest:>6.3f}  {INSERTION_BUDGET:>6.1f}  "
-              f"{INSERTION_LIMIT:>6.1f}  {latest_pin}")
-        if latest > INSERTION_LIMIT:
-            failures.append(f"clock {corner}: insertion {latest:.3f} ns over {INSERTION_LIMIT} ns")
-        elif latest > INSERTION_BUDGET:
-            notes.append(f"{corner}: insertion {latest:.3f} ns is over the plan's {INSERTION_BUDGET} ns")
-        count, earliest, earliest_pin, latest, latest_pin = result["skew"]
-        spread = latest - earliest
-        print(f"{corner:<6}  {'skew':<10}  {spread:>6.3f}  {SKEW_BUDGET:>6.1f}  "
-              f"{SKEW_LIMIT:>6.1f}  {earliest_pin} .. {latest_pin}")
-        if spread > SKEW_LIMIT:
-            failures.append(f"clock {corner}: skew {spread:.3f} ns over {SKEW_LIMIT} ns")
-        elif spread > SKEW_BUDGET:
-            notes.append(f"{corner}: skew {spread:.3f} ns is over the plan's {SKEW_BUDGET} ns")
-        if "srams" not in result:
-            raise CheckError(f"no SRAM clock arrival at the {corner} corner")
-        _, sram_earliest, _, sram_latest, _ = result["srams"]
-        notes.append(f"{corner}: SRAM clock pins {sram_earliest:.3f} to {sram_latest:.3f} ns, "
-                     f"registers {earliest:.3f} to {latest:.3f} ns, without derate")
+        registers, srams, partition = result["pins"]
+        count = result["insertion"][0]
+        if count != registers + srams or srams != SRAM_CLOCK_PINS \
+                or result["skew"][0] != count:
+            failures.append(f"clock {corner} {mode}: {count} of {registers} register and "
+                            f"{srams} SRAM clock pins have an arrival ({SRAM_CLOCK_PINS} SRAM "
+                            "pins expected)")
+        unclocked, names = result["unclocked"]
+        if unclocked:
+            failures.append(f"clock {corner} {mode}: {unclocked} register clock pins have no "
+                            f"clock ({', '.join(names)})")
+        ends, foreign, names = result["sample_launch"]
+        if foreign or result["sample_registers"][0] == 0:
+            failures.append(f"clock {corner} {mode}: {foreign} of the sample bus's launch "
+                            f"cells are no clk register ({', '.join(names)})")
+        notes.append(f"{corner} {mode}: {registers} register clock pins of clk, {partition} of "
+                     f"them in the partitions, and {srams} SRAM clock pins; {ends} sample "
+                     f"outputs launched from {result['sample_registers'][0]} registers")
+
+        for figure in ARRIVALS:
+            pins, earliest, earliest_pin, latest, latest_pin = result[figure]
+            if figure == "insertion":
+                value, budget, limit, where = latest, INSERTION_BUDGET, INSERTION_LIMIT, latest_pin
+            else:
+                value = latest - earliest
+                where = f"{earliest_pin} .. {latest_pin}"
+                budget, limit = (SKEW_BUDGET, SKEW_LIMIT) if figure == "skew" else (None, None)
+            columns = [f"{budget:>6.1f}" if budget else f"{'-':>6}",
+                       f"{limit:>6.1f}" if limit else f"{'-':>6}"]
+            print(f"{corner:<6}  {mode:<4}  {figure:<16}  {pins:>5}  {value:>6.3f}  "
+                  f"{columns[0]}  {columns[1]}  {where}")
+            if limit and value > limit:
+                failures.append(f"clock {corner} {mode}: {figure} {value:.3f} ns over "
+                                f"{limit} ns ({where})")
+            elif budget and value > budget:
+                notes.append(f"{corner} {mode}: {figure} {value:.3f} ns is over the plan's "
+                             f"{budget} ns")
 
     return finish("flat timing", failures, args.expect_failure, notes)
-
 
 if __name__ == "__main__":
     main_guard("flat timing", main)

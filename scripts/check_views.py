@@ -13,6 +13,7 @@ import re
 
 from check_common import (CheckError, ROOT, finish, main_guard, require_command, require_files,
                           run_logged)
+from check_flat_timing import NO_WIRE
 
 CORNERS = ("slow", "fast")
 CLOCKS = ("clk", "axi_clk")
@@ -355,13 +356,16 @@ def read_flat(path):
     """Parses the results of the flat session. Any other line is an error."""
     require_files(path)
     flat = {"clocks": {}, "ports": {group: [] for group in GROUPS}, "paths": [], "arrivals": [],
-            "registers": {}, "all_registers": {}}
+            "registers": {}, "all_registers": {}, "drivers": []}
     for line in open(path).read().splitlines():
         words = tcl_words(line)
         try:
             kind = words[0]
             if kind in ("unannotated", "partial") and len(words) == 2:
                 flat[kind] = int(words[1])
+            elif kind == "driver" and len(words) == 4:
+                flat["drivers"].append((re.sub(r"\\([][])", r"\1", words[1]), int(words[2]),
+                                        words[3]))
             elif kind == "clock" and len(words) == 4 and words[1] in CLOCKS:
                 flat["clocks"][words[1]] = tuple(finite(words[2:4]))
             elif kind == "port" and len(words) == 7 and words[1] in GROUPS \
@@ -391,6 +395,9 @@ def read_flat(path):
     for key in ("unannotated", "partial"):
         if key not in flat:
             raise CheckError(f"{path}: no {key} count")
+    if len(flat["drivers"]) != flat["unannotated"]:
+        raise CheckError(f"{path}: {flat['unannotated']} drivers without parasitics, "
+                         f"{len(flat['drivers'])} named")
     for clock in CLOCKS:
         if clock not in flat["clocks"]:
             raise CheckError(f"{path}: no slew of the clock port {clock}")
@@ -560,8 +567,13 @@ def main():
         if flat["partial"] > 100:
             failures.append(f"parasitics {corner}: {flat['partial']} drivers partly annotated, "
                             "the SPEF does not match its netlist")
-        notes.append(f"{corner}: {flat['unannotated']} drivers without parasitics, "
-                     f"{flat['partial']} partly annotated")
+        loaded = [f"{driver} ({cell}, {loads} loads)" for driver, loads, cell in flat["drivers"]
+                  if loads not in NO_WIRE]
+        if loaded:
+            failures.append(f"parasitics {corner}: {len(loaded)} drivers with loads have no "
+                            f"parasitics ({', '.join(loaded[:3])})")
+        notes.append(f"{corner}: {flat['unannotated']} drivers without parasitics, {len(loaded)} "
+                     f"of them with loads, {flat['partial']} partly annotated")
 
         skipped = set()
         for group, (direction, patterns) in GROUPS.items():

@@ -16,19 +16,29 @@ CHECKS             := build/checks
 
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
-CHECK_LINK_SPEF    ?= build/dfr_link/final.spef
-CHECK_TOP_SPEF     ?= build/dfr_top/final.spef
 CHECK_SIGNOFF      ?= build/signoff
 
+# Flat timing reads the hand-off netlists and SPEF of each level, written
+# from the final database, one extraction scaled per corner. make signoff
+# builds them after both sign-off runs and before the own checks. The
+# sign-off runs' parasitics are not read, because their slow and fast files
+# carry the same capacitances (release run), and build/<level>/final.spef is
+# one file for both corners.
+HANDOFF_TOP  ?= build/handoff/dfr_top
+HANDOFF_LINK ?= build/handoff/dfr_link
+
 ifeq ($(CHECK_STAGE),placed)
-FLAT_PARASITICS := --estimate build/dfr_top/placed.odb build/dfr_link/placed.odb
+FLAT_INPUTS := --top-netlist $(CHECK_TOP_NETLIST) --link-netlist $(CHECK_LINK_NETLIST) \
+               --estimate build/dfr_top/placed.odb build/dfr_link/placed.odb
 else
-FLAT_PARASITICS := --top-spef $(CHECK_TOP_SPEF) --link-spef $(CHECK_LINK_SPEF)
+FLAT_INPUTS := --top-netlist $(HANDOFF_TOP)/dfr_top.v --link-netlist $(HANDOFF_LINK)/dfr_link.v \
+               --top-spef $(HANDOFF_TOP)/dfr_top_%.spef --link-spef $(HANDOFF_LINK)/dfr_link_%.spef
 endif
 
 OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
               check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
-              check-flat-timing-edge-bad check-ir check-ir-bad check-views check-views-bad \
+              check-flat-timing-edge-bad check-flat-timing-spef-bad \
+              check-ir check-ir-bad check-views check-views-bad \
               check-decoder-interval check-floorplans
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -89,23 +99,36 @@ check-xprop-bad:
 # Flat timing across the hierarchy
 # ------------------------------------------------------------------------------
 check-flat-timing:
-	@python3 scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
-	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
+	@python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --pnr "$(PNR)" \
 	    --build $(CHECKS)/flat_timing/$(CHECK_STAGE)
 
+# A 5 ns clk period fails the core's own register-to-register setup
 check-flat-timing-bad:
-	@python3 scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
-	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
+	@python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --pnr "$(PNR)" \
 	    --build $(CHECKS)/flat_timing/tight_period --case tests/cases/flat_timing/tight_period.json \
-	    --expect-failure "setup slow clk"
+	    --expect-failure "setup slow func clk between registers"
 
-# A 7 ns sample bus output delay leaves less than a flip-flop's clock to
-# output after uncertainty, so the port-edge sample group fails on any layout.
+# The lane budget put back on the mean clock arrival, which the check must
+# refuse whatever the slack
 check-flat-timing-edge-bad:
-	@python3 scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
-	    --link-netlist $(CHECK_LINK_NETLIST) $(FLAT_PARASITICS) --pnr "$(PNR)" \
-	    --build $(CHECKS)/flat_timing/late_sample_bus --case tests/cases/flat_timing/late_sample_bus.json \
-	    --expect-failure "port edge setup slow sample"
+	@python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --pnr "$(PNR)" \
+	    --build $(CHECKS)/flat_timing/mean_lanes --case tests/cases/flat_timing/mean_lanes.json \
+	    --expect-failure "reference slow func lanes"
+
+# The top's SPEF without net _0001_, which u_aligner.dropped[0] drives into
+# three loads, so its driver is unannotated with a wire
+DROPPED_NET := $(CHECKS)/flat_timing/dropped_net
+
+check-flat-timing-spef-bad:
+	@mkdir -p $(DROPPED_NET)
+	@for corner in slow fast; do \
+	    python3 tests/cases/flat_timing/drop_net.py --net _0001_ \
+	        $(HANDOFF_TOP)/dfr_top_$$corner.spef $(DROPPED_NET)/dfr_top_$$corner.spef || exit 1; \
+	done
+	@python3 scripts/check_flat_timing.py --top-netlist $(HANDOFF_TOP)/dfr_top.v \
+	    --link-netlist $(HANDOFF_LINK)/dfr_link.v --top-spef $(DROPPED_NET)/dfr_top_%.spef \
+	    --link-spef $(HANDOFF_LINK)/dfr_link_%.spef --pnr "$(PNR)" --build $(DROPPED_NET) \
+	    --expect-failure "parasitics slow func: u_aligner.dropped[0]"
 
 # ------------------------------------------------------------------------------
 # IR drop and current density at 1.25 times peak
