@@ -13,12 +13,11 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The constraints are read as if before the clock tree, so that every port
-# delay counts from the edge at the clock port, as the model's arcs do. The
-# clocks are propagated afterwards. The model holds no clock uncertainty.
-set ::clock_tree_built 0
+# The mode's constraints give the functional ports' delays from the edge at
+# the clock pin, as the model's arcs count. The model holds no clock
+# uncertainty.
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
 

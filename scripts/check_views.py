@@ -437,11 +437,12 @@ def flat_values(flat, group):
             raise CheckError(f"path {start} .. {end}: slack {slack} does not follow from "
                              f"arrival {arrival} and required time {required}")
 
-        # A clock latency on the port's side would mean that the port delay
-        # does not count from the clock port edge
+        # A clock latency on the port's side would mean that the constraints
+        # give the port delay from a reference pin, not from the clock pin
         if abs(port_latency) > 0.0005:
             raise CheckError(f"path {start} .. {end}: the port's clock has a latency of "
-                             f"{port_latency:.3f} ns")
+                             f"{port_latency:.3f} ns, so its delay does not count from the "
+                             "clock pin")
         if direction == "input":
             data = arrival - launch - input_delay - data_driver
             requirement = required - capture - clock_driver
@@ -527,6 +528,10 @@ def main():
     pnr = require_command(args.pnr)
     require_files(args.top_netlist, args.link_netlist, os.path.join(ROOT, args.sdc))
     inputs = {corner: corner_inputs(args, corner) for corner in CORNERS}
+    for level in ("top_spef", "link_spef"):
+        if inputs["slow"][level] == inputs["fast"][level]:
+            raise CheckError(f"{inputs['slow'][level]} serves both corners, and each corner "
+                             "needs its own extraction")
     watched = [args.top_netlist, args.link_netlist] + \
         [path for corner in CORNERS for path in inputs[corner].values()]
     digests = {path: digest(path) for path in watched}

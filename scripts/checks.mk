@@ -146,9 +146,10 @@ check-ir-bad:
 # ------------------------------------------------------------------------------
 # Top's timing model against flat timing
 # ------------------------------------------------------------------------------
-# The hand-off views of both levels, as make handoff leaves them
-VIEWS_TOP  ?= build/handoff/dfr_top
-VIEWS_LINK ?= build/handoff/dfr_link
+# The hand-off views of both levels, as make handoff leaves them, with the
+# SPEF of each corner as flat timing reads it
+VIEWS_TOP  ?= $(HANDOFF_TOP)
+VIEWS_LINK ?= $(HANDOFF_LINK)
 VIEWS_FLAT  = --top-netlist $(VIEWS_TOP)/dfr_top.v --link-netlist $(VIEWS_LINK)/dfr_link.v \
               --top-spef $(VIEWS_TOP)/dfr_top_%.spef --link-spef $(VIEWS_LINK)/dfr_link_%.spef \
               --pnr "$(PNR)"
