@@ -106,6 +106,14 @@ set max_chain_length    1200
 set scan_band_height    15.12
 set sync_first_stage    {stage\[0\]}
 
+# The sample registers are clocked early in every mode. Each chain holds its
+# share of them in one segment, closed by a lockup latch on the gated clock
+# of the segment's last register, so that shift hold out of the early
+# registers is met without hold buffers.
+set scan_segment_ports  sample_*
+set lockup_cell         sg13g2_dllrq_1
+set lockup_tie_cell     sg13g2_tiehi
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
