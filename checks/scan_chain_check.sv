@@ -9,7 +9,8 @@ module scan_chain_check #(
     parameter int CHAINS  = 4,
     parameter int FLUSH   = 1300,
     parameter int LIMIT   = 1300,
-    parameter int PATTERN = 96
+    parameter int PATTERN = 96,
+    parameter real SETTLE = 5.0
 ) (
     input  logic              clk,
     output logic [CHAINS-1:0] scan_in,
@@ -56,6 +57,7 @@ module scan_chain_check #(
             scan_in = '0;
         end
         @(negedge clk);
+        #(SETTLE);
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (scan_out[chain] !== 1'b0) begin
                 $display("ERROR chain %0d: scan_out is %b after %0d zeros", chain, scan_out[chain], FLUSH);
@@ -66,9 +68,10 @@ module scan_chain_check #(
         // ---------------------------------------------------------------------
         // Marker, pattern, then zeros
         // ---------------------------------------------------------------------
-        // scan_in is set at the falling edge before rising edge cycle + 1 and
-        // scan_out is read at the falling edge after it, so a chain of L
-        // flip-flops shows the marker at cycle L.
+        // scan_in is set before rising edge cycle + 1 and scan_out is read
+        // after the falling edge that follows it, so a chain of L flip-flops
+        // shows the marker at cycle L. The read waits SETTLE ns past that
+        // edge, because a lockup latch that ends a chain opens on it.
         for (cycle = 0; cycle < LIMIT + PATTERN + 1; cycle++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (cycle == 0) begin
@@ -80,6 +83,7 @@ module scan_chain_check #(
                 end
             end
             @(negedge clk);
+            #(SETTLE);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if ($isunknown(scan_out[chain])) begin
                     if (chain_errors[chain] < 3) begin

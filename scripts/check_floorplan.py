@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -108,6 +109,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    """Output pins and all signal pins of each macro."""
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1", text, re.S):
+            outputs, signals = set(), set()
+            for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                signals.add(pin)
+                if re.search(r"DIRECTION\s+OUTPUT", pin_body):
+                    outputs.add(pin)
+            pins[name] = (outputs, signals)
+    return pins
+
+
 def read_lef_pin_centers(path, macro):
     """Centre x of each signal pin's first shape in one macro of a LEF."""
     text = open(path).read()
@@ -160,7 +178,9 @@ def read_def(path):
         layer = re.search(r"LAYER\s+(\S+)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
         place = re.search(r"(PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
         use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", rest)
         pin = {"net": def_name(net), "use": use.group(1) if use else "SIGNAL",
+               "direction": direction.group(1) if direction else None,
                "layer": layer.group(1) if layer else None, "x": None, "y": None,
                "layers": set(re.findall(r"LAYER\s+(\S+)", rest))}
         if layer and place:
@@ -333,8 +353,9 @@ def check_link_pins(report, design, settings, sizes):
                  "; ".join(problems[:5]) or f"{len(pins)} pins, lanes south, clock over the column")
 
 
-def trace_chains(design, chains):
-    """Follows each chain from its scan input through SCD and Q pins."""
+def trace_chains(design, chains, lockup=None):
+    """Follows each chain from its scan input through SCD and Q pins, and
+    through the D and Q pins of lockup latches."""
     loads = {}
     drivers = {}
     for net, connections in design["nets"].items():
@@ -359,7 +380,7 @@ def trace_chains(design, chains):
             for inst, pin in loads.get(current, []):
                 if inst == "PIN":
                     found.append(("PIN", pin, inversions))
-                elif pin == "SCD":
+                elif pin == "SCD" or (pin == "D" and components[inst]["master"] == lockup):
                     found.append((inst, pin, inversions))
                 elif pin == "A":
                     for output, pattern in PASS_THROUGH.items():
@@ -375,7 +396,7 @@ def trace_chains(design, chains):
         problem = None
         while net is not None and problem is None:
             hops = [h for h in next_hops(net) if h[:2] != ("PIN", scan_in)]
-            scan_hops = [h for h in hops if h[1] == "SCD"]
+            scan_hops = [h for h in hops if h[1] in ("SCD", "D")]
             ends = [h for h in hops if h[:2] == ("PIN", scan_out)]
             after = order[-1] if order else scan_in
             if any(h[2] % 2 for h in scan_hops + ends):
@@ -408,23 +429,28 @@ def check_chains(report, design, settings, level):
     if int(settings["max_chain_length"]) > MAX_CHAIN_LENGTH:
         problems.append(f"settings allow {settings['max_chain_length']} a chain")
     sync_first = re.compile(settings["sync_first_stage"])
+    lockup = settings.get("lockup_cell")
+    traced = trace_chains(design, target["chains"], lockup)
     on_chain = set()
+    latches = set()
     lengths = []
-    for scan_in, scan_out, order, problem in trace_chains(design, target["chains"]):
-        lengths.append(len(order))
+    for scan_in, scan_out, order, problem in traced:
+        flops = [inst for inst in order if design["components"][inst]["master"] != lockup]
+        latches.update(set(order) - set(flops))
+        lengths.append(len(flops))
         if problem:
             problems.append(problem)
-        if len(order) > MAX_CHAIN_LENGTH:
-            problems.append(f"{scan_in} holds {len(order)} flip-flops")
-        if order and sync_first.search(order[-1]):
-            problems.append(f"{scan_in} ends on the synchronizer stage {order[-1]}")
-        on_chain.update(order)
+        if len(flops) > MAX_CHAIN_LENGTH:
+            problems.append(f"{scan_in} holds {len(flops)} flip-flops")
+        if flops and sync_first.search(flops[-1]):
+            problems.append(f"{scan_in} ends on the synchronizer stage {flops[-1]}")
+        on_chain.update(flops)
     unscanned = [path_pattern(p) for p in target["unscanned"]]
     plain = []
     missing = []
     for name, comp in design["components"].items():
         excluded = any(p.match(name) for p in unscanned)
-        if PLAIN_FLOPS.match(comp["master"]) and not excluded:
+        if PLAIN_FLOPS.match(comp["master"]) and not excluded and name not in latches:
             plain.append(name)
         if SCAN_FLOPS.match(comp["master"]) and name not in on_chain:
             missing.append(name)
@@ -436,6 +462,116 @@ def check_chains(report, design, settings, level):
         problems.append(f"{len(missing)} scan flip-flops off the chains, such as {missing[0]}")
     report.check("scan chains", not problems,
                  "; ".join(problems[:5]) or f"{len(lengths)} chains of {lengths} flip-flops")
+    return traced
+
+
+def connection_maps(design, lef_pins):
+    """The net on each instance pin, and the driving pin of each net."""
+    pin_net = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            pin_net[(inst, pin)] = net
+            if pin in lef_pins[design["components"][inst]["master"]][0]:
+                drivers[net] = inst
+    return pin_net, drivers
+
+
+def is_pass_through(master, lef_pins):
+    return lef_pins[master][1] in ({"A", "X"}, {"A", "Y"})
+
+
+def port_registers(design, pattern, lef_pins, pin_net, drivers):
+    """Registers behind the matching output ports, through buffers and
+    inverters, as the layout scripts find them."""
+    found = set()
+    for name, shapes in design["pins"].items():
+        if not fnmatch.fnmatchcase(name, pattern) or shapes[0]["direction"] != "OUTPUT":
+            continue
+        net = shapes[0]["net"]
+        while net in drivers:
+            inst = drivers[net]
+            master = design["components"][inst]["master"]
+            if "CLK" in lef_pins[master][1]:
+                found.add(inst)
+                break
+            if not is_pass_through(master, lef_pins):
+                break
+            net = pin_net.get((inst, "A"))
+    return found
+
+
+def clock_root(design, lef_pins, pin_net, drivers, inst, pin):
+    """First driver behind a clock pin that is no buffer or inverter, and the
+    inversions on the way."""
+    net = pin_net.get((inst, pin))
+    inversions = 0
+    while net in drivers:
+        driver = drivers[net]
+        master = design["components"][driver]["master"]
+        if not is_pass_through(master, lef_pins):
+            return driver, inversions
+        inversions += "Y" in lef_pins[master][1]
+        net = pin_net.get((driver, "A"))
+    return None, inversions
+
+
+def check_segments(report, design, settings, traced, lef_pins):
+    """Sample registers in one segment a chain, each closed by a lockup latch
+    with its reset tied high and its clock behind the last register's gate."""
+    pattern = settings["scan_segment_ports"]
+    lockup = settings["lockup_cell"]
+    tie = settings["lockup_tie_cell"]
+    gates = settings["clock_gate_cells"]
+    components = design["components"]
+    pin_net, drivers = connection_maps(design, lef_pins)
+    registers = port_registers(design, pattern, lef_pins, pin_net, drivers)
+
+    problems = []
+    if not registers:
+        problems.append(f"no registers behind the {pattern} ports")
+    closed = set()
+    segments = []
+    on_chain = set()
+    for scan_in, _, order, _ in traced:
+        on_chain.update(order)
+        positions = [index for index, inst in enumerate(order) if inst in registers]
+        if not positions:
+            continue
+        first, last = positions[0], positions[-1]
+        pieces = 1 + sum(1 for a, b in zip(positions, positions[1:]) if b != a + 1)
+        if pieces > 1:
+            problems.append(f"{scan_in}: {len(positions)} sample registers in {pieces} pieces")
+            continue
+        latch = order[last + 1] if last + 1 < len(order) else None
+        if latch is None or components[latch]["master"] != lockup:
+            problems.append(f"{scan_in}: no {lockup} after {order[last]}, the segment's last register")
+            continue
+        closed.add(latch)
+        reset_driver = drivers.get(pin_net.get((latch, "RESET_B")))
+        if reset_driver is None or components[reset_driver]["master"] != tie:
+            problems.append(f"{scan_in}: {latch} has RESET_B from {reset_driver}, not a {tie}")
+        gate_root, gate_inversions = clock_root(design, lef_pins, pin_net, drivers, latch, "GATE_N")
+        register_root, register_inversions = clock_root(design, lef_pins, pin_net, drivers,
+                                                        order[last], "CLK")
+        if (gate_root is None or gate_root != register_root
+                or components[gate_root]["master"] not in gates
+                or gate_inversions % 2 != register_inversions % 2):
+            problems.append(f"{scan_in}: {latch} is clocked from {gate_root}, "
+                            f"{order[last]} from {register_root} behind a gate")
+        segments.append(f"{scan_in} {len(positions)}")
+    stray = {inst for inst in on_chain if components[inst]["master"] == lockup} - closed
+    if stray:
+        problems.append(f"{len(stray)} lockup latches after no segment, such as {sorted(stray)[0]}")
+    off_chain = registers - on_chain
+    if off_chain:
+        problems.append(f"{len(off_chain)} sample registers off the chains, such as {sorted(off_chain)[0]}")
+    report.check("scan segment", not problems,
+                 "; ".join(problems[:5]) or
+                 f"{len(registers)} sample registers in segments of {', '.join(segments)}, "
+                 f"each closed by a {lockup}")
 
 
 def check_layers(report, design, settings, level):
@@ -591,7 +727,9 @@ def main():
         link_pins = read_lef_pin_centers(os.environ["LINK_LEF"], "dfr_link")
         check_top_pins(report, design, settings, partitions, link_pins)
         check_top_taps(report, design, args.level)
-    check_chains(report, design, settings, args.level)
+    traced = check_chains(report, design, settings, args.level)
+    if "scan_segment_ports" in settings:
+        check_segments(report, design, settings, traced, read_lef_outputs(lefs))
     check_layers(report, design, settings, args.level)
 
     failed = report.failed()

@@ -35,7 +35,8 @@ FLAT_INPUTS := --top-netlist $(HANDOFF_TOP)/dfr_top.v --link-netlist $(HANDOFF_L
                --top-spef $(HANDOFF_TOP)/dfr_top_%.spef --link-spef $(HANDOFF_LINK)/dfr_link_%.spef
 endif
 
-OWN_CHECKS := check-scan check-scan-bad check-mbist check-mbist-bad \
+OWN_CHECKS := check-scan check-scan-bad check-scan-segments check-scan-segments-bad \
+              check-mbist check-mbist-bad \
               check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
               check-flat-timing-edge-bad check-flat-timing-spef-bad \
               check-ir check-ir-bad check-views check-views-bad \
@@ -70,6 +71,19 @@ check-scan-bad:
 	@python3 tests/cases/scan/swap_links.py $(CHECK_LINK_NETLIST) $(CHECKS)/scan/swapped/dfr_link.v
 	@python3 scripts/check_scan.py --level dfr_link --netlist $(CHECKS)/scan/swapped/dfr_link.v \
 	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/scan/swapped --expect-failure "chain 0"
+
+# Sample registers in one segment a chain, closed by a lockup latch, on the
+# top's layout. The bad case takes one latch out of its chain.
+CHECK_TOP_DEF ?= build/dfr_top/$(CHECK_STAGE).def
+
+check-scan-segments:
+	@python3 scripts/check_floorplan.py --level dfr_top --def $(CHECK_TOP_DEF)
+
+check-scan-segments-bad:
+	@mkdir -p $(CHECKS)/scan/bypassed
+	@python3 tests/cases/scan/bypass_lockup.py $(CHECK_TOP_DEF) $(CHECKS)/scan/bypassed/dfr_top.def
+	@python3 scripts/check_floorplan.py --level dfr_top --def $(CHECKS)/scan/bypassed/dfr_top.def \
+	    --expect-failure "scan segment"
 
 # ------------------------------------------------------------------------------
 # Memory BIST through the TAP
