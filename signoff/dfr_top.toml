@@ -129,6 +129,11 @@ what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte offset inside a 32-bit register; the register map is word addressed"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch after the sample registers' segment of each top chain, for shift hold out of their early clock branch"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
