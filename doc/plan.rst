@@ -576,6 +576,16 @@ bit on their test enable. Memory BIST runs from the TAP instruction at
 7.5 ns through each partition's engine, and its result is read back through
 the TAP. Both are simulated on the final netlists.
 
+The sample registers take an early branch of the clock tree, ahead of every
+other register. In each top chain they form one segment, closed by a lockup
+latch (sg13g2_dllrq_1, reset tied high) on the gated clock of the segment's
+last register. The latch is transparent while that clock is low, and a bit
+that leaves the segment reaches the next flip-flop half a cycle after the
+early edge. Shift hold out of the early branch is therefore met by the
+chain's structure and not by hold buffers. The entry into a segment needs
+no latch, because a late register that feeds an early one gains hold
+margin.
+
 11. Risks
 =========
 
