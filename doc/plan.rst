@@ -452,10 +452,11 @@ sample registers therefore holds them as one segment, followed by a lockup
 latch (sg13g2_dllrq_1) on the segment's clock, which passes the last bit on
 the falling edge. Shift hold out of the segment is then met by half a cycle
 of the 40 ns scan clock, and hold into it is met because the segment is
-clocked early. The four slices' branches share no buffer below the trunk
-and differ by up to 0.3 ns, so a chain that holds sample registers of two
-slices gets one segment, and one latch, for each slice's clock. The flow's
-shift-mode hold repair covers what remains inside a segment.
+clocked early. The four slices' branches share no buffer below the band
+tree and differ by up to 0.3 ns, so where a chain's segment holds sample
+registers of two slices, the step between them can miss shift hold by up to
+about 0.2 ns at the fast corner. The flow's shift-mode hold repair covers
+those steps with delay cells, and sign-off's shift-mode timing checks them.
 
 9. Power grid and IR drop
 =========================
