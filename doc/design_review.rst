@@ -115,6 +115,41 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
      - Minor
      - Asynchronous release, with recovery to tck timed.
      - ``dfr_top`` test=tap, recovery check of the sign-off timing
+   * - DR-13
+     - With the sample bus read from the clock pin and the inputs from the
+       mean arrival, a chip that clocks its registers at the mean misses
+       sample hold at the fast corner by 0.1 to 0.25 ns, and one that clocks
+       them at the pin misses lane hold by 1.2 to 1.4 ns on 257 inputs.
+     - Serious
+     - Every port budget counts from the clock pin. Each clocked input
+       carries hold delay of about its register's clock arrival at the fast
+       corner: the lanes inside the partition at its lane pins, tx_event and
+       the AXI inputs at the top.
+     - Sign-off timing in func and bist at both corners, flat timing check
+       (input hold groups at both corners)
+   * - DR-14
+     - The clock table allowed 2.4 ns to a partition pin and 1.4 ns inside,
+       so against sample registers at 2.3 ns the skew reached 1.5 ns (the
+       first release's layout: 3.47 - 2.26 = 1.21 ns).
+     - Moderate
+     - Inverter trunk, partition pins at about 1.65 ns, sample registers at
+       2.4 to 2.7 ns, every other register at most 3.1 ns, skew budget
+       0.7 ns (specification, section 8).
+     - Flat timing check, insertion and skew over every register, sample
+       branch included
+   * - DR-15
+     - At the fast corner an early sample register launches at 1.05 ns and
+       its output reaches the next scan input by 1.23 ns, while a late
+       register captures at 1.53 to 1.65 ns, so shift hold fails by 0.30 to
+       0.42 ns at every exit from the sample group of a chain ordered by
+       placement.
+     - Moderate
+     - The sample registers form one segment of each chain that holds
+       them, closed by a lockup latch on the segment's clock
+       (specification, section 8.2).
+     - Sign-off timing in shift at both corners, scan shift simulation of
+       all 20 chains on the final netlist, floorplan and scan check (sample
+       segments, with a bad case)
 
 2. Second review
 ================
@@ -149,11 +184,11 @@ A second reading of the plan gave the cases of the following table.
        by about 0.9 ns with the tree on budget, and the lane inputs need
        about 4 ns of hold delay.
      - Serious
-     - Open. Sign-off counts port budgets from the mean arrival and passes.
-       The flat timing check now also times every port group from the port
-       edge, and the port-edge groups fail (specification, section 8.1,
-       and the third review below).
-     - Flat timing check, port-edge groups (listed in signoff/pending)
+     - Release 1.0 left it open. From release 1.1 every port budget counts
+       from the clock pin (DR-13), with an inverter trunk, an early branch
+       for the sample registers and hold delay on every clocked input
+       (specification, sections 8 and 13).
+     - Sign-off timing (port budgets against the pin), flat timing check
    * - R2-3
      - An asynchronous assertion of one domain's reset clears the crossing
        registers of both halves just before the other domain's clock edge,
@@ -229,3 +264,60 @@ budgets.
      - Minor
      - The trunk estimate uses the layers' own sheet resistance.
      - Run record 006
+
+4. Fourth review
+================
+
+The clock and port budget from the clock pin (specification, sections 8,
+8.1, 8.2 and 13) was read against the requirements before the partition
+was hardened again, by a reading that had no part in writing it. It gave
+the cases of the following table, and the specification was corrected
+before the layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The partition's tree was given as 0.76 to 1.44 ns from its pin and
+       its skew as 0.3 ns. With the pin at 1.7 ns the latest register comes
+       at 3.14 ns, over the 3.1 ns cap, and a sample register at 2.26 ns is
+       0.88 ns earlier, over the 0.8 ns limit.
+     - Serious
+     - The partition's registers and SRAM clock pins lie 1.15 to 1.44 ns
+       from its pin (only its clock gates' own pins come earlier), and the
+       pin budget is 1.65 ns. The early branch is placed no earlier than
+       2.4 ns.
+     - Flat timing check, insertion and skew over every register
+   * - R4-2
+     - The fast-corner register range (1.25 to 1.45 ns) did not follow from
+       0.49 x (2.4 to 3.1 ns), and the lane minimum of -1.35 ns took the
+       first release's 1.40 ns mean as a bound for a tree with a later
+       partition pin, with no allowance for the spread of the four pins.
+       Lane bits would then miss hold at the top by 0.10 to 0.16 ns.
+     - Serious
+     - Range 1.18 to 1.52 ns, hold delay of six or seven cells, lane
+       minimum -1.55 ns from 0.49 x (1.65 + 1.36) ns with derate and 0.1 ns
+       for the pin spread.
+     - Top sign-off hold in func and bist, flat timing check lane group
+   * - R4-3
+     - The partition's lane budget did not say which reference its delays
+       take, and the maximum left out the derate on the top's path (1.15 ns
+       with it, against the stated 1.0 ns).
+     - Moderate
+     - The budget is stated against the mean arrival at each corner, as the
+       constraints take it, and the maximum is 1.2 ns.
+     - Partition sign-off sdc check, top sign-off setup
+   * - R4-4
+     - One segment through the sample registers of two slices steps between
+       branches that share no buffer and differ by up to 0.3 ns, which can
+       miss shift hold by about 0.2 ns at the fast corner.
+     - Minor
+     - The specification states that the flow's shift-mode hold repair
+       covers those steps (section 8.2).
+     - Sign-off timing in shift at both corners

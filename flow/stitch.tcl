@@ -182,9 +182,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # not in the sample segment.
     set last [expr {[llength $order] - 1}]
     set other $last
-    while {$other > 0 && ([is_sync_first_stage [lindex $order $other 0]]
-                          || [dict exists $segment_members [lindex $order $other 0]])} {
-        incr other -1
+    if {[is_sync_first_stage [lindex $order $last 0]]} {
+        while {$other > 0 && ([is_sync_first_stage [lindex $order $other 0]]
+                              || [dict exists $segment_members [lindex $order $other 0]])} {
+            incr other -1
+        }
     }
     if {$other != $last} {
         set stage [lindex $order $last]
