@@ -97,6 +97,37 @@ proc place_edge_pins {ports edge start end layer} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair constraints
+# ----------------------------------------------------------------------------
+# Setup repair can take a larger outside delay on some outputs than the
+# constraints give (repair_output_delays: pattern, clock, delay), to keep room
+# for the difference between the router's extraction and sign-off's. The
+# mode's own constraints are read again before anything else is timed.
+proc tighten_outputs {} {
+    global timing_modes repair_output_delays
+    if {![info exists repair_output_delays]} {
+        return
+    }
+    foreach mode $timing_modes {
+        set_mode $mode
+        foreach {pattern clock delay} $repair_output_delays {
+            if {[llength [get_clocks -quiet $clock]] > 0} {
+                set_output_delay -clock $clock -max $delay [get_ports $pattern]
+            }
+        }
+    }
+    set_mode [lindex $timing_modes 0]
+}
+
+proc read_mode_constraints {} {
+    global timing_modes
+    foreach mode $timing_modes {
+        read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+    }
+    set_mode [lindex $timing_modes 0]
+}
+
+# ----------------------------------------------------------------------------
 # Tool hooks
 # ----------------------------------------------------------------------------
 # Options that only the router knows stay in its own folder (PNR_HOOKS), one

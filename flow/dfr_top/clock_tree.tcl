@@ -251,6 +251,56 @@ foreach nets [list $gated_nets $tree_nets] {
 }
 
 # ----------------------------------------------------------------------------
+# Sample groups level
+# ----------------------------------------------------------------------------
+# The slices' gates and the aligner's two registers sit on different branches
+# whose trees the builder sizes apart (0.15 to 0.3 ns on the first layout).
+# Each group that comes early gets buffers in front of its clock load, one at
+# a time, until its mean arrival at the slow corner is within half a buffer
+# of the latest group's, so that the early branch spreads no wider than the
+# skew budget allows.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc group_arrival {registers} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $registers]}]
+}
+set groups [dict create]
+foreach register [port_registers sample_*] {
+    set load [$register findITerm CLK]
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $clock_gate_cells [[[$iterm getInst] getMaster] getName]] >= 0} {
+            set load [[$iterm getInst] findITerm CLK]
+        }
+    }
+    dict lappend groups [[$load getInst] getName]/[[$load getMTerm] getName] $register
+}
+set latest 0.0
+dict for {load registers} $groups {
+    set latest [expr {max($latest, [group_arrival $registers])}]
+}
+dict for {load registers} $groups {
+    set gap [expr {$latest - [group_arrival $registers]}]
+    set step $gap
+    set count 0
+    while {$gap > $step / 2 && $count < $sample_level_limit} {
+        incr count
+        set name [string map {. _ / _ [ _ ] _ $ _} $load]_level_$count
+        insert_buffer -load_pins [get_pins $load] -buffer_cell $sample_level_cell \
+            -buffer_name $name -net_name $name
+        set_dont_touch [get_cells $name]
+        estimate_parasitics -placement
+        set next_gap [expr {$latest - [group_arrival $registers]}]
+        set step [expr {$gap - $next_gap}]
+        set gap $next_gap
+    }
+    puts [format "sample group %s: %d buffers, %.3f ns before the latest" $load $count $gap]
+}
+
+# ----------------------------------------------------------------------------
 # AXI delay line
 # ----------------------------------------------------------------------------
 # Delay cells go in one at a time between the port and its first repeater

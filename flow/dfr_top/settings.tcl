@@ -168,6 +168,8 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 
 set tree_inverter_cell  sg13g2_inv_16
 set tree_buffer_cell    sg13g2_buf_16
 set sample_branch_cell  sg13g2_inv_8
+set sample_level_cell   sg13g2_buf_2
+set sample_level_limit  4
 set tree_step           1000.0
 set trunk_x             45.0
 set axi_offset          10.0
@@ -184,6 +186,9 @@ set clock_cluster_size  8
 set clock_max_skew      0.200
 set timing_modes        {func shift bist}
 set setup_margin        0.050
+# Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns: sign-off's
+# extraction read 0.35 ns more on it than the router's, and 0.1 ns is kept.
+set repair_output_delays {sample_* clk 4.250}
 set hold_margin         0.100
 
 # tx_event and the AXI inputs take their hold delay next to their pins. The
