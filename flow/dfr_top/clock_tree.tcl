@@ -268,15 +268,34 @@ proc group_arrival {registers} {
     }
     return [expr {$total / [llength $registers]}]
 }
-set groups [dict create]
-foreach register [port_registers sample_*] {
-    set load [$register findITerm CLK]
-    foreach iterm [[$load getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [lsearch -exact $clock_gate_cells [[[$iterm getInst] getMaster] getName]] >= 0} {
-            set load [[$iterm getInst] findITerm CLK]
+# A group is the registers behind one slice's gate, whose gate clock pin
+# takes the buffers, or those hanging straight on one branch (the aligner's),
+# whose own clock pins take them.
+proc clock_source {register} {
+    global clock_gate_cells
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[lsearch -exact $clock_gate_cells $master] >= 0} {
+            return [list $driver gate]
         }
+        if {[string match clk_sample_link* [$driver getName]]} {
+            return [list $driver branch]
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    dict lappend groups [[$load getInst] getName]/[[$load getMTerm] getName] $register
+}
+set groups [dict create]
+set group_pins [dict create]
+foreach register [port_registers sample_*] {
+    lassign [clock_source $register] source kind
+    dict lappend groups [$source getName] $register
+    if {$kind eq "gate"} {
+        dict set group_pins [$source getName] [list [$source getName]/CLK]
+    } else {
+        dict lappend group_pins [$source getName] [$register getName]/CLK
+    }
 }
 set latest 0.0
 dict for {load registers} $groups {
@@ -288,10 +307,14 @@ dict for {load registers} $groups {
     set count 0
     while {$gap > $step / 2 && $count < $sample_level_limit} {
         incr count
-        set name [string map {. _ / _ [ _ ] _ $ _} $load]_level_$count
-        insert_buffer -load_pins [get_pins $load] -buffer_cell $sample_level_cell \
-            -buffer_name $name -net_name $name
-        set_dont_touch [get_cells $name]
+        set pin_count 0
+        foreach pin [dict get $group_pins $load] {
+            incr pin_count
+            set name [string map {. _ [ _ ] _ $ _ \\ _} $load]_level_${count}_$pin_count
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $sample_level_cell \
+                -buffer_name $name -net_name $name
+            set_dont_touch [get_cells $name]
+        }
         estimate_parasitics -placement
         set next_gap [expr {$latest - [group_arrival $registers]}]
         set step [expr {$gap - $next_gap}]
