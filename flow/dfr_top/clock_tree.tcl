@@ -303,7 +303,7 @@ dict for {load registers} $groups {
 }
 dict for {load registers} $groups {
     set gap [expr {$latest - [group_arrival $registers]}]
-    set step $gap
+    set step $sample_level_step
     set count 0
     while {$gap > $step / 2 && $count < $sample_level_limit} {
         incr count
