@@ -219,19 +219,19 @@ dict for {link loads} $branch_loads {
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
-# The tree builder fills in below each leaf repeater and each sample
-# branch, where it brings the aligner's two sample registers level with the
-# slices' gated sample registers. It balances the slice
+# The tree builder fills in below each leaf repeater. The sample branches
+# get no tree of their own, so that nothing stands between the branch
+# inverter and the slice's gate. It balances the slice
 # registers against the partition's own clock tree, which the partition's
 # timing view gives as the pin's insertion delay. The TAP clock gets a tree
 # of its own.
-set tree_nets [concat $leaf_nets $branch_nets [list $axi_leaf [[[$block findBTerm tck] getNet] getName]]]
+set tree_nets [concat $leaf_nets [list $axi_leaf [[[$block findBTerm tck] getNet] getName]]]
 
 # A net behind a clock gate gets a tree only when it is listed, and a listed
 # gated net is not balanced against the rest. The gated trees are therefore
 # built first, so that the leaf trees see the time behind each gate.
 set gated_nets {}
-foreach name $tree_nets {
+foreach name [concat $tree_nets $branch_nets] {
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0} {

@@ -170,7 +170,7 @@ set tree_buffer_cell    sg13g2_buf_16
 set sample_branch_cell  sg13g2_inv_8
 set sample_level_cell   sg13g2_buf_2
 set sample_level_step   0.120
-set sample_level_limit  4
+set sample_level_limit  10
 set tree_step           1000.0
 set trunk_x             45.0
 set axi_offset          10.0
