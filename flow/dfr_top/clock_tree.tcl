@@ -219,19 +219,19 @@ dict for {link loads} $branch_loads {
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
-# The tree builder fills in below each leaf repeater. The sample branches
-# get no tree of their own, so that nothing stands between the branch
-# inverter and the slice's gate. It balances the slice
+# The tree builder fills in below each leaf repeater and each sample
+# branch, where it brings the aligner's two sample registers level with the
+# slices' gated sample registers. It balances the slice
 # registers against the partition's own clock tree, which the partition's
 # timing view gives as the pin's insertion delay. The TAP clock gets a tree
 # of its own.
-set tree_nets [concat $leaf_nets [list $axi_leaf [[[$block findBTerm tck] getNet] getName]]]
+set tree_nets [concat $leaf_nets $branch_nets [list $axi_leaf [[[$block findBTerm tck] getNet] getName]]]
 
 # A net behind a clock gate gets a tree only when it is listed, and a listed
 # gated net is not balanced against the rest. The gated trees are therefore
 # built first, so that the leaf trees see the time behind each gate.
 set gated_nets {}
-foreach name [concat $tree_nets $branch_nets] {
+foreach name $tree_nets {
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0} {
@@ -248,79 +248,6 @@ foreach nets [list $gated_nets $tree_nets] {
         -sink_clustering_size $clock_cluster_size]
     source_hook clock_tree
     clock_tree_synthesis {*}$clock_tree_options
-}
-
-# ----------------------------------------------------------------------------
-# Sample groups level
-# ----------------------------------------------------------------------------
-# The slices' gates and the aligner's two registers sit on different branches
-# whose trees the builder sizes apart (0.15 to 0.3 ns on the first layout).
-# Each group that comes early gets buffers in front of its clock load, one at
-# a time, until its mean arrival at the slow corner is within half a buffer
-# of the latest group's, so that the early branch spreads no wider than the
-# skew budget allows.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-proc group_arrival {registers} {
-    set total 0.0
-    foreach register $registers {
-        set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $registers]}]
-}
-# A group is the registers behind one slice's gate, whose gate clock pin
-# takes the buffers, or those hanging straight on one branch (the aligner's),
-# whose own clock pins take them.
-proc clock_source {register} {
-    global clock_gate_cells
-    set net [[$register findITerm CLK] getNet]
-    while {1} {
-        set driver [[$net getFirstOutput] getInst]
-        set master [[$driver getMaster] getName]
-        if {[lsearch -exact $clock_gate_cells $master] >= 0} {
-            return [list $driver gate]
-        }
-        if {[string match clk_sample_link* [$driver getName]]} {
-            return [list $driver branch]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-set groups [dict create]
-set group_pins [dict create]
-foreach register [port_registers sample_*] {
-    lassign [clock_source $register] source kind
-    dict lappend groups [$source getName] $register
-    if {$kind eq "gate"} {
-        dict set group_pins [$source getName] [list [$source getName]/CLK]
-    } else {
-        dict lappend group_pins [$source getName] [$register getName]/CLK
-    }
-}
-set latest 0.0
-dict for {load registers} $groups {
-    set latest [expr {max($latest, [group_arrival $registers])}]
-}
-dict for {load registers} $groups {
-    set gap [expr {$latest - [group_arrival $registers]}]
-    set step $sample_level_step
-    set count 0
-    while {$gap > $step / 2 && $count < $sample_level_limit} {
-        incr count
-        set pin_count 0
-        foreach pin [dict get $group_pins $load] {
-            incr pin_count
-            set name [string map {. _ [ _ ] _ $ _ \\ _} $load]_level_${count}_$pin_count
-            insert_buffer -load_pins [get_pins $pin] -buffer_cell $sample_level_cell \
-                -buffer_name $name -net_name $name
-            set_dont_touch [get_cells $name]
-        }
-        estimate_parasitics -placement
-        set next_gap [expr {$latest - [group_arrival $registers]}]
-        set step [expr {$gap - $next_gap}]
-        set gap $next_gap
-    }
-    puts [format "sample group %s: %d buffers, %.3f ns before the latest" $load $count $gap]
 }
 
 # ----------------------------------------------------------------------------
