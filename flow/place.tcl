@@ -7,6 +7,15 @@ set previous_stage pdn
 source flow/load.tcl
 
 read_sdc $::env(SDC_FUNC)
+
+# Outputs whose budget counts from the clock pin take, until the tree is
+# built, the tree's expected insertion as extra outside delay, so that
+# placement and its repair see them as critical.
+if {[info exists place_output_delays]} {
+    foreach {pattern clock delay} $place_output_delays {
+        set_output_delay -clock $clock -max $delay [get_ports $pattern]
+    }
+}
 set_dont_use $::env(DONT_USE)
 
 # ----------------------------------------------------------------------------

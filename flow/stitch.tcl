@@ -130,6 +130,11 @@ proc gather_segment {order members scan_in scan_out} {
         return [list $order {}]
     }
 
+    # The sample registers stand along the north edge beside their ports,
+    # which are in bit order, so the segment runs west to east and each
+    # register's scan output stays a short wire.
+    set segment [lsort -real -index 1 $segment]
+
     set tail [llength $segment]
     while {$tail > 0 && ![is_gated [lindex $segment $tail-1 0]]} {
         incr tail -1

@@ -150,6 +150,9 @@ set place_density       0.60
 set place_options       {-timing_driven}
 set mode_ports          {scan_en}
 set growth_after_place  0.10
+# The sample bus's 3.8 ns plus the 2.4 ns that the tree takes to the sample
+# registers (specification, section 8)
+set place_output_delays {sample_* clk 6.200}
 # Global-route capacity held back a layer, as in the partition. At 0.65 and
 # 0.5 on Metal2 and Metal3 the band overflowed by 25 tracks beside the
 # partition pins, where detailed routing still found free tracks.
