@@ -83,6 +83,35 @@ set axi_pin   [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
 set axi_y     [microns [$axi_pin yCenter]]
 
 # ----------------------------------------------------------------------------
+# Sample gates
+# ----------------------------------------------------------------------------
+# Placement puts each slice's sample clock gate by its enable logic, up to
+# 1.7 mm from the sample registers along the north edge. The gate moves to
+# the middle of its registers, so that the tree behind it is short and it
+# joins the branch of the link below them. Legalization follows the tree.
+foreach register [port_registers sample_*] {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $clock_gate_cells [[[$driver getInst] getMaster] getName]] >= 0} {
+        set sample_gates([[$driver getInst] getName]) [$driver getInst]
+    }
+}
+foreach name [array names sample_gates] {
+    set gate $sample_gates($name)
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + [microns [$box xCenter]]}]
+            set y [expr {$y + [microns [$box yCenter]]}]
+            incr count
+        }
+    }
+    place_inst -name $name -location [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# ----------------------------------------------------------------------------
 # Core clock loads by branch
 # ----------------------------------------------------------------------------
 # Each load joins the branch of the partition below it, so that every slice
@@ -248,6 +277,93 @@ foreach nets [list $gated_nets $tree_nets] {
         -sink_clustering_size $clock_cluster_size]
     source_hook clock_tree
     clock_tree_synthesis {*}$clock_tree_options
+}
+
+# ----------------------------------------------------------------------------
+# Sample groups level
+# ----------------------------------------------------------------------------
+# The sample registers should lie within the skew budget of the latest
+# register. Each group (the registers behind one slice's gate, or those on
+# one branch directly) whose mean arrival at the slow corner falls earlier
+# than the latest top register less the budget gets buffers in front of its
+# clock pins, one at a time, while a buffer brings it closer.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc group_arrival {registers} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $registers]}]
+}
+proc clock_source {register} {
+    global clock_gate_cells
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[lsearch -exact $clock_gate_cells [[$driver getMaster] getName]] >= 0} {
+            return [list $driver gate]
+        }
+        if {[string match clk_sample_link* [$driver getName]]} {
+            return [list $driver branch]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set samples [port_registers sample_*]
+foreach register $samples {
+    set is_sample([$register getName]) 1
+}
+set latest 0.0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [info exists is_sample([$inst getName])] || [$inst isBlock]} {
+        continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {[llength $pin] > 0 && [[$inst getMaster] getName] ni $clock_gate_cells} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e9} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+}
+set groups [dict create]
+set group_pins [dict create]
+foreach register $samples {
+    lassign [clock_source $register] source kind
+    dict lappend groups [$source getName] $register
+    if {$kind eq "gate"} {
+        dict set group_pins [$source getName] [list [$source getName]/CLK]
+    } else {
+        dict lappend group_pins [$source getName] [$register getName]/CLK
+    }
+}
+# No group is taken past the latest sample group, whose outputs already set
+# the bus's setup.
+set latest_sample 0.0
+dict for {source registers} $groups {
+    set latest_sample [expr {max($latest_sample, [group_arrival $registers])}]
+}
+set target [expr {min($latest - $sample_skew_budget, $latest_sample)}]
+dict for {source registers} $groups {
+    set gap [expr {$target - [group_arrival $registers]}]
+    set count 0
+    while {$gap > $sample_level_step / 2 && $count < $sample_level_limit} {
+        incr count
+        set pin_count 0
+        foreach pin [dict get $group_pins $source] {
+            incr pin_count
+            set name [string map {. _ [ _ ] _ $ _ \\ _} $source]_level_${count}_$pin_count
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $sample_level_cell \
+                -buffer_name $name -net_name $name
+            set_dont_touch [get_cells $name]
+        }
+        estimate_parasitics -placement
+        set gap [expr {$target - [group_arrival $registers]}]
+    }
+    puts [format "sample group %s: %d buffers, %.3f ns from %.3f ns" $source $count [expr {-$gap}] $target]
 }
 
 # ----------------------------------------------------------------------------
