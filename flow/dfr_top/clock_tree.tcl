@@ -199,6 +199,27 @@ foreach iterm $axi_loads {
 }
 
 # ----------------------------------------------------------------------------
+# Partition pin branch
+# ----------------------------------------------------------------------------
+# Each partition's clock pin hangs on its own inverter, driven from the net
+# ahead of its link's leaf repeater and placed over the pin. The tree
+# builder would otherwise balance the band's registers to the partition's
+# insertion delay (1.44 ns at its latest register) and add stages above
+# the pin. The partition's registers then come about 0.3 ns sooner, and the
+# band's registers at their own tree's delay, which keeps every register
+# within the skew limit of the early sample branch.
+foreach name $partitions link_net $leaf_nets {
+    set iterm [[$block findInst $name] findITerm clk]
+    set leaf_repeater [[[$block findNet $link_net] getFirstOutput] getInst]
+    set ahead [[[$leaf_repeater findITerm A] getNet] getName]
+    set box [$iterm getBBox]
+    $iterm disconnect
+    set net [tree_repeater clk_pin_${name} $partition_pin_cell $ahead \
+        [list [expr {[microns [$box xCenter]] + $pin_repeater_offset}] $tree_y]]
+    $iterm connect [$block findNet $net]
+}
+
+# ----------------------------------------------------------------------------
 # Sample branch
 # ----------------------------------------------------------------------------
 # The sample bus counts its budget from the clk pin, so its registers are

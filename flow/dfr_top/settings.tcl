@@ -171,6 +171,8 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 
 set tree_inverter_cell  sg13g2_inv_16
 set tree_buffer_cell    sg13g2_buf_16
 set sample_branch_cell  sg13g2_inv_8
+set partition_pin_cell  sg13g2_inv_8
+set pin_repeater_offset 10.0
 # The sample groups come no earlier than the latest top register less
 # 0.65 ns, which keeps 0.05 ns of the 0.7 ns skew budget in hand.
 set sample_skew_budget  0.650
