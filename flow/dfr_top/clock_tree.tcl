@@ -301,6 +301,66 @@ foreach nets [list $gated_nets $tree_nets] {
 }
 
 # ----------------------------------------------------------------------------
+# Band level
+# ----------------------------------------------------------------------------
+# With the partition pins on their own inverters, the band's registers come
+# from their own trees, earlier than the partitions' registers and the
+# sample branch. Each link's band tree takes buffers at its root, one at a
+# time, while a buffer brings the mean arrival of its registers closer to
+# the middle of the sample branch's and the partition's mean arrivals at the
+# slow corner, so that the band lies between the two.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc pin_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set sample_pins {}
+foreach register [port_registers sample_*] {
+    lappend sample_pins [get_pins [$register getName]/CLK]
+}
+set partition_mean [expr {[pin_mean [get_pins -of_objects [get_cells $partitions] -filter "name == clk"]] \
+                          + $partition_clock_insertion}]
+set band_target [expr {([pin_mean $sample_pins] + $partition_mean) / 2.0}]
+
+set band_registers [dict create]
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst isBlock] || [[$inst getMaster] getName] in $clock_gate_cells} {
+        continue
+    }
+    set net [$clock getNet]
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[lsearch -exact $leaf_nets $name] >= 0} {
+            dict lappend band_registers $name [get_pins [$inst getName]/CLK]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+dict for {leaf_net pins} $band_registers {
+    set gap [expr {$band_target - [pin_mean $pins]}]
+    set count 0
+    while {$gap > $band_level_step / 2 && $count < $band_level_limit} {
+        incr count
+        insert_buffer -net $leaf_net -buffer_cell $band_level_cell \
+            -buffer_name ${leaf_net}_level_$count -net_name ${leaf_net}_level_$count
+        set_dont_touch [get_cells ${leaf_net}_level_$count]
+        estimate_parasitics -placement
+        set gap [expr {$band_target - [pin_mean $pins]}]
+    }
+    puts [format "band %s: %d buffers, %.3f ns from %.3f ns" $leaf_net $count [expr {-$gap}] $band_target]
+}
+
+# ----------------------------------------------------------------------------
 # Sample groups level
 # ----------------------------------------------------------------------------
 # The sample registers should lie within the skew budget of the latest

@@ -173,6 +173,12 @@ set tree_buffer_cell    sg13g2_buf_16
 set sample_branch_cell  sg13g2_inv_8
 set partition_pin_cell  sg13g2_inv_8
 set pin_repeater_offset 10.0
+# The partition's registers lie 1.36 ns after its pin on average (its
+# released tree). The band's trees take sg13g2_buf_8 stages at their roots.
+set partition_clock_insertion 1.36
+set band_level_cell     sg13g2_buf_8
+set band_level_step     0.100
+set band_level_limit    8
 # The sample groups come no earlier than the latest top register less
 # 0.65 ns, which keeps 0.05 ns of the 0.7 ns skew budget in hand.
 set sample_skew_budget  0.650
