@@ -351,7 +351,8 @@ dict for {leaf_net pins} $band_registers {
     set count 0
     while {$gap > $band_level_step / 2 && $count < $band_level_limit} {
         incr count
-        insert_buffer -net $leaf_net -buffer_cell $band_level_cell \
+        insert_buffer -load_pins [get_pins -of_objects [get_nets $leaf_net] -filter "direction == input"] \
+            -buffer_cell $band_level_cell \
             -buffer_name ${leaf_net}_level_$count -net_name ${leaf_net}_level_$count
         set_dont_touch [get_cells ${leaf_net}_level_$count]
         estimate_parasitics -placement
