@@ -201,9 +201,11 @@ set clock_cluster_size  8
 set clock_max_skew      0.200
 set timing_modes        {func shift bist}
 set setup_margin        0.050
-# Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns: sign-off's
-# extraction read 0.35 ns more on it than the router's, and 0.1 ns is kept.
-set repair_output_delays {sample_* clk 4.250}
+# Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns, and the
+# scan outputs in the functional modes 0.8 ns tighter than their 1.0 ns:
+# sign-off's extraction read 0.35 ns more on the first and 0.6 ns more on
+# the second, which crosses the die on long buffered wires.
+set repair_output_delays {sample_* clk 4.250 pin scan_out* clk 1.800 mean}
 set hold_margin         0.100
 
 # tx_event and the AXI inputs take their hold delay next to their pins. The
