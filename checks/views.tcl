@@ -29,12 +29,13 @@ write_annotation $results
 # ------------------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------------------
-# The port sets of the interface constraints, with irq apart
+# The port sets of the interface constraints, with irq apart. s_axi_aresetn
+# is bounded like rst_n, by a maximum delay without a clock, and is left out.
 set groups [list \
     lanes       [get_ports {lane*_data[*]}] \
     tx_event    [get_ports tx_event] \
     sample      [get_ports {sample_data[*] sample_valid sample_first}] \
-    axi_inputs  [get_ports s_axi_* -filter "direction == input"] \
+    axi_inputs  [get_ports s_axi_* -filter "direction == input && name != s_axi_aresetn"] \
     axi_outputs [get_ports s_axi_* -filter "direction == output"] \
     irq         [get_ports irq]]
 set clocks {clk axi_clk}

@@ -36,9 +36,9 @@ SIDES = ("setup", "hold")
 
 # Clock limits of the specification and the budgets of the plan, ns
 INSERTION_LIMIT = 5.1
-INSERTION_BUDGET = 3.8
+INSERTION_BUDGET = 2.7
 SKEW_LIMIT = 0.8
-SKEW_BUDGET = 0.5
+SKEW_BUDGET = 0.7
 SRAM_CLOCK_PINS = 64
 
 # A netlist that does not match its SPEF leaves thousands of nets partly

@@ -29,6 +29,9 @@ GROUPS = {
     "irq":         ("output", ("irq",)),
 }
 
+# Resets bounded by a maximum delay without a clock, as rst_n is
+UNCLOCKED = {"s_axi_aresetn"}
+
 # Timing types of the model's arcs that the check reads, by side
 CHECK_TYPES = {
     "setup_rising":    "setup",
@@ -586,6 +589,7 @@ def main():
             names = {port["name"] for port in ports}
             model_names = {name for name, pin in model.pins.items()
                            if any(matches(name, pattern) for pattern in patterns)
+                           and name not in UNCLOCKED
                            and pin.attribute("direction") == direction}
             if names != model_names:
                 failures.append(f"ports {corner} {group}: the model and the netlist differ in "
@@ -706,7 +710,7 @@ def main():
                  "corners, in the functional mode, and whether the model and flat timing both "
                  "time each port")
     notes.append("not compared: the shift and bist modes and the scan arcs that the model holds "
-                 "with scan_en free, scan_in, scan_out, scan_en, rst_n and the TAP ports, the "
+                 "with scan_en free, scan_in, scan_out, scan_en, rst_n, s_axi_aresetn and the TAP ports, the "
                  "typical corner, the clock ports' own arcs "
                  "(pulse width, period, clock tree path), output transitions and pin capacitances")
     return finish("views", failures, args.expect_failure, notes)
