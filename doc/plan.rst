@@ -333,53 +333,76 @@ aligner's release) get a register stage in every slice.
 =====================
 
 The core clock enters at the southwest corner. A trunk of inverters runs up
-the west channel to the band, and a balanced inverter tree in the band feeds
-the four partition clock pins. Each link's slice of the band is clocked from
-the same branch as its partition's pin. The sample registers of each slice,
-and the aligner's sample_valid and sample_first registers, hang on an early
-branch that leaves the band tree one stage ahead of the leaf repeater, so
-that the tree builder's balancing stages below the leaf do not delay them.
-The budget of the following table holds at the slow corner, flat across
-both levels. Arrivals are counted from the clk pin, and skew is the spread
-of clock arrival without derate.
+the west channel to the band, and a balanced inverter tree in the band
+reaches one leaf repeater above each partition. Three branches leave the
+band tree at the net ahead of each leaf repeater, one stage early, so that
+each keeps the leaf's polarity:
+
+- the partition's clock pin, on an inverter of its own over the pin;
+- the sample branch, an inverter that drives the slice's sample clock gate
+  and, for the link below them, the aligner's sample_valid and sample_first
+  registers;
+- the leaf repeater, whose tree clocks the slice's other registers.
+
+The tree builder builds the trees below the leaf repeaters, the sample
+branches and the gates. Each sample gate stands in the middle of its 192
+registers, which line the north edge beside their ports. The budget of the
+following table holds at the slow corner, flat across both levels. Arrivals
+are counted from the clk pin, and skew is the spread of clock arrival
+without derate.
 
 =============================================  ==============  =======
 Quantity                                       Budget          Limit
 =============================================  ==============  =======
-Top, clk pin to partition clock pin            1.65 ns
+Top, clk pin to partition clock pin            1.2 ns
 Partition, clock pin to register or SRAM       1.15 to 1.45 ns
-Sample registers (early branch)                2.4 to 2.7 ns
-Any other register or SRAM clock pin           at most 3.1 ns
-Insertion, clk pin to any register or SRAM     3.1 ns          5.1 ns
+Partition registers and SRAM clock pins        2.35 to 2.65 ns
+Sample registers (sample branch)               1.95 to 2.15 ns
+Band registers                                 about 2.3 ns
+Insertion, clk pin to any register or SRAM     2.7 ns          5.1 ns
 Skew within a partition                        0.3 ns
 Skew, any two registers, sample branch too     0.7 ns          0.8 ns
 =============================================  ==============  =======
 
+The sample bus sets the sample branch (section 8.1). At the slow corner
+sign-off's extraction gives each sample register 0.5 to 0.9 ns from its
+clock pin to its port, and puts the tree about 10% later than the router's
+extraction, so the sample registers must be clocked by about 2.15 ns on
+the router's extraction to keep 0.15 ns of the bus's setup in hand.
+
 The partition's figures are those of its released tree, which is kept:
 its registers and SRAM clock pins lie 1.15 to 1.44 ns after its pin (mean
 1.36 ns, 98% of them within 1.28 to 1.43 ns), and only its clock gates'
-own pins come earlier. A partition pin at 1.65 ns therefore keeps every
-register at 3.1 ns or less, and the sample registers, at 2.4 ns or later,
-within 0.7 ns of the latest. The flat timing check measures every arrival
-on the routed layout.
+own pins come earlier. With its pin on its own inverter at 1.2 ns, the
+partition's registers come at 2.35 to 2.65 ns, so the skew between them
+and the sample branch is 0.7 ns. On the band tree instead, the partition
+pin would get the tree builder's balancing stages, and the band's
+registers would be balanced to the partition's insertion, up to 3.04 ns,
+which put 1.1 ns of skew against the sample branch (run record 012).
+
+The band's registers, without the partition pin on their tree, come from
+their own trees at about 1.8 ns. Each link's tree takes buffer stages at
+its root, one at a time, until the mean arrival of its registers lies
+midway between the sample branch's and the partition's mean arrival, about
+2.3 ns. A sample group (one slice's gate, or the aligner's registers on one
+branch) that comes earlier than the latest band register less 0.65 ns
+takes buffer stages in front of its clock pins, but none beyond the latest
+sample group, which already sets the bus's setup.
 
 An inverter stage (sg13g2_inv_16, one a millimetre) takes 0.09 to 0.17 ns,
-against 0.18 ns for the buffer stage of the first release, and the 6.4 mm
-from the pin to each partition pin costs about 1.2 ns to the leaf repeater
-(run record 010, trial B). The band's balancing stages above each pin add
-about 0.3 ns. The sample branch is one inverter, the slice's clock gate and
-the tree below it, and was measured at 2.26 to 2.56 ns on global-route
-wires (trial C). Its arrival is set by the branch inverter's place and the
-tree below the gate, not by delay cells.
+against 0.18 ns for the buffer stage of the first release. The trunk and
+band tree nets are marked as clock nets, so that the estimates before
+routing price them on Metal4, where they route (0.12 ns a stage instead of
+0.32 ns on the signal layers' values).
 
 Sign-off derates each side of a path by 5%, and only the shared part of the
-tree earns credit. Paths from the band's late registers into the sample
-registers lose the early branch's offset on setup, and paths out of the
-sample registers gain it, which costs hold only where a sample register
-feeds another register directly (the scan chain, section 8.2). The axi_clk
-trunk follows the core trunk, and a delay line at its root matches its mean
-latency at the AXI registers to that of clk. The two trees share no
-buffer, so the crossing is repaired for the full derate.
+tree earns credit. Paths from the band's registers into the sample
+registers lose the sample branch's offset of about 0.3 ns on setup, and
+paths between the band and the partitions about the same, which the port
+budgets of section 13 leave room for. The axi_clk trunk follows the core
+trunk, and a delay line at its root matches its mean latency at the AXI
+registers to that of clk. The two trees share no buffer, so the crossing
+is repaired for the full derate.
 
 8.1 Port budgets
 ----------------
@@ -411,16 +434,20 @@ tx_event, 7.5 ns on the 15 ns axi_clk for an AXI input), and t_h and t_su
 are the capturing pin's hold and setup.
 
 The sample bus sets the clock. With 0.15 ns kept in hand, T_s + t_out may
-reach 3.16 ns at the slow corner. The register drives its port through the
-output buffer in about 0.46 ns (trial C), so the sample registers must be
-clocked at 2.7 ns or earlier. The other registers stay at 3.1 ns or less,
-so with the sample registers at 2.4 ns or later the skew stays within its
-budget of 0.7 ns. Hold at the sample outputs is met by the clock alone, and
-no hold delay goes on them.
+reach 3.16 ns at the slow corner. The first estimate of t_out, 0.46 ns
+(run record 010, trial C), allowed sample registers at up to 2.7 ns. On
+sign-off's extraction t_out came to 0.5 to 0.9 ns, because a register far
+from its port drives a long wire and its scan wire loads it too, and the
+tree read about 10% later than on the router's extraction (run record 012).
+The layout therefore places each sample register by its port, runs the
+scan segment in port order and clocks the sample registers at about 2.0 ns
+on the router's extraction (section 8). Hold at the sample outputs is met
+by the clock alone, and no hold delay goes on them.
 
 Every clocked input needs about as much delay as its register's clock
 arrival. At the fast corner the tree keeps about 0.49 of its slow delay, so
-the registers there are clocked at 0.49 x (2.4 to 3.1) = 1.18 to 1.52 ns,
+the registers there were budgeted at 0.49 x (2.4 to 3.1) = 1.18 to
+1.52 ns (the layout of section 8 clocks them earlier, at 1.0 to 1.4 ns),
 and an input needs t_in of up to (1.05 x 1.52 + 0.1) / 0.95 = 1.79 ns. The
 port buffer and wire give about 0.15 ns, and the rest is hold delay of six
 or seven delay cells (sg13g2_dlygate4sd3_1, 0.28 ns fast and 0.60 ns slow
@@ -440,7 +467,17 @@ asynchronous reset into a synchronizer and takes no hold delay.
 
 AXI outputs leave more than 3 ns of their setup budget at the slow corner.
 The scan and TAP ports are timed by the tester, which follows the block's
-mean arrival, so their budgets keep that reference.
+mean arrival, so their budgets keep that reference. In the functional modes
+the scan outputs change with the last register of each chain, and those of
+the partitions' chains cross the die to the west edge. Their outside delay
+of 1.0 ns there keeps them timed.
+
+The router's extraction reads less than sign-off's on these paths: 0.35 ns
+on the sample bus and 0.6 ns on the scan outputs' cross-die wires (run
+record 012). Setup repair therefore takes the sample outputs with 4.25 ns
+of outside delay instead of 3.8 ns, and the scan outputs in the functional
+modes with 1.8 ns instead of 1.0 ns, and the mode's own constraints then
+stand for every other step.
 
 8.2 Scan shift out of the early branch
 --------------------------------------
