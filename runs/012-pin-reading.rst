@@ -17,15 +17,15 @@ marked as the flow's own.
   branch, no lane delay in the partition.
 - Layout B (5e20216): the partition with its lane delay, tx_event and AXI
   hold delay at the top, trunk nets priced as clock nets before routing.
-- Layout C (29b0d3d before the gate move, run as 7c42486 and 134aa63):
-  sample groups levelled to the latest group.
-- Layout D (the scan segment in port order, placement told the sample bus's
-  expected insertion).
+- Layout C (7c42486, 134aa63): sample groups levelled to the latest
+  group.
+- Layout D (ce35eeb): the scan segment in port order, placement told the
+  sample bus's expected insertion.
 - Layout E (29b0d3d): each sample gate moved to the middle of its
   registers.
-- Layout F: each partition pin on its own inverter.
-- Layout G: each link's band tree levelled midway between the sample
-  branch and the partitions.
+- Layout F (d17af55): each partition pin on its own inverter.
+- Layout G (9e67a78): each link's band tree levelled midway between the
+  sample branch and the partitions.
 - Layout H (733e769): setup repair of the scan outputs 0.8 ns tighter.
 
 2. Results

@@ -22,3 +22,16 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 010-B,2026-12-20,ba491b0,dfr_top,final,0.542,0,0.102,0,,8594049
 010-B2,2026-12-20,ba491b0,dfr_top,routed,-0.757,-109.810,0.008,0,,
 010-C,2026-12-20,ba491b0,dfr_top,routed,-0.561,-52.821,0.002,0,,
+012-A,2026-12-20,5fc466e,dfr_top,route,,,,,,
+012-B,2026-12-20,5e20216,dfr_top,final,0.203,0,0.096,0,,8605442
+012-B,2026-12-20,5e20216,dfr_top,signoff-slack,-0.146,-2.733,0.092,,,
+012-C,2026-12-20,134aa63,dfr_top,eco,-0.156,,0.109,0,,
+012-D,2026-12-20,ce35eeb,dfr_top,final,0.087,0,0.097,0,,
+012-D,2026-12-20,ce35eeb,dfr_top,signoff-slack,-0.254,-14.37,0.093,,,
+012-E,2026-12-20,29b0d3d,dfr_top,final,0.541,0,0.104,0,,
+012-E,2026-12-20,29b0d3d,dfr_top,signoff-slack,0.228,0,0.100,,,
+012-G,2026-12-20,9e67a78,dfr_top,final,0.144,0,0.094,0,,
+012-G,2026-12-20,9e67a78,dfr_top,signoff-slack,-0.451,-0.786,0.079,,,
+012-H,2026-12-20,733e769,dfr_link,signoff-slack,0.830,0,0.080,,,
+012-H,2026-12-20,733e769,dfr_top,final,0.528,0,0.103,0,,8599476
+012-H,2026-12-20,733e769,dfr_top,signoff-slack,0.137,0,0.085,,,
