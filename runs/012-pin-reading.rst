@@ -100,6 +100,14 @@ u_link2, +0.217 ns on the sample bus, +0.085 ns hold), as did clocks, sdc
 and electrical. The partition passed slack (+0.830 / +0.080 ns), clocks,
 sdc, electrical, constrained, exceptions, structure and crossings.
 
+The paths into the sample registers lose the branch's offset on setup
+(launch at 2.39 ns, capture at 1.99 ns on the router's extraction). The
+worst of them, read on layout H, has +0.931 ns: slice 0's frame FIFO read
+pointer selects the entry for all 192 sample bits, and repair drives that
+fan-out through a string of eleven sg13g2_buf_1 stages (3.3 ns). A balanced
+buffer tree would take about 1 ns less. It was left as it is, because the
+path meets its setup with that margin.
+
 4. Partition tree trials
 ========================
 
