@@ -83,8 +83,8 @@ sources.VSS = [["TopMetal2", 5.0, 680.24], ["TopMetal2", 5.0, 1080.24],
                ["TopMetal2", 2934.72, 1665.76]]
 
 # ----------------------------------------------------------------------------
-# Port budgets beyond the specification's limits: test pins from the mean
-# arrival, the functional ports in shift mode from the clock pin
+# Port budgets beyond the specification's limits (test pins, and the
+# functional ports in shift mode), from the mean arrival
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -107,13 +107,11 @@ output_ns = [0.0, 1.0]
 name     = ["lane*", "tx_event", "s_axi_*"]
 modes    = ["shift"]
 input_ns = [0.0, 3.0]
-against  = "pin"
 
 [[timing.port]]
 name      = ["sample_*", "s_axi_*", "irq"]
 modes     = ["shift"]
 output_ns = [0.0, 3.8]
-against   = "pin"
 
 [[timing.port]]
 name    = "*"

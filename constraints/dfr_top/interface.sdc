@@ -18,6 +18,13 @@ set bus_pin  [list -clock $bus_clock]
 set core [at_mean_arrival $core_clock]
 set tap  [at_mean_arrival tck]
 
+# In shift mode the functional ports carry no data on the scan clock, and
+# their budgets there count from the mean arrival like the test ports'.
+if {$core_clock eq "scan_clk"} {
+    set core_pin $core
+    set bus_pin  [at_mean_arrival $bus_clock]
+}
+
 # ------------------------------------------------------------------------------
 # Lanes and transmit event (clk)
 # ------------------------------------------------------------------------------
