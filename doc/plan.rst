@@ -467,7 +467,9 @@ asynchronous reset into a synchronizer and takes no hold delay.
 
 AXI outputs leave more than 3 ns of their setup budget at the slow corner.
 The scan and TAP ports are timed by the tester, which follows the block's
-mean arrival, so their budgets keep that reference. In the functional modes
+mean arrival, so their budgets keep that reference. So do the functional
+ports in shift mode, where they carry no data and only the specification's
+locked limits may set a budget's reference. In the functional modes
 the scan outputs change with the last register of each chain, and those of
 the partitions' chains cross the die to the west edge. Their outside delay
 of 1.0 ns there keeps them timed.
