@@ -129,13 +129,15 @@ front: | $(LOGS)
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-# The top's bench and mutants take longest, so they run beside the
-# partition's chain and are waited for at the end.
+# The top's sign-off simulates the partition by its final netlist, so the
+# partition's flow runs to it first. The top's bench and mutants take
+# longest, so they run beside the partition's chain and are waited for at
+# the end.
 ci:
 	@mkdir -p build
+	@$(MAKE) --no-print-directory LEVEL=dfr_link finish
 	@$(MAKE) --no-print-directory LEVEL=dfr_top front > build/ci-top-front.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link front && \
-	$(MAKE) --no-print-directory LEVEL=dfr_link place && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/placed.v && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/placed.def && \
 	$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v && \
