@@ -173,5 +173,5 @@ clean:
 
 help:
 	@echo "make synth|equiv|early|front [LEVEL=dfr_link|dfr_top] [THREADS=4]"
-	@echo "make ci    source checks, partition flow to global placement, equivalence, early sign-off"
+	@echo "make ci    source checks, partition flow to its final netlist, equivalence, early sign-off"
 	@echo "make signoff    both levels to GDS, whole sign-off runs and own checks"
