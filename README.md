@@ -96,10 +96,11 @@ The test command is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks on
-both levels, the partition's flow through global placement, the
-equivalence proof of the placed partition netlist against the RTL, the
-early sign-off of both levels and the floorplan and scan check. Other
+It runs the partition's flow to its final netlist (which the top's
+sign-off simulates in place of the partition's RTL), the sign-off's lock,
+design, bench, coverage and mutant checks on both levels, the equivalence
+proof of the placed partition netlist against the RTL, the early sign-off of
+both levels and the floorplan and scan check. Other
 targets:
 
 | Target | Does |
