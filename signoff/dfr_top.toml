@@ -112,8 +112,17 @@ name     = ["lane*", "tx_event", "s_axi_*"]
 modes    = ["shift"]
 input_ns = [0.0, 3.0]
 
+# The sample bus's receivers are clocked at the clk pin in shift mode too,
+# at least 1.0 ns before the mean arrival at every corner, so their hold
+# counted from the mean arrival is a minimum output delay of 1.0 ns
+# (constraints/dfr_top/interface.sdc).
 [[timing.port]]
-name      = ["sample_*", "s_axi_*", "irq"]
+name      = ["sample_*"]
+modes     = ["shift"]
+output_ns = [1.0, 3.8]
+
+[[timing.port]]
+name      = ["s_axi_*", "irq"]
 modes     = ["shift"]
 output_ns = [0.0, 3.8]
 

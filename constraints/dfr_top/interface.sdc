@@ -44,6 +44,17 @@ set sample_outputs [get_ports {sample_data[*] sample_valid sample_first}]
 set_output_delay {*}$core_pin -max 3.800 $sample_outputs
 set_output_delay {*}$core_pin -min 0.000 $sample_outputs
 
+# In shift mode the chip still clocks the bus's receivers at the edge of the
+# block's clk pin, which comes at least 1.0 ns before the mean arrival at
+# every corner (about 1.2 ns at fast, 2.6 ns at slow). Counted from the mean
+# arrival, their hold is therefore a minimum output delay of 1.0 ns, which is
+# no looser than 0 ns from the pin. The sample registers hang on the early
+# branch, and 0 ns from the mean arrival would put delay cells on the bus
+# that its functional setup from the pin has no room for.
+if {$core_clock eq "scan_clk"} {
+    set_output_delay {*}$core_pin -min 1.000 $sample_outputs
+}
+
 # ------------------------------------------------------------------------------
 # AXI4-Lite and interrupt (axi_clk)
 # ------------------------------------------------------------------------------
