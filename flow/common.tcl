@@ -99,27 +99,29 @@ proc place_edge_pins {ports edge start end layer} {
 # ----------------------------------------------------------------------------
 # Repair constraints
 # ----------------------------------------------------------------------------
-# Setup repair can take a larger outside delay on some outputs than the
-# constraints give (repair_output_delays: pattern, clock, delay, and the
-# reference, pin or mean), to keep room for the difference between the
-# router's extraction and sign-off's. The mode's own constraints are read
-# again before anything else is timed.
-proc tighten_outputs {} {
-    global timing_modes repair_output_delays
-    if {![info exists repair_output_delays]} {
-        return
-    }
+# Setup repair can take a larger outside delay on some ports than the
+# constraints give (repair_output_delays and repair_input_delays: pattern,
+# clock, delay, and the reference, pin or mean), to keep room for the
+# difference between the router's extraction and sign-off's. The mode's own
+# constraints are read again before anything else is timed.
+proc tighten_ports {} {
+    global timing_modes
     foreach mode $timing_modes {
         set_mode $mode
-        foreach {pattern clock delay reference} $repair_output_delays {
-            if {[llength [get_clocks -quiet $clock]] == 0} {
+        foreach {name command} {repair_output_delays set_output_delay repair_input_delays set_input_delay} {
+            if {![info exists ::$name]} {
                 continue
             }
-            set outside [list -clock $clock]
-            if {$reference eq "mean"} {
-                set outside [at_mean_arrival $clock]
+            foreach {pattern clock delay reference} [set ::$name] {
+                if {[llength [get_clocks -quiet $clock]] == 0} {
+                    continue
+                }
+                set outside [list -clock $clock]
+                if {$reference eq "mean"} {
+                    set outside [at_mean_arrival $clock]
+                }
+                $command {*}$outside -max $delay [get_ports $pattern]
             }
-            set_output_delay {*}$outside -max $delay [get_ports $pattern]
         }
     }
     set_mode [lindex $timing_modes 0]

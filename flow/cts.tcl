@@ -47,7 +47,7 @@ source flow/input_delay.tcl
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-tighten_outputs
+tighten_ports
 repair_timing -setup -setup_margin $setup_margin
 read_mode_constraints
 repair_timing -hold -hold_margin $hold_margin

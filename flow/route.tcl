@@ -34,7 +34,7 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 repair_design
-tighten_outputs
+tighten_ports
 repair_timing -setup -setup_margin $setup_margin
 read_mode_constraints
 repair_timing -hold -hold_margin $hold_margin

@@ -202,10 +202,12 @@ set clock_max_skew      0.200
 set timing_modes        {func shift bist}
 set setup_margin        0.050
 # Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns, and the
-# scan outputs in the functional modes 0.8 ns tighter than their 1.0 ns:
-# sign-off's extraction read 0.35 ns more on the first and 0.6 ns more on
-# the second, which crosses the die on long buffered wires.
+# scan outputs and inputs in the functional modes 0.8 ns tighter than their
+# 1.0 and 3.0 ns: sign-off's extraction read 0.35 ns more on the first and
+# 0.6 ns more on the scan ports' long buffered wires across the die (a scan
+# input to u_link3 missed by 0.03 ns at sign-off with no margin).
 set repair_output_delays {sample_* clk 4.250 pin scan_out* clk 1.800 mean}
+set repair_input_delays  {scan_in* clk 3.800 mean}
 set hold_margin         0.100
 
 # tx_event and the AXI inputs take their hold delay next to their pins. The
