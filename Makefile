@@ -66,9 +66,11 @@ $(LOGS):
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The top's synthesis times the partition by its slow Liberty view, so the
+# partition's views are built first, whatever target starts the top.
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(LIB_SLOW) $(SRAM_LIB_SLOW)
 ifeq ($(LEVEL),dfr_top)
-SYNTH_INPUTS += $(wildcard $(LINK_LIB_SLOW))
+SYNTH_INPUTS += $(LINK_LIB_SLOW)
 endif
 
 .PHONY: synth
