@@ -126,7 +126,9 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        corner: the lanes inside the partition at its lane pins, tx_event and
        the AXI inputs at the top.
      - Sign-off timing in func and bist at both corners, flat timing check
-       (input hold groups at both corners)
+       (input hold groups at both corners); both passed in the release run
+       of release 1.1 (run record 013), worst input hold +0.477 ns (AXI,
+       fast, flat)
    * - DR-14
      - The clock table allowed 2.4 ns to a partition pin and 1.4 ns inside,
        so against sample registers at 2.3 ns the skew reached 1.5 ns (the
@@ -136,7 +138,8 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        2.4 to 2.7 ns, every other register at most 3.1 ns, skew budget
        0.7 ns (specification, section 8).
      - Flat timing check, insertion and skew over every register, sample
-       branch included
+       branch included; in the release run of release 1.1 skew 0.62 ns and
+       insertion 2.81 ns at slow (run record 013)
    * - DR-15
      - At the fast corner an early sample register launches at 1.05 ns and
        its output reaches the next scan input by 1.23 ns, while a late
@@ -149,7 +152,8 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        (specification, section 8.2).
      - Sign-off timing in shift at both corners, scan shift simulation of
        all 20 chains on the final netlist, floorplan and scan check (sample
-       segments, with a bad case)
+       segments, with a bad case); all passed in the release run of
+       release 1.1 (run record 013)
 
 2. Second review
 ================
@@ -187,7 +191,9 @@ A second reading of the plan gave the cases of the following table.
      - Release 1.0 left it open. From release 1.1 every port budget counts
        from the clock pin (DR-13), with an inverter trunk, an early branch
        for the sample registers and hold delay on every clocked input
-       (specification, sections 8 and 13).
+       (specification, sections 8 and 13). Outcome: met in the release run
+       of release 1.1 (run record 013), the sample bus with +0.166 ns of
+       setup slack at sign-off and +0.383 ns in the flat timing check.
      - Sign-off timing (port budgets against the pin), flat timing check
    * - R2-3
      - An asynchronous assertion of one domain's reset clears the crossing

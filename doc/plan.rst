@@ -351,18 +351,24 @@ following table holds at the slow corner, flat across both levels. Arrivals
 are counted from the clk pin, and skew is the spread of clock arrival
 without derate.
 
-=============================================  ==============  =======
-Quantity                                       Budget          Limit
-=============================================  ==============  =======
+=============================================  ===============  =======
+Quantity                                       Budget           Limit
+=============================================  ===============  =======
 Top, clk pin to partition clock pin            1.2 ns
 Partition, clock pin to register or SRAM       1.15 to 1.45 ns
 Partition registers and SRAM clock pins        2.35 to 2.65 ns
 Sample registers (sample branch)               1.95 to 2.15 ns
 Band registers                                 about 2.3 ns
-Insertion, clk pin to any register or SRAM     2.7 ns          5.1 ns
+Insertion, clk pin to any register or SRAM     2.7 ns           5.1 ns
 Skew within a partition                        0.3 ns
-Skew, any two registers, sample branch too     0.7 ns          0.8 ns
-=============================================  ==============  =======
+Skew, any two registers, sample branch too     0.7 ns           0.8 ns
+=============================================  ===============  =======
+
+The release run of release 1.1 (commit ae7ac86, run record 013) measured
+flat on the hand-off SPEF at the slow corner: sample registers 2.06 to
+2.23 ns, every register 2.06 to 2.68 ns (mean 2.53 ns), insertion 2.81 ns
+with the derate (over the budget of 2.7 ns, within the limit) and skew
+0.62 ns.
 
 The sample bus sets the sample branch (section 8.1). At the slow corner
 sign-off's extraction gives each sample register 0.5 to 0.9 ns from its
@@ -469,7 +475,14 @@ AXI outputs leave more than 3 ns of their setup budget at the slow corner.
 The scan and TAP ports are timed by the tester, which follows the block's
 mean arrival, so their budgets keep that reference. So do the functional
 ports in shift mode, where they carry no data and only the specification's
-locked limits may set a budget's reference. In the functional modes
+locked limits may set a budget's reference. The sample bus's receivers are
+still clocked at the clk pin there, at least 1.0 ns before the mean arrival
+at every corner (about 1.2 ns at fast), so the sample outputs' hold in shift
+mode counts from the mean arrival with a minimum output delay of 1.0 ns,
+which is no looser than 0 ns from the pin. With 0 ns, their shift hold at
+the fast corner came within the flow's 0.1 ns hold margin, and hold repair
+put a delay cell on 535 of the 770 sample outputs, after which 172 missed
+their functional setup from the pin, by up to 0.155 ns (run record 013). In the functional modes
 the scan outputs change with the last register of each chain, and those of
 the partitions' chains cross the die to the west edge. Their outside delay
 of 1.0 ns there keeps them timed.
@@ -477,9 +490,9 @@ of 1.0 ns there keeps them timed.
 The router's extraction reads less than sign-off's on these paths: 0.35 ns
 on the sample bus and 0.6 ns on the scan outputs' cross-die wires (run
 record 012). Setup repair therefore takes the sample outputs with 4.25 ns
-of outside delay instead of 3.8 ns, and the scan outputs in the functional
-modes with 1.8 ns instead of 1.0 ns, and the mode's own constraints then
-stand for every other step.
+of outside delay instead of 3.8 ns, and the scan outputs and inputs in the
+functional modes with 1.8 ns instead of 1.0 ns and 3.8 ns instead of
+3.0 ns, and the mode's own constraints then stand for every other step.
 
 8.2 Scan shift out of the early branch
 --------------------------------------

@@ -1,6 +1,6 @@
-===========================================
+============================================
 012 Port budgets from the clock pin: layouts
-===========================================
+============================================
 
 1. Runs
 =======
