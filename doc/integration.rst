@@ -18,11 +18,11 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Every figure in these notes comes from the release run (commit 795435a),
-which is ``make signoff THREADS=8`` on a clean checkout of commit 795435a,
-run on 2026-12-20. It built both levels, signed off the partition and the
+Every figure in these notes comes from the release run of release 1.1,
+which is ``make signoff THREADS=8`` on a clean checkout of commit ae7ac86,
+run on 2026-12-21. It built both levels, signed off the partition and the
 top in whole sign-off runs (SIGNOFF PASS for both) and ran the own checks,
-of which only the flat timing check failed (section 10).
+which all passed.
 
 2. Pins
 =======
@@ -30,7 +30,7 @@ of which only the flat timing check failed (section 10).
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
 gives the pins by group, read from the final DEF of the release run
-(commit 795435a), whose placed DEF holds the same pins. Positions are pin
+(commit ae7ac86), whose placed DEF holds the same pins. Positions are pin
 centres in um from the die's southwest corner. The capacitance is that of
 the release run's hand-off Liberty at the slow corner (``dfr_top_slow.lib``),
 which counts the port's own wire up to its first buffer.
@@ -38,29 +38,30 @@ which counts the port's own wire up to its first buffer.
 =============================  =====  ======================================  ==================
 Pins                           Edge   Position (um)                           Input cap. (pF)
 =============================  =====  ======================================  ==================
-``clk``                        west   y = 39.90                               0.0233
-``axi_clk``                    west   y = 49.98                               0.0083
-``lane0_data`` to              south  x = 95.52 to 5,042.40, 10 um apart      0.0160 to 0.1444
+``clk``                        west   y = 39.90                               0.0234
+``axi_clk``                    west   y = 49.98                               0.0081
+``lane0_data`` to              south  x = 95.52 to 5,042.40, 10 um apart      0.0208 to 0.1590
 ``lane7_data``                        (next table)
-``scan_en``, ``scan_in``,      west   y = 1,470.84 to 1,514.52                0.0061 to 0.3311
+``scan_en``, ``scan_in``,      west   y = 1,470.84 to 1,514.52                0.0060 to 0.3447
 ``scan_out``
-``tck``, ``tms``, ``tdi``,     west   y = 1,515.78 to 1,519.98                0.0056 to 0.0509
+``tck``, ``tms``, ``tdi``,     west   y = 1,515.78 to 1,519.98                0.0093 to 0.0681
 ``tdo``, ``trst_n``
-``rst_n``                      west   y = 1,521.24                            0.0332
-``tx_event``                   west   y = 1,522.08                            0.2813
+``rst_n``                      west   y = 1,521.24                            0.0085
+``tx_event``                   west   y = 1,522.08                            0.0754
 ``irq``                        west   y = 1,523.34                            output
-``s_axi_*``                    west   y = 1,524.60 to 1,640.10                0.0001 to 0.0410
+``s_axi_*``                    west   y = 1,524.60 to 1,640.10                0.0001 to 0.0270
 ``sample_data[767:0]``         north  x = 34.08 (bit 0) to 5,782.56 (bit      output
                                       767), in bit order
 ``sample_valid``,              north  x = 5,790.72 and 5,798.88               output
 ``sample_first``
 =============================  =====  ======================================  ==================
 
-``tx_event`` and ``scan_in[18]`` carry long nets inside the block. With the
-constraints' ``sg13g2_buf_4`` driver, ``make check-views`` in the release
-run (commit 795435a) puts the slew at the ``tx_event`` pin at up to
-0.455 ns at the slow corner, so the chip's driver for it should be no
-weaker.
+``scan_in[18]`` carries a long net inside the block (0.345 pF at the slow
+corner), so the chip's driver for it should be no weaker than the
+constraints' ``sg13g2_buf_4``. ``tx_event`` drives its hold delay next
+to its pin, and ``make check-views`` in the release run (commit ae7ac86)
+puts the slew at the ``tx_event`` pin at up to 0.139 ns at the slow corner
+with that driver.
 
 The lanes enter under their partitions, bit 0 in the west, as the following
 table gives.
@@ -102,40 +103,38 @@ scan_clk    ``clk``,         40 ns    shift mode only, driven into both ports by
 Both functional clocks are timed with 0.23 ns of setup and 0.05 ns of hold
 uncertainty and a derate of 5% on every cell and net, early and late.
 
+The chip clocks every sender and receiver of the block's ports at the edge
+of the block's ``clk`` and ``axi_clk`` pins. The port budgets of section 4
+count from that edge, setup and hold, and the block's clock latency lies
+inside them. Nothing in the chip needs to be balanced to the block's
+latency.
+
 The block's trees deliver clk and axi_clk to its registers with the
 arrivals of the following table. They were measured flat by ``make
-check-views`` in the release run (commit 795435a) on that run's hand-off
+check-views`` in the release run (commit ae7ac86) on that run's hand-off
 views, with the hand-off SPEF of each corner and without derate. The port
 registers are those that capture the group's inputs or launch its outputs.
+The sample registers hang on an early branch of the tree, so that the
+sample bus meets its budget from the pin.
 
 =================================  ========  ===========  =============  ===========  =============
 Registers                          Clock     Slow mean    Slow range     Fast mean    Fast range
 =================================  ========  ===========  =============  ===========  =============
-every register (23,546)            clk       3.286 ns     3.166..3.465   1.403 ns     1.352..1.461
-lane capture (256)                 clk       3.238 ns     3.176..3.261   1.393 ns     1.366..1.403
-``tx_event`` capture               clk       3.376 ns     one register   1.427 ns     one register
-sample bus launch (770)            clk       3.379 ns     3.327..3.439   1.447 ns     1.429..1.461
-every register (156)               axi_clk   3.479 ns     3.475..3.483   1.499 ns     1.496..1.502
-AXI input capture (105)            axi_clk   3.479 ns     3.475..3.483   1.499 ns     1.496..1.502
-AXI output launch (41)             axi_clk   3.480 ns     3.477..3.483   1.501 ns     1.498..1.502
-``irq`` launch                     axi_clk   3.479 ns     one register   1.500 ns     one register
+every register (23,546)            clk       2.532 ns     2.062..2.679   1.152 ns     0.962..1.226
+lane capture (256)                 clk       2.551 ns     2.516..2.597   1.166 ns     1.148..1.190
+``tx_event`` capture               clk       2.414 ns     one register   1.120 ns     one register
+sample bus launch (770)            clk       2.151 ns     2.062..2.230   0.997 ns     0.962..1.028
+every register (156)               axi_clk   2.244 ns     2.236..2.254   0.979 ns     0.976..0.982
+AXI input capture (103)            axi_clk   2.244 ns     2.236..2.254   0.979 ns     0.976..0.982
+AXI output launch (41)             axi_clk   2.245 ns     2.238..2.254   0.980 ns     0.977..0.982
+``irq`` launch                     axi_clk   2.243 ns     one register   0.979 ns     one register
 =================================  ========  ===========  =============  ===========  =============
 
-The chip must balance to the mean over every register of a clock, which is
-3.29 ns for clk and 3.48 ns for axi_clk at the slow corner and 1.40 and
-1.50 ns at the fast corner. The port budgets of section 4 count from it, so
-the chip's registers that launch into the block's inputs or capture its
-outputs must receive their clock that much later than the clock reaches the
-block's ``clk`` and ``axi_clk`` pins. The top's whole sign-off run in the
-release run (commit 795435a) reports its own clock latency of 3.52 ns,
-which is its mean arrival of axi_clk at the slow corner (clk 3.51 ns). The
-flat timing check (``make check-flat-timing``) of the same run reads the
-router's SPEF without the corner scaling of the hand-off SPEF and puts the
-registers at 3.05 to 3.33 ns (slow) and 1.41 to 1.52 ns (fast).
-
-The design specification (section 8.1) also reads the budgets from the
-edge at the clock port. That reading is not met by this layout and is listed in
-section 10.
+For the chip's own timing and for the Liberty model, the block's clock
+latency is the mean over every register of a clock: 2.53 ns for clk and
+2.24 ns for axi_clk at the slow corner, and 1.15 and 0.98 ns at the fast
+corner. The chip needs it only where it times paths inside the block
+itself, since the port budgets already hold it.
 
 4. Port timing
 ==============
@@ -143,11 +142,12 @@ section 10.
 4.1 Budgets
 -----------
 
-The budgets of the following table are port delays against the mean clock
-arrival at the block's registers of their clock (section 3), which is
-sign-off's rule. The hand-off SDC expresses this reference with
-``-reference_pin`` on the register nearest the mean. The budgets hold with
-an ``sg13g2_buf_4`` driving every input and 10 fF on every output.
+The budgets of the following table are port delays against the edge at the
+block's clock pin, except those of the scan and TAP ports, which count from
+the mean clock arrival at the block's registers, as the tester's timing
+does. The hand-off SDC gives the first with ``-clock`` alone and the second
+with ``-reference_pin`` on the register nearest the mean. The budgets hold
+with an ``sg13g2_buf_4`` driving every input and 10 fF on every output.
 
 ==========================================  =========  ===================  ===================
 Ports                                       Clock      Input delay (ns),    Output delay (ns),
@@ -165,17 +165,52 @@ Ports                                       Clock      Input delay (ns),    Outp
 ``tdo``                                     tck                             10.0 / 0.0
 ==========================================  =========  ===================  ===================
 
-In shift mode the same delays apply against the 40 ns scan clock. ``rst_n``
-has no input delay. It is bounded to 7.5 ns from the pin to its synchronizer
-(and, in test mode, to every register), without clock latency and without a
-hold check, because it asserts asynchronously and is released through the
-synchronizer. ``scan_en`` is constant in each mode.
+In shift mode the same delays apply against the 40 ns scan clock, counted
+from the mean clock arrival for every port, and the sample outputs' minimum
+output delay is 1.0 ns there: the chip clocks their receivers at the pin,
+which the mean arrival follows by more than 1.0 ns at every corner. ``rst_n``
+and ``s_axi_aresetn`` have no input delay. They are bounded to 7.5 ns and
+15 ns from the pin to their synchronizers (``rst_n``, in test mode, to every
+register), without clock latency and without a hold check, because each
+asserts asynchronously and is released through its synchronizer.
+``scan_en`` is constant in each mode.
+
+Every clocked input carries hold delay of about its register's clock
+arrival at the fast corner, because its minimum delay of 0 ns counts from
+the pin: the lanes inside the partition next to its lane pins, ``tx_event``
+and the AXI inputs at the top next to their pins. The sample outputs carry
+none.
+
+The flat timing check (``make check-flat-timing``) of the release run
+(commit ae7ac86) times every group from the reference of its budget across
+both levels' netlists, on the hand-off SPEF of each corner, with the
+constraints' derate and uncertainty. Its worst slack by group, in the
+functional mode, is given in the following table.
+
+========================  =====  ==========  ==========  ==========  ===========
+Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
+========================  =====  ==========  ==========  ==========  ===========
+lanes                     pin    +0.551 ns   +1.679 ns   +2.923 ns   +0.598 ns
+``tx_event``              pin    +0.624 ns   +2.328 ns   +2.779 ns   +0.676 ns
+sample bus                pin    +0.383 ns   +2.384 ns   +2.089 ns   +1.048 ns
+AXI inputs                pin    +2.774 ns   +1.525 ns   +5.589 ns   +0.477 ns
+AXI outputs and ``irq``   pin    +2.771 ns   +3.554 ns   +5.427 ns   +1.430 ns
+``scan_in``               mean   +1.148 ns   +0.632 ns   +3.109 ns   +0.206 ns
+``scan_out``              mean   +1.221 ns   +0.812 ns   +4.553 ns   +0.214 ns
+TAP inputs                mean   +7.729 ns   +0.710 ns   +8.975 ns   +0.216 ns
+``tdo``                   mean   +7.941 ns   +21.354 ns  +9.127 ns   +20.443 ns
+========================  =====  ==========  ==========  ==========  ===========
+
+Sign-off's slack check reads the same budgets on its own extraction, which
+puts the long wires to the sample pins about 0.2 ns slower: the sample bus
+has +0.166 ns of setup slack there at the slow corner (``sample_data[175]``),
+and every port group passes in every mode and corner.
 
 4.2 Timing model
 ----------------
 
 The hand-off Liberty ``dfr_top_<corner>.lib`` times the block from its pins.
-``make check-views`` in the release run (commit 795435a) found the
+``make check-views`` in the release run (commit ae7ac86) found the
 following conventions in that run's hand-off views, by comparing every port
 of the groups below with flat timing of both levels' netlists and SPEF:
 
@@ -196,17 +231,17 @@ than 50 ps.
 =============  ==============  ==============  ==============  ==============
 Ports          Slow setup      Slow hold       Fast setup      Fast hold
 =============  ==============  ==============  ==============  ==============
-lanes          +0.046 ns       -0.035 ns       -0.015 ns       +0.016 ns
-``tx_event``   -0.004 ns       +0.003 ns       -0.009 ns       +0.012 ns
-sample bus     +0.008 ns       -0.002 ns       +0.002 ns       -0.001 ns
-AXI inputs     +0.001 ns       -0.001 ns       0.000 ns        0.000 ns
-AXI outputs    +0.007 ns       -0.005 ns       +0.001 ns       -0.001 ns
-``irq``        +0.006 ns       -0.002 ns       +0.001 ns       0.000 ns
+lanes          +0.032 ns       -0.034 ns       -0.013 ns       +0.018 ns
+``tx_event``   +0.002 ns       -0.003 ns       +0.001 ns       -0.002 ns
+sample bus     +0.002 ns       -0.002 ns       +0.001 ns       0.000 ns
+AXI inputs     0.000 ns        0.000 ns        0.000 ns        0.000 ns
+AXI outputs    +0.006 ns       -0.004 ns       +0.002 ns       -0.001 ns
+``irq``        +0.001 ns       -0.003 ns       +0.001 ns       -0.001 ns
 =============  ==============  ==============  ==============  ==============
 
 The lanes are timed in the model through the partition's own Liberty view,
 which accounts for their larger differences. Note that at the slow corner
-the model asks up to 35 ps less lane hold than flat timing, so the chip's
+the model asks up to 34 ps less lane hold than flat timing, so the chip's
 hold margin on the lanes should cover it there.
 
 The typical corner, the shift and bist modes, the scan and TAP ports and
@@ -304,7 +339,7 @@ Of the scan test, only shift is timed (mode shift). The data path is not
 specified to work while SCAN_MODE is current, because its clock gates are
 held open. The chains are given in the following table, with lengths from
 the scan stitch of each level's placement in the release run (commit
-795435a).
+ae7ac86).
 
 ==============  ==========================  ===============================
 Chains          Ports                       Flip-flops
@@ -315,7 +350,7 @@ top             ``scan_in[19:16]``,         1,195, 1,196, 1,195, 1,196
                 ``scan_out[19:16]``         (4,782)
 ==============  ==========================  ===============================
 
-In the release run (commit 795435a), ``make check-scan`` shifted the 23,702
+In the release run (commit ae7ac86), ``make check-scan`` shifted the 23,702
 flip-flops through all 20 chains of the final netlists without error. The
 TAP's own flip-flops are in no chain.
 
@@ -335,7 +370,7 @@ at the functional clock, in these steps:
    The registers and counters keep their values.
 
 Traffic in flight when MBIST is loaded is lost. In the release run (commit
-795435a), ``make check-mbist`` ran the test on the final netlists, and it
+ae7ac86), ``make check-mbist`` ran the test on the final netlists, and it
 ended with done 1111 and fail 0000.
 
 7. Supply and layers
@@ -348,7 +383,7 @@ VDD and VSS enter only at the ten taps of the following table. Each tap is
 a TopMetal2 pin on the die edge, 26 um along the edge and 10 um deep, at
 the end of one of the block's TopMetal2 straps or, for the north taps, of a
 stub (section 7.2). The positions are pin centres from the final DEF of the
-release run (commit 795435a), and the sign-off configuration
+release run (commit ae7ac86), and the sign-off configuration
 (``signoff/dfr_top.toml``) places its supply sources at the same points.
 
 =====  ========  ==========  ==========
@@ -366,10 +401,10 @@ VSS    east 1    5,828.44    1,080.24
 VSS    north     2,934.72    1,665.76
 =====  ========  ==========  ==========
 
-The block draws 266.1 mA on each net at the workload (319.4 mW at 1.2 V)
-and 341.6 mA at 1.25 times peak power (the workload's current times
+The block draws 270.0 mA on each net at the workload (324.0 mW at 1.2 V)
+and 346.6 mA at 1.25 times peak power (the workload's current times
 1.2834), from the top's whole sign-off run in the release run (commit
-795435a).
+ae7ac86).
 
 The currents split between the taps as the following table gives, from the
 grid note that the own IR check wrote from that run (doc/grid_note.rst).
@@ -378,16 +413,16 @@ The taps of each net add up to the net's current within 5%.
 =====  ========  ==============  ================
 Net    Tap       Workload (mA)   1.25 x peak (mA)
 =====  ========  ==============  ================
-VDD    west 0    79.40           101.90
-VDD    west 1    43.63           55.99
-VDD    east 0    79.56           102.10
-VDD    east 1    42.97           55.15
-VDD    north     20.53           26.35
-VSS    west 0    76.93           98.73
-VSS    west 1    46.18           59.27
-VSS    east 0    73.65           94.52
-VSS    east 1    43.34           55.62
-VSS    north     26.08           33.47
+VDD    west 0    80.59           103.43
+VDD    west 1    44.23           56.76
+VDD    east 0    80.79           103.68
+VDD    east 1    43.64           56.01
+VDD    north     20.82           26.72
+VSS    west 0    78.10           100.23
+VSS    west 1    46.82           60.09
+VSS    east 0    74.80           96.00
+VSS    east 1    44.03           56.51
+VSS    north     26.30           33.75
 =====  ========  ==============  ================
 
 The chip's core ring must carry these currents at no more than 70% of
@@ -397,9 +432,9 @@ widths of the following table.
 ===================================  ============  ==================
 Ring segment carries                 Current       Minimum width
 ===================================  ============  ==================
-one tap (VDD east 0)                 102.1 mA      9.1 um
-one edge's two taps (VDD west)       157.9 mA      14.1 um
-the whole block from one feed        341.6 mA      30.5 um
+one tap (VDD east 0)                 103.7 mA      9.3 um
+one edge's two taps (VDD west)       160.2 mA      14.3 um
+the whole block from one feed        346.6 mA      30.9 um
 ===================================  ============  ==================
 
 Each ring segment must also cover its tap over the whole 26 um along the
@@ -433,7 +468,7 @@ at x = 2,934.72 um the VSS strap at y = 1,560.24 um. Where a stub crosses
 the other net's TopMetal2, that shape is cut with 5 um to each side of the
 stub. The two north ring sides therefore each have a 36 um gap, one on each
 side of the middle of the north edge (x = 2,916.72 um), as the following
-table gives from the final DEF of the release run (commit 795435a). The
+table gives from the final DEF of the release run (commit ae7ac86). The
 south ring sides run unbroken.
 
 =================  =====  ==========  ======================  ===========
@@ -448,25 +483,25 @@ northmost strap    VDD    1,600.24    2,916.72 to 2,952.72    VSS
 ========================
 
 The block's layout was checked by the two whole sign-off runs of the
-release run (commit 795435a) as the following table gives, with the time
+release run (commit ae7ac86) as the following table gives, with the time
 from the start of each run at which the check ended.
 
 ===========  ================================================  ===============================================
 Check        Scope                                             Result
 ===========  ================================================  ===============================================
-Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (178 s),
-             level                                             top (54 s)
-DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,827 s), top
-             level, ``dfr_link`` a black box at the top        (4,815 s)
+Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (50 s),
+             level                                             top (101 s)
+DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,416 s), top
+             level, ``dfr_link`` a black box at the top        (4,367 s)
 LVS          each level, ``dfr_link`` a black box at the top   pass, no open, short or port fault: partition
-             and its cell compared with its own GDS            (733 s), top (737 s)
+             and its cell compared with its own GDS            (482 s), top (1,006 s)
 SRAM         a black box to the partition's DRC and LVS        not checked inside
 Density      not run                                           none
 Metal fill   not added                                         none
 ===========  ================================================  ===============================================
 
-The partition's LVS compared 113,191 instances, 40,566 nets and 352 ports,
-and the top's 75,752 instances, 25,271 nets and 1,194 ports. Both levels'
+The partition's LVS compared 113,149 instances, 40,724 nets and 352 ports,
+and the top's 76,582 instances, 26,507 nets and 1,194 ports. Both levels'
 DRC and LVS also found every shape and cell of the database in the GDS.
 
 The LEF gives each pin its gate area and the antenna ratios that the block's
@@ -491,7 +526,7 @@ chip's verification must cover the SRAM as the kit delivers it.
 ``make handoff`` writes the views of the following table to
 ``build/handoff/dfr_top`` and ``build/handoff/dfr_link``. The hashes are the
 first 12 hex digits of the SHA-256 of the views that the release run
-(commit 795435a) wrote, and the checks named are those of the same run.
+(commit ae7ac86) wrote, and the checks named are those of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -501,70 +536,69 @@ first 12 hex digits of the SHA-256 of the views that the release run
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (ded9892dc9ca)
+   * - ``dfr_top.gds`` (3522b4c0ffac)
      - ``make gds``, copied by ``make handoff``
      - the top's final database with the partitions' and the kit's GDS
        merged
      - the same file as the GDS that the top's whole sign-off run read.
        DRC and LVS pass.
-   * - ``dfr_top.lef`` (e7bbf8ac1bf8)
+   * - ``dfr_top.lef`` (0054bf201ffd)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
      - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (5adcf6ace2f2,
-       ba4713cb1f50)
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (d841d03192aa,
+       3f674129f994)
      - ``make handoff``
      - the top's final database with the hand-off SPEF and the partition's
        Liberty, functional mode with ``scan_en`` free
      - ``make check-views``, which names these two hashes: flat timing of
-       both levels at the ports, every port within 46 ps (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (31b5fbae9c8b)
+       both levels at the ports, every port within 34 ps (section 4.2), pass
+   * - ``dfr_top_typ.lib`` (cda583bea82f)
      - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (51296b0bb139)
+   * - ``dfr_top.v`` (6802e4698e1d)
      - ``make handoff``
      - the top's final database
      - the same file as ``build/dfr_top/final.v``, on which the own scan,
-       memory BIST and X propagation checks pass and the flat timing check
-       fails only its port-edge groups (section 10)
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (035cdf150821,
-       dfcc6589352a, 423dfb5cdb5c)
+       memory BIST, X propagation and flat timing checks pass
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (f024fcdb6bc9,
+       1eb54a8c0fee, ecd7dcfdc2eb)
      - ``make handoff``
      - extraction of the final database, capacitance scaled by 1.12, 1.00
        and 0.88 as sign-off does for its corners
      - slow and fast read by ``make check-views`` (pass). Sign-off extracts
        its own.
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (11f928e5188d,
-       cd9ffc82ecb2, fecd15d444b8)
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (c42de7df0579,
+       1ae5a2dbb877, 0046ec95c143)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (62fb88eec1a3)
+   * - ``dfr_link.gds`` (3e0d3d6396b3)
      - ``make gds`` (partition), copied by ``make handoff``
      - the partition's final database
      - the same file as the GDS that both whole sign-off runs read. The
        partition's DRC and LVS pass, and the top's LVS finds the merged
        cell equal to it.
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (3da1e9a1ba20, a0a4da599a51, b36bfca6cc58, 0e1ce1e62ef4)
+       (868becf67295, 313501d01e29, 8451fc8c3efd, 71df2e801ac9)
      - ``make abstract`` (partition), copied by ``make handoff``
      - the partition's final database, the views the top was built with
      - the same files as the top's whole sign-off run read. The slow and
        fast Liberty time the lanes inside the top's model, which
        ``make check-views`` compares.
-   * - ``dfr_link.v`` (d5e97471ef96)
+   * - ``dfr_link.v`` (8bf71896b0fa)
      - ``make handoff``
      - the partition's final database
      - the same file as ``build/dfr_link/final.v``, read by the own checks
        and the flat timing check
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (5d0a99f594ed,
-       2ca3d507558a, 3708d2bc2056)
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (346794b7613e,
+       359fcb38d47b, 0398ac416f7b)
      - ``make handoff``
      - as for the top
      - slow and fast read by ``make check-views`` (pass)
-   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (41c9e9754346,
-       d84bddd19aef, b4c91f679cbd)
+   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (e1ec7220480c,
+       84f4ebb42bd3, 75a79c027fce)
      - ``make handoff``
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
@@ -572,29 +606,20 @@ first 12 hex digits of the SHA-256 of the views that the release run
 10. Open items
 ==============
 
-The following items are open for the release. Every check of both whole
-sign-off runs of the release run (commit 795435a) passed. Those runs were
-made without sign-off's release bars (``--release``), and both levels
-passed again with the bars on the same build (run record 011), where the
-kit's extra DRC rules are left out for a design of this size.
+No check of the release run (commit ae7ac86) failed: both whole sign-off
+runs gave SIGNOFF PASS and every own check passed. Judged again with sign-off's
+release bars (``--release``) on the same build, both levels gave SIGNOFF
+PASS, where the kit's extra DRC rules are left out for a design of this
+size (the release run ran and passed them).
 
-- Port budgets read from the clock port edge (design specification,
-  section 8.1). The flat timing check (``make check-flat-timing``) of the
-  release run (commit 795435a) fails the port-edge groups of the following
-  table, and this is the only failure of the own checks in that run. The
-  sample bus passes at the fast corner, and the AXI outputs pass at both
-  corners (+0.937 ns slow, +4.564 ns fast). The chip must balance its side
-  to the latency of section 3 instead. Three later layouts of the top
-  (run record 010) lowered the tree's latency by up to 0.46 ns and moved
-  the sample registers onto an early branch, without meeting the reading,
-  and were not taken into the release.
+The following points are not checked at block level, or are met with
+little room, and the chip's integration should know them:
 
-  ===================  ==============  ==============
-  Group                Slack (slow)    Slack (fast)
-  ===================  ==============  ==============
-  sample bus setup     -1.810 ns       +1.148 ns
-  lane hold            -1.648 ns       -0.863 ns
-  ``tx_event`` hold    -2.167 ns       -1.068 ns
-  AXI input hold       -2.769 ns       -1.279 ns
-  ===================  ==============  ==============
+- Density rules and metal fill (section 8).
+- The sample bus keeps 0.166 ns of setup slack on sign-off's extraction
+  at the slow corner, with the 10 fF load of the budget. A larger load on
+  the chip's side comes out of that slack.
+- The clock's insertion, 2.81 ns at the slow corner with the 5% derate,
+  is over the design specification's budget of 2.7 ns and within its limit
+  of 5.1 ns. The budgets of section 4 hold it.
 

@@ -13,9 +13,10 @@ folder of its own, one after the other at 8 cores:
     signoff run -j 8 signoff/dfr_link.toml --release --out build/signoff-release/dfr_link
     signoff run -j 8 signoff/dfr_top.toml --release --out build/signoff-release/dfr_top
 
-The partition's run took 15 minutes and the top's 18. The excerpts are in
+The partition's run took 15 minutes and the top's 18. The excerpts were
 signoff/reports/dfr_link-release-summary.txt and
-dfr_top-release-summary.txt.
+dfr_top-release-summary.txt as commit ba491b0 holds them; those files now
+hold the same runs on the build of release 1.1 (run record 013).
 
 2. Results
 ==========

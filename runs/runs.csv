@@ -35,3 +35,11 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 012-H,2026-12-20,733e769,dfr_link,signoff-slack,0.830,0,0.080,,,
 012-H,2026-12-20,733e769,dfr_top,final,0.528,0,0.103,0,,8599476
 012-H,2026-12-20,733e769,dfr_top,signoff-slack,0.137,0,0.085,,,
+013-2,2026-12-21,7c531b6,dfr_link,final,0.861,0,0.088,0,0,1046932
+013-2,2026-12-21,7c531b6,dfr_link,signoff,0.830,0,0.080,0,0,1046932
+013-2,2026-12-21,7c531b6,dfr_top,final,0.127,0,0.031,0,0,8603600
+013-2,2026-12-21,7c531b6,dfr_top,signoff,-0.155,-7.764,0.096,0,0,8603600
+013-3,2026-12-21,ae7ac86,dfr_link,final,0.861,0,0.088,0,0,1046932
+013-3,2026-12-21,ae7ac86,dfr_link,signoff,0.830,0,0.080,0,0,1046932
+013-3,2026-12-21,ae7ac86,dfr_top,final,0.514,0,0.094,0,0,8603170
+013-3,2026-12-21,ae7ac86,dfr_top,signoff,0.166,0,0.091,0,0,8603170

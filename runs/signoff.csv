@@ -1,29 +1,29 @@
 name,figure,value
 dfr_link,bench_decode_latency_cycles,55
-dfr_link,cell_area_um2,657359
+dfr_link,cell_area_um2,661866
 dfr_link,core_area_um2,1.97492e+06
 dfr_link,die_area_um2,2.02255e+06
 dfr_link,excepted_endpoints,1534
 dfr_link,exceptions,11
-dfr_link,hold_slack_ns,0.069032
+dfr_link,hold_slack_ns,0.080352
 dfr_link,max_delays_ns,7.5
 dfr_link,period_ns,7.5
-dfr_link,power_mw,70.9401
-dfr_link,setup_slack_ns,1.16812
+dfr_link,power_mw,72.0519
+dfr_link,setup_slack_ns,0.830262
 dfr_link,synth_cells,34841
 dfr_link,timed_endpoints,32732
-dfr_link,wire_length_um,2.45866e+06
+dfr_link,wire_length_um,2.4406e+06
 dfr_top,bench_sample_set_cycles,3.308
-dfr_top,cell_area_um2,503491
+dfr_top,cell_area_um2,512964
 dfr_top,core_area_um2,9.29608e+06
 dfr_top,die_area_um2,9.74628e+06
-dfr_top,excepted_endpoints,794
-dfr_top,exceptions,13
-dfr_top,hold_slack_ns,0.109119
-dfr_top,max_delays_ns,7.5
+dfr_top,excepted_endpoints,918
+dfr_top,exceptions,15
+dfr_top,hold_slack_ns,0.090575
+dfr_top,max_delays_ns,22.5
 dfr_top,period_ns,7.5
-dfr_top,power_mw,319.36
-dfr_top,setup_slack_ns,0.652832
-dfr_top,synth_cells,18845
-dfr_top,timed_endpoints,33756
-dfr_top,wire_length_um,2.48612e+06
+dfr_top,power_mw,324.045
+dfr_top,setup_slack_ns,0.165566
+dfr_top,synth_cells,18797
+dfr_top,timed_endpoints,33770
+dfr_top,wire_length_um,2.51434e+06
