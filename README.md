@@ -104,12 +104,15 @@ cutting function.
 Each release is named by its commit. The figures of a release come from
 `make signoff THREADS=8` on a clean checkout of the commit named with them,
 on 15 cores. Between that commit and the release commit only documents,
-run records and report excerpts changed.
+run records, report excerpts and generated pictures and maps changed, and
+for release 1.1 one Makefile dependency: the top's synthesis now always
+waits for the partition's views, which `make signoff` builds first anyway
+(run record 013).
 
 | Release | Commit | Figures from | Port budgets | Verdict |
 |---|---|---|---|---|
 | 1.0 | ba491b0 | 795435a, 2026-12-20 (run record 009) | from the mean clock arrival | dfr_link and dfr_top SIGNOFF PASS; the flat timing check failed the budgets from the clock pin |
-| 1.1 | the commit that adds run record 013 | ae7ac86, 2026-12-21 (run record 013) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed |
+| 1.1 | 94b0ede | ae7ac86, 2026-12-21 (run record 013) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed |
 
 Release 1.0 was judged again with sign-off's release bars (`--release`) on
 its release run's build, and both levels gave SIGNOFF PASS (run record
