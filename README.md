@@ -19,7 +19,8 @@ Every figure of the next table comes from the release run of release 1.1:
 `make signoff THREADS=8` on a clean checkout of commit ae7ac86 (section
 Releases), unless the row names another run. "Sign-off" is the installed
 `signoff` command, "own check" one of the project's scripts (`make
-own-checks`). Every port budget counts from the edge at its clock pin.
+own-checks`). Every port budget of the functional ports counts from the
+edge at its clock pin in the functional and BIST modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,7 +28,7 @@ own-checks`). Every port budget counts from the edge at its clock pin.
 | Top sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | sign-off, dfr_top |
 | Core clock, setup at slow corner with 5% OCV | slack >= 0 | +0.830 ns partition, +0.166 ns top | sign-off slack |
 | Hold, slow and fast | slack >= 0 | +0.080 ns partition, +0.091 ns top | sign-off slack |
-| Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in every mode and corner | met; worst setup the sample bus, +0.166 ns at slow | sign-off sdc, slack, clocks |
+| Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in func and bist at every corner | met; worst setup the sample bus, +0.166 ns at slow | sign-off sdc, slack, clocks |
 | The same budgets across both levels' netlists | slack >= 0 | setup +0.383 ns (sample bus, slow), hold +0.477 ns (AXI inputs, fast) | own check, flat timing |
 | Flat timing across both levels, clk, register to register | slack >= 0 | setup +0.610 ns slow, hold +0.080 ns fast | own check, flat timing |
 | Clock insertion, clk pin to any register or SRAM | 5.1 ns (plan 2.7) | 2.81 ns slow, with the 5% derate | own check, flat timing |
@@ -54,8 +55,9 @@ own-checks`). Every port budget counts from the edge at its clock pin.
 
 Both levels pass their whole sign-off in the release run of release 1.1:
 `dfr_link` and `dfr_top` each give **SIGNOFF PASS**, with every port budget
-counted from the edge at its clock pin, setup and hold, in every mode and
-corner. Every own check passes, among them the flat timing check, which
+counted from the edge at its clock pin, setup and hold, in the functional
+and BIST modes at every corner, and every mode and corner closing. Every
+own check passes, among them the flat timing check, which
 times the same budgets across both levels' netlists on the hand-off SPEF of
 each corner, and each own check's bad case fails as it must.
 signoff/pending is empty.
