@@ -120,6 +120,14 @@ Own IR check, top, 1.25 x peak (VDD)      12.9 mV             13.1 mV
 Timing model against flat, worst port     46 ps               34 ps
 ========================================  ==================  ==================
 
+The worst path into a sample register was read with the timer on the top
+sign-off run's database and slow extraction, with the functional
+constraints: +0.779 ns from u_slice0.u_fifo.read_pointer[0] to
+u_slice0.sample_data[72], through the chain of ``sg13g2_buf_1`` cells on
+the read pointer that run record 012 describes and a ``sg13g2_nor2b_1`` in
+the unpacker that drives 0.091 pF of wire to the register beside its pin
+(1.14 ns).
+
 3. Own checks
 =============
 
