@@ -20,9 +20,19 @@ set tap  [at_mean_arrival tck]
 
 # In shift mode the functional ports carry no data on the scan clock, and
 # their budgets there count from the mean arrival like the test ports'.
+#
+# The chip still clocks the sample bus's receivers at the edge of the
+# block's clk pin, which comes at least 1.0 ns before the mean arrival at
+# every corner (about 1.2 ns at fast, 2.6 ns at slow). Counted from the mean
+# arrival, their hold in shift mode is therefore a minimum output delay of
+# 1.0 ns, which is no looser than 0 ns from the pin. The sample registers
+# hang on the early branch, and 0 ns from the mean arrival would put delay
+# cells on the bus that its functional setup from the pin has no room for.
+set sample_hold 0.000
 if {$core_clock eq "scan_clk"} {
     set core_pin $core
     set bus_pin  [at_mean_arrival $bus_clock]
+    set sample_hold 1.000
 }
 
 # ------------------------------------------------------------------------------
@@ -42,18 +52,7 @@ set_input_delay {*}$core_pin -min 0.000 [get_ports tx_event]
 
 set sample_outputs [get_ports {sample_data[*] sample_valid sample_first}]
 set_output_delay {*}$core_pin -max 3.800 $sample_outputs
-set_output_delay {*}$core_pin -min 0.000 $sample_outputs
-
-# In shift mode the chip still clocks the bus's receivers at the edge of the
-# block's clk pin, which comes at least 1.0 ns before the mean arrival at
-# every corner (about 1.2 ns at fast, 2.6 ns at slow). Counted from the mean
-# arrival, their hold is therefore a minimum output delay of 1.0 ns, which is
-# no looser than 0 ns from the pin. The sample registers hang on the early
-# branch, and 0 ns from the mean arrival would put delay cells on the bus
-# that its functional setup from the pin has no room for.
-if {$core_clock eq "scan_clk"} {
-    set_output_delay {*}$core_pin -min 1.000 $sample_outputs
-}
+set_output_delay {*}$core_pin -min $sample_hold $sample_outputs
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite and interrupt (axi_clk)
