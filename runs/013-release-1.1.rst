@@ -128,6 +128,15 @@ the read pointer that run record 012 describes and a ``sg13g2_nor2b_1`` in
 the unpacker that drives 0.091 pF of wire to the register beside its pin
 (1.14 ns).
 
+After the release commit the shift-mode minimum output delay of the sample
+bus was moved into the existing shift-mode block of
+constraints/dfr_top/interface.sdc, in place of a second mode test that
+overwrote the functional value. The top's flow, run again on this run's
+build, gave the same placed, routed and final DEF, netlist and SPEF
+(final.def 72fdad539971), and ``signoff run --only
+sdc,constrained,slack,clocks`` read the same constraints in every mode and
+corner and passed with the same figures (+0.166 ns setup, +0.091 ns hold).
+
 3. Own checks
 =============
 

@@ -109,7 +109,10 @@ on 15 cores. Between that commit and the release commit only documents,
 run records, report excerpts and generated pictures and maps changed, and
 for release 1.1 one Makefile dependency: the top's synthesis now always
 waits for the partition's views, which `make signoff` builds first anyway
-(run record 013).
+(run record 013). After release 1.1, commit d74a791 moved the shift-mode
+sample hold into the constraints' existing shift-mode block; the effective
+constraints and the top's layout are the same as the release's (run record
+013).
 
 | Release | Commit | Figures from | Port budgets | Verdict |
 |---|---|---|---|---|
