@@ -27,6 +27,53 @@ edge of ``clk`` unless another clock is named. A pulse is high for one
 edge is taken. Link ``L`` (0 to 3) carries lanes ``2L`` and ``2L+1`` of the
 top, which are lane ``j`` = 0 and 1 of its partition.
 
+1.2 Revisions
+-------------
+
+Release 1.1 is the signed-off release. Release 1.2 adds ECO 1, a per-link
+disable of the transmit-event aligner. A paragraph or table row that
+release 1.2 adds or changes ends with the mark [ECO 1]. A section that is
+new in release 1.2 carries the mark once, at the end of its first
+paragraph. The behaviour of release 1.1 that ECO 1 changes is given in the
+following table, with the section that specifies release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - CONTROL bits 7:4
+     - read 0, writes ignored
+     - section 4.4
+   * - ALIGN_STATUS bits 11:8
+     - read 0
+     - section 4.4
+   * - links that take part in alignment
+     - all four
+     - section 4.6
+   * - tx_event in idle or aligned
+     - arms the aligner unless a link_fault wins
+     - section 4.6
+   * - link_fault in the aligner
+     - a link_fault of any link ends armed and aligned and blocks arming
+     - section 4.6
+   * - IRQ_STATUS bit 3
+     - set by a link_fault of any link
+     - section 4.5
+   * - DROPPED_FRAMES
+     - counts the dropped frames of all links
+     - section 4.6
+   * - channels of a set
+     - as received, or zero for a frame with frame_error when blanking is
+       enabled
+     - section 4.6
+
+With LINK_DISABLE left at 0000, its reset value, release 1.2 behaves as
+release 1.1 cycle for cycle. Software written for release 1.1 must
+therefore write CONTROL bits 7:4 as 0.
+
 2. Link format
 ==============
 
@@ -832,7 +879,9 @@ the register crossing. Counters are 32 bits wide and saturate at
      - core
      - RW
      - 0
-     - bit 0 blanking enable
+     - bit 0 blanking enable, bits 7:4 LINK_DISABLE (RW, reset 0000), in
+       which bit ``4+L`` set to 1 takes link ``L`` out of the aligner's mask
+       (section 4.6) [ECO 1]
    * - 0x014
      - IRQ_ENABLE
      - core
@@ -845,14 +894,16 @@ the register crossing. Counters are 32 bits wide and saturate at
      - RW1C
      - 0
      - bit 0 event set released, bit 1 time-out, bit 2 alignment ended by a
-       link fault, bit 3 link fault of any link
+       link fault, bit 3 link fault of a link whose LINK_DISABLE bit is 0
+       (section 4.5) [ECO 1]
    * - 0x01C
      - ALIGN_STATUS
      - core
      - RO
      - 0
      - bits 1:0 state (0 idle, 1 armed, 2 aligned), bit ``4+L`` link ``L``
-       holding
+       holding, bits 11:8 EXCLUDED (RO, reset 0000), in which bit ``8+L`` is
+       1 while link ``L`` is outside the aligner's mask [ECO 1]
    * - 0x020
      - EVENT_TIMEOUT
      - core
@@ -882,7 +933,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - core
      - RO counter
      - 0
-     - frames dropped by the aligner, all links
+     - frames dropped by the aligner, links inside the mask [ECO 1]
    * - 0x034
      - COUNTER_CLEAR
      - core
@@ -907,6 +958,11 @@ are ignored. RESET_STATUS is sampled in the AXI
 domain and reads 0x1F once the top's core reset and all four partitions
 are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 
+ALIGN_STATUS bits 1:0 and 7:4 come from a register and show the aligner's
+state and holding links of the cycle before the one in which the read
+reaches the core registers. Bits 11:8 show the mask of that cycle itself.
+[ECO 1]
+
 4.5 Interrupt
 -------------
 
@@ -914,33 +970,86 @@ are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 register in the AXI domain. It follows a change of either register after
 three ``clk`` cycles and one ``axi_clk`` edge. An IRQ_STATUS bit is set by
 its event and cleared by writing 1 to it. Bit 3 is set by any cycle of
-``link_fault`` of any link in any state, and bits 0 to 2 by the aligner
-(section 4.6).
+``link_fault`` of a link whose LINK_DISABLE bit is 0, in any state, and bits
+0 to 2 by the aligner (section 4.6). [ECO 1]
+
+Bit 3 tests LINK_DISABLE itself, not the aligner's mask. For a
+``link_fault`` high after edge ``f``, it tests LINK_DISABLE as it is after
+edge f+2 and is set at edge f+4. [ECO 1]
 
 4.6 Transmit-event aligner
 --------------------------
 
 The aligner has three states. In idle, the state after reset, each frame
-that reaches the head of a link's FIFO is dropped and counted in
-DROPPED_FRAMES, and ``sample_valid`` stays 0. ``tx_event`` in idle or
-aligned arms the aligner. In armed, each link drops frames until the frame
-at its FIFO head has ``frame_event`` = 1, then holds it. When all four links
-hold, their four frames leave as one set with ``sample_first`` = 1, the
-state becomes aligned, EVENT_SETS counts and IRQ_STATUS bit 0 is set. In
-aligned, a set leaves whenever all four FIFOs hold a frame, and the four
-head frames are removed together.
+that reaches the head of the FIFO of a link inside the mask is dropped and
+counted in DROPPED_FRAMES, and ``sample_valid`` stays 0. ``tx_event`` in
+idle or aligned arms the aligner, unless LINK_DISABLE is 1111. In armed,
+each link inside the mask drops frames until the frame at its FIFO head has
+``frame_event`` = 1, then holds it. When all links inside the mask hold,
+their frames leave as one set with ``sample_first`` = 1, the state becomes
+aligned, EVENT_SETS counts and IRQ_STATUS bit 0 is set. In aligned, a set
+leaves whenever the FIFOs of all links inside the mask hold a frame, and
+their head frames are removed together. [ECO 1]
 
-The time-out counter is 0 in the first cycle in which a link holds and
-counts each further cycle while armed with a link holding. The time-out is
-taken in a cycle in which the counter is at least EVENT_TIMEOUT and not all
-four links hold. The state then becomes idle, TIMEOUTS counts and
-IRQ_STATUS bit 1 is set. With EVENT_TIMEOUT = 0, the aligner times out in
-the first holding cycle unless all four links hold in it.
+The mask selects the links that take part in alignment. Link ``L`` is
+outside the mask while ALIGN_STATUS bit ``8+L`` is 1, and inside it
+otherwise. A link outside the mask takes no part in alignment. Its frames
+and the loads of the mask from LINK_DISABLE (CONTROL bits 7:4) are given
+for each state in the following table. The mask is also loaded at each edge
+of the BIST hold (section 5.5), and it is kept at every other edge.
+[ECO 1]
 
-A ``link_fault`` of any link ends armed and aligned. The state becomes
-idle, IRQ_STATUS bit 2 is set, and ALIGN_LOSSES counts if the state was
-aligned. The aligner decides once a cycle, with the priorities of the
-following table.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - State
+     - Link outside the mask
+     - Mask at the edge that ends the cycle
+   * - idle
+     - each frame at the FIFO head dropped, not counted in DROPPED_FRAMES
+     - loaded from LINK_DISABLE [ECO 1]
+   * - armed
+     - each frame at the FIFO head dropped, not counted, never held
+     - kept [ECO 1]
+   * - aligned
+     - each frame at the FIFO head dropped, also in a cycle in which a set
+       leaves, not counted
+     - kept, loaded from LINK_DISABLE in a cycle that arms [ECO 1]
+
+A LINK_DISABLE write in armed or aligned therefore takes effect in the
+aligner at the next arming, or once the state has become idle. The mask is
+empty when all four links are outside it, which can happen only in idle,
+because an arming needs LINK_DISABLE other than 1111 and loads that value.
+No set leaves with an empty mask. [ECO 1]
+
+A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
+The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
+follows section 4.5. [ECO 1]
+
+The time-out counter is 0 in the first cycle in which a link inside the
+mask holds and counts each further cycle while armed with a link inside the
+mask holding. The time-out is taken in a cycle in which the counter is at
+least EVENT_TIMEOUT and not all links inside the mask hold. The state then
+becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
+EVENT_TIMEOUT = 0, the aligner times out in the first holding cycle unless
+all links inside the mask hold in it. With one link inside the mask, the
+set leaves in the first cycle in which that link holds, so no time-out
+occurs. [ECO 1]
+
+A ``link_fault`` of a link inside the mask ends armed and aligned. The
+state becomes idle, IRQ_STATUS bit 2 is set, and ALIGN_LOSSES counts if the
+state was aligned. [ECO 1]
+
+Each decision uses the mask held in its cycle, except the arming test,
+which reads LINK_DISABLE in that cycle, the value that the arming loads into
+the mask. The decision cycle of a ``tx_event`` sampled at edge e ends at
+edge e+4. That of a ``link_fault`` high after edge f ends at edge f+3, and
+that of a set whose last frame is transferred at edge a ends at edge a+2.
+[ECO 1]
+
+The aligner decides once a cycle, with the priorities of the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -948,38 +1057,64 @@ following table.
 
    * - Condition
      - Effect
-   * - link_fault of any link
-     - state idle, no release and no arming in that cycle
-   * - armed, all four links hold
-     - release with sample_first, state aligned
+   * - link_fault of a link inside the mask
+     - state idle, no release and no arming in that cycle [ECO 1]
+   * - armed, all links inside the mask hold
+     - release with sample_first, state aligned [ECO 1]
    * - armed, time-out reached
      - state idle
-   * - aligned, all four FIFOs hold a frame
-     - release
-   * - idle or aligned, tx_event
-     - state armed, a release of that cycle still leaves
+   * - aligned, the FIFOs of all links inside the mask hold a frame
+     - release [ECO 1]
+   * - idle or aligned, tx_event, LINK_DISABLE not 1111
+     - state armed and the mask loaded from LINK_DISABLE, a release of that
+       cycle still leaves, with the mask held in that cycle [ECO 1]
+   * - idle or aligned, tx_event, LINK_DISABLE 1111
+     - ignored, the state is kept, and in aligned the mask is kept and a
+       release of that cycle leaves [ECO 1]
    * - armed, tx_event
      - ignored
 
 A frame with ``frame_error`` leaves as sixteen zero channels when CONTROL
-bit 0 is 1, and as received otherwise. A CONTROL write applies to all sets
-that leave after its write response. Note that an event frame that
-reaches the head of its FIFO while the aligner is idle is dropped like any
-other frame, so ``tx_event`` must arm the aligner before the first of the
-four event frames arrives.
+bit 0 is 1, and as received otherwise. A write of CONTROL bit 0 applies to
+all sets that leave after its write response. A link outside the mask held
+in a set's decision cycle gives sixteen zero channels in that set, whatever
+CONTROL bit 0 and its FIFO hold. [ECO 1]
+
+Note that an event frame that reaches the head of its FIFO while the aligner
+is idle is dropped like any other frame, so ``tx_event`` must arm the
+aligner before the first event frame of the links inside the mask arrives.
+[ECO 1]
 
 The latencies of the following table are counted in edges. Each edge at which
-``tx_event`` is sampled as 1 is one event.
+``tx_event`` is sampled as 1 is one event. A CONTROL write is committed at
+the edge from which CONTROL holds the written value, before its write
+response. [ECO 1]
 
-=============================================  ==================================
+=============================================  ==============================================
 From                                           To
-=============================================  ==================================
-tx_event sampled at edge e                     state armed at e+4
+=============================================  ==============================================
+tx_event sampled at edge e                     state armed at e+4, unless LINK_DISABLE is
+                                               1111 after edge e+3 [ECO 1]
+tx_event sampled at edge e, arming             mask loaded at e+4 from LINK_DISABLE after
+                                               edge e+3 [ECO 1]
+LINK_DISABLE committed at edge w               mask and ALIGN_STATUS bits 11:8 at w+1, if the
+                                               state is idle after edge w [ECO 1]
+state idle from edge i                         mask loaded at each edge from i+1 while the
+                                               state stays idle [ECO 1]
 last frame of a set transferred at edge a      sample outputs at a+3
-first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT
-link_fault high after edge f                   state idle at f+3, last
-                                               sample_valid at f+3
-=============================================  ==================================
+last frame of a set transferred at edge a      zero channels at a+3 for each link outside the
+                                               mask after edge a+1 [ECO 1]
+first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT, for the frame
+                                               of a link inside the mask [ECO 1]
+link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
+                                               for a link inside the mask after edge f+2
+                                               [ECO 1]
+link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's
+                                               LINK_DISABLE bit after edge f+2 is 0 [ECO 1]
+LINK_DISABLE committed at edge w               IRQ_STATUS bit 3 gated by the new value for
+                                               each link_fault high after edge w-2 or later,
+                                               first at edge w+2 [ECO 1]
+=============================================  ==============================================
 
 4.7 Test access port
 --------------------
@@ -1057,10 +1192,11 @@ and reads the reset values.
 --------------
 
 ``rst_n`` of the top resets the core domain: the four partitions, the frame
-FIFOs, the aligner (to idle), the core registers (CONTROL 0, IRQ_ENABLE 0,
-IRQ_STATUS 0, EVENT_TIMEOUT 160, counters 0), the register chain and both
-halves of the register crossing. ID, RESET_STATUS and the AXI channels are
-kept, and ``irq`` falls after the core's IRQ_STATUS has been cleared.
+FIFOs, the aligner (to idle, with all links inside the mask), the core
+registers (CONTROL 0 with LINK_DISABLE 0000, IRQ_ENABLE 0, IRQ_STATUS 0,
+EVENT_TIMEOUT 160, counters 0), the register chain and both halves of the
+register crossing. ID, RESET_STATUS and the AXI channels are kept, and
+``irq`` falls after the core's IRQ_STATUS has been cleared. [ECO 1]
 
 While ``rst_n`` is asserted, the lane inputs and ``tx_event`` are ignored,
 ``sample_valid`` and ``sample_first`` are 0 and ``sample_data`` holds its
@@ -1120,6 +1256,11 @@ the one decided in the cycle that ends at edge e+5, and it leaves with its
 ``sample_valid``. After the hold,
 the lanes start from block lock and the aligner waits in idle for the
 next ``tx_event``.
+
+The hold keeps LINK_DISABLE and does not reset the mask. The mask is loaded
+from LINK_DISABLE at each edge from e+6 to the end of the hold, and in idle
+after it (section 4.6). The last set, decided in the cycle that ends at
+edge e+5, leaves with the mask of that cycle. [ECO 1]
 
 5.6 Core reset pulse in SCAN_MODE
 ---------------------------------
@@ -1182,12 +1323,21 @@ the following table.
      - the clear wins and that increment is lost
    * - IRQ_STATUS write of 1 and a new event of the same bit in one cycle
      - the event wins and the bit stays set
-   * - tx_event and a link_fault seen in one cycle
-     - the fault wins, the state becomes idle and the event is lost
+   * - tx_event and a link_fault of a link inside the mask in one decision
+       cycle (section 4.6)
+     - the fault wins, the state becomes idle and the event is lost [ECO 1]
+   * - tx_event and a link_fault of a link outside the mask in one decision
+       cycle
+     - the aligner ignores the fault, and the event arms it unless
+       LINK_DISABLE is 1111 [ECO 1]
    * - tx_event while armed
      - ignored, the time-out keeps running
-   * - tx_event and a release in one cycle, aligned
-     - the set leaves without sample_first and the state becomes armed
+   * - tx_event and a release in one decision cycle, aligned
+     - the set leaves without sample_first and with the mask held in that
+       cycle, and the state becomes armed unless LINK_DISABLE is 1111
+       [ECO 1]
+   * - CONTROL write near a tx_event, and LINK_DISABLE 1111
+     - section 6.3 [ECO 1]
    * - release and time-out in one cycle
      - the release wins
    * - release decided in the cycle before the BIST hold
@@ -1237,6 +1387,89 @@ the two ports never address one slot in the same cycle.
 BIST. In a read-write March element, each address is written one cycle
 after it is read, while the next address is read, so the two ports always
 address different words.
+
+6.3 Link disable and the transmit event
+---------------------------------------
+
+This section gives the outcome of a CONTROL write that changes LINK_DISABLE
+from D0 to D1 near a ``tx_event``. [ECO 1]
+
+Let ``e`` be the edge at which ``tx_event`` is sampled and ``w`` the edge at
+which the write is committed. The aligner decides on the event in the cycle
+that ends at edge e+4 (section 4.6). The arming test and the mask load of
+that cycle read LINK_DISABLE after edge e+3. The fault test and a release
+of that cycle use the mask after edge e+3. In idle the mask follows
+LINK_DISABLE one edge late. In aligned it is M, the mask loaded at the
+arming that began the alignment. D0 may differ from M, when an earlier
+write came after that arming.
+
+The outcome for each commit edge from e to e+4 is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Commit edge
+     - From idle
+     - From aligned
+   * - e
+     - mask D1 at e+1, so the decision uses D1 throughout. State armed at
+       e+4 with the mask D1. If D1 is 1111, the event is ignored and the
+       state stays idle.
+     - state armed at e+4 with the mask D1. If D1 is 1111, the event is
+       ignored and the state stays aligned with M.
+   * - e+1
+     - as for e, with the mask D1 at e+2
+     - as for e
+   * - e+2
+     - as for e, with the mask D1 at e+3
+     - as for e
+   * - e+3
+     - the mask is still D0 in the decision cycle, so its fault test uses
+       D0, while its arming test and mask load use D1. State armed at e+4
+       with the mask D1. If D1 is 1111, the event is ignored and the mask
+       becomes 1111 at e+4.
+     - as for e
+   * - e+4
+     - the decision uses D0 throughout. State armed at e+4 with the mask
+       D0, and D1 is loaded at the next arming or once the state is idle
+       again. If D0 is 1111, the event is ignored and the mask becomes D1
+       at e+5.
+     - state armed at e+4 with the mask D0, and D1 is loaded at the next
+       arming or once the state is idle again. If D0 is 1111, the event is
+       ignored and the state stays aligned with M.
+
+From aligned, the fault test of the decision cycle and every release up to
+and including that cycle use M, at every commit edge. While armed, the
+event is ignored and the mask is kept, at every commit edge.
+
+A ``link_fault`` seen in the decision cycle, which is one high after edge
+e+1, wins over the event when its link is inside the mask of that cycle.
+The event is lost and the state is idle after edge e+4. From aligned,
+IRQ_STATUS bit 2 is set, ALIGN_LOSSES counts and the mask follows
+LINK_DISABLE from edge e+5. A fault of a link outside the mask is ignored
+by the aligner, and the event arms it unless LINK_DISABLE is 1111.
+IRQ_STATUS bit 3 for the fault tests
+LINK_DISABLE after edge e+3 (section 4.5). From idle with the commit edge
+e+3, a fault of a link inside D0 and outside D1 therefore blocks the
+arming and sets no IRQ_STATUS bit, and a fault of a link outside D0 and
+inside D1 lets the aligner arm and sets IRQ_STATUS bit 3.
+
+A set released in the decision cycle, from aligned, leaves without
+``sample_first`` and with the mask of that cycle, M, so the links outside M
+give zero channels in it. The event set of the new alignment uses the mask
+loaded at e+4.
+
+LINK_DISABLE = 1111 is the empty mask. A ``tx_event`` whose decision cycle
+reads it is ignored in idle and aligned and sets no IRQ_STATUS bit and no
+counter. In idle, the mask becomes 1111 one edge after the write, and every
+frame at a FIFO head is dropped without being counted. Written in armed or
+aligned, the value leaves the state and the mask unchanged, so the
+alignment in progress goes on. Armed then ends by a release, a time-out or
+a ``link_fault`` of a link inside the mask. Aligned ends only by such a
+``link_fault``, a core reset or the BIST hold, because no ``tx_event`` can
+arm the aligner. The mask becomes 1111 once the state is idle.
 
 7. Limits
 =========
