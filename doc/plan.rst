@@ -867,3 +867,129 @@ dfr_top      5,833.44     1,670.76     9.746         four partitions, 20 um
 The partition's final utilization (52.8%) is that of the whole sign-off run
 of the partition recorded in runs/signoff.csv: 657,359 um2 of cells and
 385,067 um2 of SRAM in a core of 1,974,920 um2.
+
+15. ECO 1 (link disable)
+========================
+
+ECO 1 adds a per-link disable to the transmit-event aligner (specification,
+section 4.6). It is made on the routed database of release 1.1, whose RTL,
+testbench and scripts stay as they are, so that make still rebuilds that
+database. The RTL change is the patch ``eco/rtl.patch``, which make applies
+to a copy of ``rtl/``. The top alone changes, and the partition keeps the
+views and sign-off of release 1.1.
+
+15.1 RTL change
+---------------
+
+The patch keeps the change at register boundaries. The following table
+lists what it adds to each module.
+
+============  ============================================================
+Module        Change
+============  ============================================================
+dfr_core_regs LINK_DISABLE register (4 flip-flops) in CONTROL bits 7:4,
+              read back in CONTROL and ALIGN_STATUS bits 11:8
+dfr_aligner   excluded-link mask (4 flip-flops) and its "mask not empty"
+              flag (1 flip-flop), loaded in idle and at each arming;
+              masked holding, availability, fault, pop and drop terms;
+              IRQ bit 3 from LINK_DISABLE
+dfr_slice     zero term (1 flip-flop) loaded from the link's mask bit,
+              joined to the blanking select ahead of the unpacker
+dfr_top       wiring of LINK_DISABLE and the mask
+============  ============================================================
+
+15.2 Netlist change
+-------------------
+
+No tool computes a functional patch, so ``flow/eco_patch.py`` derives it
+from three netlists: the final netlist of release 1.1, the synthesized
+netlist of release 1.1 and the patched RTL synthesized with the frozen
+synthesis script. Every net of each netlist gets a signature by simulating
+2,048 random patterns a seed, over the register outputs (paired by register
+name), macro outputs and input ports, with the scan enable held at 0. An
+endpoint (register data pin, macro input, clock-gate enable or output
+port) whose signature in the patched netlist differs from that in the final
+netlist is changed. The new cone of each changed endpoint is built from the
+patched netlist's gates, reusing every net of the final netlist that
+already carries the wanted function. Where a changed function sits at the
+root of a buffer tree (the blanking select before the 192 sample registers
+of a slice, or a pop term before its repeaters), the root's driver is
+replaced, so that the tree and its loads stay. Gates left without a load
+are removed. The patch is then applied to the final netlist in simulation,
+and every endpoint must equal the patched netlist's.
+
+The following table gives the patch as derived before any layout run.
+
+==============================================  ========
+Item                                            Count
+==============================================  ========
+endpoints changed (aligner 36, core registers   820
+8, each slice 194)
+gates added (aligner 92, core registers 24,     120
+one in each slice)
+flip-flops added                                13
+cells removed                                   57
+root drivers replaced                           26
+connections moved                               59
+==============================================  ========
+
+The sign-off configuration of the ECO takes twice the cells added, 266, as
+its bound on cells added, layout repair included.
+
+15.3 Paths that the change lands on
+-----------------------------------
+
+The new logic lands on two timed paths. Their slack on the release
+database, read with sign-off's parasitics of release 1.1 and the
+functional constraints before the netlist patch was derived, is given in
+the following table.
+
+=====================================  =========  =========  ==============================
+Path                                   Setup,     Hold,      Worst setup path
+                                       slow (ns)  fast (ns)
+=====================================  =========  =========  ==============================
+aligner release decision into the      +0.977     +0.23      u_aligner.popped_2[0] to
+slices' pop and release registers                            u_slice3.release_q
+aligner's own registers                +1.06      +0.21      to u_aligner.dropped[0]
+blanking select into the 768 sample    +1.76      +0.30      u_slice0.blank_q to
+registers (early branch)                                     u_slice0.sample_data[134]
+any path into a sample register        +0.78                 frame FIFO read pointer
+=====================================  =========  =========  ==============================
+
+The plan allowed the patch one gate level on each. The blanking select
+keeps its depth, because the root driver (an AND of head_error and blank_q)
+is replaced by one gate that takes the zero term as well. The release
+decision is rebuilt instead. Its new cone is copied from the patched
+netlist, so its depth is that of the patched synthesis and not that of the
+released logic with one gate more. Section 15.5 gives both paths after the
+change.
+
+15.4 Layout change
+------------------
+
+``flow/eco1.tcl`` makes the change on the top's final database of release
+1.1. Start cells are every cell of that database but the fill. Each new
+cell starts at the centre of the nets that it joins, and a few passes draw
+chains of new cells together. The fill is taken out, the legalizer places
+the new cells with every start cell locked, and the fill is put back at the
+end, so that it returns with its name and place wherever no new cell
+stands.
+
+New flip-flops hang on a leaf of the band tree that blank_q, the aligner
+and the core registers use, the nearest one with fewer than eight loads. A
+leaf that clocks a sample register, a sample gate or a sample strobe is on
+the early sample branch and is never taken, and the script checks the
+choice. New flip-flops are scan flip-flops. Each goes into the top chain
+that passes nearest, between two late flip-flops outside the sample
+segment and on a link without an inverter, and no chain passes 1,200
+flip-flops.
+
+Repair runs on estimated wires, because on extracted ones the router's
+repair only sizes cells, and every start cell is locked. Only nets with a
+pin on a new cell are open to it, so that the released layout keeps its
+buffering where the estimate reads differently from the extraction. The
+changed nets lose their wires and are routed again, with an antenna check.
+Timing is then read on an extraction that agrees with sign-off's within
+28 ps on every port group (run record 014), in every mode at both
+corners, and the script fails while any setup, hold, slew, capacitance or
+fanout violation remains, or when a start cell moved.
