@@ -31,13 +31,20 @@ set_mode [lindex $timing_modes 0]
 # ----------------------------------------------------------------------------
 # The extraction rules hold one nominal model. The slow and fast files scale
 # its capacitance by the factors that sign-off uses for max and min RC.
-array set spef_scale {slow 1.12 typ 1.00 fast 0.88}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/${level}_nominal.spef
-exec python3 flow/spef_scale.py --factor $spef_scale($corner) \
-    $handoff/${level}_nominal.spef $handoff/${level}_$corner.spef
-file delete $handoff/${level}_nominal.spef
-read_spef $handoff/${level}_$corner.spef
+# HANDOFF_EXTRACTION names a script that extracts as sign-off does instead,
+# for the top after ECO 1. Release 1.1's views came from the first way.
+if {[info exists ::env(HANDOFF_EXTRACTION)]} {
+    set spef_stem $handoff/$level
+    source $::env(HANDOFF_EXTRACTION)
+} else {
+    array set spef_scale {slow 1.12 typ 1.00 fast 0.88}
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/${level}_nominal.spef
+    exec python3 flow/spef_scale.py --factor $spef_scale($corner) \
+        $handoff/${level}_nominal.spef $handoff/${level}_$corner.spef
+    file delete $handoff/${level}_nominal.spef
+    read_spef $handoff/${level}_$corner.spef
+}
 
 # ----------------------------------------------------------------------------
 # Views

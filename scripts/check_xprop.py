@@ -18,6 +18,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", action="store_true", help="the top's RTL from its design file")
     source.add_argument("--netlists", nargs=2, metavar=("TOP", "LINK"))
+    parser.add_argument("--design", default="dfr_top", help="design file of the top's RTL")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="edit of an RTL file for a bad case")
@@ -31,7 +32,7 @@ def main():
     build = os.path.abspath(args.build)
     models = cell_models() + sram_models()
     if args.rtl:
-        design = [os.path.join(ROOT, path) for path in rtl_files("dfr_top")]
+        design = [os.path.join(ROOT, path) for path in rtl_files(args.design)]
     else:
         design = [os.path.abspath(path) for path in reversed(args.netlists)]
     require_files(*models, *design)

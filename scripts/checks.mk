@@ -14,9 +14,20 @@ CHECK_STAGE        ?= final
 CHECK_THREADS      ?= 3
 CHECKS             := build/checks
 
+# CHECK_TOP=dfr_top_eco reads the top as ECO 1 left it: its final netlist and
+# layout, its sign-off run and hand-off views, and the patched RTL.
+CHECK_TOP          ?= dfr_top
+ifeq ($(CHECK_TOP),dfr_top_eco)
+CHECK_TOP_NETLIST  ?= build/dfr_top_eco/final.v
+CHECK_TOP_DEF      ?= build/dfr_top_eco/final.def
+HANDOFF_TOP        ?= build/handoff/dfr_top_eco
+XPROP_BAD_CASE     ?= tests/cases/xprop/rvalid_unreset_eco.json
+endif
+
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
 CHECK_SIGNOFF      ?= build/signoff
+XPROP_BAD_CASE     ?= tests/cases/xprop/rvalid_unreset.json
 
 # Flat timing reads the hand-off netlists and SPEF of each level, written
 # from the final database, one extraction scaled per corner. make signoff
@@ -101,13 +112,13 @@ check-mbist-bad:
 # Control outputs known after reset
 # ------------------------------------------------------------------------------
 check-xprop:
-	@python3 scripts/check_xprop.py --rtl --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/rtl
+	@python3 scripts/check_xprop.py --rtl --design $(CHECK_TOP) --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/rtl
 	@python3 scripts/check_xprop.py --netlists $(CHECK_TOP_NETLIST) $(CHECK_LINK_NETLIST) \
 	    --sim "$(SIM_NETLIST)" --build $(CHECKS)/xprop/netlist
 
 check-xprop-bad:
-	@python3 scripts/check_xprop.py --rtl --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/unreset \
-	    --case tests/cases/xprop/rvalid_unreset.json --expect-failure "unknown s_axi_rvalid"
+	@python3 scripts/check_xprop.py --rtl --design $(CHECK_TOP) --sim "$(SIM_CHECK)" --build $(CHECKS)/xprop/unreset \
+	    --case $(XPROP_BAD_CASE) --expect-failure "unknown s_axi_rvalid"
 
 # ------------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -150,7 +161,7 @@ check-flat-timing-spef-bad:
 check-ir:
 	@python3 scripts/check_ir.py --level dfr_link --run $(CHECK_SIGNOFF)/dfr_link \
 	    --maps $(CHECKS)/ir/dfr_link
-	@python3 scripts/check_ir.py --level dfr_top --run $(CHECK_SIGNOFF)/dfr_top \
+	@python3 scripts/check_ir.py --level dfr_top --run $(CHECK_SIGNOFF)/$(CHECK_TOP) \
 	    --maps $(CHECKS)/ir/dfr_top --note doc/grid_note.rst
 
 check-ir-bad:
