@@ -147,6 +147,13 @@ print(tcl(json.load(open(sys.argv[1]))))
 }
 set patch [lindex [exec python3 -c $json_to_tcl $eco_build/patch.json] 0]
 
+# The database keeps bus brackets in flattened names escaped, as the netlist
+# writes them, so new cells and nets are named the same way.
+proc database_name {name} {
+    set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -185,7 +192,7 @@ foreach name [dict get $patch new_nets] {
     if {[$block findNet $name] ne "NULL"} {
         error "eco1: new net $name exists already"
     }
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [database_name $name]
 }
 
 foreach item [dict get $patch disconnect] {
@@ -199,7 +206,7 @@ foreach name $removed {
 
 set new_cells {}
 foreach item [concat [dict get $patch add] [dict get $patch registers]] {
-    set inst [odb::dbInst_create $block [find_master [dict get $item master]] [dict get $item name]]
+    set inst [odb::dbInst_create $block [find_master [dict get $item master]] [database_name [dict get $item name]]]
     dict for {pin net} [dict get $item pins] {
         [find_pin $inst $pin] connect [find_net $net]
     }
