@@ -166,7 +166,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=dfr_link gds abstract || status=1; \
 	signoff run -j $(THREADS) signoff/dfr_link.toml --record --out build/signoff/dfr_link || status=1; \
 	$(MAKE) --no-print-directory LEVEL=dfr_top gds check-frozen-start check-frozen-start-bad || status=1; \
-	$(MAKE) --no-print-directory LEVEL=dfr_top eco-gds eco-equiv || status=1; \
+	$(MAKE) --no-print-directory LEVEL=dfr_top eco-gds eco-equiv check-eco-patch-bad || status=1; \
 	signoff run -j $(THREADS) signoff/dfr_top_eco.toml --record --out build/signoff/dfr_top_eco || status=1; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link handoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=dfr_top eco-handoff || status=1; \

@@ -79,6 +79,14 @@ $(ECO_BUILD)/patch.json: $(call eco_hashed,flow/eco_patch.py $(ECO_BUILD)/synth.
 	    > $(ECO_LOGS)/patch.log 2>&1 || $(fail) $(ECO_LOGS)/patch.log
 	@tail -n 1 $(ECO_BUILD)/patch.txt
 
+# The patch's own verification on a copy with one connection altered, which
+# must fail
+.PHONY: check-eco-patch-bad
+check-eco-patch-bad: $(ECO_BUILD)/synth.v $(BUILD)/final.v
+	@python3 tests/cases/eco_patch/run_case.py tests/cases/eco_patch/blank_select_on_blank_q.json \
+	    --release $(BUILD) --new-synth $(ECO_BUILD)/synth.v --link-lib $(LINK_LIB_SLOW) \
+	    --work $(ECO_BUILD)/patch_case
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
