@@ -173,3 +173,15 @@ check-frozen-start-bad: $(BUILD)/final.odb | $(ECO_LOGS)
 	@if cmp -s $(FROZEN_START) $(FROZEN_MOVED); then echo "frozen start bad case: nothing moved"; exit 1; fi
 	@if ( $(call compare_start,$(FROZEN_MOVED)) ); then echo "frozen start bad case: passed"; exit 1; \
 	else echo "frozen start bad case: failed as it must"; fi
+
+# ------------------------------------------------------------------------------
+# Layout picture for the documents
+# ------------------------------------------------------------------------------
+
+# doc/layout.png shows the top as ECO 1 left it
+.PHONY: eco-doc-picture
+eco-doc-picture: $(ECO_BUILD)/final.odb | $(ECO_LOGS)
+	@echo "[dfr_top_eco] picture for doc/layout.png"
+	@PICTURE_STAGE=final PICTURE_FILE=doc/layout.png PICTURE_WIDTH=1200 BUILD=$(ECO_BUILD) \
+	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_LOGS)/doc_picture.log 2>&1 \
+	    || $(fail) $(ECO_LOGS)/doc_picture.log
