@@ -327,3 +327,84 @@ before the layout runs.
      - The specification states that the flow's shift-mode hold repair
        covers those steps (section 8.2).
      - Sign-off timing in shift at both corners
+
+5. ECO 1 review
+===============
+
+ECO 1 (specification, plan section 15 and interface sections 4.4 to 4.6,
+5 and 6.3) was read against the requirements, the plan and the released
+aligner, registers and resets by a reading that had no part in writing it.
+Its listing of the specification ran on to the end of the file, and no
+finding rests on that part. It gave the cases of the following table, and
+the plan was corrected before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Link 3's cable is out and its link_fault keeps pulsing. With
+       LINK_DISABLE = 1000 written and the mask loaded only at an arming,
+       the mask is still 1111, so the fault in the arming cycle takes the
+       first row of the priority table and every tx_event that meets a
+       pulse is lost, as in release 1.1. The same happens after a cable
+       fails while aligned.
+     - Serious
+     - In idle the mask follows LINK_DISABLE every cycle, and it is held
+       only through armed and aligned. A fault of a link outside the mask
+       stops no arming.
+     - Testbench run link_disable (link_fault held high on a disabled link
+       across tx_event, from idle and after an alignment lost to that
+       link's fault); model unit tests of the held fault
+   * - DR-17
+     - With LINK_DISABLE = 1110 when tx_event is sampled at edge e, a write
+       of 1111 committed at e+2 arms the aligner at e+4 with an empty mask.
+       All links of an empty mask hold, so a set of zeros leaves, and in
+       aligned one leaves every cycle with no fault to end it.
+     - Serious
+     - The empty test and the mask load read the same cycle's
+       LINK_DISABLE, and a registered "mask not empty" flag gates every
+       release.
+     - Testbench run link_disable_edges (the write committed at each edge
+       from e to e+4, and LINK_DISABLE = 1111 at the arming)
+   * - DR-18
+     - With the mask in ALIGN_STATUS bits 11:8 and a reset of 1111, the
+       register reads 0x0F00 after reset and 0x0F02 when aligned, so a
+       release 1.1 poll of the whole word for 0x2 never matches.
+     - Moderate
+     - Bits 11:8 hold the links outside the mask, reset 0000.
+     - Every release 1.1 run of the testbench unchanged on the ECO design;
+       run link_disable (CONTROL and ALIGN_STATUS read in the first cycle
+       after each reset)
+   * - DR-19
+     - A zero-term flip-flop placed among the sample registers joins a
+       sample-branch leaf and is stitched between late flip-flops, and
+       that shift step needs about 0.4 ns of hold at the fast corner. A
+       mask flip-flop on a sample leaf driving the aligner's late
+       registers through one or two gates fails functional hold at fast.
+       Equivalence sees neither.
+     - Moderate
+     - New flip-flops go on the band tree that blank_q and the aligner
+       use, chosen by branch and then by distance, and the ECO script
+       stops if one lands on a leaf that clocks a sample register, sample
+       gate or sample strobe.
+     - flow/eco1.tcl's branch check; sign-off timing in every mode at
+       both corners and its clocks check; flat timing skew; scan shift of
+       all 20 chains on the ECO netlist (run record 016)
+   * - DR-20
+     - The plan takes fill out next to the aligner and allows a start cell
+       to be removed with its reason, while the frozen table holds the
+       placement of every start cell, so the ECO's sign-off would fail on
+       the first filler or listed removal.
+     - Minor
+     - Start cells are the logic, clock and tap cells of release 1.1. The
+       patch's removals are the frozen check's only exceptions, with their
+       reason. Sign-off's frozen check does not judge fill, and the clock
+       tree is not among the kept kinds.
+     - Sign-off frozen check on the ECO layout, with cells added, removed
+       and moved and nets rerouted in run record 016

@@ -881,22 +881,22 @@ views and sign-off of release 1.1.
 15.1 RTL change
 ---------------
 
-The patch keeps the change at register boundaries. The following table
-lists what it adds to each module.
+The patch adds the registers of the following table and masks the
+aligner's terms with them, so that each new term starts at a register.
 
-============  ============================================================
-Module        Change
-============  ============================================================
-dfr_core_regs LINK_DISABLE register (4 flip-flops) in CONTROL bits 7:4,
-              read back in CONTROL and ALIGN_STATUS bits 11:8
-dfr_aligner   excluded-link mask (4 flip-flops) and its "mask not empty"
-              flag (1 flip-flop), loaded in idle and at each arming;
-              masked holding, availability, fault, pop and drop terms;
-              IRQ bit 3 from LINK_DISABLE
-dfr_slice     zero term (1 flip-flop) loaded from the link's mask bit,
-              joined to the blanking select ahead of the unpacker
-dfr_top       wiring of LINK_DISABLE and the mask
-============  ============================================================
+==============  ============================================================
+Module          Change
+==============  ============================================================
+dfr_core_regs   LINK_DISABLE register (4 flip-flops) in CONTROL bits 7:4,
+                and the mask read in ALIGN_STATUS bits 11:8
+dfr_aligner     excluded-link mask (4 flip-flops) and its "mask not empty"
+                flag (1 flip-flop), loaded in idle and at each arming;
+                masked holding, availability, fault, pop and drop terms;
+                IRQ bit 3 from LINK_DISABLE
+dfr_slice       zero term (1 flip-flop) loaded from the link's mask bit,
+                joined to the blanking select ahead of the unpacker
+dfr_top         wiring of LINK_DISABLE and the mask
+==============  ============================================================
 
 15.2 Netlist change
 -------------------
@@ -920,18 +920,24 @@ and every endpoint must equal the patched netlist's.
 
 The following table gives the patch as derived before any layout run.
 
-==============================================  ========
-Item                                            Count
-==============================================  ========
-endpoints changed (aligner 36, core registers   820
-8, each slice 194)
-gates added (aligner 92, core registers 24,     120
-one in each slice)
-flip-flops added                                13
-cells removed                                   57
-root drivers replaced                           26
-connections moved                               59
-==============================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Count
+   * - endpoints changed (aligner 36, core registers 8, slices 194 each)
+     - 820
+   * - gates added (aligner 92, core registers 24, slices 1 each)
+     - 120
+   * - flip-flops added
+     - 13
+   * - cells removed
+     - 57
+   * - root drivers replaced
+     - 26
+   * - connections moved
+     - 59
 
 The sign-off configuration of the ECO takes twice the cells added, 266, as
 its bound on cells added, layout repair included.
@@ -944,17 +950,30 @@ database, read with sign-off's parasitics of release 1.1 and the
 functional constraints before the netlist patch was derived, is given in
 the following table.
 
-=====================================  =========  =========  ==============================
-Path                                   Setup,     Hold,      Worst setup path
-                                       slow (ns)  fast (ns)
-=====================================  =========  =========  ==============================
-aligner release decision into the      +0.977     +0.23      u_aligner.popped_2[0] to
-slices' pop and release registers                            u_slice3.release_q
-aligner's own registers                +1.06      +0.21      to u_aligner.dropped[0]
-blanking select into the 768 sample    +1.76      +0.30      u_slice0.blank_q to
-registers (early branch)                                     u_slice0.sample_data[134]
-any path into a sample register        +0.78                 frame FIFO read pointer
-=====================================  =========  =========  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Path
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst setup path
+   * - aligner release decision into the slices' pop and release registers
+     - +0.977
+     - +0.23
+     - u_aligner.popped_2[0] to u_slice3.release_q
+   * - aligner's own registers
+     - +1.06
+     - +0.21
+     - to u_aligner.dropped[0]
+   * - blanking select into the 768 sample registers (early branch)
+     - +1.76
+     - +0.30
+     - u_slice0.blank_q to u_slice0.sample_data[134]
+   * - any path into a sample register
+     - +0.78
+     -
+     - a frame FIFO's read pointer
 
 The plan allowed the patch one gate level on each. The blanking select
 keeps its depth, because the root driver (an AND of head_error and blank_q)
@@ -993,3 +1012,25 @@ Timing is then read on an extraction that agrees with sign-off's within
 28 ps on every port group (run record 014), in every mode at both
 corners, and the script fails while any setup, hold, slew, capacitance or
 fanout violation remains, or when a start cell moved.
+
+15.5 Result
+-----------
+
+The ECO layout meets every mode and corner on sign-off's extraction with 194
+cells added (the patch's 133 and 61 of repair), the patch's 57 removed and
+no start cell moved (run record 016). The two paths of section 15.3 read
+as in the following table after the change, on sign-off's parasitics in
+the functional mode.
+
+=======================================  ==============  ==============
+Path, setup at slow (ns)                 Release 1.1     After ECO 1
+=======================================  ==============  ==============
+release decision into pop and release    +0.977          +0.66
+aligner's own registers                  +1.06           +0.64
+blanking select from blank_q             +1.76           +2.18
+any path into a sample register          +0.78           +0.415
+=======================================  ==============  ==============
+
+The worst path into a sample register now runs from a FIFO's read pointer
+through head_error into the new blanking-select gate and its buffer tree.
+Hold at the fast corner is unchanged on both paths.
