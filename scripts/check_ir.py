@@ -448,15 +448,44 @@ class Raster:
 # Run
 # ------------------------------------------------------------------------------
 
-def describe_run(folder):
+def read_config(path):
+    """Reads a sign-off configuration with the files that it includes, later
+    files and the configuration's own keys taking precedence, table by table."""
+    require_files(path)
+    config = tomllib.load(open(path, "rb"))
+    merged = {}
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        merge_tables(merged, read_config(os.path.join(ROOT, name)))
+    merge_tables(merged, {key: value for key, value in config.items() if key != "include"})
+    return merged
+
+
+def merge_tables(into, table):
+    for key, value in table.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge_tables(into[key], value)
+        else:
+            into[key] = value
+
+
+def describe_run(folder, config=None):
     """Names the sign-off run by its folder, verdict, layout hash and the
-    time its report was written."""
+    time its report was written. The layout is the configuration's [files]
+    def, since an ECO's run also lists its frozen start among its inputs."""
     report = os.path.join(folder, "report.json")
     require_files(report)
     data = json.load(open(report))
-    layout = next((f"{os.path.basename(path)} {digest[:12]}"
-                   for path, digest in data.get("inputs", {}).items() if path.endswith(".def")),
-                  "layout not listed")
+    inputs = data.get("inputs", {})
+    if config is not None:
+        def_name = config.get("files", {}).get("def")
+        if def_name not in inputs:
+            raise CheckError(f"{report} does not list the configuration's layout {def_name}")
+        layout = f"{os.path.basename(def_name)} {inputs[def_name][:12]}"
+    else:
+        layout = next((f"{os.path.basename(path)} {digest[:12]}"
+                       for path, digest in inputs.items() if path.endswith(".def")),
+                      "layout not listed")
     written = datetime.datetime.fromtimestamp(os.path.getmtime(report), datetime.timezone.utc)
     return f"{os.path.relpath(os.path.abspath(folder), ROOT)} ({data.get('name', '?')}, " \
            f"verdict {data.get('verdict', '?')}, {layout}, report written " \
@@ -494,6 +523,8 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off output folder with ir/")
     parser.add_argument("--def", dest="def_file", help="default: the run's layout/final.def")
     parser.add_argument("--maps", required=True, help="folder for the PNG maps")
+    parser.add_argument("--config", help="the run's sign-off configuration: names its layout "
+                        "and, for the grid note, its power sources")
     parser.add_argument("--note", help="write the grid note (top only)")
     parser.add_argument("--expect-failure", metavar="FAILURE")
     args = parser.parse_args()
@@ -501,7 +532,10 @@ def main():
     # --------------------------------------------------------------------------
     # Inputs
     # --------------------------------------------------------------------------
-    run, report = describe_run(args.run)
+    config = read_config(args.config) if args.config else None
+    if args.note and config is None:
+        raise CheckError("the grid note needs --config for the power sources")
+    run, report = describe_run(args.run, config)
     folder = os.path.join(args.run, "ir")
     if not os.path.isdir(folder):
         raise CheckError(f"{folder} does not exist: the sign-off run has no IR output")
@@ -643,7 +677,7 @@ def main():
     if args.note:
         if args.level != "dfr_top":
             raise CheckError("the grid note covers the top's taps")
-        write_note(args.note, run, report, currents, drops,
+        write_note(args.note, args.config, config, run, report, currents, drops,
                    {layer["name"]: densities[layer["name"]] for layer in layers
                     if layer["name"] in densities})
         print(f"grid note: {args.note}")
@@ -664,11 +698,10 @@ def rst_table(headings, rows):
     return [rule, line(headings), rule, *(line(row) for row in rows), rule]
 
 
-def write_note(path, run, report, currents, drops, densities):
-    config = tomllib.load(open(os.path.join(ROOT, "signoff", "dfr_top.toml"), "rb"))
+def write_note(path, config_name, config, run, report, currents, drops, densities):
     sources = config.get("power", {}).get("sources", {})
     if sorted(sources) != ["VDD", "VSS"]:
-        raise CheckError("signoff/dfr_top.toml names no VDD and VSS sources")
+        raise CheckError(f"{config_name} and the files it includes name no VDD and VSS sources")
     names = ["west 0", "west 1", "east 0", "east 1", "north"]
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)):

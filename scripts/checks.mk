@@ -160,9 +160,9 @@ check-flat-timing-spef-bad:
 # ------------------------------------------------------------------------------
 check-ir:
 	@python3 scripts/check_ir.py --level dfr_link --run $(CHECK_SIGNOFF)/dfr_link \
-	    --maps $(CHECKS)/ir/dfr_link
+	    --config signoff/dfr_link.toml --maps $(CHECKS)/ir/dfr_link
 	@python3 scripts/check_ir.py --level dfr_top --run $(CHECK_SIGNOFF)/$(CHECK_TOP) \
-	    --maps $(CHECKS)/ir/dfr_top --note doc/grid_note.rst
+	    --config signoff/$(CHECK_TOP).toml --maps $(CHECKS)/ir/dfr_top --note doc/grid_note.rst
 
 check-ir-bad:
 	@python3 scripts/check_ir.py --level dfr_link --run tests/cases/ir/run \
