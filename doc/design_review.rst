@@ -360,7 +360,9 @@ the plan was corrected before the RTL patch was written.
        stops no arming.
      - Testbench run link_disable (link_fault held high on a disabled link
        across tx_event, from idle and after an alignment lost to that
-       link's fault); model unit tests of the held fault
+       link's fault); model unit tests of the held fault. The run passed in
+       the sign-off bench and gate-level checks of the release run of
+       release 1.2 (run record 017).
    * - DR-17
      - With LINK_DISABLE = 1110 when tx_event is sampled at edge e, a write
        of 1111 committed at e+2 arms the aligner at e+4 with an empty mask.
@@ -371,7 +373,8 @@ the plan was corrected before the RTL patch was written.
        LINK_DISABLE, and a registered "mask not empty" flag gates every
        release.
      - Testbench run link_disable_edges (the write committed at each edge
-       from e to e+4, and LINK_DISABLE = 1111 at the arming)
+       from e to e+4, and LINK_DISABLE = 1111 at the arming), passed in the
+       release run of release 1.2 (run record 017)
    * - DR-18
      - With the mask in ALIGN_STATUS bits 11:8 and a reset of 1111, the
        register reads 0x0F00 after reset and 0x0F02 when aligned, so a
@@ -380,7 +383,8 @@ the plan was corrected before the RTL patch was written.
      - Bits 11:8 hold the links outside the mask, reset 0000.
      - Every release 1.1 run of the testbench unchanged on the ECO design;
        run link_disable (CONTROL and ALIGN_STATUS read in the first cycle
-       after each reset)
+       after each reset); both passed in the release run of release 1.2
+       (run record 017)
    * - DR-19
      - A zero-term flip-flop placed among the sample registers joins a
        sample-branch leaf and is stitched between late flip-flops, and
@@ -395,7 +399,8 @@ the plan was corrected before the RTL patch was written.
        gate or sample strobe.
      - flow/eco1.tcl's branch check; sign-off timing in every mode at
        both corners and its clocks check; flat timing skew; scan shift of
-       all 20 chains on the ECO netlist (run record 016)
+       all 20 chains on the ECO netlist (run record 016); the same checks
+       passed in the release run of release 1.2 (run record 017)
    * - DR-20
      - The plan takes fill out next to the aligner and allows a start cell
        to be removed with its reason, while the frozen table holds the
@@ -407,4 +412,5 @@ the plan was corrected before the RTL patch was written.
        reason. Sign-off's frozen check does not judge fill, and the clock
        tree is not among the kept kinds.
      - Sign-off frozen check on the ECO layout, with cells added, removed
-       and moved and nets rerouted in run record 016
+       and moved and nets rerouted in run record 016; it passed in the
+       top's whole sign-off run of release 1.2 (run record 017)

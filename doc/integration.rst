@@ -18,22 +18,41 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Every figure in these notes comes from the release run of release 1.1,
-which is ``make signoff THREADS=8`` on a clean checkout of commit ae7ac86,
-run on 2026-12-21. It built both levels, signed off the partition and the
-top in whole sign-off runs (SIGNOFF PASS for both) and ran the own checks,
-which all passed.
+Release 1.2 adds ECO 1, a per-link disable of the transmit-event aligner,
+with the new register fields CONTROL bits 7:4 (LINK_DISABLE) and
+ALIGN_STATUS bits 11:8 (EXCLUDED). The interface specification
+(``doc/interface.rst``) gives them and the behaviour of ECO 1 in sections
+1.2, 4.4 to 4.6 and 6.3, marked [ECO 1]. ECO 1 was made by script on the
+top's routed database of release 1.1. It adds 194 cells to the top's
+layout, removes 57 and moves no cell of release 1.1 other than fill. The
+partition is unchanged and keeps the database, views and sign-off of
+release 1.1.
+
+Every figure in these notes comes from the release run of release 1.2
+(run record 017), unless it names another run. That run is ``make signoff
+THREADS=8`` on a clean checkout of commit 507f662 with an empty build
+folder, on 2026-12-21 from 10:49 to 12:39 UTC. It built the partition and
+the frozen top of release 1.1 (whose final DEF it found equal to release
+1.1's), applied ECO 1, signed off ``dfr_link`` and ``dfr_top_eco`` in whole
+sign-off runs (SIGNOFF PASS for both) and wrote the hand-off views. Its own
+checks stopped on the IR check, which could not find the top's supply
+sources. ``make own-checks CHECK_TOP=dfr_top_eco`` was then run again on
+the same build at commit d7568c9, which mends only that check, and every
+own check passed. "The release run" below means these two steps.
 
 2. Pins
 =======
 
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
-gives the pins by group, read from the final DEF of the release run
-(commit ae7ac86), whose placed DEF holds the same pins. Positions are pin
+gives the pins by group, read from the final DEF of the release run of
+release 1.1 (commit ae7ac86, run record 013), whose placed DEF holds the
+same pins. ECO 1 kept every pin: sign-off's frozen check found no change of
+ports, pins, pin order or outline in the release run. Positions are pin
 centres in um from the die's southwest corner. The capacitance is that of
-the release run's hand-off Liberty at the slow corner (``dfr_top_slow.lib``),
-which counts the port's own wire up to its first buffer.
+release 1.1's hand-off Liberty at the slow corner (``dfr_top_slow.lib``),
+which counts the port's own wire up to its first buffer. It was not read
+again from release 1.2's Liberty.
 
 =============================  =====  ======================================  ==================
 Pins                           Edge   Position (um)                           Input cap. (pF)
@@ -59,9 +78,8 @@ Pins                           Edge   Position (um)                           In
 ``scan_in[18]`` carries a long net inside the block (0.345 pF at the slow
 corner), so the chip's driver for it should be no weaker than the
 constraints' ``sg13g2_buf_4``. ``tx_event`` drives its hold delay next
-to its pin, and ``make check-views`` in the release run (commit ae7ac86)
-puts the slew at the ``tx_event`` pin at up to 0.139 ns at the slow corner
-with that driver.
+to its pin, and ``make check-views`` in the release run puts the slew at
+the ``tx_event`` pin at up to 0.140 ns at the slow corner with that driver.
 
 The lanes enter under their partitions, bit 0 in the west, as the following
 table gives.
@@ -111,8 +129,8 @@ latency.
 
 The block's trees deliver clk and axi_clk to its registers with the
 arrivals of the following table. They were measured flat by ``make
-check-views`` in the release run (commit ae7ac86) on that run's hand-off
-views, with the hand-off SPEF of each corner and without derate. The port
+check-views`` in the release run on that run's hand-off views,
+with the hand-off SPEF of each corner and without derate. The port
 registers are those that capture the group's inputs or launch its outputs.
 The sample registers hang on an early branch of the tree, so that the
 sample bus meets its budget from the pin.
@@ -120,21 +138,25 @@ sample bus meets its budget from the pin.
 =================================  ========  ===========  =============  ===========  =============
 Registers                          Clock     Slow mean    Slow range     Fast mean    Fast range
 =================================  ========  ===========  =============  ===========  =============
-every register (23,546)            clk       2.532 ns     2.062..2.679   1.152 ns     0.962..1.226
-lane capture (256)                 clk       2.551 ns     2.516..2.597   1.166 ns     1.148..1.190
-``tx_event`` capture               clk       2.414 ns     one register   1.120 ns     one register
-sample bus launch (770)            clk       2.151 ns     2.062..2.230   0.997 ns     0.962..1.028
-every register (156)               axi_clk   2.244 ns     2.236..2.254   0.979 ns     0.976..0.982
-AXI input capture (103)            axi_clk   2.244 ns     2.236..2.254   0.979 ns     0.976..0.982
-AXI output launch (41)             axi_clk   2.245 ns     2.238..2.254   0.980 ns     0.977..0.982
-``irq`` launch                     axi_clk   2.243 ns     one register   0.979 ns     one register
+every register (23,559)            clk       2.711 ns     2.253..2.856   1.318 ns     1.134..1.386
+lane capture (256)                 clk       2.726 ns     2.688..2.774   1.327 ns     1.302..1.351
+``tx_event`` capture               clk       2.609 ns     one register   1.308 ns     one register
+sample bus launch (770)            clk       2.351 ns     2.253..2.458   1.187 ns     1.134..1.254
+every register (156)               axi_clk   2.308 ns     2.300..2.319   1.047 ns     1.039..1.051
+AXI input capture (103)            axi_clk   2.308 ns     2.300..2.319   1.047 ns     1.039..1.051
+AXI output launch (41)             axi_clk   2.310 ns     2.301..2.319   1.049 ns     1.040..1.051
+``irq`` launch                     axi_clk   2.310 ns     one register   1.050 ns     one register
 =================================  ========  ===========  =============  ===========  =============
 
+The clk register count holds the 13 flip-flops that ECO 1 adds. The clk
+arrivals lie 0.17 to 0.18 ns later on average than release 1.1's, whose
+hand-off SPEF took a tenth of the kit's cut resistances (run record 014).
+
 For the chip's own timing and for the Liberty model, the block's clock
-latency is the mean over every register of a clock: 2.53 ns for clk and
-2.24 ns for axi_clk at the slow corner, and 1.15 and 0.98 ns at the fast
-corner. The chip needs it only where it times paths inside the block
-itself, since the port budgets already hold it.
+latency is the mean over every register of a clock. In release 1.2 it is
+2.71 ns for clk and 2.31 ns for axi_clk at the slow corner, and 1.32 and
+1.05 ns at the fast corner. The chip needs it only where it times paths
+inside the block itself, since the port budgets already hold it.
 
 4. Port timing
 ==============
@@ -181,38 +203,45 @@ the pin: the lanes inside the partition next to its lane pins, ``tx_event``
 and the AXI inputs at the top next to their pins. The sample outputs carry
 none.
 
-The flat timing check (``make check-flat-timing``) of the release run
-(commit ae7ac86) times every group from the reference of its budget across
-both levels' netlists, on the hand-off SPEF of each corner, with the
-constraints' derate and uncertainty. Its worst slack by group, in the
-functional mode, is given in the following table.
+The flat timing check (``make check-flat-timing``) of the release run, on
+that run's hand-off views, times every group from the
+reference of its budget across both levels' netlists, on the hand-off SPEF
+of each corner, with the constraints' derate and uncertainty. Its worst
+slack by group, in the functional mode, is given in the following table.
 
 ========================  =====  ==========  ==========  ==========  ===========
 Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
 ========================  =====  ==========  ==========  ==========  ===========
-lanes                     pin    +0.551 ns   +1.679 ns   +2.923 ns   +0.598 ns
-``tx_event``              pin    +0.624 ns   +2.328 ns   +2.779 ns   +0.676 ns
-sample bus                pin    +0.383 ns   +2.384 ns   +2.089 ns   +1.048 ns
-AXI inputs                pin    +2.774 ns   +1.525 ns   +5.589 ns   +0.477 ns
-AXI outputs and ``irq``   pin    +2.771 ns   +3.554 ns   +5.427 ns   +1.430 ns
-``scan_in``               mean   +1.148 ns   +0.632 ns   +3.109 ns   +0.206 ns
-``scan_out``              mean   +1.221 ns   +0.812 ns   +4.553 ns   +0.214 ns
-TAP inputs                mean   +7.729 ns   +0.710 ns   +8.975 ns   +0.216 ns
-``tdo``                   mean   +7.941 ns   +21.354 ns  +9.127 ns   +20.443 ns
+lanes                     pin    +0.697 ns   +1.493 ns   +3.060 ns   +0.421 ns
+``tx_event``              pin    +0.755 ns   +2.174 ns   +2.916 ns   +0.524 ns
+sample bus                pin    +0.149 ns   +2.561 ns   +1.855 ns   +1.213 ns
+AXI inputs                pin    +2.793 ns   +1.463 ns   +5.613 ns   +0.427 ns
+AXI outputs and ``irq``   pin    +2.689 ns   +3.615 ns   +5.332 ns   +1.515 ns
+``scan_in``               mean   +0.959 ns   +0.589 ns   +2.914 ns   +0.153 ns
+``scan_out``              mean   +1.239 ns   +0.803 ns   +4.350 ns   +0.245 ns
+TAP inputs                mean   +7.715 ns   +0.711 ns   +8.961 ns   +0.218 ns
+``tdo``                   mean   +7.915 ns   +21.373 ns  +9.111 ns   +20.454 ns
 ========================  =====  ==========  ==========  ==========  ===========
 
-Sign-off's slack check reads the same budgets on its own extraction, which
-puts the long wires to the sample pins about 0.2 ns slower: the sample bus
-has +0.166 ns of setup slack there at the slow corner (``sample_data[175]``),
-and every port group passes in every mode and corner.
+Sign-off's slack check reads the same budgets on its own extraction. The
+hand-off SPEF of release 1.2 comes from ``flow/extract.tcl``, which takes
+each cut layer's resistance from the technology LEF as sign-off does, and
+which agreed with sign-off's extraction within 28 ps on every port group of
+release 1.1's layout (run record 014). In the release run, the top's whole
+sign-off gives the sample bus +0.158 ns of setup slack at the slow corner
+(``sample_data[175]``), 9 ps more than the flat timing check, and every
+port group passes in every mode and corner. On every port group whose
+budget counts from the pin, the flat timing check and sign-off's slack
+check of the release run agree within 32 ps at both corners (run record
+017, section 4).
 
 4.2 Timing model
 ----------------
 
 The hand-off Liberty ``dfr_top_<corner>.lib`` times the block from its pins.
-``make check-views`` in the release run (commit ae7ac86) found the
-following conventions in that run's hand-off views, by comparing every port
-of the groups below with flat timing of both levels' netlists and SPEF:
+``make check-views`` in the release run found the following conventions in
+that run's hand-off views, by comparing every port of the
+groups below with flat timing of both levels' netlists and SPEF:
 
 - The setup and hold arcs hold the constraints' 5% derate. The chip must
   not derate them again.
@@ -231,10 +260,10 @@ than 50 ps.
 =============  ==============  ==============  ==============  ==============
 Ports          Slow setup      Slow hold       Fast setup      Fast hold
 =============  ==============  ==============  ==============  ==============
-lanes          +0.032 ns       -0.034 ns       -0.013 ns       +0.018 ns
+lanes          +0.033 ns       -0.034 ns       -0.019 ns       +0.023 ns
 ``tx_event``   +0.002 ns       -0.003 ns       +0.001 ns       -0.002 ns
-sample bus     +0.002 ns       -0.002 ns       +0.001 ns       0.000 ns
-AXI inputs     0.000 ns        0.000 ns        0.000 ns        0.000 ns
+sample bus     +0.004 ns       +0.001 ns       +0.001 ns       0.000 ns
+AXI inputs     +0.001 ns       +0.001 ns       0.000 ns        0.000 ns
 AXI outputs    +0.006 ns       -0.004 ns       +0.002 ns       -0.001 ns
 ``irq``        +0.001 ns       -0.003 ns       +0.001 ns       -0.001 ns
 =============  ==============  ==============  ==============  ==============
@@ -330,7 +359,7 @@ A scan test runs in these steps:
 2. Load SCAN_MODE (1000) through Shift-IR and Update-IR.
 3. Switch ``clk`` and ``axi_clk`` to the 25 MHz shift clock.
 4. Hold ``scan_en`` high and shift all 20 chains together through
-   ``scan_in[19:0]`` and ``scan_out[19:0]``, 1,196 cycles for the longest.
+   ``scan_in[19:0]`` and ``scan_out[19:0]``, 1,200 cycles for the longest.
 5. To leave, set ``scan_en`` low, return the functional clocks, load IDCODE
    or reset the TAP, and apply ``rst_n`` and ``s_axi_aresetn``, because the
    registers then hold scan data.
@@ -338,19 +367,19 @@ A scan test runs in these steps:
 Of the scan test, only shift is timed (mode shift). The data path is not
 specified to work while SCAN_MODE is current, because its clock gates are
 held open. The chains are given in the following table, with lengths from
-the scan stitch of each level's placement in the release run (commit
-ae7ac86).
+the scan stitch of each level's placement and, for the top, the 13
+flip-flops that ECO 1 stitched into chains 16 to 19, in the release run.
 
 ==============  ==========================  ===============================
 Chains          Ports                       Flip-flops
 ==============  ==========================  ===============================
 ``u_linkL``     ``scan_in[4L+3:4L]``,       1,182, 1,183, 1,182, 1,183
                 ``scan_out[4L+3:4L]``       (4,730 a partition)
-top             ``scan_in[19:16]``,         1,195, 1,196, 1,195, 1,196
-                ``scan_out[19:16]``         (4,782)
+top             ``scan_in[19:16]``,         1,197, 1,200, 1,200, 1,198
+                ``scan_out[19:16]``         (4,795)
 ==============  ==========================  ===============================
 
-In the release run (commit ae7ac86), ``make check-scan`` shifted the 23,702
+In the release run, ``make check-scan`` shifted the 23,715
 flip-flops through all 20 chains of the final netlists without error. The
 TAP's own flip-flops are in no chain.
 
@@ -369,8 +398,8 @@ at the functional clock, in these steps:
    the lanes lock again and the aligner waits for the next ``tx_event``.
    The registers and counters keep their values.
 
-Traffic in flight when MBIST is loaded is lost. In the release run (commit
-ae7ac86), ``make check-mbist`` ran the test on the final netlists, and it
+Traffic in flight when MBIST is loaded is lost. In the release run,
+``make check-mbist`` ran the test on the final netlists, and it
 ended with done 1111 and fail 0000.
 
 7. Supply and layers
@@ -383,8 +412,9 @@ VDD and VSS enter only at the ten taps of the following table. Each tap is
 a TopMetal2 pin on the die edge, 26 um along the edge and 10 um deep, at
 the end of one of the block's TopMetal2 straps or, for the north taps, of a
 stub (section 7.2). The positions are pin centres from the final DEF of the
-release run (commit ae7ac86), and the sign-off configuration
-(``signoff/dfr_top.toml``) places its supply sources at the same points.
+release run, and the sign-off configurations (``signoff/dfr_top_shared.toml``,
+which both top configurations include) place their supply sources at the
+same points.
 
 =====  ========  ==========  ==========
 Net    Tap       x (um)      y (um)
@@ -401,10 +431,9 @@ VSS    east 1    5,828.44    1,080.24
 VSS    north     2,934.72    1,665.76
 =====  ========  ==========  ==========
 
-The block draws 270.0 mA on each net at the workload (324.0 mW at 1.2 V)
-and 346.6 mA at 1.25 times peak power (the workload's current times
-1.2834), from the top's whole sign-off run in the release run (commit
-ae7ac86).
+The block draws 270.1 mA on each net at the workload (324.2 mW at 1.2 V)
+and 346.7 mA at 1.25 times peak power (the workload's current times
+1.2834), from the top's whole sign-off run in the release run.
 
 The currents split between the taps as the following table gives, from the
 grid note that the own IR check wrote from that run (doc/grid_note.rst).
@@ -413,16 +442,16 @@ The taps of each net add up to the net's current within 5%.
 =====  ========  ==============  ================
 Net    Tap       Workload (mA)   1.25 x peak (mA)
 =====  ========  ==============  ================
-VDD    west 0    80.59           103.43
-VDD    west 1    44.23           56.76
-VDD    east 0    80.79           103.68
-VDD    east 1    43.64           56.01
-VDD    north     20.82           26.72
+VDD    west 0    80.60           103.44
+VDD    west 1    44.24           56.78
+VDD    east 0    80.80           103.70
+VDD    east 1    43.66           56.03
+VDD    north     20.89           26.81
 VSS    west 0    78.10           100.23
 VSS    west 1    46.82           60.09
 VSS    east 0    74.80           96.00
-VSS    east 1    44.03           56.51
-VSS    north     26.30           33.75
+VSS    east 1    44.05           56.53
+VSS    north     26.38           33.86
 =====  ========  ==============  ================
 
 The chip's core ring must carry these currents at no more than 70% of
@@ -434,7 +463,7 @@ Ring segment carries                 Current       Minimum width
 ===================================  ============  ==================
 one tap (VDD east 0)                 103.7 mA      9.3 um
 one edge's two taps (VDD west)       160.2 mA      14.3 um
-the whole block from one feed        346.6 mA      30.9 um
+the whole block from one feed        346.7 mA      31.0 um
 ===================================  ============  ==================
 
 Each ring segment must also cover its tap over the whole 26 um along the
@@ -468,8 +497,8 @@ at x = 2,934.72 um the VSS strap at y = 1,560.24 um. Where a stub crosses
 the other net's TopMetal2, that shape is cut with 5 um to each side of the
 stub. The two north ring sides therefore each have a 36 um gap, one on each
 side of the middle of the north edge (x = 2,916.72 um), as the following
-table gives from the final DEF of the release run (commit ae7ac86). The
-south ring sides run unbroken.
+table gives from the final DEF of the release run. ECO 1 did not touch the
+grid. The south ring sides run unbroken.
 
 =================  =====  ==========  ======================  ===========
 Shape              Net    y (um)      Gap, x (um)             Stub in gap
@@ -483,25 +512,25 @@ northmost strap    VDD    1,600.24    2,916.72 to 2,952.72    VSS
 ========================
 
 The block's layout was checked by the two whole sign-off runs of the
-release run (commit ae7ac86) as the following table gives, with the time
-from the start of each run at which the check ended.
+release run (``dfr_link`` and ``dfr_top_eco``) as the following table
+gives, with the time from the start of each run at which the check ended.
 
 ===========  ================================================  ===============================================
 Check        Scope                                             Result
 ===========  ================================================  ===============================================
-Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (50 s),
-             level                                             top (101 s)
-DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,416 s), top
-             level, ``dfr_link`` a black box at the top        (4,367 s)
+Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (75 s),
+             level                                             top (59 s)
+DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,427 s), top
+             level, ``dfr_link`` a black box at the top        (4,290 s)
 LVS          each level, ``dfr_link`` a black box at the top   pass, no open, short or port fault: partition
-             and its cell compared with its own GDS            (482 s), top (1,006 s)
+             and its cell compared with its own GDS            (648 s), top (660 s)
 SRAM         a black box to the partition's DRC and LVS        not checked inside
 Density      not run                                           none
 Metal fill   not added                                         none
 ===========  ================================================  ===============================================
 
 The partition's LVS compared 113,149 instances, 40,724 nets and 352 ports,
-and the top's 76,582 instances, 26,507 nets and 1,194 ports. Both levels'
+and the top's 76,629 instances, 26,644 nets and 1,194 ports. Both levels'
 DRC and LVS also found every shape and cell of the database in the GDS.
 
 The LEF gives each pin its gate area and the antenna ratios that the block's
@@ -523,10 +552,17 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of the following table to
-``build/handoff/dfr_top`` and ``build/handoff/dfr_link``. The hashes are the
-first 12 hex digits of the SHA-256 of the views that the release run
-(commit ae7ac86) wrote, and the checks named are those of the same run.
+For release 1.2, ``make eco-handoff`` writes the top's views of the
+following table to ``build/handoff/dfr_top_eco``, from the ECO's final
+database ``build/dfr_top_eco/final.odb``, with parasitics extracted by
+``flow/extract.tcl``. The partition's views in ``build/handoff/dfr_link``
+are those of release 1.1, with which the top was built and signed off.
+
+The hashes are the first 12 hex digits of the SHA-256 of the views that
+the release run wrote, and the checks named are those of the same run. The
+partition's views have the same hashes as release 1.1's, except
+``dfr_link.gds``, whose stream holds the time of writing, so that a GDS
+written by another run differs in its hash alone.
 
 .. list-table::
    :header-rows: 1
@@ -536,45 +572,50 @@ first 12 hex digits of the SHA-256 of the views that the release run
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (3522b4c0ffac)
-     - ``make gds``, copied by ``make handoff``
-     - the top's final database with the partitions' and the kit's GDS
+   * - ``dfr_top.gds`` (0d97202a9e2e)
+     - ``make eco-gds``, copied by ``make eco-handoff``
+     - the ECO's final database with the partitions' and the kit's GDS
        merged
-     - the same file as the GDS that the top's whole sign-off run read.
-       DRC and LVS pass.
+     - the same file as ``build/dfr_top_eco/final.gds``, which the top's
+       whole sign-off run read. DRC and LVS pass.
    * - ``dfr_top.lef`` (0054bf201ffd)
-     - ``make handoff``
-     - the top's final database (abstract with every layer obstructed)
-     - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (d841d03192aa,
-       3f674129f994)
-     - ``make handoff``
-     - the top's final database with the hand-off SPEF and the partition's
+     - ``make eco-handoff``
+     - the ECO's final database (abstract with every layer obstructed)
+     - the same file as release 1.1's ``dfr_top.lef``, not checked by
+       another run
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (56703cd4f690,
+       f8a33270a2d4)
+     - ``make eco-handoff``
+     - the ECO's final database with the hand-off SPEF and the partition's
        Liberty, functional mode with ``scan_en`` free
      - ``make check-views``, which names these two hashes: flat timing of
        both levels at the ports, every port within 34 ps (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (cda583bea82f)
-     - ``make handoff``
+   * - ``dfr_top_typ.lib`` (63f901eb1df9)
+     - ``make eco-handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (6802e4698e1d)
-     - ``make handoff``
-     - the top's final database
-     - the same file as ``build/dfr_top/final.v``, on which the own scan,
-       memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (f024fcdb6bc9,
-       1eb54a8c0fee, ecd7dcfdc2eb)
-     - ``make handoff``
-     - extraction of the final database, capacitance scaled by 1.12, 1.00
-       and 0.88 as sign-off does for its corners
+   * - ``dfr_top.v`` (91ae87802590)
+     - ``make eco-handoff``
+     - the ECO's final database
+     - the same file as ``build/dfr_top_eco/final.v``, on which the own
+       scan, memory BIST, X propagation and flat timing checks pass
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (3c8aa1ab7b0a,
+       42a61acc62a3, 098f1b37be31)
+     - ``make eco-handoff``
+     - extraction of the ECO's final database by ``flow/extract.tcl``, with
+       each cut layer's resistance from the technology LEF, capacitance
+       scaled by 1.12, 1.00 and 0.88 as sign-off does for its corners
      - slow and fast read by ``make check-views`` (pass). Sign-off extracts
-       its own.
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (c42de7df0579,
-       1ae5a2dbb877, 0046ec95c143)
-     - ``make handoff``
-     - ``constraints/dfr_top`` as read on the final database
+       its own, with which the script agreed within 28 ps on every port
+       group of release 1.1's layout (run record 014), and flat timing on
+       these files within 32 ps of sign-off's slack on the ECO's layout
+       (run record 017).
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (98f8719d1fb3,
+       091e497459ca, 9eda630330d9)
+     - ``make eco-handoff``
+     - ``constraints/dfr_top`` as read on the ECO's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (3e0d3d6396b3)
+   * - ``dfr_link.gds`` (86b5ac40061b)
      - ``make gds`` (partition), copied by ``make handoff``
      - the partition's final database
      - the same file as the GDS that both whole sign-off runs read. The
@@ -595,7 +636,9 @@ first 12 hex digits of the SHA-256 of the views that the release run
    * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (346794b7613e,
        359fcb38d47b, 0398ac416f7b)
      - ``make handoff``
-     - as for the top
+     - extraction of the partition's final database with the platform's
+       cut resistances, a tenth of the technology LEF's (run record 014),
+       capacitance scaled by 1.12, 1.00 and 0.88
      - slow and fast read by ``make check-views`` (pass)
    * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (e1ec7220480c,
        84f4ebb42bd3, 75a79c027fce)
@@ -606,20 +649,29 @@ first 12 hex digits of the SHA-256 of the views that the release run
 10. Open items
 ==============
 
-No check of the release run (commit ae7ac86) failed: both whole sign-off
-runs gave SIGNOFF PASS and every own check passed. Judged again with sign-off's
-release bars (``--release``) on the same build, both levels gave SIGNOFF
-PASS, where the kit's extra DRC rules are left out for a design of this
-size (the release run ran and passed them).
+In the release run of release 1.2, both whole sign-off runs gave SIGNOFF
+PASS (``dfr_link`` 29 checks, ``dfr_top_eco`` 31), and every own check
+passed once the IR check had been mended (section 1). The release bars
+(``--release``) were run on release 1.1, where both levels passed, and not
+on release 1.2.
 
 The following points are not checked at block level, or are met with
 little room, and the chip's integration should know them:
 
 - Density rules and metal fill (section 8).
-- The sample bus keeps 0.166 ns of setup slack on sign-off's extraction
-  at the slow corner, with the 10 fF load of the budget. A larger load on
-  the chip's side comes out of that slack.
-- The clock's insertion, 2.81 ns at the slow corner with the 5% derate,
-  is over the design specification's budget of 2.7 ns and within its limit
-  of 5.1 ns. The budgets of section 4 hold it.
-
+- The sample bus keeps +0.158 ns of setup slack on sign-off's extraction
+  at the slow corner, and +0.149 ns in the flat timing check, with the
+  10 fF load of the budget (section 4.1). A larger load on the chip's side
+  comes out of that slack.
+- The clock's insertion, 3.00 ns at the slow corner with the 5% derate in
+  the flat timing check, is over the design specification's
+  budget of 2.7 ns and within its limit of 5.1 ns. The budgets of section 4
+  hold it.
+- ECO 1 rebuilt the aligner's release decision by synthesis, where the
+  plan allowed one added gate level. Its setup slack into the slices' pop
+  and release registers therefore fell from +0.977 to +0.66 ns at the slow
+  corner, on sign-off's parasitics (plan, section 15.5).
+- The worst path into a sample register now runs from a frame FIFO's read
+  pointer through the new blanking-select gate. Its setup slack at the
+  slow corner is +0.415 ns on sign-off's parasitics (plan, section 15.5)
+  and +0.357 ns in the flat timing check.

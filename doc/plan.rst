@@ -1034,3 +1034,7 @@ any path into a sample register          +0.78           +0.415
 The worst path into a sample register now runs from a FIFO's read pointer
 through head_error into the new blanking-select gate and its buffer tree.
 Hold at the fast corner is unchanged on both paths.
+
+The release run of release 1.2 rebuilt the same layout from a clean
+checkout (final DEF 36529e5a6cae) and signed it off, with the figures of
+run record 017.
