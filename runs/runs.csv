@@ -44,3 +44,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 013-3,2026-12-21,ae7ac86,dfr_top,final,0.514,0,0.094,0,0,8603170
 013-3,2026-12-21,ae7ac86,dfr_top,signoff,0.166,0,0.091,0,0,8603170
 013-4,2026-12-21,d74a791,dfr_top,signoff-slack,0.166,0,0.091,,,8603170
+015,2026-12-21,bcedd26,dfr_top,final,0.514,0,0.094,0,0,8603170
+016-G,2026-12-21,1c396c6,dfr_top_eco,signoff-slack,0.158,0,0.091,,,
+017,2026-12-21,507f662,dfr_link,final,0.861,0,0.088,0,0,1046932
+017,2026-12-21,507f662,dfr_link,signoff,0.830,0,0.080,0,0,1046932
+017,2026-12-21,507f662,dfr_top,final,0.514,0,0.094,0,0,8603170
+017,2026-12-21,507f662,dfr_top_eco,signoff,0.158,0,0.091,0,0,8605390

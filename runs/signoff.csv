@@ -27,3 +27,18 @@ dfr_top,setup_slack_ns,0.165566
 dfr_top,synth_cells,18797
 dfr_top,timed_endpoints,33770
 dfr_top,wire_length_um,2.51434e+06
+dfr_top_eco,bench_link_disabled_set_cycles,3.313
+dfr_top_eco,bench_sample_set_cycles,3.308
+dfr_top_eco,cell_area_um2,515184
+dfr_top_eco,core_area_um2,9.29608e+06
+dfr_top_eco,die_area_um2,9.74628e+06
+dfr_top_eco,excepted_endpoints,944
+dfr_top_eco,exceptions,15
+dfr_top_eco,hold_slack_ns,0.090652
+dfr_top_eco,max_delays_ns,22.5
+dfr_top_eco,period_ns,7.5
+dfr_top_eco,power_mw,324.176
+dfr_top_eco,setup_slack_ns,0.158044
+dfr_top_eco,synth_cells,18861
+dfr_top_eco,timed_endpoints,33887
+dfr_top_eco,wire_length_um,2.55417e+06
