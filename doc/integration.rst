@@ -651,9 +651,11 @@ written by another run differs in its hash alone.
 
 In the release run of release 1.2, both whole sign-off runs gave SIGNOFF
 PASS (``dfr_link`` 29 checks, ``dfr_top_eco`` 31), and every own check
-passed once the IR check had been mended (section 1). The release bars
-(``--release``) were run on release 1.1, where both levels passed, and not
-on release 1.2.
+passed once the IR check had been mended (section 1). Judged again with
+sign-off's release bars (``--release``) on the same build, ``dfr_top_eco``
+gave SIGNOFF PASS, where the kit's extra DRC rules are left out for a
+design of this size (the release run ran and passed them); the partition
+passed the bars in release 1.1 (run record 017).
 
 The following points are not checked at block level, or are met with
 little room, and the chip's integration should know them:
