@@ -67,7 +67,7 @@ names the layout by its ``[files] def``. ``make own-checks
 CHECK_TOP=dfr_top_eco`` then ran again on the same build at that commit,
 from 12:46 to 12:55 UTC, and every own check passed, each bad case failing
 as it must. Its figures are those below, and its output is in
-signoff/reports/own-*.txt.
+``signoff/reports/own-*.txt``.
 
 3. Figures
 ==========
