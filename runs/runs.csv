@@ -50,3 +50,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 017,2026-12-21,507f662,dfr_link,signoff,0.830,0,0.080,0,0,1046932
 017,2026-12-21,507f662,dfr_top,final,0.514,0,0.094,0,0,8603170
 017,2026-12-21,507f662,dfr_top_eco,signoff,0.158,0,0.091,0,0,8605390
+017-bars,2026-12-21,2943251,dfr_top_eco,signoff-release,0.158,0,0.091,0,0,8605390
