@@ -93,7 +93,6 @@ $(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 
 -include flow/stages.mk
 -include scripts/checks.mk
--include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -133,22 +132,21 @@ front: | $(LOGS)
 
 .PHONY: ci
 # The top's sign-off simulates the partition by its final netlist, so the
-# partition's flow runs to it first. The benches and mutants of the top and
-# of its ECO take longest, so they run beside the partition's chain and are
-# waited for at the end.
+# partition's flow runs to it first, spare cells included. The top's bench
+# and mutants take longest, so they run beside the partition's chain and are
+# waited for at the end. The floorplan and scan check reads the partition
+# after its spare-cell stage.
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory LEVEL=dfr_link finish
 	@$(MAKE) --no-print-directory LEVEL=dfr_top front > build/ci-top-front.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory LEVEL=dfr_top eco-front > build/ci-eco-front.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link front && \
-	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/placed.v && \
-	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/placed.def && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/spares.v && \
+	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/spares.def && \
 	$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v && \
-	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan; \
-	chain=$$?; wait $$top; front=$$?; wait $$eco; eco_front=$$?; \
-	cat build/ci-top-front.log build/ci-eco-front.log; \
-	test $$chain -eq 0 && test $$front -eq 0 && test $$eco_front -eq 0
+	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan check-floorplan-bad; \
+	chain=$$?; wait $$top; front=$$?; cat build/ci-top-front.log; \
+	test $$chain -eq 0 && test $$front -eq 0
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels
@@ -156,21 +154,16 @@ ci:
 
 # Every level to GDS, then one whole sign-off run at a time, the hand-off
 # views and the own checks; every step runs even when an earlier one fails.
-# The frozen top is rebuilt to its final database, which must equal release
-# 1.1's, and ECO 1 is made on it. The partition and the top after the ECO are
-# signed off and handed off. The runs record their figures in
-# runs/signoff.csv, which is committed.
+# The runs record their figures in runs/signoff.csv, which is committed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link gds abstract || status=1; \
 	signoff run -j $(THREADS) signoff/dfr_link.toml --record --out build/signoff/dfr_link || status=1; \
-	$(MAKE) --no-print-directory LEVEL=dfr_top gds check-frozen-start check-frozen-start-bad || status=1; \
-	$(MAKE) --no-print-directory LEVEL=dfr_top eco-gds eco-equiv check-eco-patch-bad || status=1; \
-	signoff run -j $(THREADS) signoff/dfr_top_eco.toml --record --out build/signoff/dfr_top_eco || status=1; \
-	$(MAKE) --no-print-directory LEVEL=dfr_link handoff-level || status=1; \
-	$(MAKE) --no-print-directory LEVEL=dfr_top eco-handoff || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_TOP=dfr_top_eco || status=1; \
+	$(MAKE) --no-print-directory LEVEL=dfr_top gds || status=1; \
+	signoff run -j $(THREADS) signoff/dfr_top.toml --record --out build/signoff/dfr_top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -184,4 +177,4 @@ clean:
 help:
 	@echo "make synth|equiv|early|front [LEVEL=dfr_link|dfr_top] [THREADS=4]"
 	@echo "make ci    source checks, partition flow to its final netlist, equivalence, early sign-off"
-	@echo "make signoff    every level to GDS with ECO 1, whole sign-off runs, hand-off views and own checks"
+	@echo "make signoff    every level to GDS, whole sign-off runs, hand-off views and own checks"

@@ -6,6 +6,7 @@
 from collections import deque
 
 LINKS = 4
+ALL_LINKS = (1 << LINKS) - 1
 CHANNELS_PER_LINK = 16
 FRAME_BITS = 192
 
@@ -24,11 +25,14 @@ def blank(frame, blanking):
     return 0 if (blanking and error) else data
 
 
-def sample_data(frames, blanking):
-    """768-bit sample word from one frame per link, link 0 in bits 191:0."""
+def sample_data(frames, blanking, excluded=0):
+    """768-bit sample word from one frame per link, link 0 in bits 191:0.
+    A link whose bit is set in excluded gives zero channels, its frame may
+    be None."""
     value = 0
     for link, frame in enumerate(frames):
-        value |= blank(frame, blanking) << (FRAME_BITS * link)
+        if not excluded >> link & 1:
+            value |= blank(frame, blanking) << (FRAME_BITS * link)
     return value
 
 
@@ -36,21 +40,28 @@ def channel(sample, index):
     return (sample >> (12 * index)) & 0xFFF
 
 
-def expected_sample_sets(link_frames, blanking=False):
+def expected_sample_sets(link_frames, blanking=False, excluded=0):
     """Sample sets after one event with steady links: each link's stream
     from its first event frame, zipped. link_frames: per link, a list of
-    (data, event, error). Returns [(sample_data, first)]."""
+    (data, event, error). Links set in excluded are left out and give zero
+    channels. Returns [(sample_data, first)]."""
     starts = []
-    for frames in link_frames:
+    for link, frames in enumerate(link_frames):
+        if excluded >> link & 1:
+            starts.append(None)
+            continue
         start = next((i for i, frame in enumerate(frames) if frame[1]), None)
         if start is None:
             return []
         starts.append(start)
-    count = min(len(frames) - start for frames, start in zip(link_frames, starts))
+    inside = [link for link, start in enumerate(starts) if start is not None]
+    if not inside:
+        return []
+    count = min(len(link_frames[link]) - starts[link] for link in inside)
     sets = []
     for k in range(count):
-        heads = [frames[start + k] for frames, start in zip(link_frames, starts)]
-        sets.append((sample_data(heads, blanking), k == 0))
+        heads = [None if start is None else frames[start + k] for frames, start in zip(link_frames, starts)]
+        sets.append((sample_data(heads, blanking, excluded), k == 0))
     return sets
 
 
@@ -60,12 +71,28 @@ class Aligner:
     Frames arrive in per-link FIFOs. Within a cycle the order is: link
     faults, tx_event, arrivals, then the state's action. The cycle timing of
     the RTL may differ, the sequence of sample sets and the counters do not.
+    A step's tx_event arms the aligner in that step: the pin's sampling
+    register, the two slice stages and the aligner's input register are
+    left out.
+
+    link_disable is CONTROL bits 7:4 as the aligner sees it, bit L for link
+    L. A value set between steps applies from the next step. excluded is
+    the active-link mask register read as ALIGN_STATUS bits 11:8, and
+    mask_active its flag that the mask holds a link. The mask loads from
+    link_disable at the end of each step whose action runs in idle, and at
+    each arming, in time for the armed action of that step. A link outside
+    the mask drops every frame without counting it, is never waited for and
+    gives zero channels. Construction is the core reset; the model has no
+    BIST hold.
     """
 
-    def __init__(self, fifo_depth=4, event_timeout=160, blanking=False):
+    def __init__(self, fifo_depth=4, event_timeout=160, blanking=False, link_disable=0):
         self.fifo_depth = fifo_depth
         self.event_timeout = event_timeout
         self.blanking = blanking
+        self.link_disable = link_disable
+        self.excluded = 0
+        self.mask_active = True
         self.fifos = [deque() for _ in range(LINKS)]
         self.state = IDLE
         self.holding = [False] * LINKS
@@ -79,20 +106,27 @@ class Aligner:
     def ready(self, link):
         return len(self.fifos[link]) < self.fifo_depth
 
+    def inside(self):
+        """Links in the active-link mask."""
+        return [link for link in range(LINKS) if not self.excluded >> link & 1]
+
     def step(self, arrivals=(None,) * LINKS, link_faults=(False,) * LINKS, tx_event=False):
         """arrivals: per link a (data, event, error) frame or None.
         Returns (sample_data, first) when a sample set leaves, else None."""
-        if any(link_faults):
+        faults = sum(1 << link for link, fault in enumerate(link_faults) if fault)
+        if faults & ~self.link_disable:
             self.irq_status |= IRQ_LINK_FAULT
+        if faults & ~self.excluded:
             if self.state != IDLE:
                 if self.state == ALIGNED:
                     self.align_losses += 1
                 self.irq_status |= IRQ_ALIGNMENT_LOST
                 self.state = IDLE
-        if tx_event and self.state != ARMED:
+        if tx_event and self.state != ARMED and self.link_disable != ALL_LINKS:
             self.state = ARMED
             self.holding = [False] * LINKS
             self.timer = None
+            self._load_mask()
 
         for link, frame in enumerate(arrivals):
             if frame is not None:
@@ -100,11 +134,19 @@ class Aligner:
                     raise RuntimeError("frame offered to a full FIFO on link %d" % link)
                 self.fifos[link].append(frame)
 
+        # Drops outside the mask
+        for link, fifo in enumerate(self.fifos):
+            if self.excluded >> link & 1:
+                fifo.clear()
+
         if self.state == IDLE:
             for fifo in self.fifos:
                 self.dropped_frames += len(fifo)
                 fifo.clear()
+            self._load_mask()
             return None
+
+        links = self.inside()
 
         if self.state == ARMED:
             for link, fifo in enumerate(self.fifos):
@@ -114,7 +156,7 @@ class Aligner:
                     else:
                         fifo.popleft()
                         self.dropped_frames += 1
-            if all(self.holding):
+            if self.mask_active and all(self.holding[link] for link in links):
                 self.state = ALIGNED
                 self.event_sets += 1
                 self.irq_status |= IRQ_ALIGNED
@@ -127,10 +169,15 @@ class Aligner:
                     self.irq_status |= IRQ_TIMEOUT
             return None
 
-        if all(self.fifos):
+        if self.mask_active and all(self.fifos[link] for link in links):
             return self._pop(False)
         return None
 
+    def _load_mask(self):
+        self.excluded = self.link_disable
+        self.mask_active = self.link_disable != ALL_LINKS
+
     def _pop(self, first):
-        heads = [fifo.popleft() for fifo in self.fifos]
-        return sample_data(heads, self.blanking), first
+        heads = [None if self.excluded >> link & 1 else fifo.popleft()
+                 for link, fifo in enumerate(self.fifos)]
+        return sample_data(heads, self.blanking, self.excluded), first

@@ -14,15 +14,8 @@ CHECK_STAGE        ?= final
 CHECK_THREADS      ?= 3
 CHECKS             := build/checks
 
-# CHECK_TOP=dfr_top_eco reads the top as ECO 1 left it: its final netlist and
-# layout, its sign-off run and hand-off views, and the patched RTL.
+# CHECK_TOP names the top's sign-off configuration and design file.
 CHECK_TOP          ?= dfr_top
-ifeq ($(CHECK_TOP),dfr_top_eco)
-CHECK_TOP_NETLIST  ?= build/dfr_top_eco/final.v
-CHECK_TOP_DEF      ?= build/dfr_top_eco/final.def
-HANDOFF_TOP        ?= build/handoff/dfr_top_eco
-XPROP_BAD_CASE     ?= tests/cases/xprop/rvalid_unreset_eco.json
-endif
 
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
