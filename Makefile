@@ -109,7 +109,7 @@ equiv: $(SYNTH_NETLIST) | $(LOGS)
 	@tail -n 1 $(LOGS)/equiv.log
 
 # Constraints and taps before routing, on the placed layout or the netlist
-EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/placed.def) $(SYNTH_NETLIST))
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/spares.def) $(SYNTH_NETLIST))
 
 .PHONY: early
 early: $(SYNTH_NETLIST) | $(LOGS)

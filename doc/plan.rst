@@ -871,6 +871,11 @@ of the partition recorded in runs/signoff.csv: 657,359 um2 of cells and
 15. ECO 1 (link disable)
 ========================
 
+Release 1.2 made this change as a patch on the routed database of release
+1.1. Release 2.0 folds it into the source (section 16). The patches and
+scripts that this section names are kept in release 1.2's commit 5c2a17c,
+which still builds that release.
+
 ECO 1 adds a per-link disable to the transmit-event aligner (specification,
 section 4.6). It is made on the routed database of release 1.1, whose RTL,
 testbench and scripts stay as they are, so that make still rebuilds that
@@ -1038,3 +1043,133 @@ Hold at the fast corner is unchanged on both paths.
 The release run of release 1.2 rebuilt the same layout from a clean
 checkout (final DEF 36529e5a6cae) and signed it off, with the figures of
 run record 017.
+
+16. Release 2.0
+===============
+
+Release 2.0 is a new base layout of both levels. Its function is that of
+release 1.2 exactly: the RTL is release 1.2's patched RTL, and the model
+and testbench carry their ECO 1 changes. Both levels are placed and routed
+again from that source, with spare cells for later metal-only changes. The
+outline, ports, pin placement, clocks, modes, floorplan and grid of release
+1.2 are kept.
+
+16.1 Changes from release 1.2
+-----------------------------
+
+The following table lists what changed.
+
+=======================  =====================================================
+Item                     Change
+=======================  =====================================================
+RTL                      ECO 1 in the source (section 15.1), no other change
+Layout                   both levels from the source, no frozen database
+Spare cells              clusters in both levels (section 16.2), placed by
+                         their own stage after placement
+Top placement            logic kept out of the channels beside the partitions
+                         while it is placed, because no cluster fits there
+                         (10 um link channels) or may stand there (west clock
+                         channel); port and clock buffers still use them
+Scan chains              at most 1,250 flip-flops, spare flip-flops included
+Retired                  the ECO's patches, configuration, design file, netlist
+                         patch script and frozen-start check
+=======================  =====================================================
+
+16.2 Spare cells
+----------------
+
+A metal-only change is planned at up to about 20 gates and 4 flip-flops
+near the logic it changes. Spare cells stand in clusters, each with the
+cells of the following table, placed as one group in two rows. The masters
+are the most used drive-1 cells of each function in both levels' netlists
+(release 1.2) and in ECO 1's netlist change, and the same in both levels.
+The exclusive-OR is an XNOR2, the form both levels use most (6,891 in the
+partition against 1,494 XOR2). The flip-flop is the scan flip-flop with
+asynchronous reset that both levels use most (4,640 in the partition, 4,490
+in the top).
+
+=================  =====  =================  ==================================
+Cell               Count  Master             Connection
+=================  =====  =================  ==================================
+Flip-flop          2      sg13g2_sdfrbpq_1   D low, RESET_B high, CLK on the
+                                             ungated clock, in a scan chain
+NAND2              2      sg13g2_nand2_1     inputs low, output open
+NOR2               2      sg13g2_nor2_1      inputs low, output open
+Inverter           2      sg13g2_inv_1       input low, output open
+AND2, OR2          1 each sg13g2_and2_1,     inputs low, outputs open
+                          sg13g2_or2_1
+MUX2               1      sg13g2_mux2_1      inputs low, output open
+XNOR2              1      sg13g2_xnor2_1     inputs low, output open
+A21OI, O21AI       1 each sg13g2_a21oi_1,    inputs low, outputs open
+                          sg13g2_o21ai_1
+Strong buffer      1      sg13g2_buf_8       input low, output open
+Tie low            4      sg13g2_tielo       28 pins, at most 8 each
+Tie high           1      sg13g2_tiehi       2 reset pins
+Total              20                        295.7 um2, 78.2 um of row
+=================  =====  =================  ==================================
+
+The cells are named ``spare_<cluster>_<role>`` (for example
+``spare_12_nand2_1``). Gates and tie cells are dont_touch, so that repair
+and sizing leave them. The flip-flops are ordinary sinks of the clock tree
+(in the top a leaf of the late band tree, never the sample branch or a
+gated leaf) and are stitched into the nearest chain with room, ahead of a
+flip-flop whose predecessor lies outside any sample segment. A later change
+that uses a spare flip-flop rewires only its D and Q.
+
+Every logic cell must reach a cluster centre within 250 um of routed
+distance, counted round the SRAM strips (partition) or the partitions (top)
+and their halos. The stage cuts the core without those obstacles into
+rectangles at each obstacle's south and north edge, and tiles each
+rectangle with the fewest tiles whose half width plus half height is at
+most 200 um, which leaves 50 um for legalization and for a centre moved
+out of a keep-out zone. Each tile that holds logic gets a cluster at its
+centre. Further clusters stand at the centroids of the named control
+blocks. No cluster stands over an obstacle, within 20 um of a pin edge, in
+the top's west clock channel, or in the partition's Berlekamp-Massey zone
+(the central half of the loop's cells in each direction, whose Metal5
+tracks stay free). The count follows from the floorplan as in the
+following table.
+
+===============================  ==================  =====  ====================
+Partition rectangle              Size (um)           Tiles  Grid
+===============================  ==================  =====  ====================
+Lane band                        1,404 x 40          4      1 x 4
+Logic column beside each strip   692 x 157, four     12     1 x 3 each
+Deskew band                      1,404 x 90          5      1 x 5
+Decoder band                     1,404 x 350         14     2 x 7
+Codeword band                    1,404 x 250         10     1 x 10
+North band                       1,404 x 48          4      1 x 4
+Centroids                        deskew control, decoder control, register
+                                 block, BIST engine                 4
+Total, at most                                       53
+===============================  ==================  =====  ====================
+
+In the top the band (5,773 x 170 um) takes 26 tiles in one row, and the
+centroids of the aligner, the core registers, the AXI slave and the four
+slices 7 more, 33 in all. Tiles without logic and centres that fall
+together after a move out of a zone are left out, so the counts are upper
+bounds.
+
+The partition's utilization with spares is derived from release 1.1's
+measured cell area (657,359 um2 of cells and 385,067 um2 of SRAM in a core
+of 1,974,920 um2, 52.8%). At most 53 clusters add 15,672 um2, 0.8 point,
+which gives at most 53.6% against the limit of 54%. Should the final layout
+pass 54%, the clusters are made fewer or smaller, and the outline stays.
+The top's 33 clusters add 9,758 um2. Spare cells do not switch, so the
+drop and current density are those of the logic.
+
+The partition's chains hold 1,182 or 1,183 flip-flops and take at most 106
+spare flip-flops, the top's hold 1,195 to 1,200 and take at most 66. Each
+spare goes to the nearest chain with room, and no chain may pass 1,250.
+
+16.3 Checks
+-----------
+
+The spare stage runs right after placement, so the partition's flow in
+continuous integration creates the spares, and the own floorplan and scan
+check reads that database: clusters and masters, the reach rule, the ties
+and their fanout, the open outputs, the keep-out zones and the utilization.
+On the databases after the clock tree and at the end it checks that every
+spare flip-flop is on an allowed clock leaf and in a chain, and that no
+chain passes 1,250. Each item has a bad case that must fail. Sign-off
+reads the spare cells as part of the netlist.

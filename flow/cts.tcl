@@ -3,7 +3,7 @@
 # Clock tree and timing repair behind it
 # ============================================================================
 
-set previous_stage placed
+set previous_stage spares
 source flow/load.tcl
 source flow/scenes.tcl
 set_dont_use $::env(DONT_USE)

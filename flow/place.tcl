@@ -19,6 +19,40 @@ if {[info exists place_output_delays]} {
 set_dont_use $::env(DONT_USE)
 
 # ----------------------------------------------------------------------------
+# Channel keep-out
+# ----------------------------------------------------------------------------
+# Where the settings ask for it, logic stays out of the channels beside the
+# macros while it is placed: they are too narrow for spare clusters, and
+# the west one carries the clock trunk. The blockages go again before the
+# stage is saved, so port and clock buffers can use the channels.
+set channel_blockages {}
+if {[info exists place_channel_halo]} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set spans {}
+    set top_y [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [expr {[$box xMin] - [dbu $place_channel_halo]}] \
+                                [expr {[$box xMax] + [dbu $place_channel_halo]}]]
+            set top_y [expr {max($top_y, [$box yMax] + [dbu $place_channel_halo])}]
+        }
+    }
+    set x [$core xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $x} {
+            lappend channel_blockages [odb::dbBlockage_create $block $x [$core yMin] [lindex $span 0] $top_y]
+        }
+        set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {$x < [$core xMax]} {
+        lappend channel_blockages [odb::dbBlockage_create $block $x [$core yMin] [$core xMax] $top_y]
+    }
+    puts "channel keep-out: [llength $channel_blockages] blockages"
+}
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 # A quick placement by wire length alone gives the locations that the scan
@@ -45,6 +79,9 @@ set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -setup
 detailed_placement
 check_placement
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -11,13 +11,14 @@ FLOW_SETTINGS := flow/load.tcl flow/common.tcl flow/$(LEVEL)/settings.tcl
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
 
 .PHONY: floorplan scan pdn place abstract picture check-floorplan
-.PHONY: cts route eco finish gds final-picture
+.PHONY: spares cts route eco finish gds final-picture
 
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/placed.odb
 picture:   $(BUILD)/placed.png
+spares:    $(BUILD)/spares.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/routed.odb
 eco:       $(BUILD)/eco.odb
@@ -79,6 +80,15 @@ $(BUILD)/placed.png: $(call hashed,flow/picture.tcl $(BUILD)/placed.odb) | $(LOG
 	    > $(LOGS)/picture.log 2>&1 || $(fail) $(LOGS)/picture.log
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+$(BUILD)/spares.odb: $(call hashed,flow/spares.tcl $(FLOW_SETTINGS) $(BUILD)/placed.odb) | $(LOGS)
+	@echo "[$(LEVEL)] spare cells"
+	@$(PNR) flow/spares.tcl > $(LOGS)/spares.log 2>&1 || $(fail) $(LOGS)/spares.log
+	@grep -h "^spares: [0-9]* clusters" $(LOGS)/spares.log
+
+# ------------------------------------------------------------------------------
 # Clock tree, routing and fill
 # ------------------------------------------------------------------------------
 
@@ -87,7 +97,7 @@ TIMING_SETTINGS := flow/scenes.tcl $(SDC_FILES)
 $(BUILD)/cts.odb: $(call hashed,flow/cts.tcl flow/input_delay.tcl flow/$(LEVEL)/clock_tree.tcl \
                   $(FLOW_SETTINGS) \
                   $(TIMING_SETTINGS) $(wildcard $(PNR_HOOKS)/clock_tree.tcl) \
-                  $(BUILD)/placed.odb) | $(LOGS)
+                  $(BUILD)/spares.odb) | $(LOGS)
 	@echo "[$(LEVEL)] clock tree"
 	@$(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || $(fail) $(LOGS)/cts.log
 	@grep -h "^worst slack\|^tns" $(LOGS)/cts.log

@@ -98,6 +98,33 @@ set growth_after_place  0.10
 set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters tile the logic so that every cell lies within the tile reach of a
+# centre, 50 um inside the 250 um rule. The Berlekamp-Massey loop keeps its
+# Metal5 tracks free, so no cluster stands in it.
+set spare_obstacle_halo $sram_halo
+set spare_tile_reach    200.0
+set spare_min_region    30.0
+set spare_half_width    25.0
+set spare_half_height   5.0
+set spare_row_height    3.78
+set spare_pin_edges     {south north}
+set spare_edge_margin   20.0
+set spare_west_channel  0
+set spare_chain_limit   1250
+set spare_keepout_groups {u_decoder.u_bm.*}
+set spare_centroids {
+    deskew_control  {u_deskew.* -u_deskew.u_*}
+    decoder_control {u_decoder.u_bm.iteration* u_decoder.u_bm.k* u_decoder.u_bm.slot*
+                     u_decoder.u_bm.busy* u_decoder.u_chien.slot* u_decoder.u_chien.length*
+                     u_decoder.u_chien.base* u_decoder.u_chien.found* u_decoder.u_chien.search_busy*
+                     u_decoder.u_chien.fail*}
+    registers       {u_regs.*}
+    bist            {u_mbist.*}
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on the tree too, so no leaf cluster is

@@ -149,6 +149,7 @@ set stub_clearance      5.0
 set place_density       0.60
 set place_options       {-timing_driven}
 set mode_ports          {scan_en}
+set place_channel_halo  $partition_halo
 set growth_after_place  0.10
 # The sample bus's 3.8 ns plus the 2.4 ns that the tree takes to the sample
 # registers (specification, section 8)
@@ -157,6 +158,33 @@ set place_output_delays {sample_* clk 6.200}
 # 0.5 on Metal2 and Metal3 the band overflowed by 25 tracks beside the
 # partition pins, where detailed routing still found free tracks.
 set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# As in the partition. The west channel carries the clock trunk, and logic
+# is kept out of the channels beside the partitions during placement, so
+# the clusters stand in the band.
+set spare_obstacle_halo $partition_halo
+set spare_tile_reach    200.0
+set spare_min_region    30.0
+set spare_half_width    25.0
+set spare_half_height   5.0
+set spare_row_height    3.78
+set spare_pin_edges     {north west}
+set spare_edge_margin   20.0
+set spare_west_channel  1
+set spare_chain_limit   1250
+set spare_keepout_groups {}
+set spare_centroids {
+    aligner   {u_aligner.*}
+    registers {u_core_regs.*}
+    axi       {u_axi.*}
+    slice0    {u_slice0.*}
+    slice1    {u_slice1.*}
+    slice2    {u_slice2.*}
+    slice3    {u_slice3.*}
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
