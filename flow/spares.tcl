@@ -418,7 +418,7 @@ proc nearest_entry {x y} {
 # ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
-set clock_net [[$block findBTerm $clock_pin] getNet]
+set clock_net [[$block findBTerm $spare_clock] getNet]
 set row_height [dbu $spare_row_height]
 set site       [dbu $track_x_pitch]
 

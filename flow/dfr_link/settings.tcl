@@ -113,6 +113,7 @@ set spare_pin_edges     {south north}
 set spare_edge_margin   20.0
 set spare_west_channel  0
 set spare_chain_limit   1250
+set spare_clock         clk
 set spare_keepout_groups {u_decoder.u_bm.*}
 set spare_centroids {
     deskew_control  {u_deskew.* -u_deskew.u_*}

@@ -175,6 +175,7 @@ set spare_pin_edges     {north west}
 set spare_edge_margin   20.0
 set spare_west_channel  1
 set spare_chain_limit   1250
+set spare_clock         clk
 set spare_keepout_groups {}
 set spare_centroids {
     aligner   {u_aligner.*}
