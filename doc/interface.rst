@@ -30,12 +30,31 @@ top, which are lane ``j`` = 0 and 1 of its partition.
 1.2 Revisions
 -------------
 
-Release 1.1 is the signed-off release. Release 1.2 adds ECO 1, a per-link
-disable of the transmit-event aligner. A paragraph or table row that
-release 1.2 adds or changes ends with the mark [ECO 1]. A section that is
-new in release 1.2 carries the mark once, at the end of its first
-paragraph. The behaviour of release 1.1 that ECO 1 changes is given in the
-following table, with the section that specifies release 1.2.
+The releases of the design are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Content
+   * - 1.1
+     - first signed-off release
+   * - 1.2
+     - release 1.1 with ECO 1, a per-link disable of the transmit-event
+       aligner, applied as a patch to the RTL and to the layout of release
+       1.1
+   * - 2.0
+     - the function of release 1.2 exactly, with ECO 1 part of the source.
+       Both levels have a new base layout that contains spare cells for
+       later metal-only changes. The ports, the registers and their
+       behaviour are those of release 1.2. Two points that release 1.2 left
+       open or gave wrongly are now specified from the RTL: the commit edge
+       of a CONTROL write (section 4.4) and the ``link_fault`` cycles of a
+       lock loss (section 3.4).
+
+ECO 1 changed the behaviour of release 1.1 as given in the following
+table, with the section that specifies it.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +62,7 @@ following table, with the section that specifies release 1.2.
 
    * - Item
      - Release 1.1
-     - Release 1.2
+     - Section
    * - CONTROL bits 7:4
      - read 0, writes ignored
      - section 4.4
@@ -70,7 +89,7 @@ following table, with the section that specifies release 1.2.
        enabled
      - section 4.6
 
-With LINK_DISABLE left at 0000, its reset value, release 1.2 behaves as
+With LINK_DISABLE left at 0000, its reset value, the design behaves as
 release 1.1 cycle for cycle. Software written for release 1.1 must
 therefore write CONTROL bits 7:4 as 0.
 
@@ -881,7 +900,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - 0
      - bit 0 blanking enable, bits 7:4 LINK_DISABLE (RW, reset 0000), in
        which bit ``4+L`` set to 1 takes link ``L`` out of the aligner's mask
-       (section 4.6) [ECO 1]
+       (section 4.6)
    * - 0x014
      - IRQ_ENABLE
      - core
@@ -895,7 +914,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - 0
      - bit 0 event set released, bit 1 time-out, bit 2 alignment ended by a
        link fault, bit 3 link fault of a link whose LINK_DISABLE bit is 0
-       (section 4.5) [ECO 1]
+       (section 4.5)
    * - 0x01C
      - ALIGN_STATUS
      - core
@@ -903,7 +922,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - 0
      - bits 1:0 state (0 idle, 1 armed, 2 aligned), bit ``4+L`` link ``L``
        holding, bits 11:8 EXCLUDED (RO, reset 0000), in which bit ``8+L`` is
-       1 while link ``L`` is outside the aligner's mask [ECO 1]
+       1 while link ``L`` is outside the aligner's mask
    * - 0x020
      - EVENT_TIMEOUT
      - core
@@ -933,7 +952,7 @@ the register crossing. Counters are 32 bits wide and saturate at
      - core
      - RO counter
      - 0
-     - frames dropped by the aligner, links inside the mask [ECO 1]
+     - frames dropped by the aligner, links inside the mask
    * - 0x034
      - COUNTER_CLEAR
      - core
@@ -961,7 +980,6 @@ are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 ALIGN_STATUS bits 1:0 and 7:4 come from a register and show the aligner's
 state and holding links of the cycle before the one in which the read
 reaches the core registers. Bits 11:8 show the mask of that cycle itself.
-[ECO 1]
 
 4.5 Interrupt
 -------------
@@ -971,11 +989,11 @@ register in the AXI domain. It follows a change of either register after
 three ``clk`` cycles and one ``axi_clk`` edge. An IRQ_STATUS bit is set by
 its event and cleared by writing 1 to it. Bit 3 is set by any cycle of
 ``link_fault`` of a link whose LINK_DISABLE bit is 0, in any state, and bits
-0 to 2 by the aligner (section 4.6). [ECO 1]
+0 to 2 by the aligner (section 4.6).
 
 Bit 3 tests LINK_DISABLE itself, not the aligner's mask. For a
 ``link_fault`` high after edge ``f``, it tests LINK_DISABLE as it is after
-edge f+2 and is set at edge f+4. [ECO 1]
+edge f+2 and is set at edge f+4.
 
 4.6 Transmit-event aligner
 --------------------------
@@ -989,7 +1007,7 @@ each link inside the mask drops frames until the frame at its FIFO head has
 their frames leave as one set with ``sample_first`` = 1, the state becomes
 aligned, EVENT_SETS counts and IRQ_STATUS bit 0 is set. In aligned, a set
 leaves whenever the FIFOs of all links inside the mask hold a frame, and
-their head frames are removed together. [ECO 1]
+their head frames are removed together.
 
 The mask selects the links that take part in alignment. Link ``L`` is
 outside the mask while ALIGN_STATUS bit ``8+L`` is 1, and inside it
@@ -997,7 +1015,6 @@ otherwise. A link outside the mask takes no part in alignment. Its frames
 and the loads of the mask from LINK_DISABLE (CONTROL bits 7:4) are given
 for each state in the following table. The mask is also loaded at each edge
 of the BIST hold (section 5.5), and it is kept at every other edge.
-[ECO 1]
 
 .. list-table::
    :header-rows: 1
@@ -1008,24 +1025,24 @@ of the BIST hold (section 5.5), and it is kept at every other edge.
      - Mask at the edge that ends the cycle
    * - idle
      - each frame at the FIFO head dropped, not counted in DROPPED_FRAMES
-     - loaded from LINK_DISABLE [ECO 1]
+     - loaded from LINK_DISABLE
    * - armed
      - each frame at the FIFO head dropped, not counted, never held
-     - kept [ECO 1]
+     - kept
    * - aligned
      - each frame at the FIFO head dropped, also in a cycle in which a set
        leaves, not counted
-     - kept, loaded from LINK_DISABLE in a cycle that arms [ECO 1]
+     - kept, loaded from LINK_DISABLE in a cycle that arms
 
 A LINK_DISABLE write in armed or aligned therefore takes effect in the
 aligner at the next arming, or once the state has become idle. The mask is
 empty when all four links are outside it, which can happen only in idle,
 because an arming needs LINK_DISABLE other than 1111 and loads that value.
-No set leaves with an empty mask. [ECO 1]
+No set leaves with an empty mask.
 
 A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
 The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
-follows section 4.5. [ECO 1]
+follows section 4.5.
 
 The time-out counter is 0 in the first cycle in which a link inside the
 mask holds and counts each further cycle while armed with a link inside the
@@ -1035,18 +1052,17 @@ becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
 EVENT_TIMEOUT = 0, the aligner times out in the first holding cycle unless
 all links inside the mask hold in it. With one link inside the mask, the
 set leaves in the first cycle in which that link holds, so no time-out
-occurs. [ECO 1]
+occurs.
 
 A ``link_fault`` of a link inside the mask ends armed and aligned. The
 state becomes idle, IRQ_STATUS bit 2 is set, and ALIGN_LOSSES counts if the
-state was aligned. [ECO 1]
+state was aligned.
 
 Each decision uses the mask held in its cycle, except the arming test,
 which reads LINK_DISABLE in that cycle, the value that the arming loads into
 the mask. The decision cycle of a ``tx_event`` sampled at edge e ends at
 edge e+4. That of a ``link_fault`` high after edge f ends at edge f+3, and
 that of a set whose last frame is transferred at edge a ends at edge a+2.
-[ECO 1]
 
 The aligner decides once a cycle, with the priorities of the following
 table.
@@ -1058,19 +1074,19 @@ table.
    * - Condition
      - Effect
    * - link_fault of a link inside the mask
-     - state idle, no release and no arming in that cycle [ECO 1]
+     - state idle, no release and no arming in that cycle
    * - armed, all links inside the mask hold
-     - release with sample_first, state aligned [ECO 1]
+     - release with sample_first, state aligned
    * - armed, time-out reached
      - state idle
    * - aligned, the FIFOs of all links inside the mask hold a frame
-     - release [ECO 1]
+     - release
    * - idle or aligned, tx_event, LINK_DISABLE not 1111
      - state armed and the mask loaded from LINK_DISABLE, a release of that
-       cycle still leaves, with the mask held in that cycle [ECO 1]
+       cycle still leaves, with the mask held in that cycle
    * - idle or aligned, tx_event, LINK_DISABLE 1111
      - ignored, the state is kept, and in aligned the mask is kept and a
-       release of that cycle leaves [ECO 1]
+       release of that cycle leaves
    * - armed, tx_event
      - ignored
 
@@ -1078,42 +1094,40 @@ A frame with ``frame_error`` leaves as sixteen zero channels when CONTROL
 bit 0 is 1, and as received otherwise. A write of CONTROL bit 0 applies to
 all sets that leave after its write response. A link outside the mask held
 in a set's decision cycle gives sixteen zero channels in that set, whatever
-CONTROL bit 0 and its FIFO hold. [ECO 1]
+CONTROL bit 0 and its FIFO hold.
 
 Note that an event frame that reaches the head of its FIFO while the aligner
 is idle is dropped like any other frame, so ``tx_event`` must arm the
 aligner before the first event frame of the links inside the mask arrives.
-[ECO 1]
 
 The latencies of the following table are counted in edges. Each edge at which
 ``tx_event`` is sampled as 1 is one event. A CONTROL write is committed at
 the edge from which CONTROL holds the written value, before its write
-response. [ECO 1]
+response.
 
 =============================================  ==============================================
 From                                           To
 =============================================  ==============================================
 tx_event sampled at edge e                     state armed at e+4, unless LINK_DISABLE is
-                                               1111 after edge e+3 [ECO 1]
+                                               1111 after edge e+3
 tx_event sampled at edge e, arming             mask loaded at e+4 from LINK_DISABLE after
-                                               edge e+3 [ECO 1]
+                                               edge e+3
 LINK_DISABLE committed at edge w               mask and ALIGN_STATUS bits 11:8 at w+1, if the
-                                               state is idle after edge w [ECO 1]
+                                               state is idle after edge w
 state idle from edge i                         mask loaded at each edge from i+1 while the
-                                               state stays idle [ECO 1]
+                                               state stays idle
 last frame of a set transferred at edge a      sample outputs at a+3
 last frame of a set transferred at edge a      zero channels at a+3 for each link outside the
-                                               mask after edge a+1 [ECO 1]
+                                               mask after edge a+1
 first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT, for the frame
-                                               of a link inside the mask [ECO 1]
+                                               of a link inside the mask
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
                                                for a link inside the mask after edge f+2
-                                               [ECO 1]
 link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's
-                                               LINK_DISABLE bit after edge f+2 is 0 [ECO 1]
+                                               LINK_DISABLE bit after edge f+2 is 0
 LINK_DISABLE committed at edge w               IRQ_STATUS bit 3 gated by the new value for
                                                each link_fault high after edge w-2 or later,
-                                               first at edge w+2 [ECO 1]
+                                               first at edge w+2
 =============================================  ==============================================
 
 4.7 Test access port
@@ -1196,7 +1210,7 @@ FIFOs, the aligner (to idle, with all links inside the mask), the core
 registers (CONTROL 0 with LINK_DISABLE 0000, IRQ_ENABLE 0, IRQ_STATUS 0,
 EVENT_TIMEOUT 160, counters 0), the register chain and both halves of the
 register crossing. ID, RESET_STATUS and the AXI channels are kept, and
-``irq`` falls after the core's IRQ_STATUS has been cleared. [ECO 1]
+``irq`` falls after the core's IRQ_STATUS has been cleared.
 
 While ``rst_n`` is asserted, the lane inputs and ``tx_event`` are ignored,
 ``sample_valid`` and ``sample_first`` are 0 and ``sample_data`` holds its
@@ -1260,7 +1274,7 @@ next ``tx_event``.
 The hold keeps LINK_DISABLE and does not reset the mask. The mask is loaded
 from LINK_DISABLE at each edge from e+6 to the end of the hold, and in idle
 after it (section 4.6). The last set, decided in the cycle that ends at
-edge e+5, leaves with the mask of that cycle. [ECO 1]
+edge e+5, leaves with the mask of that cycle.
 
 5.6 Core reset pulse in SCAN_MODE
 ---------------------------------
@@ -1325,19 +1339,18 @@ the following table.
      - the event wins and the bit stays set
    * - tx_event and a link_fault of a link inside the mask in one decision
        cycle (section 4.6)
-     - the fault wins, the state becomes idle and the event is lost [ECO 1]
+     - the fault wins, the state becomes idle and the event is lost
    * - tx_event and a link_fault of a link outside the mask in one decision
        cycle
      - the aligner ignores the fault, and the event arms it unless
-       LINK_DISABLE is 1111 [ECO 1]
+       LINK_DISABLE is 1111
    * - tx_event while armed
      - ignored, the time-out keeps running
    * - tx_event and a release in one decision cycle, aligned
      - the set leaves without sample_first and with the mask held in that
        cycle, and the state becomes armed unless LINK_DISABLE is 1111
-       [ECO 1]
    * - CONTROL write near a tx_event, and LINK_DISABLE 1111
-     - section 6.3 [ECO 1]
+     - section 6.3
    * - release and time-out in one cycle
      - the release wins
    * - release decided in the cycle before the BIST hold
@@ -1392,7 +1405,7 @@ address different words.
 ---------------------------------------
 
 This section gives the outcome of a CONTROL write that changes LINK_DISABLE
-from D0 to D1 near a ``tx_event``. [ECO 1]
+from D0 to D1 near a ``tx_event``.
 
 Let ``e`` be the edge at which ``tx_event`` is sampled and ``w`` the edge at
 which the write is committed. The aligner decides on the event in the cycle
