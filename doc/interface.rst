@@ -981,6 +981,26 @@ ALIGN_STATUS bits 1:0 and 7:4 come from a register and show the aligner's
 state and holding links of the cycle before the one in which the read
 reaches the core registers. Bits 11:8 show the mask of that cycle itself.
 
+A write is committed at the edge from which its register holds the written
+value. The commit of a write to a core register at 0x010 to 0x03C, such as
+CONTROL, is timed from its accept edge ``a``, the ``axi_clk`` edge at which
+the later of its address and data handshakes completes (section 4.3).
+Every rising edge of ``axi_clk`` is also a rising edge of ``clk``, and the
+edges after ``a`` are counted in ``clk`` edges. The write is committed at
+edge a+6 when the crossing is free at edge ``a``, and ``s_axi_bvalid``
+rises at edge a+10. The crossing is free when every read through the
+crossing that was accepted before edge ``a`` has raised ``s_axi_rvalid`` by
+edge ``a``, no read is accepted at edge ``a`` and no reset holds the
+crossing (sections 5.2 and 5.3). A read that holds the crossing delays the
+commit and the response alike, so a commit always comes four ``clk`` edges
+before the edge at which ``s_axi_bvalid`` rises.
+
+The aligner reads LINK_DISABLE from the cycle after the commit edge
+(section 4.6). Counted from the accept edge of a CONTROL write with the
+crossing free, the mask in idle takes the new value at edge a+7, and a
+``tx_event`` sampled at edge a+3 or later is decided with it. One sampled at
+edge a+2 or earlier is decided with the old value (section 6.3).
+
 4.5 Interrupt
 -------------
 
@@ -1101,9 +1121,8 @@ is idle is dropped like any other frame, so ``tx_event`` must arm the
 aligner before the first event frame of the links inside the mask arrives.
 
 The latencies of the following table are counted in edges. Each edge at which
-``tx_event`` is sampled as 1 is one event. A CONTROL write is committed at
-the edge from which CONTROL holds the written value, before its write
-response.
+``tx_event`` is sampled as 1 is one event. The commit edge ``w`` of a
+CONTROL write is given in section 4.4.
 
 =============================================  ==============================================
 From                                           To
@@ -1408,12 +1427,12 @@ This section gives the outcome of a CONTROL write that changes LINK_DISABLE
 from D0 to D1 near a ``tx_event``.
 
 Let ``e`` be the edge at which ``tx_event`` is sampled and ``w`` the edge at
-which the write is committed. The aligner decides on the event in the cycle
-that ends at edge e+4 (section 4.6). The arming test and the mask load of
-that cycle read LINK_DISABLE after edge e+3. The fault test and a release
-of that cycle use the mask after edge e+3. In idle the mask follows
-LINK_DISABLE one edge late. In aligned it is M, the mask loaded at the
-arming that began the alignment. D0 may differ from M, when an earlier
+which the write is committed (section 4.4). The aligner decides on the event
+in the cycle that ends at edge e+4 (section 4.6). The arming test and the
+mask load of that cycle read LINK_DISABLE after edge e+3. The fault test and
+a release of that cycle use the mask after edge e+3. In idle the mask
+follows LINK_DISABLE one edge late. In aligned it is M, the mask loaded at
+the arming that began the alignment. D0 may differ from M, when an earlier
 write came after that arming.
 
 The outcome for each commit edge from e to e+4 is given in the following
@@ -1476,7 +1495,7 @@ loaded at e+4.
 
 LINK_DISABLE = 1111 is the empty mask. A ``tx_event`` whose decision cycle
 reads it is ignored in idle and aligned and sets no IRQ_STATUS bit and no
-counter. In idle, the mask becomes 1111 one edge after the write, and every
+counter. In idle, the mask becomes 1111 one edge after the commit, and every
 frame at a FIFO head is dropped without being counted. Written in armed or
 aligned, the value leaves the state and the mask unchanged, so the
 alignment in progress goes on. Armed then ends by a release, a time-out or
