@@ -134,7 +134,8 @@ Blocks leave the lane unit only while the lane is locked. The first block
 passed is the one after the 64th valid header, and the block whose header
 drops lock is not passed. Every invalid header while locked is counted in
 HEADER_ERRORS, the one that drops lock included. A lock loss is counted in
-LOCK_LOSSES, restarts the deskew and pulses ``link_fault``.
+LOCK_LOSSES, restarts the deskew and raises ``link_fault`` twice
+(section 3.4).
 
 2.3 Scrambler
 -------------
@@ -424,8 +425,8 @@ south edge.
      - out
      - 1
      - N
-     - pulse for a lock loss, deskew restart, marker error or codeword
-       buffer overflow
+     - a pulse for a deskew restart, a marker error or a codeword buffer
+       overflow, and two for a lock loss (section 3.4)
    * - cfg_valid
      - in
      - 1
@@ -538,9 +539,19 @@ the partition is in reset is lost without an acknowledge.
 
 ``link_fault`` is high for one cycle for each of these events: a lock loss
 on either lane, a deskew restart (any cause), a marker error and a
-codeword buffer overflow. A lock loss causes a deskew restart one cycle
-later, so a lock loss gives two successive cycles. The top treats each
-cycle with ``link_fault`` high as a fault.
+codeword buffer overflow. A marker error also restarts the deskew, and both
+fall in the same cycle, so a marker error gives one cycle. A lock loss gives
+two cycles, one for the lock loss and one for the deskew restart that it
+causes, with a cycle between them.
+
+Let ``l`` be the edge at which the lane registers its lock loss, which is
+two edges after the edge that samples, at ``laneN_data``, the lane word
+holding the last bit of the block whose header drops lock. ``link_fault``
+is then high after edges l+1 and l+3, and it is low after edge l+2 unless
+another event falls there. Events close together can give cycles that
+adjoin or coincide, for example lock losses of both lanes at one edge,
+which give the same two cycles. The top treats each cycle with
+``link_fault`` high as a fault.
 
 ``rst_done`` falls when ``rst_n`` is asserted, without a clock edge, and
 rises at the third edge after ``rst_n`` is released. In test mode it rises
