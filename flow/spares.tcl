@@ -79,7 +79,16 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    lappend logic [list [microns [$box xCenter]] [microns [$box yCenter]] [$inst getName]]
+    set x [microns [$box xCenter]]
+    set y [microns [$box yCenter]]
+    lappend logic [list $x $y [$inst getName]]
+    set bin [expr {int($x / $spare_bin)}],[expr {int($y / $spare_bin)}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[info exists occupancy($bin)]} {
+        set occupancy($bin) [expr {$occupancy($bin) + $area}]
+    } else {
+        set occupancy($bin) $area
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -166,6 +175,55 @@ proc clear_point {x y region} {
         if {$clear && $distance < $best_distance} {
             set best [list $px $py]
             set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Among the clear points of a tile whose reach to every corner of the tile
+# stays within the limit, the one with the least cell area round it, so
+# that legalization moves few logic cells
+proc sparse_point {tile region} {
+    global zones spare_bin spare_half_width spare_half_height spare_reach_limit occupancy
+    lassign $tile tx0 ty0 tx1 ty1
+    lassign $region rx0 ry0 rx1 ry1
+    set middle_x [expr {($tx0 + $tx1) / 2.0}]
+    set middle_y [expr {($ty0 + $ty1) / 2.0}]
+    set best {}
+    set best_score 1e30
+    for {set x [expr {max($tx0, $rx0 + $spare_half_width)}]} {$x <= min($tx1, $rx1 - $spare_half_width)} \
+            {set x [expr {$x + $spare_bin}]} {
+        for {set y [expr {max($ty0, $ry0 + $spare_half_height)}]} {$y <= min($ty1, $ry1 - $spare_half_height)} \
+                {set y [expr {$y + $spare_bin}]} {
+            set reach [expr {max(abs($x - $tx0), abs($x - $tx1)) + max(abs($y - $ty0), abs($y - $ty1))}]
+            if {$reach > $spare_reach_limit} {
+                continue
+            }
+            set clear 1
+            foreach zone $zones {
+                if {[inside $x $y [grow_xy $zone $spare_half_width $spare_half_height]]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            set area 0.0
+            for {set bx [expr {int(($x - $spare_half_width) / $spare_bin)}]} \
+                    {$bx <= int(($x + $spare_half_width) / $spare_bin)} {incr bx} {
+                for {set by [expr {int(($y - $spare_half_height) / $spare_bin)}]} \
+                        {$by <= int(($y + $spare_half_height) / $spare_bin)} {incr by} {
+                    if {[info exists occupancy($bx,$by)]} {
+                        set area [expr {$area + $occupancy($bx,$by)}]
+                    }
+                }
+            }
+            set score [expr {$area + 0.01 * (abs($x - $middle_x) + abs($y - $middle_y))}]
+            if {$score < $best_score} {
+                set best [list $x $y]
+                set best_score $score
+            }
         }
     }
     return $best
@@ -270,8 +328,11 @@ foreach region $regions {
             if {$count == 0} {
                 continue
             }
-            set centre [clear_point [expr {([lindex $tile 0] + [lindex $tile 2]) / 2.0}] \
-                                    [expr {([lindex $tile 1] + [lindex $tile 3]) / 2.0}] $region]
+            set centre [sparse_point $tile $region]
+            if {$centre eq ""} {
+                set centre [clear_point [expr {([lindex $tile 0] + [lindex $tile 2]) / 2.0}] \
+                                        [expr {([lindex $tile 1] + [lindex $tile 3]) / 2.0}] $region]
+            }
             if {$centre eq ""} {
                 error "no clear point for the tile at [format {%.1f %.1f} {*}$tile]"
             }
@@ -316,7 +377,12 @@ foreach {name patterns} $spare_centroids {
     if {$region eq ""} {
         set region $core_box
     }
-    set centre [clear_point $x $y $region]
+    set window [list [expr {$x - $spare_centroid_window}] [expr {$y - $spare_centroid_window}] \
+                     [expr {$x + $spare_centroid_window}] [expr {$y + $spare_centroid_window}]]
+    set centre [sparse_point $window $region]
+    if {$centre eq ""} {
+        set centre [clear_point $x $y $region]
+    }
     if {$centre eq ""} {
         error "no clear point for the centroid of $name"
     }

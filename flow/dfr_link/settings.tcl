@@ -100,11 +100,16 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Clusters tile the logic so that every cell lies within the tile reach of a
-# centre, 50 um inside the 250 um rule. The Berlekamp-Massey loop keeps its
-# Metal5 tracks free, so no cluster stands in it.
+# Clusters tile the logic so that every cell lies within the tile reach of
+# the tile's centre. A cluster may move from the centre to sparser cells as
+# long as the tile's corners stay within the reach limit, 20 um inside the
+# 250 um rule for legalization. The Berlekamp-Massey loop keeps its Metal5
+# tracks free, so no cluster stands in it.
 set spare_obstacle_halo $sram_halo
 set spare_tile_reach    200.0
+set spare_reach_limit   230.0
+set spare_bin           10.0
+set spare_centroid_window 40.0
 set spare_min_region    30.0
 set spare_half_width    25.0
 set spare_half_height   5.0
@@ -129,7 +134,8 @@ set spare_centroids {
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on the tree too, so no leaf cluster is
-# larger. Hold into the SRAMs needs 0.1 ns in hand at the fast corner.
+# larger. Hold into the SRAMs reads up to 0.06 ns less at sign-off than in
+# the flow at the fast corner, so the flow repairs it to 0.15 ns.
 set unbuffered_ports    {}
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
@@ -137,7 +143,7 @@ set clock_cluster_size  8
 set clock_max_skew      0.300
 set timing_modes        {func shift bist}
 set setup_margin        0.050
-set hold_margin         0.100
+set hold_margin         0.150
 
 # The lane inputs take their hold delay here, next to the lane pins, because
 # the top counts the lane budget from its clk pin (specification, section 13).

@@ -167,6 +167,9 @@ set route_adjustments   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 
 # the clusters stand in the band.
 set spare_obstacle_halo $partition_halo
 set spare_tile_reach    200.0
+set spare_reach_limit   230.0
+set spare_bin           10.0
+set spare_centroid_window 40.0
 set spare_min_region    30.0
 set spare_half_width    25.0
 set spare_half_height   5.0
