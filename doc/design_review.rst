@@ -414,3 +414,56 @@ the plan was corrected before the RTL patch was written.
      - Sign-off frozen check on the ECO layout, with cells added, removed
        and moved and nets rerouted in run record 016; it passed in the
        top's whole sign-off run of release 1.2 (run record 017)
+   * - DR-21
+     - A cluster of 2 flip-flops, 13 gates and the 5 tie cells that 34
+       tied pins need at a fanout of 8 is about 20 cells and 250 to 300
+       um2, so 25 clusters are about 500 cells, not some 1% of a
+       partition. On a core sized at exactly 54% they put the partition at
+       about 54.5%, and on the released outline they add about 0.4 point.
+     - Moderate
+     - The plan gives 20 cells and 295.7 um2 a cluster and derives the
+       utilization from release 1.1's measured cell area, at most 53.6%
+       for at most 53 clusters (plan section 16.2). Clusters are made
+       fewer or smaller, not the outline grown, if it would pass 54%.
+     - The floorplan and scan check's utilization item with spares, on
+       the partition's spare-stage database in continuous integration and
+       on the final database in the release run
+   * - DR-22
+     - A deskew-band register at the strip's flush end and a cluster just
+       north of deskew SRAM 1 are about 140 um apart, so a straight-line
+       reach rule passes, but no wire crosses a strip and a change that
+       uses that cluster routes round it, some 1.6 mm each way.
+     - Moderate
+     - Reach is the routed distance with the strips (partition) or the
+       partitions (top) and their halos as obstacles. The spare stage
+       tiles each rectangle between obstacles on its own, so each band
+       holds its own clusters.
+     - The floorplan and scan check's reach item (a search round the
+       obstacles), with a bad case whose only cluster lies across a strip
+   * - DR-23
+     - Continuous integration runs the partition only through global
+       placement and then the floorplan and scan check, while the spares
+       were planned after global placement and their clock and chain
+       items need the clock tree, so the check would find no clusters or
+       skip its items.
+     - Moderate
+     - The spare stage runs right after placement, before the clock tree,
+       inside the flow that continuous integration runs. Counts, masters,
+       ties, open outputs, keep-out zones, reach and utilization are
+       checked on that database; clock leaves and chains on the databases
+       after the clock tree and at the end, under make signoff.
+     - make ci (check-floorplan and check-floorplan-bad on the spare-stage
+       database); make signoff (the own floorplan checks on the final
+       databases)
+   * - DR-24
+     - A change that uses spare flip-flops for new state leaves that state
+       out of scan, and stitching them in by metal adds flip-flops to
+       chains already at 1,200 (the top's at 1,195 to 1,200); in the
+       partition the change lands in all four instances.
+     - Minor
+     - Spare flip-flops are stitched into the nearest chain with room in
+       the base layout (in the top outside the sample segments), D tied
+       low, so a used spare needs only D and Q rewired. The chain limit is
+       1,250 from release 2.0, spares included.
+     - Scan shift simulation of all 20 chains on the final netlists; the
+       floorplan and scan check's chain items on the final databases

@@ -622,8 +622,8 @@ grid is unchanged.
 ========
 
 Every flip-flop except those of the TAP is a scan flip-flop. There are four
-chains in each partition and four in the top, 20 in all, of at most 1,200
-flip-flops each. The scan test holds the TAP in its scan-mode instruction
+chains in each partition and four in the top, 20 in all, of at most 1,250
+flip-flops each, spare flip-flops included (1,200 before release 2.0). The scan test holds the TAP in its scan-mode instruction
 while clk and axi_clk carry the shift clock. Clock gates take the test-mode
 bit on their test enable. Memory BIST runs from the TAP instruction at
 7.5 ns through each partition's engine, and its result is read back through

@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--link-netlist", help="the partition's netlist, for the top")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--max-chain", type=int, default=1200)
+    parser.add_argument("--max-chain", type=int, default=1250)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--expect-failure", metavar="FAILURE")
     args = parser.parse_args()

@@ -12,4 +12,109 @@ set clock_tree_options [list \
     -sink_clustering_size $clock_cluster_size]
 source_hook clock_tree
 
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+# Built with the spare flip-flops as sinks, the tree took one level more for
+# every register (latency 1.39 to 1.68 ns against 1.13 to 1.43 ns without
+# them), because each pair stands alone at a cluster centre, and the leaves
+# near them are full. They are taken off the clock while the tree is built.
+# Each pair then gets a leaf buffer of its own, a copy of the nearest leaf's
+# buffer on the same parent net, so it sits at the leaves' depth.
+set block [ord::get_db_block]
+set spare_pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_ff_\d+$} [$inst getName] -> cluster]} {
+        [$inst findITerm CLK] disconnect
+        dict lappend spare_pairs $cluster $inst
+    }
+}
+
 clock_tree_synthesis {*}$clock_tree_options
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc on_ungated_clock {net} {
+    global spare_clock clock_gate_cells
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $spare_clock} {
+                return 1
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] in $clock_gate_cells} {
+            return 0
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [on_ungated_clock $net]} {
+        lappend leaves $inst
+    }
+}
+
+dict for {cluster flops} $spare_pairs {
+    lassign [[lindex $flops 0] getLocation] fx fy
+    set best "NULL"
+    set best_distance 0
+    foreach leaf $leaves {
+        set parent [[$leaf findITerm A] getNet]
+        if {[input_count $parent] >= $clock_cluster_size} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no clock leaf's parent has room for the spares of cluster $cluster"
+    }
+    set name clkbuf_spare_$cluster
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach flop $flops {
+        [$flop findITerm CLK] connect $net
+    }
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts [format "spares of cluster %s on %s, a copy of %s %.1f um away" $cluster $name \
+        [$best getName] [microns $best_distance]]
+}
+detailed_placement

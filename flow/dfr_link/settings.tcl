@@ -141,6 +141,7 @@ set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
 set clock_cluster_size  8
 set clock_max_skew      0.300
+set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set timing_modes        {func shift bist}
 set setup_margin        0.050
 set hold_margin         0.150
