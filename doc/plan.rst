@@ -1110,11 +1110,16 @@ Total              20                        295.7 um2, 78.2 um of row
 
 The cells are named ``spare_<cluster>_<role>`` (for example
 ``spare_12_nand2_1``). Gates and tie cells are dont_touch, so that repair
-and sizing leave them. The flip-flops are ordinary sinks of the clock tree
-(in the top a leaf of the late band tree, never the sample branch or a
-gated leaf) and are stitched into the nearest chain with room, ahead of a
-flip-flop whose predecessor lies outside any sample segment. A later change
-that uses a spare flip-flop rewires only its D and Q.
+and sizing leave them. The flip-flops are sinks of the ungated clock tree
+and are stitched into the nearest chain with room, ahead of a flip-flop
+whose predecessor lies outside any sample segment. A later change that
+uses a spare flip-flop rewires only its D and Q. In the top they are sinks
+of the late band tree, never of the sample branch or a gated leaf. In the
+partition each pair stands alone at its cluster centre, and with them as
+sinks the tree builder made the tree one level deeper for every register
+(latency 1.39 to 1.68 ns against 1.13 to 1.43 ns). There they are taken off
+the clock while the tree is built, and each pair then gets a leaf buffer
+of its own, a copy of the nearest leaf's buffer on that leaf's parent net.
 
 Every logic cell must reach a cluster centre within 250 um of routed
 distance, counted round the SRAM strips (partition) or the partitions (top)

@@ -499,12 +499,21 @@ proc new_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
 
+foreach row [$block getRows] {
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+}
+
 proc place_cell {inst x y} {
-    global site row_height core
+    global site row_height core row_orient
     set column [expr {round(($x - [$core xMin]) / double($site))}]
     set row    [expr {round(($y - [$core yMin]) / double($row_height))}]
-    $inst setLocation [expr {[$core xMin] + $column * $site}] [expr {[$core yMin] + $row * $row_height}]
-    $inst setPlacementStatus PLACED
+    set y [expr {[$core yMin] + $row * $row_height}]
+    if {![info exists row_orient($y)]} {
+        error "no row at [microns $y] um for [$inst getName]"
+    }
+    $inst setOrient $row_orient($y)
+    $inst setLocation [expr {[$core xMin] + $column * $site}] $y
+    $inst setPlacementStatus FIRM
 }
 
 set cluster 0
@@ -607,7 +616,13 @@ foreach chain [dict keys $chain_size] {
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+# The clusters keep their two rows, and the design is legalized round them
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement
 
 set spare_area 0.0
