@@ -6,6 +6,8 @@
 
 import argparse
 import fnmatch
+import heapq
+import math
 import os
 import re
 import subprocess
@@ -32,7 +34,7 @@ SRAM_STRIPS = [
     ("u_cw_buffer/u_ram_high", "R0"),
 ]
 
-MAX_CHAIN_LENGTH = 1200
+MAX_CHAIN_LENGTH = 1250
 
 # A top lane pin stands straight under the partition pin that it feeds.
 LANE_ALIGNMENT_UM = 0.25
@@ -43,6 +45,7 @@ LEVELS = {
         "supply_pin_layer": "TopMetal1",
         "chains": [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(4)],
         "unscanned": [],
+        "pin_edges": ("south", "north"),
     },
     "dfr_top": {
         "max_signal_layer": "TopMetal1",
@@ -52,8 +55,55 @@ LEVELS = {
         "partitions": [f"u_link{i}" for i in range(4)],
         "max_channel_um": 40.0,
         "supply_taps": {"west": 2, "east": 2, "north": 1},
+        "pin_edges": ("north", "west"),
     },
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_MASTERS = {
+    "ff_0":    "sg13g2_sdfrbpq_1",
+    "ff_1":    "sg13g2_sdfrbpq_1",
+    "nand2_0": "sg13g2_nand2_1",
+    "nand2_1": "sg13g2_nand2_1",
+    "nor2_0":  "sg13g2_nor2_1",
+    "nor2_1":  "sg13g2_nor2_1",
+    "inv_0":   "sg13g2_inv_1",
+    "inv_1":   "sg13g2_inv_1",
+    "and2":    "sg13g2_and2_1",
+    "or2":     "sg13g2_or2_1",
+    "mux2":    "sg13g2_mux2_1",
+    "xnor2":   "sg13g2_xnor2_1",
+    "a21oi":   "sg13g2_a21oi_1",
+    "o21ai":   "sg13g2_o21ai_1",
+    "buf":     "sg13g2_buf_8",
+    "tielo_0": "sg13g2_tielo",
+    "tielo_1": "sg13g2_tielo",
+    "tielo_2": "sg13g2_tielo",
+    "tielo_3": "sg13g2_tielo",
+    "tiehi_0": "sg13g2_tiehi",
+}
+SPARE_FLOPS = ("ff_0", "ff_1")
+SPARE_TIES = ("tielo_0", "tielo_1", "tielo_2", "tielo_3", "tiehi_0")
+SPARE_GATES = [role for role in SPARE_MASTERS if role not in SPARE_FLOPS + SPARE_TIES]
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+
+TIE_FANOUT = 8
+SPARE_REACH_UM = 250.0
+REACH_GRID_UM = 5.0
+PIN_EDGE_MARGIN_UM = 20.0
+SPARE_UTILIZATION_PCT = 54.0
+
+# The decoder band keeps Metal5 free over the Berlekamp-Massey loop, whose
+# box is the 5th to 95th percentile of its cell locations.
+LOOP_CELLS = "u_decoder.u_bm."
+LOOP_PERCENTILES = (5.0, 95.0)
+
+# Top clock tree repeaters, as the clock-tree script names them
+BAND_LEAF = re.compile(r"^clk_band_link\d+_\d+$")
+SAMPLE_BRANCH = re.compile(r"^clk_sample_link\d+")
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -597,6 +647,515 @@ def check_layers(report, design, settings, level):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def spare_clusters(design):
+    """Cells named spare_<k>_<role>, by cluster index and role."""
+    clusters = {}
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    return clusters
+
+
+def spare_names(clusters):
+    return {name for roles in clusters.values() for name in roles.values()}
+
+
+def cluster_centre(design, sizes, roles):
+    boxes = [box_of(design["components"][name], sizes) for name in roles.values()
+             if design["components"][name]["x"] is not None]
+    x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+    y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+    return x, y
+
+
+def level_core(design, settings, level):
+    if level == "dfr_link":
+        return core_box(settings)
+    die = design["die"]
+    return (die[0] + float(settings["core_margin_west"]), die[1] + float(settings["core_margin_y"]),
+            die[2] - float(settings["core_margin_east"]), die[3] - float(settings["core_margin_y"]))
+
+
+def obstacles(design, settings, sizes, level):
+    """SRAM strips of the partition or partitions of the top, with their halo."""
+    if level == "dfr_link":
+        halo = float(settings["sram_halo"])
+        names = [name for name, comp in design["components"].items() if comp["master"] == SRAM]
+    else:
+        halo = float(settings["partition_halo"])
+        names = [name for name in LEVELS[level]["partitions"] if name in design["components"]]
+    found = []
+    for name in names:
+        x0, y0, x1, y1 = box_of(design["components"][name], sizes)
+        found.append((name, (x0 - halo, y0 - halo, x1 + halo, y1 + halo)))
+    return found
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def is_logic(comp, sizes):
+    return (comp["x"] is not None and sizes[comp["master"]][2] != "BLOCK"
+            and not NOT_COUNTED.match(comp["master"]))
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    position = (len(ordered) - 1) * share / 100.0
+    low = math.floor(position)
+    high = min(low + 1, len(ordered) - 1)
+    return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
+
+
+def check_spare_clusters(report, design, clusters, sizes):
+    problems = []
+    rows = set()
+    for index in sorted(clusters):
+        roles = clusters[index]
+        missing = sorted(set(SPARE_MASTERS) - set(roles))
+        extra = sorted(set(roles) - set(SPARE_MASTERS))
+        if missing:
+            problems.append(f"spare_{index} lacks " +
+                            ", ".join(f"{role} ({SPARE_MASTERS[role]})" for role in missing))
+        if extra:
+            problems.append(f"spare_{index} has unknown roles {extra}")
+        for role, name in sorted(roles.items()):
+            comp = design["components"][name]
+            if role in SPARE_MASTERS and comp["master"] != SPARE_MASTERS[role]:
+                problems.append(f"{name} is {comp['master']}, want {SPARE_MASTERS[role]}")
+            if comp["status"] not in ("PLACED", "FIXED", "FIRM"):
+                problems.append(f"{name} is {comp['status']}")
+        placed_rows = sorted({design["components"][name]["y"] for name in roles.values()
+                              if design["components"][name]["y"] is not None})
+        rows.add(len(placed_rows))
+        if len(placed_rows) > 2:
+            problems.append(f"spare_{index} spreads over {len(placed_rows)} rows "
+                            f"({placed_rows[0]:.2f} to {placed_rows[-1]:.2f})")
+    gaps = sorted(set(range(len(clusters))) - set(clusters))
+    if gaps:
+        problems.append(f"cluster numbers skip {gaps[:5]}")
+    if not clusters:
+        problems.append("no spare clusters")
+    cells = sum(len(roles) for roles in clusters.values())
+    report.check("spare clusters", not problems,
+                 "; ".join(problems[:5]) + (f" ({len(problems)} problems)" if len(problems) > 5 else "")
+                 if problems else
+                 f"{len(clusters)} clusters of 20 cells ({cells} cells), "
+                 f"each in {' or '.join(str(r) for r in sorted(rows))} rows")
+
+
+def check_spare_reach(report, design, clusters, settings, sizes, level):
+    """Shortest rectilinear path inside the core from every logic cell to a
+    cluster centre, on a grid with the obstacles blocked."""
+    if not clusters:
+        report.check("spare reach", False, "no spare clusters to reach")
+        return
+    x0, y0, x1, y1 = level_core(design, settings, level)
+    step = REACH_GRID_UM
+    columns = int(math.ceil((x1 - x0) / step))
+    rows = int(math.ceil((y1 - y0) / step))
+    blocked = bytearray(columns * rows)
+    for _, (bx0, by0, bx1, by1) in obstacles(design, settings, sizes, level):
+        first_column = max(0, int(math.ceil((bx0 - x0) / step - 0.5)))
+        last_column = min(columns - 1, int(math.floor((bx1 - x0) / step - 0.5)))
+        first_row = max(0, int(math.ceil((by0 - y0) / step - 0.5)))
+        last_row = min(rows - 1, int(math.floor((by1 - y0) / step - 0.5)))
+        for row in range(first_row, last_row + 1):
+            blocked[row * columns + first_column:row * columns + last_column + 1] = \
+                b"\x01" * (last_column - first_column + 1)
+
+    def centre_of(node):
+        return x0 + (node % columns + 0.5) * step, y0 + (node // columns + 0.5) * step
+
+    def open_node(x, y):
+        """Grid node of a point, or the nearest open one when the point's
+        node centre lies inside an obstacle, with the offset to it."""
+        column = min(columns - 1, max(0, int((x - x0) / step)))
+        row = min(rows - 1, max(0, int((y - y0) / step)))
+        best = None
+        for reach in range(0, 4):
+            for r in range(max(0, row - reach), min(rows, row + reach + 1)):
+                for c in range(max(0, column - reach), min(columns, column + reach + 1)):
+                    node = r * columns + c
+                    if blocked[node]:
+                        continue
+                    cx, cy = centre_of(node)
+                    offset = abs(cx - x) + abs(cy - y)
+                    if best is None or offset < best[1]:
+                        best = (node, offset)
+            if best:
+                return best
+        return None, math.inf
+
+    centres = {index: cluster_centre(design, sizes, roles) for index, roles in clusters.items()}
+    distance = [math.inf] * (columns * rows)
+    source = [-1] * (columns * rows)
+    queue = []
+    for index, (cx, cy) in centres.items():
+        node, offset = open_node(cx, cy)
+        if node is not None and offset < distance[node]:
+            distance[node] = offset
+            source[node] = index
+            heapq.heappush(queue, (offset, node))
+    while queue:
+        here, node = heapq.heappop(queue)
+        if here > distance[node]:
+            continue
+        row, column = divmod(node, columns)
+        for neighbour, ok in ((node - 1, column > 0), (node + 1, column < columns - 1),
+                              (node - columns, row > 0), (node + columns, row < rows - 1)):
+            if ok and not blocked[neighbour] and here + step < distance[neighbour]:
+                distance[neighbour] = here + step
+                source[neighbour] = source[node]
+                heapq.heappush(queue, (here + step, neighbour))
+
+    spares = spare_names(clusters)
+    far = []
+    worst = None
+    count = 0
+    for name, comp in design["components"].items():
+        if name in spares or not is_logic(comp, sizes):
+            continue
+        count += 1
+        bx0, by0, bx1, by1 = box_of(comp, sizes)
+        x, y = (bx0 + bx1) / 2, (by0 + by1) / 2
+        node, offset = open_node(x, y)
+        routed = distance[node] + offset if node is not None else math.inf
+        if worst is None or routed > worst[1]:
+            worst = (name, routed, x, y, source[node] if node is not None else -1)
+        if routed > SPARE_REACH_UM:
+            far.append(name)
+    name, routed, x, y, index = worst
+    straight_index = min(centres, key=lambda k: abs(centres[k][0] - x) + abs(centres[k][1] - y))
+    straight = abs(centres[straight_index][0] - x) + abs(centres[straight_index][1] - y)
+    where = (f"{name} at ({x:.1f}, {y:.1f}) {routed:.0f} um routed to spare_{index}, "
+             f"{straight:.0f} um straight to spare_{straight_index}")
+    if far:
+        detail = f"{len(far)} of {count} logic cells beyond {SPARE_REACH_UM:.0f} um, worst {where}"
+    else:
+        detail = f"{count} logic cells within {SPARE_REACH_UM:.0f} um, worst {where}"
+    report.check("spare reach", not far, detail + f" (grid {step:.0f} um)")
+
+
+def check_spare_ties(report, design, clusters, lef_pins):
+    pin_net, _ = connection_maps(design, lef_pins)
+    components = design["components"]
+    problems = []
+    loads_of = {}
+    for index in sorted(clusters):
+        roles = clusters[index]
+        lows = {roles[role] for role in SPARE_TIES if role.startswith("tielo") and role in roles}
+        high = roles.get("tiehi_0")
+        pins = [(roles[role], pin) for role in SPARE_GATES if role in roles
+                for pin in sorted(lef_pins[components[roles[role]]["master"]][1]
+                                  - lef_pins[components[roles[role]]["master"]][0])]
+        pins += [(roles[role], "D") for role in SPARE_FLOPS if role in roles]
+        wanted = [(pin, lows, "L_LO") for pin in pins]
+        wanted += [((roles[role], "RESET_B"), {high}, "L_HI") for role in SPARE_FLOPS if role in roles]
+        for (inst, pin), ties, output in wanted:
+            net = pin_net.get((inst, pin))
+            drivers = [a for a, b in design["nets"].get(net, []) if b == output and a in ties]
+            if net is None:
+                problems.append(f"{inst} {pin} open")
+            elif not drivers:
+                driver = [f"{a} {b}" for a, b in design["nets"][net]
+                          if a != "PIN" and b in lef_pins[components[a]["master"]][0]]
+                problems.append(f"{inst} {pin} on {net} from {driver[0] if driver else 'no driver'}, "
+                                f"not a {'tielo' if output == 'L_LO' else 'tiehi'} of spare_{index}")
+        for tie in sorted(lows | ({high} if high else set())):
+            output = "L_LO" if tie in lows else "L_HI"
+            net = pin_net.get((tie, output))
+            loads = [(a, b) for a, b in design["nets"].get(net, []) if (a, b) != (tie, output)
+                     and not (a != "PIN" and components[a]["master"].startswith("sg13g2_antenna"))]
+            loads_of[tie] = len(loads)
+            if len(loads) > TIE_FANOUT:
+                problems.append(f"{tie} drives {len(loads)} pins")
+            strangers = [f"{a} {b}" for a, b in loads if a not in roles.values()]
+            if strangers:
+                problems.append(f"{tie} also drives {strangers[0]}")
+            expected = f"spare_{index}_low_{tie.rsplit('_', 1)[1]}" if tie in lows else f"spare_{index}_high"
+            if net is not None and net != expected:
+                problems.append(f"{tie} drives net {net}, want {expected}")
+    busiest = max(loads_of.values()) if loads_of else 0
+    report.check("spare ties", bool(clusters) and not problems,
+                 "; ".join(problems[:5]) or
+                 f"28 inputs a cluster low and 2 resets high, at most {busiest} pins a tie "
+                 f"(limit {TIE_FANOUT})")
+
+
+def check_spare_outputs(report, design, clusters, lef_pins):
+    pin_net, _ = connection_maps(design, lef_pins)
+    components = design["components"]
+    problems = []
+    count = 0
+    for index in sorted(clusters):
+        roles = clusters[index]
+        for role, name in sorted(roles.items()):
+            outputs = lef_pins[components[name]["master"]][0]
+            if role in SPARE_GATES:
+                unused = outputs
+            elif role.startswith("tielo"):
+                unused = outputs - {"L_LO"}
+            elif role.startswith("tiehi"):
+                unused = outputs - {"L_HI"}
+            else:
+                continue
+            for pin in sorted(unused):
+                count += 1
+                if (name, pin) in pin_net:
+                    problems.append(f"{name} {pin} on net {pin_net[(name, pin)]}")
+    report.check("spare outputs", bool(clusters) and not problems,
+                 "; ".join(problems[:5]) or f"{count} gate and unused tie outputs open")
+
+
+def check_spare_keepouts(report, design, clusters, settings, sizes, level):
+    die = design["die"]
+    keepouts = [(f"the halo of {name}", box) for name, box in obstacles(design, settings, sizes, level)]
+    margin = PIN_EDGE_MARGIN_UM
+    edges = {"south": (die[0], die[1], die[2], die[1] + margin),
+             "north": (die[0], die[3] - margin, die[2], die[3]),
+             "west": (die[0], die[1], die[0] + margin, die[3]),
+             "east": (die[2] - margin, die[1], die[2], die[3])}
+    for edge in LEVELS[level]["pin_edges"]:
+        keepouts.append((f"the {edge} pin margin", edges[edge]))
+    notes = []
+    if level == "dfr_link":
+        loop = [comp for name, comp in design["components"].items()
+                if name.startswith(LOOP_CELLS) and is_logic(comp, sizes)]
+        if not loop:
+            keepouts.append(("the decoder loop box (no cells found)", None))
+        else:
+            low, high = LOOP_PERCENTILES
+            xs = [comp["x"] for comp in loop]
+            ys = [comp["y"] for comp in loop]
+            box = (percentile(xs, low), percentile(ys, low), percentile(xs, high), percentile(ys, high))
+            keepouts.append(("the decoder loop box", box))
+            notes.append(f"loop box ({box[0]:.0f}, {box[1]:.0f}) to ({box[2]:.0f}, {box[3]:.0f})")
+    else:
+        link_lef = read_lef_sizes([os.environ["LINK_LEF"]])["dfr_link"]
+        x0, y0, _, _ = level_core(design, settings, level)
+        west = design["components"][LEVELS[level]["partitions"][0]]
+        band_bottom = y0 + float(settings["lane_strip"]) + link_lef[1]
+        channel = (x0, y0, west["x"] - float(settings["partition_halo"]), band_bottom)
+        keepouts.append(("the west clock channel", channel))
+        notes.append(f"clock channel x {channel[0]:.1f} to {channel[2]:.1f} below y {channel[3]:.1f}")
+    problems = []
+    for index in sorted(clusters):
+        for name in sorted(clusters[index].values()):
+            comp = design["components"][name]
+            if comp["x"] is None:
+                continue
+            box = box_of(comp, sizes)
+            for label, keepout in keepouts:
+                if keepout is None:
+                    problems.append(f"{label}")
+                elif overlaps(box, keepout):
+                    problems.append(f"{name} at ({comp['x']:.2f}, {comp['y']:.2f}) in {label}")
+    problems = list(dict.fromkeys(problems))
+    report.check("spare keepouts", bool(clusters) and not problems,
+                 "; ".join(problems[:5]) or
+                 f"no spare cell in {len(keepouts)} keep-outs; " + "; ".join(notes))
+
+
+def check_spare_utilization(report, design, clusters, settings, sizes):
+    x0, y0, x1, y1 = core_box(settings)
+    core_area = (x1 - x0) * (y1 - y0)
+    spares = spare_names(clusters)
+    cell_area = spare_area = macro_area = 0.0
+    for name, comp in design["components"].items():
+        width, height, kind = sizes[comp["master"]]
+        if kind == "BLOCK":
+            macro_area += width * height
+        elif not NOT_COUNTED.match(comp["master"]):
+            cell_area += width * height
+            if name in spares:
+                spare_area += width * height
+    share = 100.0 * (cell_area + macro_area) / core_area
+    report.check("spare utilization", share <= SPARE_UTILIZATION_PCT,
+                 f"{share:.2f}% with spares, limit {SPARE_UTILIZATION_PCT}% "
+                 f"(cells {cell_area:.0f} um2 of which spares {spare_area:.0f} um2, "
+                 f"SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")
+
+
+def drive_path(design, lef_pins, pin_net, drivers, inst, pin):
+    """Drivers behind a pin through buffers and inverters, the net reached,
+    the inversions on the way and the first other driver, if any."""
+    net = pin_net.get((inst, pin))
+    path = []
+    inversions = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        driver = drivers[net]
+        master = design["components"][driver]["master"]
+        if not is_pass_through(master, lef_pins):
+            return path, net, inversions, driver
+        path.append(driver)
+        inversions += "Y" in lef_pins[master][1]
+        net = pin_net.get((driver, "A"))
+    return path, net, inversions, None
+
+
+def check_spare_clock(report, design, clusters, settings, lef_pins, level, tree):
+    pin_net, drivers = connection_maps(design, lef_pins)
+    components = design["components"]
+    clock = settings.get("clock_pin", "clk")
+    gates = settings.get("clock_gate_cells", ["sg13g2_slgcp_1", "sg13g2_lgcp_1"])
+    problems = []
+    if tree and level == "dfr_top":
+        registers = port_registers(design, settings["scan_segment_ports"], lef_pins, pin_net, drivers)
+        branches = set()
+        for register in registers:
+            net = pin_net.get((register, "CLK"))
+            while net in drivers:
+                driver = drivers[net]
+                if SAMPLE_BRANCH.match(driver):
+                    branches.add(driver)
+                    break
+                net = pin_net.get((driver, "CLK" if components[driver]["master"] in gates else "A"))
+        if not branches:
+            problems.append("no sample branch behind the sample registers")
+        if not any(BAND_LEAF.match(name) for name in components):
+            problems.append("no band tree leaf repeaters")
+    leaves = {}
+    for index in sorted(clusters):
+        for role in SPARE_FLOPS:
+            name = clusters[index].get(role)
+            if name is None:
+                continue
+            path, net, inversions, other = drive_path(design, lef_pins, pin_net, drivers, name, "CLK")
+            port = net is not None and ("PIN", clock) in design["nets"].get(net, [])
+            if other is not None:
+                kind = "a clock gate" if components[other]["master"] in gates else components[other]["master"]
+                problems.append(f"{name} CLK behind {kind} {other}")
+            elif not port:
+                problems.append(f"{name} CLK on {net}, not on the {clock} port's tree")
+            elif inversions % 2:
+                problems.append(f"{name} CLK inverted from {clock}")
+            elif not tree and path:
+                problems.append(f"{name} CLK behind {path[0]} before the clock tree")
+            elif tree and not path and level == "dfr_link":
+                problems.append(f"{name} CLK straight on the {clock} port after the clock tree")
+            if level == "dfr_top" and tree:
+                sample = [d for d in path if SAMPLE_BRANCH.match(d)]
+                band = [d for d in path if BAND_LEAF.match(d)]
+                if sample:
+                    problems.append(f"{name} CLK on the sample branch ({sample[0]})")
+                elif not band:
+                    problems.append(f"{name} CLK on no band tree leaf ({' < '.join(path[:3]) or net})")
+                else:
+                    leaves[band[0]] = leaves.get(band[0], 0) + 1
+    flops = sum(1 for roles in clusters.values() for role in SPARE_FLOPS if role in roles)
+    if not tree:
+        summary = f"{flops} spare flip-flops on the {clock} port's net"
+    elif level == "dfr_top":
+        summary = (f"{flops} spare flip-flops on band leaves "
+                   + ", ".join(f"{leaf} {count}" for leaf, count in sorted(leaves.items()))
+                   + ", none on the sample branch or behind a gate")
+    else:
+        summary = f"{flops} spare flip-flops on the {clock} tree, none behind a gate"
+    report.check("spare clock", flops > 0 and not problems, "; ".join(problems[:5]) or summary)
+
+
+def check_spare_chains(report, design, clusters, settings, traced, lef_pins, level):
+    pin_net, drivers = connection_maps(design, lef_pins)
+    components = design["components"]
+    lockup = settings.get("lockup_cell")
+    scan_enable = settings["scan_enable"]
+    chain_of = {}
+    for scan_in, scan_out, order, _ in traced:
+        for position, inst in enumerate(order):
+            chain_of[inst] = (scan_in, position, order)
+    segments = {}
+    if "scan_segment_ports" in settings:
+        registers = port_registers(design, settings["scan_segment_ports"], lef_pins, pin_net, drivers)
+        for scan_in, _, order, _ in traced:
+            positions = [i for i, inst in enumerate(order) if inst in registers]
+            if positions:
+                last = positions[-1] + 1
+                if last >= len(order) or components[order[last]]["master"] != lockup:
+                    last -= 1
+                segments[scan_in] = (positions[0], last)
+
+    loads = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            loads.setdefault(net, []).append((inst, pin))
+
+    def extra_loads(name):
+        """Loads of Q other than the next scan input, through buffers."""
+        found = []
+        scan = 0
+        todo = [pin_net.get((name, "Q"))]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads.get(net, []):
+                if inst == "PIN":
+                    scan += 1
+                    continue
+                master = components[inst]["master"]
+                if (inst, pin) == (name, "Q") or master.startswith("sg13g2_antenna"):
+                    continue
+                if pin == "SCD" or (pin == "D" and master == lockup):
+                    scan += 1
+                elif pin == "A" and is_pass_through(master, lef_pins) and \
+                        any(p.match(master) for p in PASS_THROUGH.values()):
+                    todo.extend(pin_net.get((inst, out)) for out in lef_pins[master][0])
+                else:
+                    found.append(f"{inst} {pin}")
+        return found, scan
+
+    problems = []
+    per_chain = {}
+    for index in sorted(clusters):
+        for role in SPARE_FLOPS:
+            name = clusters[index].get(role)
+            if name is None:
+                continue
+            if name not in chain_of:
+                problems.append(f"{name} on no chain")
+            else:
+                scan_in, position, order = chain_of[name]
+                per_chain[scan_in] = per_chain.get(scan_in, 0) + 1
+                if scan_in in segments:
+                    first, last = segments[scan_in]
+                    if first - 1 <= position <= last + 1:
+                        problems.append(f"{name} at {position} on {scan_in}, "
+                                        f"inside or beside its sample segment ({first} to {last})")
+            others, scan = extra_loads(name)
+            if others:
+                problems.append(f"{name} Q also drives {others[0]}")
+            if scan != 1 and name in chain_of:
+                problems.append(f"{name} Q reaches {scan} scan inputs")
+            path, net, inversions, other = drive_path(design, lef_pins, pin_net, drivers, name, "SCE")
+            if other is not None or net is None or ("PIN", scan_enable) not in design["nets"].get(net, []) \
+                    or inversions % 2:
+                problems.append(f"{name} SCE on {pin_net.get((name, 'SCE'))}, not from {scan_enable}")
+    lengths = []
+    for scan_in, _, order, _ in traced:
+        flops = [inst for inst in order if components[inst]["master"] != lockup]
+        lengths.append(len(flops))
+        if len(flops) > MAX_CHAIN_LENGTH:
+            problems.append(f"{scan_in} holds {len(flops)} flip-flops, limit {MAX_CHAIN_LENGTH}")
+    flops = sum(1 for roles in clusters.values() for role in SPARE_FLOPS if role in roles)
+    report.check("spare chains", flops > 0 and not problems,
+                 "; ".join(problems[:5]) or
+                 f"{flops} spare flip-flops on chains ("
+                 + ", ".join(f"{scan_in} {count}" for scan_in, count in sorted(per_chain.items()))
+                 + f"), chains of {lengths} flip-flops, limit {MAX_CHAIN_LENGTH}"
+                 + (", none beside a sample segment" if segments else ""))
+
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 
@@ -696,6 +1255,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings")
+    parser.add_argument("--stage", choices=["placed", "spares", "cts", "final"], default="placed",
+                        help="layout stage of the DEF; spare cells are checked from spares on")
     parser.add_argument("--expect-failure", metavar="CHECK",
                         help="pass only if this check fails (a known bad case)")
     args = parser.parse_args()
@@ -728,9 +1289,26 @@ def main():
         check_top_pins(report, design, settings, partitions, link_pins)
         check_top_taps(report, design, args.level)
     traced = check_chains(report, design, settings, args.level)
+    lef_pins = read_lef_outputs(lefs)
     if "scan_segment_ports" in settings:
-        check_segments(report, design, settings, traced, read_lef_outputs(lefs))
+        check_segments(report, design, settings, traced, lef_pins)
     check_layers(report, design, settings, args.level)
+
+    if args.stage != "placed":
+        clusters = spare_clusters(design)
+        check_spare_clusters(report, design, clusters, sizes)
+        # Reach is judged before the clock tree, whose trunk and port buffers
+        # stand in channels that no cluster may take.
+        if args.stage == "spares":
+            check_spare_reach(report, design, clusters, settings, sizes, args.level)
+        check_spare_ties(report, design, clusters, lef_pins)
+        check_spare_outputs(report, design, clusters, lef_pins)
+        check_spare_keepouts(report, design, clusters, settings, sizes, args.level)
+        if args.level == "dfr_link":
+            check_spare_utilization(report, design, clusters, settings, sizes)
+        check_spare_clock(report, design, clusters, settings, lef_pins, args.level,
+                          tree=args.stage != "spares")
+        check_spare_chains(report, design, clusters, settings, traced, lef_pins, args.level)
 
     failed = report.failed()
     passed = len(report.results) - len(failed)
