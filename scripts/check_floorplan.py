@@ -262,12 +262,23 @@ class Report:
     def __init__(self):
         self.results = []
 
-    def check(self, name, ok, detail):
-        self.results.append((name, bool(ok), detail))
+    def check(self, name, ok, detail, problems=()):
+        self.results.append((name, bool(ok), detail, list(problems)))
         print(f"{'PASS' if ok else 'FAIL'}  {name:<14} {detail}")
 
     def failed(self):
-        return [name for name, ok, _ in self.results if not ok]
+        return [name for name, ok, _, _ in self.results if not ok]
+
+    def mentions(self, name, text):
+        return any(text in detail or any(text in p for p in problems)
+                   for item, _, detail, problems in self.results if item == name)
+
+
+def summary(problems, shown=5):
+    text = "; ".join(problems[:shown])
+    if len(problems) > shown:
+        text += f" (and {len(problems) - shown} more)"
+    return text
 
 
 def path_pattern(path):
@@ -743,10 +754,9 @@ def check_spare_clusters(report, design, clusters, sizes):
         problems.append("no spare clusters")
     cells = sum(len(roles) for roles in clusters.values())
     report.check("spare clusters", not problems,
-                 "; ".join(problems[:5]) + (f" ({len(problems)} problems)" if len(problems) > 5 else "")
-                 if problems else
+                 summary(problems) or
                  f"{len(clusters)} clusters of 20 cells ({cells} cells), "
-                 f"each in {' or '.join(str(r) for r in sorted(rows))} rows")
+                 f"each in {' or '.join(str(r) for r in sorted(rows))} rows", problems)
 
 
 def check_spare_reach(report, design, clusters, settings, sizes, level):
@@ -829,7 +839,7 @@ def check_spare_reach(report, design, clusters, settings, sizes, level):
         if worst is None or routed > worst[1]:
             worst = (name, routed, x, y, source[node] if node is not None else -1)
         if routed > SPARE_REACH_UM:
-            far.append(name)
+            far.append((name, x, y, routed))
     name, routed, x, y, index = worst
     straight_index = min(centres, key=lambda k: abs(centres[k][0] - x) + abs(centres[k][1] - y))
     straight = abs(centres[straight_index][0] - x) + abs(centres[straight_index][1] - y)
@@ -837,6 +847,14 @@ def check_spare_reach(report, design, clusters, settings, sizes, level):
              f"{straight:.0f} um straight to spare_{straight_index}")
     if far:
         detail = f"{len(far)} of {count} logic cells beyond {SPARE_REACH_UM:.0f} um, worst {where}"
+        # The far cell closest to a cluster in a straight line shows what the
+        # obstacles add to the route.
+        def straight_of(cell):
+            return min((abs(cx - cell[1]) + abs(cy - cell[2]), index) for index, (cx, cy) in centres.items())
+        near = min(far, key=straight_of)
+        straight, index = straight_of(near)
+        detail += (f"; {near[0]} at ({near[1]:.1f}, {near[2]:.1f}) is {straight:.0f} um from spare_{index} "
+                   f"in a straight line but {near[3]:.0f} um routed")
     else:
         detail = f"{count} logic cells within {SPARE_REACH_UM:.0f} um, worst {where}"
     report.check("spare reach", not far, detail + f" (grid {step:.0f} um)")
@@ -883,9 +901,9 @@ def check_spare_ties(report, design, clusters, lef_pins):
                 problems.append(f"{tie} drives net {net}, want {expected}")
     busiest = max(loads_of.values()) if loads_of else 0
     report.check("spare ties", bool(clusters) and not problems,
-                 "; ".join(problems[:5]) or
+                 summary(problems) or
                  f"28 inputs a cluster low and 2 resets high, at most {busiest} pins a tie "
-                 f"(limit {TIE_FANOUT})")
+                 f"(limit {TIE_FANOUT})", problems)
 
 
 def check_spare_outputs(report, design, clusters, lef_pins):
@@ -910,7 +928,7 @@ def check_spare_outputs(report, design, clusters, lef_pins):
                 if (name, pin) in pin_net:
                     problems.append(f"{name} {pin} on net {pin_net[(name, pin)]}")
     report.check("spare outputs", bool(clusters) and not problems,
-                 "; ".join(problems[:5]) or f"{count} gate and unused tie outputs open")
+                 summary(problems) or f"{count} gate and unused tie outputs open", problems)
 
 
 def check_spare_keepouts(report, design, clusters, settings, sizes, level):
@@ -958,8 +976,8 @@ def check_spare_keepouts(report, design, clusters, settings, sizes, level):
                     problems.append(f"{name} at ({comp['x']:.2f}, {comp['y']:.2f}) in {label}")
     problems = list(dict.fromkeys(problems))
     report.check("spare keepouts", bool(clusters) and not problems,
-                 "; ".join(problems[:5]) or
-                 f"no spare cell in {len(keepouts)} keep-outs; " + "; ".join(notes))
+                 summary(problems) + (f"; {'; '.join(notes)}" if problems else "") or
+                 f"no spare cell in {len(keepouts)} keep-outs; " + "; ".join(notes), problems)
 
 
 def check_spare_utilization(report, design, clusters, settings, sizes):
@@ -1052,14 +1070,14 @@ def check_spare_clock(report, design, clusters, settings, lef_pins, level, tree)
                     leaves[band[0]] = leaves.get(band[0], 0) + 1
     flops = sum(1 for roles in clusters.values() for role in SPARE_FLOPS if role in roles)
     if not tree:
-        summary = f"{flops} spare flip-flops on the {clock} port's net"
+        found = f"{flops} spare flip-flops on the {clock} port's net"
     elif level == "dfr_top":
-        summary = (f"{flops} spare flip-flops on band leaves "
+        found = (f"{flops} spare flip-flops on band leaves "
                    + ", ".join(f"{leaf} {count}" for leaf, count in sorted(leaves.items()))
                    + ", none on the sample branch or behind a gate")
     else:
-        summary = f"{flops} spare flip-flops on the {clock} tree, none behind a gate"
-    report.check("spare clock", flops > 0 and not problems, "; ".join(problems[:5]) or summary)
+        found = f"{flops} spare flip-flops on the {clock} tree, none behind a gate"
+    report.check("spare clock", flops > 0 and not problems, summary(problems) or found, problems)
 
 
 def check_spare_chains(report, design, clusters, settings, traced, lef_pins, level):
@@ -1103,7 +1121,7 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
                     scan += 1
                     continue
                 master = components[inst]["master"]
-                if (inst, pin) == (name, "Q") or master.startswith("sg13g2_antenna"):
+                if pin in lef_pins[master][0] or master.startswith("sg13g2_antenna"):
                     continue
                 if pin == "SCD" or (pin == "D" and master == lockup):
                     scan += 1
@@ -1148,11 +1166,11 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
             problems.append(f"{scan_in} holds {len(flops)} flip-flops, limit {MAX_CHAIN_LENGTH}")
     flops = sum(1 for roles in clusters.values() for role in SPARE_FLOPS if role in roles)
     report.check("spare chains", flops > 0 and not problems,
-                 "; ".join(problems[:5]) or
+                 summary(problems) or
                  f"{flops} spare flip-flops on chains ("
                  + ", ".join(f"{scan_in} {count}" for scan_in, count in sorted(per_chain.items()))
                  + f"), chains of {lengths} flip-flops, limit {MAX_CHAIN_LENGTH}"
-                 + (", none beside a sample segment" if segments else ""))
+                 + (", none beside a sample segment" if segments else ""), problems)
 
 
 # ------------------------------------------------------------------------------
@@ -1259,6 +1277,8 @@ def main():
                         help="layout stage of the DEF; spare cells are checked from spares on")
     parser.add_argument("--expect-failure", metavar="CHECK",
                         help="pass only if this check fails (a known bad case)")
+    parser.add_argument("--expect-detail", metavar="TEXT",
+                        help="and only if the failure names this text")
     args = parser.parse_args()
 
     lefs = [os.environ.get(name) for name in ("CELL_LEF", "SRAM_LEF")]
@@ -1279,7 +1299,10 @@ def main():
 
     report = Report()
     if args.level == "dfr_link":
-        check_utilization(report, design, settings, sizes)
+        # The growth allowance projects placement to the final layout, so
+        # from the clock tree on only the figure with spares is judged.
+        if args.stage in ("placed", "spares"):
+            check_utilization(report, design, settings, sizes)
         check_srams(report, design, settings, sizes)
         check_halos(report, design, settings, sizes)
         check_link_pins(report, design, settings, sizes)
@@ -1314,7 +1337,10 @@ def main():
     passed = len(report.results) - len(failed)
     if args.expect_failure:
         seen = args.expect_failure in failed
-        print(f"bad case {args.def_file}: {args.expect_failure} "
+        if seen and args.expect_detail:
+            seen = report.mentions(args.expect_failure, args.expect_detail)
+        wanted = args.expect_failure + (f" on '{args.expect_detail}'" if args.expect_detail else "")
+        print(f"bad case {args.def_file}: {wanted} "
               f"{'failed as it must' if seen else 'did not fail'}")
         return 0 if seen else 1
     print(f"floorplan check: {passed} passed, {len(failed)} failed")
