@@ -158,14 +158,42 @@ endif
 # Floorplan check
 # ------------------------------------------------------------------------------
 
-# The check runs on the placed design, then on a case that must fail.
-check-floorplan: $(BUILD)/placed.odb
+.PHONY: check-floorplan-bad
+
+# The check runs on the layout after the spare-cell stage, with the spare
+# clusters on it.
+check-floorplan: $(BUILD)/spares.odb
 	@echo "[$(LEVEL)] floorplan check"
-	@python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/placed.def
-	@echo "floorplan check on tests/cases/floorplan, which must fail"
+	@python3 scripts/check_floorplan.py --level $(LEVEL) --stage spares --def $(BUILD)/spares.def
+
+# Each bad case is a copy of the spares layout with one fault, on which the
+# check must fail the given item with a problem that matches the pattern.
+# $(call floorplan_case,NAME,GENERATOR AND OPTIONS,ITEM,PATTERN)
+FLOORPLAN_CASES := build/checks/floorplan/$(LEVEL)
+
+floorplan_case = \
+    python3 tests/cases/floorplan/$(2) $(BUILD)/spares.def $(FLOORPLAN_CASES)/$(1).def && { \
+    python3 scripts/check_floorplan.py --level $(LEVEL) --stage spares --def $(FLOORPLAN_CASES)/$(1).def \
+        --expect-failure "$(3)" --expect-detail "$(4)" > $(FLOORPLAN_CASES)/$(1).log; \
+    status=$$?; tail -n 1 $(FLOORPLAN_CASES)/$(1).log; exit $$status; }
+
+check-floorplan-bad: $(BUILD)/spares.odb
+	@echo "[$(LEVEL)] floorplan check on cases that must fail"
+	@mkdir -p $(FLOORPLAN_CASES)
 	@python3 scripts/check_floorplan.py --expect-failure orientation \
 	    --level dfr_link --def tests/cases/floorplan/flipped_sram.def \
 	    --settings tests/cases/floorplan/flipped_sram.tcl
+	@$(call floorplan_case,missing_mux,drop_spare_cell.py --cell spare_0_mux2,spare clusters,spare_0 lacks mux2)
+	@$(call floorplan_case,tie_nine,overload_tie.py --cluster 0,spare ties,spare_0_tielo_. drives 9 pins)
+	@$(call floorplan_case,output_net,connect_spare_output.py --cell spare_0_nand2_0,spare outputs,spare_0_nand2_0 Y on net)
+	@$(call floorplan_case,off_chain,unchain_spare.py --cell spare_0_ff_0,spare chains,spare_0_ff_0 on no chain)
+ifeq ($(LEVEL),dfr_link)
+	@$(call floorplan_case,across_strip,cluster_across_strip.py,spare reach,in a straight line but)
+	@$(call floorplan_case,in_loop,move_cluster.py --cluster 0 --into loop,spare keepouts,spare_0_ff_0 .* in the decoder loop box)
+	@$(call floorplan_case,grown,grow_cells.py --share 55.0,spare utilization,with spares)
+else
+	@$(call floorplan_case,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_ff_0 .* in the west clock channel)
+endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views

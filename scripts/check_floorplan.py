@@ -269,9 +269,9 @@ class Report:
     def failed(self):
         return [name for name, ok, _, _ in self.results if not ok]
 
-    def mentions(self, name, text):
-        return any(text in detail or any(text in p for p in problems)
-                   for item, _, detail, problems in self.results if item == name)
+    def mentions(self, name, pattern):
+        return any(re.search(pattern, text) for item, _, detail, problems in self.results
+                   if item == name for text in [detail] + problems)
 
 
 def summary(problems, shown=5):
@@ -1277,8 +1277,8 @@ def main():
                         help="layout stage of the DEF; spare cells are checked from spares on")
     parser.add_argument("--expect-failure", metavar="CHECK",
                         help="pass only if this check fails (a known bad case)")
-    parser.add_argument("--expect-detail", metavar="TEXT",
-                        help="and only if the failure names this text")
+    parser.add_argument("--expect-detail", metavar="PATTERN",
+                        help="and only if one of its problems matches this pattern")
     args = parser.parse_args()
 
     lefs = [os.environ.get(name) for name in ("CELL_LEF", "SRAM_LEF")]
