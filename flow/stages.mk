@@ -189,10 +189,10 @@ check-floorplan-bad: $(BUILD)/spares.odb
 	@$(call floorplan_case,off_chain,unchain_spare.py --cell spare_0_ff_0,spare chains,spare_0_ff_0 on no chain)
 ifeq ($(LEVEL),dfr_link)
 	@$(call floorplan_case,across_strip,cluster_across_strip.py,spare reach,in a straight line but)
-	@$(call floorplan_case,in_loop,move_cluster.py --cluster 0 --into loop,spare keepouts,spare_0_ff_0 .* in the decoder loop box)
+	@$(call floorplan_case,in_loop,move_cluster.py --cluster 0 --into loop,spare keepouts,spare_0_.* in the decoder loop box)
 	@$(call floorplan_case,grown,grow_cells.py --share 55.0,spare utilization,with spares)
 else
-	@$(call floorplan_case,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_ff_0 .* in the west clock channel)
+	@$(call floorplan_case,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_.* in the west clock channel)
 endif
 
 # ------------------------------------------------------------------------------

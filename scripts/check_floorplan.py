@@ -857,7 +857,7 @@ def check_spare_reach(report, design, clusters, settings, sizes, level):
                    f"in a straight line but {near[3]:.0f} um routed")
     else:
         detail = f"{count} logic cells within {SPARE_REACH_UM:.0f} um, worst {where}"
-    report.check("spare reach", not far, detail + f" (grid {step:.0f} um)")
+    report.check("spare reach", not far, detail + f" (routes on a {step:.0f} um grid, an upper bound)")
 
 
 def check_spare_ties(report, design, clusters, lef_pins):
@@ -1093,12 +1093,18 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
     if "scan_segment_ports" in settings:
         registers = port_registers(design, settings["scan_segment_ports"], lef_pins, pin_net, drivers)
         for scan_in, _, order, _ in traced:
-            positions = [i for i, inst in enumerate(order) if inst in registers]
-            if positions:
-                last = positions[-1] + 1
-                if last >= len(order) or components[order[last]]["master"] != lockup:
-                    last -= 1
-                segments[scan_in] = (positions[0], last)
+            for position, inst in enumerate(order):
+                if inst not in registers:
+                    continue
+                pieces = segments.setdefault(scan_in, [])
+                if pieces and pieces[-1][1] == position - 1:
+                    pieces[-1][1] = position
+                else:
+                    pieces.append([position, position])
+            for piece in segments.get(scan_in, []):
+                after = piece[1] + 1
+                if after < len(order) and components[order[after]]["master"] == lockup:
+                    piece[1] = after
 
     loads = {}
     for net, connections in design["nets"].items():
@@ -1144,11 +1150,10 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
             else:
                 scan_in, position, order = chain_of[name]
                 per_chain[scan_in] = per_chain.get(scan_in, 0) + 1
-                if scan_in in segments:
-                    first, last = segments[scan_in]
+                for first, last in segments.get(scan_in, []):
                     if first - 1 <= position <= last + 1:
                         problems.append(f"{name} at {position} on {scan_in}, "
-                                        f"inside or beside its sample segment ({first} to {last})")
+                                        f"inside or beside a sample segment ({first} to {last})")
             others, scan = extra_loads(name)
             if others:
                 problems.append(f"{name} Q also drives {others[0]}")

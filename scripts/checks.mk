@@ -194,9 +194,37 @@ check-decoder-interval:
 	@tests/unit/decoder/run.sh
 
 # Utilization, channels, pins and chains of both placed levels. The placed
-# views are read as they are, so that the check never starts the flow.
+# views are read as they are, so that the check never starts the flow. After
+# the clock tree and at the end the spare cells are checked too, with their
+# clock leaves and chains, and the bad cases are copies of the final layouts.
+# Every run goes ahead when one fails, and the target fails at the end.
+FLOORPLAN_FINAL := $(CHECKS)/floorplan/final
+
+# $(call final_case,LEVEL,NAME,GENERATOR AND OPTIONS,ITEM,PATTERN)
+final_case = \
+    ( rm -f $(FLOORPLAN_FINAL)/$(2).log; \
+      python3 tests/cases/floorplan/$(3) build/$(1)/final.def $(FLOORPLAN_FINAL)/$(2).def || exit 1; \
+      python3 scripts/check_floorplan.py --level $(1) --stage final --def $(FLOORPLAN_FINAL)/$(2).def \
+          --expect-failure "$(4)" --expect-detail "$(5)" > $(FLOORPLAN_FINAL)/$(2).log; \
+      code=$$?; tail -n 1 $(FLOORPLAN_FINAL)/$(2).log; exit $$code ) || status=1
+
 check-floorplans:
-	@python3 scripts/check_floorplan.py --level dfr_link --def build/dfr_link/placed.def
-	@python3 scripts/check_floorplan.py --level dfr_top --def build/dfr_top/placed.def
-	@python3 scripts/check_floorplan.py --expect-failure orientation --level dfr_link \
-	    --def tests/cases/floorplan/flipped_sram.def --settings tests/cases/floorplan/flipped_sram.tcl
+	@mkdir -p $(FLOORPLAN_FINAL)
+	@status=0; \
+	python3 scripts/check_floorplan.py --level dfr_link --def build/dfr_link/placed.def || status=1; \
+	python3 scripts/check_floorplan.py --level dfr_top --def build/dfr_top/placed.def || status=1; \
+	python3 scripts/check_floorplan.py --expect-failure orientation --level dfr_link \
+	    --def tests/cases/floorplan/flipped_sram.def --settings tests/cases/floorplan/flipped_sram.tcl || status=1; \
+	for level in dfr_link dfr_top; do \
+	    for stage in cts final; do \
+	        echo "[$$level] floorplan and spare cells on $$stage.def"; \
+	        python3 scripts/check_floorplan.py --level $$level --stage $$stage --def build/$$level/$$stage.def \
+	            || status=1; \
+	    done; \
+	done; \
+	echo "floorplan check on final layouts that must fail"; \
+	$(call final_case,dfr_link,gated_clock,move_spare_clock.py --onto gate --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK behind a clock gate); \
+	$(call final_case,dfr_link,long_chain,lengthen_chain.py --chain 0 --donor 1 --length 1251,spare chains,scan_in.0. holds 1251 flip-flops); \
+	$(call final_case,dfr_top,sample_clock,move_spare_clock.py --onto sample --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK on the sample branch); \
+	$(call final_case,dfr_top,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_.* in the west clock channel); \
+	exit $$status
