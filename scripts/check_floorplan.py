@@ -60,7 +60,7 @@ LEVELS = {
 }
 
 # ------------------------------------------------------------------------------
-# Spare cells
+# Spare-cell targets
 # ------------------------------------------------------------------------------
 
 SPARE_MASTERS = {
@@ -865,6 +865,7 @@ def check_spare_ties(report, design, clusters, lef_pins):
     components = design["components"]
     problems = []
     loads_of = {}
+    tied = set()
     for index in sorted(clusters):
         roles = clusters[index]
         lows = {roles[role] for role in SPARE_TIES if role.startswith("tielo") and role in roles}
@@ -875,6 +876,7 @@ def check_spare_ties(report, design, clusters, lef_pins):
         pins += [(roles[role], "D") for role in SPARE_FLOPS if role in roles]
         wanted = [(pin, lows, "L_LO") for pin in pins]
         wanted += [((roles[role], "RESET_B"), {high}, "L_HI") for role in SPARE_FLOPS if role in roles]
+        tied.add((len(pins), len(wanted) - len(pins)))
         for (inst, pin), ties, output in wanted:
             net = pin_net.get((inst, pin))
             drivers = [a for a, b in design["nets"].get(net, []) if b == output and a in ties]
@@ -902,7 +904,8 @@ def check_spare_ties(report, design, clusters, lef_pins):
     busiest = max(loads_of.values()) if loads_of else 0
     report.check("spare ties", bool(clusters) and not problems,
                  summary(problems) or
-                 f"28 inputs a cluster low and 2 resets high, at most {busiest} pins a tie "
+                 ", ".join(f"{low} inputs low and {high} resets high" for low, high in sorted(tied))
+                 + f" a cluster, at most {busiest} pins a tie "
                  f"(limit {TIE_FANOUT})", problems)
 
 
@@ -1329,6 +1332,8 @@ def main():
         # stand in channels that no cluster may take.
         if args.stage == "spares":
             check_spare_reach(report, design, clusters, settings, sizes, args.level)
+        else:
+            print(f"SKIP  {'spare reach':<14} judged on the spares layout, before the clock tree")
         check_spare_ties(report, design, clusters, lef_pins)
         check_spare_outputs(report, design, clusters, lef_pins)
         check_spare_keepouts(report, design, clusters, settings, sizes, args.level)
