@@ -754,7 +754,7 @@ def check_spare_clusters(report, design, clusters, sizes):
         problems.append("no spare clusters")
     cells = sum(len(roles) for roles in clusters.values())
     report.check("spare clusters", not problems,
-                 summary(problems) or
+                 f"{len(clusters)} clusters, {cells} cells: " + summary(problems) if problems else
                  f"{len(clusters)} clusters of 20 cells ({cells} cells), "
                  f"each in {' or '.join(str(r) for r in sorted(rows))} rows", problems)
 
