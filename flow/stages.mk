@@ -178,8 +178,11 @@ check-floorplan: $(BUILD)/spares.odb
 
 # Each bad case is a copy of the spares layout with one fault, on which the
 # check must fail the given item with a problem that matches the pattern.
+# The clusters across a strip must leave a cell at the east end of the
+# deskew band (x over 1000 um, y 200 to 300 um) out of reach.
 # $(call floorplan_case,NAME,GENERATOR AND OPTIONS,ITEM,PATTERN)
 FLOORPLAN_CASES := build/checks/floorplan/$(LEVEL)
+comma := ,
 
 floorplan_case = \
     python3 tests/cases/floorplan/$(2) $(BUILD)/spares.def $(FLOORPLAN_CASES)/$(1).def && { \
@@ -198,7 +201,7 @@ check-floorplan-bad: $(BUILD)/spares.odb
 	@$(call floorplan_case,output_net,connect_spare_output.py --cell spare_0_nand2_0,spare outputs,spare_0_nand2_0 Y on net)
 	@$(call floorplan_case,off_chain,unchain_spare.py --cell spare_0_ff_0,spare chains,spare_0_ff_0 on no chain)
 ifeq ($(LEVEL),dfr_link)
-	@$(call floorplan_case,across_strip,cluster_across_strip.py,spare reach,in a straight line but)
+	@$(call floorplan_case,across_strip,cluster_across_strip.py,spare reach,at \(1[0-9][0-9][0-9]\.[0-9]$(comma) 2[0-9][0-9]\.[0-9]\))
 	@$(call floorplan_case,in_loop,move_cluster.py --cluster 0 --into loop,spare keepouts,spare_0_.* in the decoder loop box)
 	@$(call floorplan_case,grown,grow_cells.py --share 55.0,spare utilization,with spares)
 else

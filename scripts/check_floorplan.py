@@ -857,7 +857,9 @@ def check_spare_reach(report, design, clusters, settings, sizes, level):
                    f"in a straight line but {near[3]:.0f} um routed")
     else:
         detail = f"{count} logic cells within {SPARE_REACH_UM:.0f} um, worst {where}"
-    report.check("spare reach", not far, detail + f" (routes on a {step:.0f} um grid, an upper bound)")
+    problems = [f"{cell} at ({x:.1f}, {y:.1f}) {routed:.0f} um routed" for cell, x, y, routed in far]
+    report.check("spare reach", not far, detail + f" (routes on a {step:.0f} um grid, an upper bound)",
+                 problems)
 
 
 def check_spare_ties(report, design, clusters, lef_pins):
