@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_floorplan.py
-# Placed layout against the floorplan and scan targets
+# Layout against the floorplan, scan and spare-cell targets
 # ==============================================================================
 
 import argparse
