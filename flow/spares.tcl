@@ -110,6 +110,13 @@ foreach edge $spare_pin_edges {
         east  { lappend zones [list [expr {$die_x1 - $spare_edge_margin}] 0 $die_x1 $die_y1] }
     }
 }
+# Placement blockages, full or partial, such as the strip sides that are
+# kept sparse for the wires turning round the strips
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend zones [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
 # The channel west of the macros carries the clock trunk
 if {$spare_west_channel} {
     set west_x  $core_x1
@@ -500,19 +507,31 @@ proc new_net {name} {
 }
 
 foreach row [$block getRows] {
-    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+    set box [$row getBBox]
+    set row_orient([$box yMin]) [$row getOrient]
+    lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
 proc place_cell {inst x y} {
-    global site row_height core row_orient
+    global site row_height core row_orient row_spans
     set column [expr {round(($x - [$core xMin]) / double($site))}]
     set row    [expr {round(($y - [$core yMin]) / double($row_height))}]
     set y [expr {[$core yMin] + $row * $row_height}]
     if {![info exists row_orient($y)]} {
         error "no row at [microns $y] um for [$inst getName]"
     }
+    set x [expr {[$core xMin] + $column * $site}]
+    set inside 0
+    foreach span $row_spans($y) {
+        if {$x >= [lindex $span 0] && $x + [[$inst getMaster] getWidth] <= [lindex $span 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        error "[$inst getName] at [microns $x] [microns $y] um lies outside every row"
+    }
     $inst setOrient $row_orient($y)
-    $inst setLocation [expr {[$core xMin] + $column * $site}] $y
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
 

@@ -97,9 +97,9 @@ PIN_EDGE_MARGIN_UM = 20.0
 SPARE_UTILIZATION_PCT = 54.0
 
 # The decoder band keeps Metal5 free over the Berlekamp-Massey loop, whose
-# box is the 5th to 95th percentile of its cell locations.
+# box is the 25th to 75th percentile of its cell centres in each direction.
 LOOP_CELLS = "u_decoder.u_bm."
-LOOP_PERCENTILES = (5.0, 95.0)
+LOOP_PERCENTILES = (25.0, 75.0)
 
 # Top clock tree repeaters, as the clock-tree script names them
 BAND_LEAF = re.compile(r"^clk_band_link\d+_\d+$")
@@ -954,8 +954,8 @@ def check_spare_keepouts(report, design, clusters, settings, sizes, level):
             keepouts.append(("the decoder loop box (no cells found)", None))
         else:
             low, high = LOOP_PERCENTILES
-            xs = [comp["x"] for comp in loop]
-            ys = [comp["y"] for comp in loop]
+            xs = [comp["x"] + sizes[comp["master"]][0] / 2 for comp in loop]
+            ys = [comp["y"] + sizes[comp["master"]][1] / 2 for comp in loop]
             box = (percentile(xs, low), percentile(ys, low), percentile(xs, high), percentile(ys, high))
             keepouts.append(("the decoder loop box", box))
             notes.append(f"loop box ({box[0]:.0f}, {box[1]:.0f}) to ({box[2]:.0f}, {box[3]:.0f})")
