@@ -322,30 +322,48 @@ foreach region $regions {
     lassign $best rows columns
     set tile_width  [expr {$width / $columns}]
     set tile_height [expr {$height / $rows}]
+    set tiles {}
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
-            set tile [list [expr {$x0 + $column * $tile_width}] [expr {$y0 + $row * $tile_height}] \
-                           [expr {$x0 + ($column + 1) * $tile_width}] [expr {$y0 + ($row + 1) * $tile_height}]]
-            set count 0
-            foreach cell $logic {
-                if {[inside [lindex $cell 0] [lindex $cell 1] $tile]} {
-                    incr count
-                }
+            lappend tiles [list [expr {$x0 + $column * $tile_width}] [expr {$y0 + $row * $tile_height}] \
+                                [expr {$x0 + ($column + 1) * $tile_width}] [expr {$y0 + ($row + 1) * $tile_height}]]
+        }
+    }
+
+    # A tile with no clear point in reach of its corners is halved along
+    # its longer side, and each half gets its own cluster
+    while {[llength $tiles] > 0} {
+        set tile  [lindex $tiles 0]
+        set tiles [lrange $tiles 1 end]
+        lassign $tile tx0 ty0 tx1 ty1
+        set count 0
+        foreach cell $logic {
+            if {[inside [lindex $cell 0] [lindex $cell 1] $tile]} {
+                incr count
             }
-            if {$count == 0} {
-                continue
+        }
+        if {$count == 0} {
+            continue
+        }
+        set centre [sparse_point $tile $region]
+        if {$centre eq "" && max($tx1 - $tx0, $ty1 - $ty0) > 2 * $spare_min_region} {
+            if {$tx1 - $tx0 >= $ty1 - $ty0} {
+                set middle [expr {($tx0 + $tx1) / 2.0}]
+                lappend tiles [list $tx0 $ty0 $middle $ty1] [list $middle $ty0 $tx1 $ty1]
+            } else {
+                set middle [expr {($ty0 + $ty1) / 2.0}]
+                lappend tiles [list $tx0 $ty0 $tx1 $middle] [list $tx0 $middle $tx1 $ty1]
             }
-            set centre [sparse_point $tile $region]
-            if {$centre eq ""} {
-                set centre [clear_point [expr {([lindex $tile 0] + [lindex $tile 2]) / 2.0}] \
-                                        [expr {([lindex $tile 1] + [lindex $tile 3]) / 2.0}] $region]
-            }
-            if {$centre eq ""} {
-                error "no clear point for the tile at [format {%.1f %.1f} {*}$tile]"
-            }
-            if {![near_centre $centre]} {
-                lappend centres [list {*}$centre "tile of $count cells"]
-            }
+            continue
+        }
+        if {$centre eq ""} {
+            set centre [clear_point [expr {($tx0 + $tx1) / 2.0}] [expr {($ty0 + $ty1) / 2.0}] $region]
+        }
+        if {$centre eq ""} {
+            error "no clear point for the tile at [format {%.1f %.1f} {*}$tile]"
+        }
+        if {![near_centre $centre]} {
+            lappend centres [list {*}$centre "tile of $count cells"]
         }
     }
 }
