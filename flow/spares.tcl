@@ -286,12 +286,13 @@ foreach y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
 # reach of its centre (half width plus half height), with the fewest tiles.
 # A tile that holds logic gets a cluster. The tile reach leaves the rest of
 # the 250 um for a centre moved out of a zone and for legalization.
-# Tiles whose centres moved out of a zone can meet at one point
+# Tiles whose centres moved out of a zone, or a centroid and a tile, can
+# meet at one point, and two clusters must not overlap
 proc near_centre {point} {
-    global centres spare_half_width
+    global centres spare_half_width spare_half_height
     foreach centre $centres {
-        if {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])
-                < 2 * $spare_half_width} {
+        if {abs([lindex $centre 0] - [lindex $point 0]) < 2 * $spare_half_width
+                && abs([lindex $centre 1] - [lindex $point 1]) < 2 * $spare_half_height} {
             return 1
         }
     }
@@ -411,7 +412,11 @@ foreach {name patterns} $spare_centroids {
     if {$centre eq ""} {
         error "no clear point for the centroid of $name"
     }
-    lappend centres [list {*}$centre "centroid of $name, [llength $xs] cells"]
+    if {[near_centre $centre]} {
+        puts "spares: the centroid of $name is served by a cluster beside it"
+    } else {
+        lappend centres [list {*}$centre "centroid of $name, [llength $xs] cells"]
+    }
 }
 
 # ----------------------------------------------------------------------------
