@@ -646,7 +646,42 @@ written by another run differs in its hash alone.
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
 
-10. Open items
+10. Spare cells
+===============
+
+Both levels carry spare cells for metal-only changes. Each cluster holds
+two scan flip-flops with asynchronous reset (``sg13g2_sdfrbpq_1``), two
+each of NAND2, NOR2 and inverter, one each of AND2, OR2, MUX2, XNOR2,
+A21OI and O21AI (all drive 1), a strong buffer (``sg13g2_buf_8``), four tie
+low cells and one tie high cell, 20 cells named ``spare_<cluster>_<role>``.
+The partition's clusters are in every instance of the partition. Every
+logic cell of a level lies within 250 um of routed distance of a cluster
+centre, counted round the SRAM strips or the partitions (design
+specification, section 16.2).
+
+A metal-only change must keep the following, so that the changed layout
+still passes the checks of the base layout.
+
+- Only spare cells and wiring change. No cell is added, moved or removed,
+  and the base layers (front end, contacts and Metal1 shapes of the cells)
+  stay.
+- A used gate's inputs are taken off their tie cells and its output is
+  connected. Inputs left unused stay tied. The ties drive at most 8 pins.
+- A used flip-flop keeps its clock, reset tie (RESET_B high), SCE and scan
+  chain position, and only its D and Q are rewired: D from the new logic,
+  Q to its new loads and still to the next scan input. Its clock leaf is
+  in the table below. In the top, every spare flip-flop is on a leaf of the
+  late band tree, so it may drive and take data from the top's band
+  registers with the usual hold repair. In the partition, each pair has a
+  leaf buffer of its own (``clkbuf_spare_<cluster>``) at the depth of the
+  other leaves.
+- A change in the partition is made once and lands in all four instances,
+  and the partition's views are written again. The top's frozen check then
+  keeps base layers, ports, pins and the placement of every cell.
+
+.. include:: spares.rst
+
+11. Open items
 ==============
 
 In the release run of release 1.2, both whole sign-off runs gave SIGNOFF

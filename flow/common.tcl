@@ -131,8 +131,25 @@ proc read_mode_constraints {} {
     global timing_modes
     foreach mode $timing_modes {
         read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+        if {[info exists ::sram_hold_uncertainty]} {
+            set_mode $mode
+            set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+        }
     }
     set_mode [lindex $timing_modes 0]
+}
+
+proc sram_clock_pins {} {
+    global sram_master
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} {
+            foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+                lappend pins [get_pins [$inst getName]/$pin]
+            }
+        }
+    }
+    return $pins
 }
 
 # ----------------------------------------------------------------------------

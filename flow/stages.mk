@@ -271,3 +271,15 @@ doc-picture:
 	@PICTURE_STAGE=final PICTURE_FILE=doc/layout_link.png PICTURE_WIDTH=600 LEVEL=dfr_link BUILD=build/dfr_link \
 	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > build/dfr_link/logs/doc_picture.log 2>&1 \
 	    || $(fail) build/dfr_link/logs/doc_picture.log
+
+# ------------------------------------------------------------------------------
+# Spare-cell tables for the integration notes
+# ------------------------------------------------------------------------------
+
+# doc/spares.rst is made by this rule from the final DEFs of both levels
+.PHONY: doc-spares
+doc-spares:
+	@$(MAKE) --no-print-directory LEVEL=dfr_link build/dfr_link/final.odb
+	@$(MAKE) --no-print-directory LEVEL=dfr_top build/dfr_top/final.odb
+	@python3 scripts/spare_table.py --level dfr_link build/dfr_link/final.def "scan_in[0-3]" \
+	    --level dfr_top build/dfr_top/final.def "scan_in[16-19]" --out doc/spares.rst

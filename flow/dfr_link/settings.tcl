@@ -134,8 +134,10 @@ set spare_centroids {
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on the tree too, so no leaf cluster is
-# larger. Hold into the SRAMs reads up to 0.06 ns less at sign-off than in
-# the flow at the fast corner, so the flow repairs it to 0.15 ns.
+# larger. Hold into the SRAMs reads up to 0.1 ns less at sign-off than in
+# the flow at the fast corner, since sign-off's extraction delays their
+# clock pins more, so their clock pins take 0.1 ns more hold uncertainty
+# in the flow's repair than the constraints give.
 set unbuffered_ports    {}
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
@@ -144,7 +146,8 @@ set clock_max_skew      0.300
 set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set timing_modes        {func shift bist}
 set setup_margin        0.050
-set hold_margin         0.150
+set hold_margin         0.100
+set sram_hold_uncertainty 0.150
 
 # The lane inputs take their hold delay here, next to the lane pins, because
 # the top counts the lane budget from its clk pin (specification, section 13).
