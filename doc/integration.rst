@@ -18,15 +18,12 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Release 1.2 adds ECO 1, a per-link disable of the transmit-event aligner,
-with the new register fields CONTROL bits 7:4 (LINK_DISABLE) and
-ALIGN_STATUS bits 11:8 (EXCLUDED). The interface specification
-(``doc/interface.rst``) gives them and the behaviour of ECO 1 in sections
-1.2, 4.4 to 4.6 and 6.3, marked [ECO 1]. ECO 1 was made by script on the
-top's routed database of release 1.1. It adds 194 cells to the top's
-layout, removes 57 and moves no cell of release 1.1 other than fill. The
-partition is unchanged and keeps the database, views and sign-off of
-release 1.1.
+Release 2.0 is a new base layout of both levels with the function of
+release 1.2: the per-link disable of the transmit-event aligner (CONTROL
+bits 7:4, LINK_DISABLE, and ALIGN_STATUS bits 11:8) is part of the source,
+and both levels were placed and routed again from it. Both levels carry
+spare cells for metal-only changes (section 10). Ports, pin placement,
+outline, clocks, modes, floorplan and grid are those of release 1.2.
 
 Every figure in these notes comes from the release run of release 1.2
 (run record 017), unless it names another run. That run is ``make signoff

@@ -659,12 +659,8 @@ foreach chain [dict keys $chain_size] {
 # Legalization
 # ----------------------------------------------------------------------------
 # The clusters keep their two rows, and the design is legalized round them
+# here and in every later stage, so they stay firm
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 check_placement
 
 set spare_area 0.0

@@ -203,26 +203,24 @@ The test command is:
     make ci
 
 It runs the partition's flow to its final netlist (which the top's
-sign-off simulates in place of the partition's RTL), the sign-off's lock,
-design, bench, coverage and mutant checks on the partition, the frozen top
-and the top after ECO 1 (on the patched copy of the sources), the
-equivalence proof of the placed partition netlist against the RTL, the
-early sign-off of both levels and the floorplan and scan check. Other
-targets:
+sign-off simulates in place of the partition's RTL), spare cells included,
+the sign-off's lock, design, bench, coverage and mutant checks on both
+levels, the equivalence proof of the partition's netlist after the spare
+stage against the RTL, the early sign-off of both levels, and the
+floorplan and scan check on the partition after its spare stage with each
+of its bad cases. Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth LEVEL=dfr_link` | synthesis of one level (`dfr_link` or `dfr_top`) |
 | `make place LEVEL=...` | floorplan, scan swap, power grid, placement |
+| `make spares LEVEL=...` | the spare-cell clusters on the placed layout |
 | `make gds LEVEL=...` | clock tree, routing, ECO repair, fill, GDS |
-| `make LEVEL=dfr_top check-frozen-start` | the frozen top's final DEF against release 1.1's; `check-frozen-start-bad` must fail |
-| `make LEVEL=dfr_top eco-gds` | ECO 1: patched sources, their synthesis, the netlist patch, `flow/eco1.tcl` on the frozen top's final database, GDS |
-| `make LEVEL=dfr_top eco-equiv` | equivalence of the ECO's final netlist with the patched RTL |
-| `make LEVEL=dfr_top eco-handoff` | the top's hand-off views after ECO 1, in build/handoff/dfr_top_eco |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of release 1.1, in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS with ECO 1, both whole sign-off runs (dfr_link, dfr_top_eco) with `--record`, the hand-off views and the own checks on the ECO top |
-| `make own-checks` | scan shift, memory BIST, X propagation, flat timing, IR and current density, timing model, decoder interval, floorplans; `CHECK_TOP=dfr_top_eco` for the top after ECO 1 |
-| `make doc-picture`, `make LEVEL=dfr_top eco-doc-picture` | doc/layout_link.png and the release 1.1 picture; doc/layout.png from the ECO's layout |
+| `make LEVEL=... check-floorplan check-floorplan-bad` | floorplan, scan and spare-cell check after the spare stage, and its bad cases |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, in build/handoff |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs with `--record`, the hand-off views and the own checks |
+| `make own-checks` | scan shift, memory BIST, X propagation, flat timing, IR and current density, timing model, decoder interval, floorplans with the spare cells' clock and chain items |
+| `make doc-picture`, `make doc-spares` | doc/layout.png, doc/layout_link.png and doc/spares.rst from the final layouts |
 
 `make signoff THREADS=8` took 1 hour 50 minutes on 15 cores in the release
 run of release 1.2. Layouts repeat exactly only at the same thread count,
