@@ -1126,12 +1126,15 @@ distance, counted round the SRAM strips (partition) or the partitions (top)
 and their halos. The stage cuts the core without those obstacles into
 rectangles at each obstacle's south and north edge, and tiles each
 rectangle with the fewest tiles whose half width plus half height is at
-most 200 um, which leaves 50 um for legalization and for a centre moved
-out of a keep-out zone. Each tile that holds logic gets a cluster at its
-centre. Further clusters stand at the centroids of the named control
-blocks. No cluster stands over an obstacle, within 20 um of a pin edge, in
-the top's west clock channel, or in the partition's Berlekamp-Massey zone
-(the central half of the loop's cells in each direction, whose Metal5
+most 200 um. Each tile that holds logic gets a cluster at the clear point
+of the tile with the least cell area round it, as long as every corner of
+the tile stays within 230 um, which leaves 20 um for the cluster's own
+size. A tile without such a point is halved. Further clusters stand at the
+centroids of the named control blocks, unless a tile's cluster stands next
+to the centroid. No cluster stands over an obstacle, in a placement
+blockage (the strip sides), within 20 um of a pin edge, in the top's west
+clock channel, or in the partition's Berlekamp-Massey zone (the central
+half of the loop's cells in each direction, whose Metal5
 tracks stay free). The count follows from the floorplan as in the
 following table.
 
@@ -1151,9 +1154,12 @@ Total, at most                                       53
 
 In the top the band (5,773 x 170 um) takes 26 tiles in one row, and the
 centroids of the aligner, the core registers, the AXI slave and the four
-slices 7 more, 33 in all. Tiles without logic and centres that fall
-together after a move out of a zone are left out, so the counts are upper
-bounds.
+slices 7 more, 33 in all. Tiles without logic and centroids served by a
+tile's cluster are left out, and halved tiles add one each, so the counts
+are estimates. The release layout has 49 clusters in the partition and 29
+in the top (doc/spares.rst). A cluster is placed in its two rows and held
+there while the design is legalized round it, in this and every later
+stage.
 
 The partition's utilization with spares is derived from release 1.1's
 measured cell area (657,359 um2 of cells and 385,067 um2 of SRAM in a core

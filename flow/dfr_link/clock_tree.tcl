@@ -105,7 +105,7 @@ dict for {cluster flops} $spare_pairs {
     set name clkbuf_spare_$cluster
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clknet_spare_$cluster]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach flop $flops {
