@@ -37,9 +37,25 @@ P8   a tile without a clear point in reach is halved             every check of 
                                                                  passes; setup +0.773, hold +0.032 ns
 T4   top on P8; centroid clusters next to a tile's cluster       setup +0.234, hold +0.072 ns; flat
      left out (two had overlapped)                               insertion 2.850, skew 0.632 ns
-P9   hold repair back to 0.1 ns, the SRAMs' clock pins 0.1 ns    see section 3
-     more hold uncertainty in the flow's repair
+P9   hold repair back to 0.1 ns, the SRAMs' clock pins 0.1 ns    setup +0.858, hold +0.077 ns,
+     more hold uncertainty in the flow's repair                  utilization 53.79%
+T5   top on P9                                                   setup +0.297, hold +0.099 ns; flat
+                                                                 insertion 2.869, skew 0.644 ns
+P10  clusters stay firm in every later stage (the clock tree's   floorplan items pass on the spare,
+     legalization had spread them over three to five rows)       clock-tree and final layouts; setup
+                                                                 +0.854, hold +0.103 ns
+T6   top on P10                                                  setup +0.258, hold +0.079 ns
+P11  the spare leaf buffers' nets renamed                        see below
 ===  ==========================================================  ==========================================
+
+The first release run, on commit 885238d (P10 and T6), stopped in the
+partition's sign-off: its netlist reader refused ``clkbuf_spare_0``, a cell
+with the name of a net, and parasitics found the 49 nets of those names
+without parasitics. The trials before it had run only sign-off's slack and
+clocks checks. From P11 the nets are ``clknet_spare_<cluster>``. On P11 and
+the top built on it, sign-off's rtl, structure, equiv, crossings,
+parasitics, power, ir, gatesim and slack checks passed on both levels
+(``--only``), with the same slack as P10 and T6.
 
 2. Causes and fixes
 ===================
