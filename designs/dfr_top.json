@@ -88,7 +88,9 @@
       "+test=axi_reset",
       "+test=tap",
       "+test=bist",
-      "+test=axi_collide"
+      "+test=axi_collide",
+      "+test=link_disable",
+      "+test=link_disable_edges"
     ]
   },
   "spec": "doc/interface.rst",
