@@ -59,9 +59,9 @@ workload    AM lane numbers ``2L`` and ``2L+1`` in LINK_STATUS at every     2:21
 lock_loss   40 invalid headers on all eight lanes: each lane drops lock,    2:19
             LOCK_LOSSES +2, HEADER_ERRORS +32 to +62, DESKEW_RESTARTS +1
             or +2, and LINK_STATUS shows both lanes and the deskew down
-lock_loss   AM of a wrong lane number on lane 0, then lane 1, of every      4:109 (by the
-            link (MARKER_ERRORS and DESKEW_RESTARTS +1, the wrong number    reads of all
-            in LINK_STATUS), a missing data block, and a wrong marker       link registers)
+lock_loss   AM of a wrong lane number on lane 0, then lane 1, of every      4:109 (reads of
+            link (MARKER_ERRORS and DESKEW_RESTARTS +1, the wrong number    every link
+            in LINK_STATUS), a missing data block, and a wrong marker       register)
             count on each lane of an aligned deskew
 lock_loss   Link 0, then link 3, pauses for 500 cycles: the links behind    2:94
             it overflow their codeword buffers, OVERFLOWS counts, the
@@ -130,7 +130,8 @@ mutant, and the bench and coverage checks were not run again.
 ======================
 
 The survivors of the final draws are given in the following table. None was
-changed by editing the design or the draw.
+changed by editing the design or the draw. The reasons were worked out from
+the RTL and the specification, and none of them was proved with a tool.
 
 ==========  ======  ==========================================================
 Draw        Mutant  Reason
