@@ -100,15 +100,14 @@ section 2.8 does.
 4. Draws after the change
 =========================
 
-The configured draw and seed 3 were run again on the final bench (commit
-a72ed91), and seeds 2 and 4 on commit 6630998, whose bench differs from
-the final one only in run ``link_skew``, with the figures of the following
-table. Commit 6630998 also held links 1 and 2 with an AM age limit of one
-block in that run. The extension caught nothing new, and on the configured
+The four draws were run again on the final bench (commit a72ed91), with
+the figures of the following table. An earlier form of the bench (commit
+6630998) also held links 1 and 2 with an AM age limit of one block in run
+``link_skew``. That extension caught nothing new, and on the configured
 draw a control mutant (108, a codeword-buffer slot flag) that the original
 case catches survived it, because the later pairing moved the run's timing.
-It was therefore taken back, and the configured draw then caught 108
-again. Seeds 2 and 4 were not run again on the final commit.
+It was therefore taken back. Seeds 2, 3 and 4 gave the same figures on
+both commits.
 
 ==========  ===========================  ===========================
 Draw        All, before and after        Control, before and after
@@ -261,12 +260,18 @@ together.
    signoff run -j 2 signoff/dfr_top.toml --only mutants --seed 4 --out build/signoff/mut-s4
    signoff run -j 2 signoff/dfr_top.toml --only mutants --out build/signoff/mut-s0
 
-   # after, on commit 6630998 (the first three folders were emptied and reused)
+   # on commit 6630998 (the first three folders were emptied and reused)
    signoff run -j 2 signoff/dfr_top.toml --only bench,coverage --out build/signoff/bench-final
    signoff run -j 2 signoff/dfr_top.toml --only mutants --seed 3 --out build/signoff/mut-s3
    signoff run -j 2 signoff/dfr_top.toml --only mutants --seed 4 --out build/signoff/mut-s4
    signoff run -j 2 signoff/dfr_top.toml --only mutants --seed 2 --out build/signoff/mut-s2
    signoff run -j 2 signoff/dfr_top.toml --only mutants --out build/signoff/mut-s0-final
+
+   # after, on commit a72ed91
+   signoff run -j 3 signoff/dfr_top.toml --only mutants --out build/signoff/mut-s0-final2
+   signoff run -j 3 signoff/dfr_top.toml --only mutants --seed 3 --out build/signoff/mut-s3-final2
+   signoff run -j 3 signoff/dfr_top.toml --only mutants --seed 2 --out build/signoff/mut-s2-final2
+   signoff run -j 3 signoff/dfr_top.toml --only mutants --seed 4 --out build/signoff/mut-s4-final2
 
 New cases were tried on the simulator against the mutated netlists of each
 draw (``+signoff_mutant=N``) before the sign-off runs. The partition's bench,
