@@ -245,12 +245,14 @@ $(HANDOFF)/$(LEVEL)_%.lib: $(BUILD)/$(LEVEL)_%.lib
 	@cp $< $@
 endif
 
-# One corner a session, as for the partition's own views
-$(HANDOFF_VIEWS) &: $(call hashed,flow/handoff.tcl flow/spef_scale.py $(FLOW_SETTINGS) \
+# One corner a session, as for the partition's own views. The SPEF of
+# both levels is extracted as sign-off extracts (flow/extract.tcl).
+$(HANDOFF_VIEWS) &: $(call hashed,flow/handoff.tcl flow/extract.tcl flow/spef_scale.py $(FLOW_SETTINGS) \
                     $(SDC_FILES) $(BUILD)/final.odb) | $(LOGS)
 	@echo "[$(LEVEL)] hand-off views"
 	@for corner in slow typ fast; do \
-	    CORNER=$$corner HANDOFF=$(HANDOFF) $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_EXTRACTION=flow/extract.tcl \
+	        $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
 	        || { $(fail) $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
 
