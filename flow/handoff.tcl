@@ -32,7 +32,7 @@ set_mode [lindex $timing_modes 0]
 # The extraction rules hold one nominal model. The slow and fast files scale
 # its capacitance by the factors that sign-off uses for max and min RC.
 # HANDOFF_EXTRACTION names a script that extracts as sign-off does instead,
-# which make handoff gives both levels from release 2.0.
+# which make handoff gives the top.
 if {[info exists ::env(HANDOFF_EXTRACTION)]} {
     set spef_stem $handoff/$level
     source $::env(HANDOFF_EXTRACTION)

@@ -245,13 +245,20 @@ $(HANDOFF)/$(LEVEL)_%.lib: $(BUILD)/$(LEVEL)_%.lib
 	@cp $< $@
 endif
 
-# One corner a session, as for the partition's own views. The SPEF of
-# both levels is extracted as sign-off extracts (flow/extract.tcl).
+# One corner a session, as for the partition's own views. The top's SPEF is
+# extracted as sign-off extracts (flow/extract.tcl). The partition's keeps
+# the flow's extraction, from which its Liberty view was written, because
+# the top's timing model times the lanes through that view and flat timing
+# through the SPEF; with sign-off's extraction the two read the lanes up to
+# 0.1 ns apart.
+ifeq ($(LEVEL),dfr_top)
+HANDOFF_EXTRACTION := HANDOFF_EXTRACTION=flow/extract.tcl
+endif
 $(HANDOFF_VIEWS) &: $(call hashed,flow/handoff.tcl flow/extract.tcl flow/spef_scale.py $(FLOW_SETTINGS) \
                     $(SDC_FILES) $(BUILD)/final.odb) | $(LOGS)
 	@echo "[$(LEVEL)] hand-off views"
 	@for corner in slow typ fast; do \
-	    CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_EXTRACTION=flow/extract.tcl \
+	    CORNER=$$corner HANDOFF=$(HANDOFF) $(HANDOFF_EXTRACTION) \
 	        $(PNR) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
 	        || { $(fail) $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
