@@ -426,8 +426,9 @@ the plan was corrected before the RTL patch was written.
        for at most 53 clusters (plan section 16.2). Clusters are made
        fewer or smaller, not the outline grown, if it would pass 54%.
      - The floorplan and scan check's utilization item with spares, on
-       the partition's spare-stage database in continuous integration and
-       on the final database in the release run
+       the partition's spare-stage database in continuous integration
+       (51.96%) and on the final database in the release run of release
+       2.0 (53.71%, run record 020); its bad case at 55% fails
    * - DR-22
      - A deskew-band register at the strip's flush end and a cluster just
        north of deskew SRAM 1 are about 140 um apart, so a straight-line
@@ -439,7 +440,10 @@ the plan was corrected before the RTL patch was written.
        tiles each rectangle between obstacles on its own, so each band
        holds its own clusters.
      - The floorplan and scan check's reach item (a search round the
-       obstacles), with a bad case whose only cluster lies across a strip
+       obstacles): every logic cell within 226 um in the partition and
+       218 um in the top (run record 020). Its bad case moves the deskew
+       band's clusters across strip 0, and a cell 191 um away in a
+       straight line is 823 um away routed, so the item fails
    * - DR-23
      - Continuous integration runs the partition only through global
        placement and then the floorplan and scan check, while the spares
@@ -452,9 +456,9 @@ the plan was corrected before the RTL patch was written.
        ties, open outputs, keep-out zones, reach and utilization are
        checked on that database; clock leaves and chains on the databases
        after the clock tree and at the end, under make signoff.
-     - make ci (check-floorplan and check-floorplan-bad on the spare-stage
-       database); make signoff (the own floorplan checks on the final
-       databases)
+     - make ci (check-floorplan and check-floorplan-bad on the partition's
+       spare-stage database); make signoff (the own floorplan checks on the
+       clock-tree and final databases of both levels, run record 020)
    * - DR-24
      - A change that uses spare flip-flops for new state leaves that state
        out of scan, and stitching them in by metal adds flip-flops to
@@ -465,5 +469,8 @@ the plan was corrected before the RTL patch was written.
        the base layout (in the top outside the sample segments), D tied
        low, so a used spare needs only D and Q rewired. The chain limit is
        1,250 from release 2.0, spares included.
-     - Scan shift simulation of all 20 chains on the final netlists; the
-       floorplan and scan check's chain items on the final databases
+     - Scan shift simulation of all 20 chains on the final netlists, spare
+       flip-flops included; the floorplan and scan check's chain items on
+       the final databases, chains of 1,201 to 1,219 flip-flops (run record
+       020), with bad cases of a spare taken out of its chain and a chain
+       of 1,251

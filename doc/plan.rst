@@ -1184,3 +1184,27 @@ On the databases after the clock tree and at the end it checks that every
 spare flip-flop is on an allowed clock leaf and in a chain, and that no
 chain passes 1,250. Each item has a bad case that must fail. Sign-off
 reads the spare cells as part of the netlist.
+
+16.4 Result
+-----------
+
+The release layout has the spare cells of the following table (run record
+020, whose layouts equal those of the last trials of run record 018).
+
+===========================================  ==================  ==================
+Quantity                                     Partition           Top
+===========================================  ==================  ==================
+Clusters                                     49                  30
+Spare cells, area                            980, 14,492 um2     600, 8,872 um2
+Worst reach of a logic cell, routed          226 um              218 um
+Spare flip-flops, chains with them           98; 1,201 to 1,219  60; 1,208 to 1,217
+Utilization at the final layout, spares in   53.71%              not limited
+===========================================  ==================  ==================
+
+The partition has 45 tile clusters and the 4 centroid clusters, where the
+floorplan gives 49 tiles: tiles without logic are left out, and the
+deskew band's middle tile was halved. Its utilization is 0.1 point above
+the estimate, because its hold repair reads the SRAMs' clock pins as
+sign-off does (run record 018). The top has 25 tile clusters of the 26
+tiles and 5 centroid clusters, since the centroids of the AXI slave and of
+slice 0 lie next to a tile's cluster.

@@ -51,3 +51,16 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 017,2026-12-21,507f662,dfr_top,final,0.514,0,0.094,0,0,8603170
 017,2026-12-21,507f662,dfr_top_eco,signoff,0.158,0,0.091,0,0,8605390
 017-bars,2026-12-21,2943251,dfr_top_eco,signoff-release,0.158,0,0.091,0,0,8605390
+018-P1,2026-12-21,b32600a,dfr_link,signoff-slack,0.273,0,0.044,,,
+018-T1,2026-12-21,b32600a,dfr_top,signoff-slack,0.224,0,0.088,,,
+018-P2,2026-12-21,f94bb6b,dfr_link,signoff-slack,0.666,0,0.045,,,
+018-P3,2026-12-21,f94bb6b,dfr_link,signoff-slack,0.751,0,0.103,,,
+018-T2,2026-12-21,f94bb6b,dfr_top,signoff-slack,0.259,0,0.072,,,
+018-P5,2026-12-21,eb4a28a,dfr_link,signoff-slack,0.703,0,0.116,,,
+018-T3,2026-12-21,eb4a28a,dfr_top,signoff-slack,0.195,0,0.095,,,
+018-P8,2026-12-21,6201162,dfr_link,signoff-slack,0.773,0,0.032,,,
+018-T4,2026-12-21,b4ac688,dfr_top,signoff-slack,0.234,0,0.072,,,
+018-P9,2026-12-21,d9c6246,dfr_link,signoff-slack,0.858,0,0.077,,,
+018-T5,2026-12-21,d9c6246,dfr_top,signoff-slack,0.297,0,0.099,,,
+018-P10,2026-12-21,885238d,dfr_link,signoff-slack,0.854,0,0.103,,,
+018-T6,2026-12-21,885238d,dfr_top,signoff-slack,0.258,0,0.079,,,
