@@ -1,5 +1,5 @@
 ==========================================
-Top mutants over four draws
+019 Top mutants over four draws
 ==========================================
 
 1. Design
