@@ -25,17 +25,15 @@ and both levels were placed and routed again from it. Both levels carry
 spare cells for metal-only changes (section 10). Ports, pin placement,
 outline, clocks, modes, floorplan and grid are those of release 1.2.
 
-Every figure in these notes comes from the release run of release 1.2
-(run record 017), unless it names another run. That run is ``make signoff
-THREADS=8`` on a clean checkout of commit 507f662 with an empty build
-folder, on 2026-12-21 from 10:49 to 12:39 UTC. It built the partition and
-the frozen top of release 1.1 (whose final DEF it found equal to release
-1.1's), applied ECO 1, signed off ``dfr_link`` and ``dfr_top_eco`` in whole
-sign-off runs (SIGNOFF PASS for both) and wrote the hand-off views. Its own
-checks stopped on the IR check, which could not find the top's supply
-sources. ``make own-checks CHECK_TOP=dfr_top_eco`` was then run again on
-the same build at commit d7568c9, which mends only that check, and every
-own check passed. "The release run" below means these two steps.
+Every figure in these notes comes from the release run of release 2.0
+(run record 020), unless it names another run. That run is ``make signoff
+THREADS=8`` on a clean checkout of commit 5e95e3a with an empty build
+folder. It built both levels from the source, signed off ``dfr_link`` and
+``dfr_top`` in whole sign-off runs, wrote the hand-off views and ran the
+own checks. The hand-off views and the flat timing and timing-model checks
+were run again at commit 9b3647d on a build whose final DEFs equal the release
+run's, after the top's hand-off SPEF was changed to sign-off's extraction
+(run record 020).
 
 2. Pins
 =======
@@ -43,13 +41,12 @@ own check passed. "The release run" below means these two steps.
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
 gives the pins by group, read from the final DEF of the release run of
-release 1.1 (commit ae7ac86, run record 013), whose placed DEF holds the
-same pins. ECO 1 kept every pin: sign-off's frozen check found no change of
-ports, pins, pin order or outline in the release run. Positions are pin
-centres in um from the die's southwest corner. The capacitance is that of
-release 1.1's hand-off Liberty at the slow corner (``dfr_top_slow.lib``),
-which counts the port's own wire up to its first buffer. It was not read
-again from release 1.2's Liberty.
+release 1.1 (commit ae7ac86, run record 013). Release 2.0 places every pin
+by the same floorplan script, so the pins stand where they stood. Positions
+are pin centres in um from the die's southwest corner. The capacitance is
+that of release 1.1's hand-off Liberty at the slow corner
+(``dfr_top_slow.lib``), which counts the port's own wire up to its first
+buffer. It was not read again from release 2.0's Liberty.
 
 =============================  =====  ======================================  ==================
 Pins                           Edge   Position (um)                           Input cap. (pF)
@@ -126,33 +123,36 @@ latency.
 
 The block's trees deliver clk and axi_clk to its registers with the
 arrivals of the following table. They were measured flat by ``make
-check-views`` in the release run on that run's hand-off views,
-with the hand-off SPEF of each corner and without derate. The port
-registers are those that capture the group's inputs or launch its outputs.
-The sample registers hang on an early branch of the tree, so that the
-sample bus meets its budget from the pin.
+check-views`` on the hand-off views of the release run's layouts, with the
+hand-off SPEF of each corner and without derate. The port registers are
+those that capture the group's inputs or launch its outputs. The sample
+registers hang on an early branch of the tree, so that the sample bus
+meets its budget from the pin.
 
 =================================  ========  ===========  =============  ===========  =============
 Registers                          Clock     Slow mean    Slow range     Fast mean    Fast range
 =================================  ========  ===========  =============  ===========  =============
-every register (23,559)            clk       2.711 ns     2.253..2.856   1.318 ns     1.134..1.386
-lane capture (256)                 clk       2.726 ns     2.688..2.774   1.327 ns     1.302..1.351
-``tx_event`` capture               clk       2.609 ns     one register   1.308 ns     one register
-sample bus launch (770)            clk       2.351 ns     2.253..2.458   1.187 ns     1.134..1.254
-every register (156)               axi_clk   2.308 ns     2.300..2.319   1.047 ns     1.039..1.051
-AXI input capture (103)            axi_clk   2.308 ns     2.300..2.319   1.047 ns     1.039..1.051
-AXI output launch (41)             axi_clk   2.310 ns     2.301..2.319   1.049 ns     1.040..1.051
-``irq`` launch                     axi_clk   2.310 ns     one register   1.050 ns     one register
+every register (24,011)            clk       2.739 ns     2.215..2.921   1.324 ns     1.105..1.380
+lane capture (256)                 clk       2.791 ns     2.742..2.816   1.343 ns     1.311..1.357
+``tx_event`` capture               clk       2.468 ns     one register   1.222 ns     one register
+sample bus launch (770)            clk       2.293 ns     2.234..2.356   1.151 ns     1.118..1.184
+every register (156)               axi_clk   2.215 ns     2.207..2.222   1.007 ns     1.003..1.010
+AXI input capture (103)            axi_clk   2.216 ns     2.207..2.222   1.007 ns     1.003..1.010
+AXI output launch (41)             axi_clk   2.215 ns     2.212..2.222   1.008 ns     1.006..1.010
+``irq`` launch                     axi_clk   2.214 ns     one register   1.008 ns     one register
 =================================  ========  ===========  =============  ===========  =============
 
-The clk register count holds the 13 flip-flops that ECO 1 adds. The clk
-arrivals lie 0.17 to 0.18 ns later on average than release 1.1's, whose
-hand-off SPEF took a tenth of the kit's cut resistances (run record 014).
+The clk register count holds the spare flip-flops of both levels (98 in
+each partition, 60 in the top). The earliest clk register is a partition's
+spare flip-flop, whose pair has a leaf buffer of its own. The table reads
+the registers' clock pins without derate, so its latest arrival is below
+the flat timing check's insertion of 3.067 ns, which carries the 5%
+derate.
 
 For the chip's own timing and for the Liberty model, the block's clock
-latency is the mean over every register of a clock. In release 1.2 it is
-2.71 ns for clk and 2.31 ns for axi_clk at the slow corner, and 1.32 and
-1.05 ns at the fast corner. The chip needs it only where it times paths
+latency is the mean over every register of a clock. In release 2.0 it is
+2.74 ns for clk and 2.22 ns for axi_clk at the slow corner, and 1.32 and
+1.01 ns at the fast corner. The chip needs it only where it times paths
 inside the block itself, since the port budgets already hold it.
 
 4. Port timing
@@ -209,28 +209,29 @@ slack by group, in the functional mode, is given in the following table.
 ========================  =====  ==========  ==========  ==========  ===========
 Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
 ========================  =====  ==========  ==========  ==========  ===========
-lanes                     pin    +0.697 ns   +1.493 ns   +3.060 ns   +0.421 ns
-``tx_event``              pin    +0.755 ns   +2.174 ns   +2.916 ns   +0.524 ns
-sample bus                pin    +0.149 ns   +2.561 ns   +1.855 ns   +1.213 ns
-AXI inputs                pin    +2.793 ns   +1.463 ns   +5.613 ns   +0.427 ns
-AXI outputs and ``irq``   pin    +2.689 ns   +3.615 ns   +5.332 ns   +1.515 ns
-``scan_in``               mean   +0.959 ns   +0.589 ns   +2.914 ns   +0.153 ns
-``scan_out``              mean   +1.239 ns   +0.803 ns   +4.350 ns   +0.245 ns
-TAP inputs                mean   +7.715 ns   +0.711 ns   +8.961 ns   +0.218 ns
-``tdo``                   mean   +7.915 ns   +21.373 ns  +9.111 ns   +20.454 ns
+lanes                     pin    +0.848 ns   +1.401 ns   +3.089 ns   +0.389 ns
+``tx_event``              pin    +1.194 ns   +1.826 ns   +3.035 ns   +0.440 ns
+sample bus                pin    +0.244 ns   +2.510 ns   +1.919 ns   +1.194 ns
+AXI inputs                pin    +3.143 ns   +1.443 ns   +5.733 ns   +0.427 ns
+AXI outputs and ``irq``   pin    +2.584 ns   +3.541 ns   +5.293 ns   +1.467 ns
+``scan_in``               mean   +0.722 ns   +0.604 ns   +2.459 ns   +0.171 ns
+``scan_out``              mean   +1.317 ns   +1.177 ns   +4.366 ns   +0.284 ns
+TAP inputs                mean   +7.839 ns   +1.045 ns   +9.018 ns   +0.332 ns
+``tdo``                   mean   +7.736 ns   +21.554 ns  +9.060 ns   +20.509 ns
 ========================  =====  ==========  ==========  ==========  ===========
 
 Sign-off's slack check reads the same budgets on its own extraction. The
-hand-off SPEF of release 1.2 comes from ``flow/extract.tcl``, which takes
-each cut layer's resistance from the technology LEF as sign-off does, and
-which agreed with sign-off's extraction within 28 ps on every port group of
-release 1.1's layout (run record 014). In the release run, the top's whole
-sign-off gives the sample bus +0.158 ns of setup slack at the slow corner
-(``sample_data[175]``), 9 ps more than the flat timing check, and every
-port group passes in every mode and corner. On every port group whose
-budget counts from the pin, the flat timing check and sign-off's slack
-check of the release run agree within 32 ps at both corners (run record
-017, section 4).
+top's hand-off SPEF comes from ``flow/extract.tcl``, which takes each cut
+layer's resistance from the technology LEF as sign-off does (run record
+014). The partition's hand-off SPEF keeps the flow's extraction, from which
+its Liberty view was written, so that the top's timing model and flat
+timing read the lanes alike. In the release run, the top's whole sign-off
+gives the worst output setup slack at the slow corner to ``sample_first``,
++0.258 ns, 14 ps more than the flat timing check (+0.244 ns), and every
+port group passes in every mode and corner. ``sample_first`` leaves the
+aligner in the middle of the band for its pin at the east end of the north
+edge, some 2.9 mm away. With the flow's own extraction for the top, the
+flat timing check had read it 0.17 ns faster (run record 020).
 
 4.2 Timing model
 ----------------
@@ -257,17 +258,17 @@ than 50 ps.
 =============  ==============  ==============  ==============  ==============
 Ports          Slow setup      Slow hold       Fast setup      Fast hold
 =============  ==============  ==============  ==============  ==============
-lanes          +0.033 ns       -0.034 ns       -0.019 ns       +0.023 ns
-``tx_event``   +0.002 ns       -0.003 ns       +0.001 ns       -0.002 ns
+lanes          +0.038 ns       -0.042 ns       -0.022 ns       +0.027 ns
+``tx_event``   +0.007 ns       +0.007 ns       +0.001 ns       -0.002 ns
 sample bus     +0.004 ns       +0.001 ns       +0.001 ns       0.000 ns
 AXI inputs     +0.001 ns       +0.001 ns       0.000 ns        0.000 ns
-AXI outputs    +0.006 ns       -0.004 ns       +0.002 ns       -0.001 ns
-``irq``        +0.001 ns       -0.003 ns       +0.001 ns       -0.001 ns
+AXI outputs    +0.006 ns       -0.005 ns       +0.002 ns       -0.001 ns
+``irq``        +0.004 ns       -0.003 ns       +0.001 ns       -0.001 ns
 =============  ==============  ==============  ==============  ==============
 
 The lanes are timed in the model through the partition's own Liberty view,
 which accounts for their larger differences. Note that at the slow corner
-the model asks up to 34 ps less lane hold than flat timing, so the chip's
+the model asks up to 42 ps less lane hold than flat timing, so the chip's
 hold margin on the lanes should cover it there.
 
 The typical corner, the shift and bist modes, the scan and TAP ports and
@@ -356,27 +357,27 @@ A scan test runs in these steps:
 2. Load SCAN_MODE (1000) through Shift-IR and Update-IR.
 3. Switch ``clk`` and ``axi_clk`` to the 25 MHz shift clock.
 4. Hold ``scan_en`` high and shift all 20 chains together through
-   ``scan_in[19:0]`` and ``scan_out[19:0]``, 1,200 cycles for the longest.
+   ``scan_in[19:0]`` and ``scan_out[19:0]``, 1,219 cycles for the longest.
 5. To leave, set ``scan_en`` low, return the functional clocks, load IDCODE
    or reset the TAP, and apply ``rst_n`` and ``s_axi_aresetn``, because the
    registers then hold scan data.
 
 Of the scan test, only shift is timed (mode shift). The data path is not
 specified to work while SCAN_MODE is current, because its clock gates are
-held open. The chains are given in the following table, with lengths from
-the scan stitch of each level's placement and, for the top, the 13
-flip-flops that ECO 1 stitched into chains 16 to 19, in the release run.
+held open. The chains are given in the following table, with lengths
+traced on the final layouts of the release run, spare flip-flops included
+(each chain may hold at most 1,250).
 
 ==============  ==========================  ===============================
 Chains          Ports                       Flip-flops
 ==============  ==========================  ===============================
-``u_linkL``     ``scan_in[4L+3:4L]``,       1,182, 1,183, 1,182, 1,183
-                ``scan_out[4L+3:4L]``       (4,730 a partition)
-top             ``scan_in[19:16]``,         1,197, 1,200, 1,200, 1,198
-                ``scan_out[19:16]``         (4,795)
+``u_linkL``     ``scan_in[4L+3:4L]``,       1,204, 1,201, 1,204, 1,219
+                ``scan_out[4L+3:4L]``       (4,828 a partition, 98 spares)
+top             ``scan_in[19:16]``,         1,208, 1,215, 1,217, 1,215
+                ``scan_out[19:16]``         (4,855, 60 spares)
 ==============  ==========================  ===============================
 
-In the release run, ``make check-scan`` shifted the 23,715
+In the release run, ``make check-scan`` shifted the 24,167
 flip-flops through all 20 chains of the final netlists without error. The
 TAP's own flip-flops are in no chain.
 
@@ -409,8 +410,8 @@ VDD and VSS enter only at the ten taps of the following table. Each tap is
 a TopMetal2 pin on the die edge, 26 um along the edge and 10 um deep, at
 the end of one of the block's TopMetal2 straps or, for the north taps, of a
 stub (section 7.2). The positions are pin centres from the final DEF of the
-release run, and the sign-off configurations (``signoff/dfr_top_shared.toml``,
-which both top configurations include) place their supply sources at the
+release run, and the sign-off configuration (``signoff/dfr_top_shared.toml``,
+which ``signoff/dfr_top.toml`` includes) places its supply sources at the
 same points.
 
 =====  ========  ==========  ==========
@@ -428,8 +429,8 @@ VSS    east 1    5,828.44    1,080.24
 VSS    north     2,934.72    1,665.76
 =====  ========  ==========  ==========
 
-The block draws 270.1 mA on each net at the workload (324.2 mW at 1.2 V)
-and 346.7 mA at 1.25 times peak power (the workload's current times
+The block draws 273.7 mA on each net at the workload (328.4 mW at 1.2 V)
+and 351.2 mA at 1.25 times peak power (the workload's current times
 1.2834), from the top's whole sign-off run in the release run.
 
 The currents split between the taps as the following table gives, from the
@@ -439,16 +440,16 @@ The taps of each net add up to the net's current within 5%.
 =====  ========  ==============  ================
 Net    Tap       Workload (mA)   1.25 x peak (mA)
 =====  ========  ==============  ================
-VDD    west 0    80.60           103.44
-VDD    west 1    44.24           56.78
-VDD    east 0    80.80           103.70
-VDD    east 1    43.66           56.03
-VDD    north     20.89           26.81
-VSS    west 0    78.10           100.23
-VSS    west 1    46.82           60.09
-VSS    east 0    74.80           96.00
-VSS    east 1    44.05           56.53
-VSS    north     26.38           33.86
+VDD    west 0    81.30           104.34
+VDD    west 1    44.38           56.96
+VDD    east 0    81.58           104.70
+VDD    east 1    44.31           56.87
+VDD    north     22.05           28.30
+VSS    west 0    78.81           101.14
+VSS    west 1    47.02           60.34
+VSS    east 0    75.54           96.95
+VSS    east 1    44.69           57.35
+VSS    north     27.64           35.47
 =====  ========  ==============  ================
 
 The chip's core ring must carry these currents at no more than 70% of
@@ -458,9 +459,9 @@ widths of the following table.
 ===================================  ============  ==================
 Ring segment carries                 Current       Minimum width
 ===================================  ============  ==================
-one tap (VDD east 0)                 103.7 mA      9.3 um
-one edge's two taps (VDD west)       160.2 mA      14.3 um
-the whole block from one feed        346.7 mA      31.0 um
+one tap (VDD east 0)                 104.7 mA      9.3 um
+one edge's two taps (VDD east)       161.6 mA      14.4 um
+the whole block from one feed        351.2 mA      31.4 um
 ===================================  ============  ==================
 
 Each ring segment must also cover its tap over the whole 26 um along the
@@ -494,8 +495,8 @@ at x = 2,934.72 um the VSS strap at y = 1,560.24 um. Where a stub crosses
 the other net's TopMetal2, that shape is cut with 5 um to each side of the
 stub. The two north ring sides therefore each have a 36 um gap, one on each
 side of the middle of the north edge (x = 2,916.72 um), as the following
-table gives from the final DEF of the release run. ECO 1 did not touch the
-grid. The south ring sides run unbroken.
+table gives from the final DEF of the release run, where the grid script
+of release 1.2 built them again. The south ring sides run unbroken.
 
 =================  =====  ==========  ======================  ===========
 Shape              Net    y (um)      Gap, x (um)             Stub in gap
@@ -509,25 +510,25 @@ northmost strap    VDD    1,600.24    2,916.72 to 2,952.72    VSS
 ========================
 
 The block's layout was checked by the two whole sign-off runs of the
-release run (``dfr_link`` and ``dfr_top_eco``) as the following table
+release run (``dfr_link`` and ``dfr_top``) as the following table
 gives, with the time from the start of each run at which the check ended.
 
 ===========  ================================================  ===============================================
 Check        Scope                                             Result
 ===========  ================================================  ===============================================
-Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (75 s),
-             level                                             top (59 s)
-DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,427 s), top
-             level, ``dfr_link`` a black box at the top        (4,290 s)
+Antenna      sign-off's antenna check of every net, each       pass, no net breaks a rule: partition (114 s),
+             level                                             top (50 s)
+DRC          the kit's main and extra rules (862 rules), each  pass, no marker: partition (1,378 s), top
+             level, ``dfr_link`` a black box at the top        (3,497 s)
 LVS          each level, ``dfr_link`` a black box at the top   pass, no open, short or port fault: partition
-             and its cell compared with its own GDS            (648 s), top (660 s)
+             and its cell compared with its own GDS            (561 s), top (541 s)
 SRAM         a black box to the partition's DRC and LVS        not checked inside
 Density      not run                                           none
 Metal fill   not added                                         none
 ===========  ================================================  ===============================================
 
-The partition's LVS compared 113,149 instances, 40,724 nets and 352 ports,
-and the top's 76,629 instances, 26,644 nets and 1,194 ports. Both levels'
+The partition's LVS compared 112,867 instances, 41,738 nets and 352 ports,
+and the top's 76,546 instances, 27,169 nets and 1,194 ports. Both levels'
 DRC and LVS also found every shape and cell of the database in the GDS.
 
 The LEF gives each pin its gate area and the antenna ratios that the block's
@@ -549,17 +550,15 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-For release 1.2, ``make eco-handoff`` writes the top's views of the
-following table to ``build/handoff/dfr_top_eco``, from the ECO's final
-database ``build/dfr_top_eco/final.odb``, with parasitics extracted by
-``flow/extract.tcl``. The partition's views in ``build/handoff/dfr_link``
-are those of release 1.1, with which the top was built and signed off.
-
-The hashes are the first 12 hex digits of the SHA-256 of the views that
-the release run wrote, and the checks named are those of the same run. The
-partition's views have the same hashes as release 1.1's, except
-``dfr_link.gds``, whose stream holds the time of writing, so that a GDS
-written by another run differs in its hash alone.
+``make handoff`` writes the views of the following table to
+``build/handoff/<level>`` from each level's final database. The hashes are
+the first 12 hex digits of the SHA-256 of the views that ``make handoff``
+wrote at commit 9b3647d on a build whose final DEFs equal the release
+run's (run record 020). The partition's views, the netlists and the LEF
+equal those of the release run. The top's SPEF and Liberty differ from the
+release run's, which took the flow's own extraction for the top. A GDS
+stream holds the time of writing, so a GDS written by another run differs
+in its hash alone.
 
 .. list-table::
    :header-rows: 1
@@ -569,76 +568,75 @@ written by another run differs in its hash alone.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (0d97202a9e2e)
-     - ``make eco-gds``, copied by ``make eco-handoff``
-     - the ECO's final database with the partitions' and the kit's GDS
+   * - ``dfr_top.gds`` (1969f293b180)
+     - ``make gds``, copied by ``make handoff``
+     - the top's final database with the partitions' and the kit's GDS
        merged
-     - the same file as ``build/dfr_top_eco/final.gds``, which the top's
-       whole sign-off run read. DRC and LVS pass.
-   * - ``dfr_top.lef`` (0054bf201ffd)
-     - ``make eco-handoff``
-     - the ECO's final database (abstract with every layer obstructed)
-     - the same file as release 1.1's ``dfr_top.lef``, not checked by
-       another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (56703cd4f690,
-       f8a33270a2d4)
-     - ``make eco-handoff``
-     - the ECO's final database with the hand-off SPEF and the partition's
-       Liberty, functional mode with ``scan_en`` free
-     - ``make check-views``, which names these two hashes: flat timing of
-       both levels at the ports, every port within 34 ps (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (63f901eb1df9)
-     - ``make eco-handoff``
+     - the same file as ``build/dfr_top/final.gds``. The release run's
+       copy passed DRC and LVS in the top's whole sign-off run.
+   * - ``dfr_top.lef`` (da8d0a6139a7)
+     - ``make handoff``
+     - the top's final database (abstract with every layer obstructed)
+     - equal to the release run's, not checked by another run
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (e9846a653dd0,
+       809f79d2d74c)
+     - ``make handoff``
+     - the top's final database with the hand-off SPEF and the
+       partition's Liberty, functional mode with ``scan_en`` free
+     - ``make check-views``: flat timing of both levels at the ports, every
+       port within 42 ps (section 4.2), pass
+   * - ``dfr_top_typ.lib`` (d670dc4b3e1c)
+     - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (91ae87802590)
-     - ``make eco-handoff``
-     - the ECO's final database
-     - the same file as ``build/dfr_top_eco/final.v``, on which the own
-       scan, memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (3c8aa1ab7b0a,
-       42a61acc62a3, 098f1b37be31)
-     - ``make eco-handoff``
-     - extraction of the ECO's final database by ``flow/extract.tcl``, with
-       each cut layer's resistance from the technology LEF, capacitance
-       scaled by 1.12, 1.00 and 0.88 as sign-off does for its corners
-     - slow and fast read by ``make check-views`` (pass). Sign-off extracts
-       its own, with which the script agreed within 28 ps on every port
-       group of release 1.1's layout (run record 014), and flat timing on
-       these files within 32 ps of sign-off's slack on the ECO's layout
-       (run record 017).
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (98f8719d1fb3,
-       091e497459ca, 9eda630330d9)
-     - ``make eco-handoff``
-     - ``constraints/dfr_top`` as read on the ECO's final database
+   * - ``dfr_top.v`` (31f9406239ab)
+     - ``make handoff``
+     - the top's final database, spare cells included
+     - the same file as ``build/dfr_top/final.v``, on which the own scan,
+       memory BIST, X propagation and flat timing checks pass
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (7c9305a13ed3,
+       39bf467f6049, 065d05c2a449)
+     - ``make handoff``
+     - extraction of the top's final database by ``flow/extract.tcl``,
+       with each cut layer's resistance from the technology LEF,
+       capacitance scaled by 1.12, 1.00 and 0.88 as sign-off does for its
+       corners
+     - slow and fast read by ``make check-views`` and the flat timing
+       check (pass), which reads ``sample_first`` within 14 ps of
+       sign-off's slack
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (18a167bf2d9b,
+       d0d927a12497, 6a535678e278)
+     - ``make handoff``
+     - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (86b5ac40061b)
+   * - ``dfr_link.gds`` (26b52eca6008)
      - ``make gds`` (partition), copied by ``make handoff``
      - the partition's final database
-     - the same file as the GDS that both whole sign-off runs read. The
-       partition's DRC and LVS pass, and the top's LVS finds the merged
-       cell equal to it.
+     - the same file as ``build/dfr_link/final.gds``. The release run's
+       copy passed the partition's DRC and LVS, and the top's LVS found
+       the merged cell equal to it.
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (868becf67295, 313501d01e29, 8451fc8c3efd, 71df2e801ac9)
+       (d2bd43642e6c, 151302a6cb93, bf90d2c70631, 61e381cf78ac)
      - ``make abstract`` (partition), copied by ``make handoff``
      - the partition's final database, the views the top was built with
-     - the same files as the top's whole sign-off run read. The slow and
-       fast Liberty time the lanes inside the top's model, which
+     - equal to the views that the top's whole sign-off run read. The slow
+       and fast Liberty time the lanes inside the top's model, which
        ``make check-views`` compares.
-   * - ``dfr_link.v`` (8bf71896b0fa)
+   * - ``dfr_link.v`` (7f0d033f9d1e)
      - ``make handoff``
-     - the partition's final database
+     - the partition's final database, spare cells included
      - the same file as ``build/dfr_link/final.v``, read by the own checks
        and the flat timing check
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (346794b7613e,
-       359fcb38d47b, 0398ac416f7b)
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (bfcc1f17f5d7,
+       74d028ed9b62, ef41f8a7abeb)
      - ``make handoff``
      - extraction of the partition's final database with the platform's
        cut resistances, a tenth of the technology LEF's (run record 014),
-       capacitance scaled by 1.12, 1.00 and 0.88
+       capacitance scaled by 1.12, 1.00 and 0.88, the extraction from
+       which its Liberty view was written
      - slow and fast read by ``make check-views`` (pass)
-   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (e1ec7220480c,
-       84f4ebb42bd3, 75a79c027fce)
+   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (0c129be3d44d,
+       84f4ebb42bd3, 94f1672d8124)
      - ``make handoff``
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
@@ -681,31 +679,23 @@ still passes the checks of the base layout.
 11. Open items
 ==============
 
-In the release run of release 1.2, both whole sign-off runs gave SIGNOFF
-PASS (``dfr_link`` 29 checks, ``dfr_top_eco`` 31), and every own check
-passed once the IR check had been mended (section 1). Judged again with
-sign-off's release bars (``--release``) on the same build, ``dfr_top_eco``
-gave SIGNOFF PASS, where the kit's extra DRC rules are left out for a
-design of this size (the release run ran and passed them); the partition
-passed the bars in release 1.1 (run record 017).
+In the release run of release 2.0, both whole sign-off runs gave SIGNOFF
+PASS (``dfr_link`` 29 checks, ``dfr_top`` 30), and every own check passed
+(run record 020).
 
 The following points are not checked at block level, or are met with
 little room, and the chip's integration should know them:
 
 - Density rules and metal fill (section 8).
-- The sample bus keeps +0.158 ns of setup slack on sign-off's extraction
-  at the slow corner, and +0.149 ns in the flat timing check, with the
-  10 fF load of the budget (section 4.1). A larger load on the chip's side
-  comes out of that slack.
-- The clock's insertion, 3.00 ns at the slow corner with the 5% derate in
-  the flat timing check, is over the design specification's
-  budget of 2.7 ns and within its limit of 5.1 ns. The budgets of section 4
-  hold it.
-- ECO 1 rebuilt the aligner's release decision by synthesis, where the
-  plan allowed one added gate level. Its setup slack into the slices' pop
-  and release registers therefore fell from +0.977 to +0.66 ns at the slow
-  corner, on sign-off's parasitics (plan, section 15.5).
-- The worst path into a sample register now runs from a frame FIFO's read
-  pointer through the new blanking-select gate. Its setup slack at the
-  slow corner is +0.415 ns on sign-off's parasitics (plan, section 15.5)
-  and +0.357 ns in the flat timing check.
+- The output ``sample_first`` keeps +0.258 ns of setup slack on sign-off's
+  extraction at the slow corner, with the 10 fF load of the budget
+  (section 4.1). A larger load on the chip's side comes out of that slack.
+- The clock's insertion, 3.067 ns at the slow corner with the 5% derate in
+  the flat timing check, is over the design specification's budget of
+  2.7 ns and within its limit of 5.1 ns, and the skew, 0.706 ns, is over the
+  budget of 0.7 ns and within the limit of 0.8 ns. The budgets of section 4
+  hold them.
+- Cells added after the spare stage, such as the port buffers in the lane
+  strip and the clock buffers, are not judged by the reach rule, and no
+  cluster stands in the channels where the lane port buffers are
+  (section 10).

@@ -64,3 +64,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 018-T5,2026-12-21,d9c6246,dfr_top,signoff-slack,0.297,0,0.099,,,
 018-P10,2026-12-21,885238d,dfr_link,signoff-slack,0.854,0,0.103,,,
 018-T6,2026-12-21,885238d,dfr_top,signoff-slack,0.258,0,0.079,,,
+020,2026-12-21,5e95e3a,dfr_link,signoff,0.854,0,0.103,,0,676740
+020,2026-12-21,5e95e3a,dfr_top,signoff,0.258,0,0.079,,0,522504
