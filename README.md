@@ -41,7 +41,7 @@ edge at its clock pin in the functional and BIST modes.
 | Hold, slow and fast | slack >= 0 | +0.103 ns partition, +0.079 ns top | sign-off slack |
 | Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in func and bist at every corner | met; worst setup `sample_first`, +0.258 ns at slow | sign-off sdc, slack, clocks |
 | The same budgets across both levels' netlists | slack >= 0 | setup +0.244 ns (`sample_first`, slow), hold +0.389 ns (lanes, fast) | own check, flat timing (at 9b3647d, section Releases) |
-| Flat timing across both levels, clk, register to register | slack >= 0 | hold +0.095 ns fast, setup above the port paths' | own check, flat timing (at 9b3647d) |
+| Flat timing across both levels, clk, register to register | slack >= 0 | setup +0.757 ns slow, hold +0.095 ns fast | own check, flat timing (at 9b3647d) |
 | Clock insertion, clk pin to any register or SRAM | 5.1 ns (plan 2.7) | 3.07 ns slow, with the 5% derate | own check, flat timing (at 9b3647d) |
 | Clock skew, any two registers, sample branch and spare flip-flops included | 0.8 ns (plan 0.7) | 0.71 ns slow | own check, flat timing (at 9b3647d) |
 | Spare cells | clusters within 250 um routed of every logic cell, ties at most 8 pins, outputs open, flip-flops on an allowed clock leaf and in a chain | partition 49 clusters (worst reach 226 um), top 30 (218 um); every item passes | own check, floorplan and scan |
@@ -106,8 +106,8 @@ Met with little room, open, or not checked at block level:
   every register, so each pair takes a leaf buffer of its own, a copy of
   the nearest leaf's buffer on that leaf's parent net (run record 018).
 - The reach rule is judged on the spare stage's layout. Cells added later
-  (port buffers, hold delay cells in the lane strip, clock buffers) are
-  not judged, and the lane port buffers stand at the bottom of the
+  (port buffers, hold delay cells, clock and repair buffers) are not
+  judged, and the lane port buffers stand at the bottom of the
   channels beside the partitions, where no cluster fits. The reach is an
   upper bound on a 5 um grid.
 - The floorplan check does not see the gates' dont_touch, which is not in
@@ -166,6 +166,7 @@ the top's SPEF (sign-off's cut resistances through `flow/extract.tcl`, as
 release 1.2 did for the top). The layouts are unchanged: `make handoff`
 and the flat timing and timing-model checks ran again at that commit on a
 build whose final DEFs equal the release run's (run record 020, section 3).
+Release 2.0 was not judged with sign-off's release bars (`--release`).
 
 | Release | Commit | Figures from | Port budgets | Verdict |
 |---|---|---|---|---|
