@@ -42,9 +42,9 @@ set core [$block getCoreArea]
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] \
                    [microns [$core xMax]] [microns [$core yMax]]]
 
-proc grow {box margin} {
+proc grow {box dx dy} {
     lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
 }
 
 proc inside {x y box} {
@@ -67,7 +67,7 @@ proc is_physical {master} {
 set obstacles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend obstacles [grow [inst_box $inst] $spare_obstacle_halo]
+        lappend obstacles [grow [inst_box $inst] $spare_obstacle_halo $spare_obstacle_halo]
     }
 }
 
@@ -150,18 +150,24 @@ foreach pattern $spare_keepout_groups {
     lappend zones $box
 }
 
-# A centre keeps the cluster's half size clear of every zone. A centre in a
-# zone moves to the nearest clear point of the region it serves.
+# A centre keeps the cluster's half size clear of every zone
+proc is_clear {x y} {
+    global zones spare_half_width spare_half_height
+    foreach zone $zones {
+        if {[inside $x $y [grow $zone $spare_half_width $spare_half_height]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A centre in a zone moves to the nearest clear point of the region it serves
 proc clear_point {x y region} {
     global zones spare_half_width spare_half_height
     lassign $region rx0 ry0 rx1 ry1
     set candidates [list [list $x $y]]
     foreach zone $zones {
-        lassign $zone zx0 zy0 zx1 zy1
-        set zx0 [expr {$zx0 - $spare_half_width}]
-        set zx1 [expr {$zx1 + $spare_half_width}]
-        set zy0 [expr {$zy0 - $spare_half_height}]
-        set zy1 [expr {$zy1 + $spare_half_height}]
+        lassign [grow $zone $spare_half_width $spare_half_height] zx0 zy0 zx1 zy1
         lappend candidates [list $zx0 $y] [list $zx1 $y] [list $x $zy0] [list $x $zy1]
         lappend candidates [list $zx0 $zy0] [list $zx0 $zy1] [list $zx1 $zy0] [list $zx1 $zy1]
     }
@@ -171,15 +177,8 @@ proc clear_point {x y region} {
         lassign $point px py
         set px [expr {min(max($px, $rx0 + $spare_half_width), $rx1 - $spare_half_width)}]
         set py [expr {min(max($py, $ry0 + $spare_half_height), $ry1 - $spare_half_height)}]
-        set clear 1
-        foreach zone $zones {
-            if {[inside $px $py [grow_xy $zone $spare_half_width $spare_half_height]]} {
-                set clear 0
-                break
-            }
-        }
         set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$clear && $distance < $best_distance} {
+        if {$distance < $best_distance && [is_clear $px $py]} {
             set best [list $px $py]
             set best_distance $distance
         }
@@ -191,7 +190,7 @@ proc clear_point {x y region} {
 # stays within the limit, the one with the least cell area round it, so
 # that legalization moves few logic cells
 proc sparse_point {tile region} {
-    global zones spare_bin spare_half_width spare_half_height spare_reach_limit occupancy
+    global spare_bin spare_half_width spare_half_height spare_reach_limit occupancy
     lassign $tile tx0 ty0 tx1 ty1
     lassign $region rx0 ry0 rx1 ry1
     set middle_x [expr {($tx0 + $tx1) / 2.0}]
@@ -206,14 +205,7 @@ proc sparse_point {tile region} {
             if {$reach > $spare_reach_limit} {
                 continue
             }
-            set clear 1
-            foreach zone $zones {
-                if {[inside $x $y [grow_xy $zone $spare_half_width $spare_half_height]]} {
-                    set clear 0
-                    break
-                }
-            }
-            if {!$clear} {
+            if {![is_clear $x $y]} {
                 continue
             }
             set area 0.0
@@ -234,11 +226,6 @@ proc sparse_point {tile region} {
         }
     }
     return $best
-}
-
-proc grow_xy {box dx dy} {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
 }
 
 # ----------------------------------------------------------------------------
@@ -558,6 +545,13 @@ proc place_cell {inst x y} {
     $inst setPlacementStatus FIRM
 }
 
+# Every gate input and flip-flop D is tied low, at most tie_fanout a tie
+set tied_low $spare_flop_count
+foreach {role master pins} $spare_gates {
+    incr tied_low [llength $pins]
+}
+set low_ties [expr {($tied_low + $tie_fanout - 1) / $tie_fanout}]
+
 set cluster 0
 foreach centre $centres {
     lassign $centre cx cy reason
@@ -568,12 +562,6 @@ foreach centre $centres {
 
     # Tie cells
     set low_nets {}
-    set tied_low 0
-    foreach {role master pins} $spare_gates {
-        incr tied_low [llength $pins]
-    }
-    incr tied_low $spare_flop_count
-    set low_ties [expr {($tied_low + $tie_fanout - 1) / $tie_fanout}]
     for {set index 0} {$index < $low_ties} {incr index} {
         set tie [odb::dbInst_create $block [$db findMaster $tie_low_cell] ${prefix}_tielo_$index]
         set net [new_net ${prefix}_low_$index]
