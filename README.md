@@ -167,6 +167,9 @@ release 1.2 did for the top). The layouts are unchanged: `make handoff`
 and the flat timing and timing-model checks ran again at that commit on a
 build whose final DEFs equal the release run's (run record 020, section 3).
 Release 2.0 was not judged with sign-off's release bars (`--release`).
+After release 2.0, commit 733fef5 restructured `flow/spares.tcl` without
+changing what it does: the spare-stage DEFs of both levels are byte for
+byte the release's.
 
 | Release | Commit | Figures from | Port budgets | Verdict |
 |---|---|---|---|---|
