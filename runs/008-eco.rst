@@ -21,7 +21,9 @@ moved or the antenna or routing checks find anything.
 
 The next table gives the runs of the stage. The three bad cases
 (tests/cases/eco, run by run_case.py on a copy of the routed partition)
-change one constraint each.
+change one constraint each. They test a build script, so they left main
+after release 2.0; they stand at commit 07ae235 and in every commit up to
+5a9b780.
 
 =================================  ==================================================  ========
 Case                               Result                                              Exit
