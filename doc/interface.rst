@@ -52,6 +52,10 @@ The releases of the design are given in the following table.
        open or gave wrongly are now specified from the RTL: the commit edge
        of a CONTROL write (section 4.4) and the ``link_fault`` cycles of a
        lock loss (section 3.4).
+   * - 2.1
+     - release 2.0 with ECO 2, a correction limit in the partition
+       (LINK_CONFIG bit 7), made on the layout of release 2.0 with its
+       spare cells and wiring alone
 
 ECO 1 changed the behaviour of release 1.1 as given in the following
 table, with the section that specifies it.
@@ -92,6 +96,11 @@ table, with the section that specifies it.
 With LINK_DISABLE left at 0000, its reset value, the design behaves as
 release 1.1 cycle for cycle. Software written for release 1.1 must
 therefore write CONTROL bits 7:4 as 0.
+
+Text that ECO 2 adds or changes ends with the mark [ECO 2]. With
+CORRECTION_LIMIT left at 0, its reset value, release 2.1 behaves as release
+2.0 cycle for cycle. Software written for release 2.0 must therefore write
+LINK_CONFIG bit 7 as 0.
 
 2. Link format
 ==============
@@ -271,8 +280,11 @@ the parity 0x5D 0xFE 0xD8 0x7E 0x4A 0xDB 0x9C 0xBC 0x93 0xD5 0xD4 0xB3
 
 A codeword is uncorrectable when the degree of its error locator is above
 8, when the number of roots found in positions 0 to 247 differs from it, or
-when an error value is 0. Its payload blocks are delivered as received,
-with ``frame_error`` set on the frames that hold them.
+when an error value is 0. With CORRECTION_LIMIT set (section 3.8), a
+codeword whose error locator has degree 8 is uncorrectable too, so that at
+most seven symbol errors are corrected. [ECO 2] The payload blocks of an
+uncorrectable codeword are delivered as received, with ``frame_error`` set
+on the frames that hold them.
 
 2.9 Frames and channels
 -----------------------
@@ -508,8 +520,10 @@ high, it stays high with the same ``frame_data``, ``frame_event`` and
 ``frame_error`` until a transfer. ``frame_ready`` may change in any cycle.
 ``frame_data`` and the two flags are not defined while ``frame_valid`` is 0.
 
-Frames leave in the order in which they were sent. Their data is the corrected payload, or the
-received payload for an uncorrectable codeword. With ``frame_ready`` held at
+Frames leave in the order in which they were sent. Their data is the
+corrected payload, or the received payload for an uncorrectable codeword,
+which includes a codeword of eight symbol errors while CORRECTION_LIMIT is
+set (section 3.8). [ECO 2] With ``frame_ready`` held at
 1, the partition keeps up with the line and delivers a backlog at up to one
 frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
 the codeword buffer. A codeword that finds no free slot is dropped, counted
@@ -605,8 +619,8 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - LINK_CONFIG
      - RW
      - 0x0000_0060
-     - bits 6:0 AM age limit in data blocks of a lane (default 96), other
-       bits read 0
+     - bits 6:0 AM age limit in data blocks of a lane (default 96), bit 7
+       CORRECTION_LIMIT (section 3.8) [ECO 2], bits 31:8 read 0
    * - 2
      - CODEWORDS
      - RO counter
@@ -616,12 +630,14 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - CORRECTED
      - RO counter
      - 0
-     - symbols corrected in correctable codewords
+     - symbols corrected in correctable codewords, none for a codeword
+       flagged by CORRECTION_LIMIT [ECO 2]
    * - 4
      - UNCORRECTABLE
      - RO counter
      - 0
-     - codewords flagged uncorrectable
+     - codewords flagged uncorrectable, those flagged by CORRECTION_LIMIT
+       included [ECO 2]
    * - 5
      - LOCK_LOSSES
      - RO counter
@@ -678,6 +694,31 @@ later lane) to the edge at which the first frame holding a payload block of
 ``c`` is transferred, with ``frame_ready`` held at 1. The limit is 64
 cycles. The partition testbench prints the largest value over its workload
 as ``FIGURE decode_latency_cycles N``.
+
+3.8 Correction limit
+--------------------
+
+CORRECTION_LIMIT is LINK_CONFIG bit 7. It is set to 0 by the partition's
+reset and kept through BIST, like bits 6:0. While it is 0 the decoder
+corrects up to eight symbol errors. While it is 1, a codeword whose error
+locator has degree 8 is treated exactly as one that the decoder cannot
+correct: its frames carry the received payload with ``frame_error`` set, it
+is counted in CODEWORDS and UNCORRECTABLE, and it adds nothing to
+CORRECTED. Codewords with seven symbol errors or fewer, and codewords that
+are uncorrectable for a reason of section 2.8, are decoded as with the bit
+at 0. A word with more than eight symbol errors can be decoded as a wrong
+codeword. With the bit set, such a word is flagged unless its locator has
+degree 7 or less, which is about 7,700 times rarer than degree 8 (design
+specification, section 17). [ECO 2]
+
+The decoder reads the bit once for each codeword, at edge ``e + 25`` or
+``e + 26``, where ``e`` is the codeword's reference edge of section 3.7 (the
+phase of the lane words decides which). Let ``a`` be the edge at which the
+``cfg_ack`` of a LINK_CONFIG write is sampled as 1. Codewords with
+``e >= a - 25`` are decoded with the written value, and codewords with
+``e <= a - 27`` with the value before the write. For a codeword with
+``e = a - 26`` either value may apply. A codeword dropped for want of a
+free slot is not decoded and reads nothing. [ECO 2]
 
 4. Top ``dfr_top``
 ==================
@@ -984,7 +1025,10 @@ the register crossing. Counters are 32 bits wide and saturate at
      - partition register ``i`` of link ``L``
 
 Unused bits read 0, and writes to read-only registers
-are ignored. RESET_STATUS is sampled in the AXI
+are ignored. CORRECTION_LIMIT of link ``L`` is bit 7 of the register at
+0x104 + 0x40L. With it and CONTROL bit 0 set, the channels of a frame from
+a codeword with eight symbol errors are replaced by zero (section 4.6).
+[ECO 2] RESET_STATUS is sampled in the AXI
 domain and reads 0x1F once the top's core reset and all four partitions
 are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 
@@ -1386,7 +1430,8 @@ the following table.
    * - release decided in the cycle before the BIST hold
      - the set leaves
    * - LINK_CONFIG or EVENT_TIMEOUT write and its use in one cycle
-     - the order is free
+     - the order is free, and for CORRECTION_LIMIT the codewords on either
+       side of the write are given in section 3.8 [ECO 2]
    * - register request while the partition is in reset
      - not issued by the top, which answers SLVERR without reaching the
        partition (from the slave while RESET_STATUS is not 0x1F, from the
