@@ -92,6 +92,7 @@ $(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 # ------------------------------------------------------------------------------
 
 -include flow/stages.mk
+-include flow/eco2.mk
 -include scripts/checks.mk
 
 # ------------------------------------------------------------------------------

@@ -12,6 +12,16 @@ synth = "build/dfr_top/synth.v"
 def   = "build/dfr_top/final.def"
 gds   = "build/dfr_top/final.gds"
 
+# The top's gate-level runs take the partition's final netlist, so that the
+# whole design runs as gates. With the partition's RTL, its assertions saw
+# the random start state before the top's reset synchronizer had acted.
+[[macro]]
+name  = "dfr_link"
+model = "build/dfr_link/final.v"
+lef   = "build/dfr_link/dfr_link.lef"
+gds   = "build/dfr_link/final.gds"
+lib   = { slow = "build/dfr_link/dfr_link_slow.lib", typical = "build/dfr_link/dfr_link_typ.lib", fast = "build/dfr_link/dfr_link_fast.lib" }
+
 # Memory BIST with a fault planted in one SRAM's simulation model. The fault
 # module is bound into the kit's SRAM model, which the main bench may not do.
 [[extra_bench]]

@@ -14,15 +14,8 @@ related_clocks = [["clk", "axi_clk"]]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The top's gate-level runs take the partition's final netlist, so that the
-# whole design runs as gates. With the partition's RTL, its assertions saw
-# the random start state before the top's reset synchronizer had acted.
-[[macro]]
-name  = "dfr_link"
-model = "build/dfr_link/final.v"
-lef   = "build/dfr_link/dfr_link.lef"
-gds   = "build/dfr_link/final.gds"
-lib   = { slow = "build/dfr_link/dfr_link_slow.lib", typical = "build/dfr_link/dfr_link_typ.lib", fast = "build/dfr_link/dfr_link_fast.lib" }
+# The partition's views are named by each configuration, since included
+# files cannot override each other.
 
 # ----------------------------------------------------------------------------
 # Modes

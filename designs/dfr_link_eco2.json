@@ -1,0 +1,85 @@
+{
+  "top": "dfr_link",
+  "files": [
+    "build/eco2/src/rtl/dfr_gf_pkg.sv",
+    "build/eco2/src/rtl/dfr_sram_2p.sv",
+    "build/eco2/src/rtl/dfr_reset_sync.sv",
+    "build/eco2/src/rtl/dfr_sync.sv",
+    "build/eco2/src/rtl/dfr_clock_gate.sv",
+    "build/eco2/src/rtl/dfr_lane_gearbox.sv",
+    "build/eco2/src/rtl/dfr_lane_lock.sv",
+    "build/eco2/src/rtl/dfr_descrambler.sv",
+    "build/eco2/src/rtl/dfr_lane.sv",
+    "build/eco2/src/rtl/dfr_deskew_lane.sv",
+    "build/eco2/src/rtl/dfr_deskew.sv",
+    "build/eco2/src/rtl/dfr_rs_syndrome.sv",
+    "build/eco2/src/rtl/dfr_rs_bm.sv",
+    "build/eco2/src/rtl/dfr_rs_chien.sv",
+    "build/eco2/src/rtl/dfr_rs_forney.sv",
+    "build/eco2/src/rtl/dfr_rs_decoder.sv",
+    "build/eco2/src/rtl/dfr_cw_buffer.sv",
+    "build/eco2/src/rtl/dfr_link_regs.sv",
+    "build/eco2/src/rtl/dfr_mbist.sv",
+    "build/eco2/src/rtl/dfr_link.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dfr_link_tb",
+    "files": [
+      "build/eco2/src/tb/dfr_tx_pkg.sv",
+      "build/eco2/src/tb/dfr_link_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/link_model"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lane_skew",
+      "+test=uncorrectable",
+      "+test=lock_loss",
+      "+test=marker_period",
+      "+test=header_error",
+      "+test=pad_idle",
+      "+test=reset",
+      "+test=bist",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=model_vectors"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco2/src/model/link.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dfr_link/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decode_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

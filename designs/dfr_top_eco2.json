@@ -1,0 +1,117 @@
+{
+  "top": "dfr_top",
+  "files": [
+    "build/eco2/src/rtl/dfr_gf_pkg.sv",
+    "build/eco2/src/rtl/dfr_sram_2p.sv",
+    "build/eco2/src/rtl/dfr_reset_sync.sv",
+    "build/eco2/src/rtl/dfr_sync.sv",
+    "build/eco2/src/rtl/dfr_clock_gate.sv",
+    "build/eco2/src/rtl/dfr_lane_gearbox.sv",
+    "build/eco2/src/rtl/dfr_lane_lock.sv",
+    "build/eco2/src/rtl/dfr_descrambler.sv",
+    "build/eco2/src/rtl/dfr_lane.sv",
+    "build/eco2/src/rtl/dfr_deskew_lane.sv",
+    "build/eco2/src/rtl/dfr_deskew.sv",
+    "build/eco2/src/rtl/dfr_rs_syndrome.sv",
+    "build/eco2/src/rtl/dfr_rs_bm.sv",
+    "build/eco2/src/rtl/dfr_rs_chien.sv",
+    "build/eco2/src/rtl/dfr_rs_forney.sv",
+    "build/eco2/src/rtl/dfr_rs_decoder.sv",
+    "build/eco2/src/rtl/dfr_cw_buffer.sv",
+    "build/eco2/src/rtl/dfr_link_regs.sv",
+    "build/eco2/src/rtl/dfr_mbist.sv",
+    "build/eco2/src/rtl/dfr_link.sv",
+    "build/eco2/src/rtl/dfr_frame_fifo.sv",
+    "build/eco2/src/rtl/dfr_unpacker.sv",
+    "build/eco2/src/rtl/dfr_slice.sv",
+    "build/eco2/src/rtl/dfr_aligner.sv",
+    "build/eco2/src/rtl/dfr_core_regs.sv",
+    "build/eco2/src/rtl/dfr_core_bridge.sv",
+    "build/eco2/src/rtl/dfr_axi_slave.sv",
+    "build/eco2/src/rtl/dfr_tap.sv",
+    "build/eco2/src/rtl/dfr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dfr_top_tb",
+    "files": [
+      "build/eco2/src/tb/dfr_tx_pkg.sv",
+      "build/eco2/src/tb/dfr_axi_driver.sv",
+      "build/eco2/src/tb/dfr_tap_driver.sv",
+      "build/eco2/src/tb/dfr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=link_skew",
+      "+test=lock_loss",
+      "+test=blanking",
+      "+test=events",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=tap",
+      "+test=bist",
+      "+test=axi_collide",
+      "+test=link_disable",
+      "+test=link_disable_edges"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco2/src/model/aligner.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dfr_link"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dfr_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_set_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,163 @@
+# ==============================================================================
+# eco2.mk
+# ECO 2, correction limit, on release 2.0's partition
+# ==============================================================================
+
+# Release 2.0's sources stay as they are. Their patched copy, the patched
+# RTL's netlist, the changed partition and the top's merged GDS live in the
+# folders below, and every step there redoes when the content of an input
+# changes. The start is release 2.0's final partition in build/dfr_link.
+ECO2_SOURCES := build/eco2/src
+ECO2_LINK    := build/dfr_link_eco2
+ECO2_TOP     := build/dfr_top_eco2
+ECO2_LOGS    := build/eco2/logs
+ECO2_HASHES  := build/eco2/.hash
+ECO2_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO2_START   := build/dfr_link
+
+eco2_files   = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "rtl" else d["bench"]["files"]))' $(1) $(2) 2>/dev/null)
+ECO2_RTL     := $(call eco2_files,designs/dfr_link_eco2.json,rtl)
+ECO2_TOP_RTL := $(call eco2_files,designs/dfr_top_eco2.json,rtl)
+
+RELEASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py))
+
+eco2_hashed = $(foreach file,$(1),$(ECO2_HASHES)/$(file).sha256)
+
+$(ECO2_HASHES)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO2_LOGS):
+	@mkdir -p $@
+
+# The partition's views after ECO 2, named as the top reads them
+ECO2_VIEW_VARS := LINK_LEF=$(ECO2_LINK)/dfr_link.lef LINK_LIB_SLOW=$(ECO2_LINK)/dfr_link_slow.lib \
+                  LINK_LIB_TYP=$(ECO2_LINK)/dfr_link_typ.lib LINK_LIB_FAST=$(ECO2_LINK)/dfr_link_fast.lib
+ECO2_VIEWS     := $(ECO2_LINK)/dfr_link.lef $(foreach corner,slow typ fast,$(ECO2_LINK)/dfr_link_$(corner).lib)
+
+.PHONY: eco2-sources eco2-synth eco2-layout eco2-gds eco2-views eco2-top eco2-equiv eco2-front
+
+eco2-sources: $(ECO2_SOURCES)/.applied
+eco2-synth:   $(ECO2_LINK)/synth.v
+eco2-layout:  $(ECO2_LINK)/final.odb
+eco2-gds:     $(ECO2_LINK)/final.gds
+eco2-views:   $(ECO2_VIEWS)
+eco2-top:     $(ECO2_TOP)/final.gds
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+$(ECO2_SOURCES)/.applied: $(call eco2_hashed,$(RELEASE_SOURCES) $(ECO2_PATCHES)) | $(ECO2_LOGS)
+	@echo "[eco2] release 2.0 sources patched"
+	@rm -rf $(ECO2_SOURCES) && mkdir -p $(ECO2_SOURCES)
+	@cp -r rtl tb model $(ECO2_SOURCES)/
+	@for patch in $(ECO2_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCES) < $$patch > $(ECO2_LOGS)/patch.log 2>&1 \
+	        || { cat $(ECO2_LOGS)/patch.log; echo "failed: $$patch"; exit 1; }; \
+	done
+	@touch $@
+
+$(sort $(ECO2_RTL) $(ECO2_TOP_RTL)): $(ECO2_SOURCES)/.applied ;
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched partition
+# ------------------------------------------------------------------------------
+
+# Release 2.0's synthesis script on the patched copy. The netlist is the
+# reference of sign-off's equivalence check for the ECO, and its stages
+# serve the own equivalence run.
+ECO2_SYNTH_INPUTS := tools/synth.tcl $(ECO2_RTL) $(wildcard constraints/dfr_link/*.sdc) $(LIB_SLOW) $(SRAM_LIB_SLOW)
+
+$(ECO2_LINK)/synth.v: $(call eco2_hashed,$(ECO2_SYNTH_INPUTS)) | $(ECO2_LOGS)
+	@echo "[eco2] synthesis of the patched partition"
+	@mkdir -p $(ECO2_LINK)
+	@LEVEL=dfr_link BUILD=$(ECO2_LINK) RTL_FILES="$(ECO2_RTL)" SYNTH_NETLIST=$@ \
+	    SDC_DIR=constraints/dfr_link SDC_FUNC=constraints/dfr_link/func.sdc \
+	    SDC_SHIFT=constraints/dfr_link/shift.sdc SDC_BIST=constraints/dfr_link/bist.sdc \
+	    $(SYNTH) > $(ECO2_LOGS)/synth.log 2>&1 || $(fail) $(ECO2_LOGS)/synth.log
+	@grep -h "FLOW-040" $(ECO2_LOGS)/synth.log | sed 's/^Note: *//'
+
+# ------------------------------------------------------------------------------
+# Metal-only change of the partition
+# ------------------------------------------------------------------------------
+
+ECO2_FLOW := flow/load.tcl flow/common.tcl flow/dfr_link/settings.tcl flow/scenes.tcl \
+             flow/extract.tcl $(wildcard constraints/dfr_link/*.sdc)
+
+$(ECO2_LINK)/final.odb: $(call eco2_hashed,flow/eco2.tcl $(ECO2_FLOW) $(ECO2_START)/final.odb) | $(ECO2_LOGS)
+	@echo "[eco2] ECO 2 on $(ECO2_START)/final.odb"
+	@mkdir -p $(ECO2_LINK)
+	@LEVEL=dfr_link BUILD=$(ECO2_LINK) ECO2_START=$(ECO2_START)/final.odb \
+	    SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
+	    SDC_BIST=constraints/dfr_link/bist.sdc \
+	    $(PNR) flow/eco2.tcl > $(ECO2_LOGS)/eco2.log 2>&1 || $(fail) $(ECO2_LOGS)/eco2.log
+	@grep -h "^eco2:" $(ECO2_LOGS)/eco2.log
+
+$(ECO2_LINK)/final.v $(ECO2_LINK)/final.def $(ECO2_LINK)/spares_used.json: $(ECO2_LINK)/final.odb ;
+
+ECO2_GDS_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+ECO2_GDS_LAYOUTS := $(CELL_GDS) $(SRAM_GDS)
+
+$(ECO2_LINK)/final.gds: $(call eco2_hashed,flow/gds.py $(ECO2_LINK)/final.def $(ECO2_GDS_LAYOUTS) $(ECO2_GDS_LEFS)) | $(ECO2_LOGS)
+	@echo "[eco2] partition GDS"
+	@python3 flow/gds.py --def $(ECO2_LINK)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(ECO2_GDS_LEFS)) $(addprefix --layouts ,$(ECO2_GDS_LAYOUTS)) \
+	    > $(ECO2_LOGS)/gds_link.log 2>&1 || $(fail) $(ECO2_LOGS)/gds_link.log
+	@tail -n 1 $(ECO2_LOGS)/gds_link.log
+
+# Abstract and timing views, one corner a session as in release 2.0
+$(ECO2_VIEWS) &: $(call eco2_hashed,flow/abstract.tcl $(ECO2_FLOW) $(ECO2_LINK)/final.odb) | $(ECO2_LOGS)
+	@echo "[eco2] partition abstract and timing views"
+	@for corner in slow typ fast; do \
+	    LEVEL=dfr_link BUILD=$(ECO2_LINK) CORNER=$$corner $(ECO2_VIEW_VARS) \
+	        SDC_FUNC=constraints/dfr_link/func.sdc $(PNR) flow/abstract.tcl \
+	        > $(ECO2_LOGS)/abstract_$$corner.log 2>&1 \
+	        || { $(fail) $(ECO2_LOGS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------------------
+# Top with the changed partition
+# ------------------------------------------------------------------------------
+
+# The top's own layout is release 2.0's; its DEF is copied so that the
+# frozen check compares it with the start, and its GDS is merged again with
+# the partition's after ECO 2.
+$(ECO2_TOP)/final.def: build/dfr_top/final.def
+	@mkdir -p $(@D)
+	@cp $< $@
+
+ECO2_TOP_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(ECO2_LINK)/dfr_link.lef
+ECO2_TOP_LAYOUTS := $(CELL_GDS) $(SRAM_GDS) $(ECO2_LINK)/final.gds
+
+$(ECO2_TOP)/final.gds: $(call eco2_hashed,flow/gds.py $(ECO2_TOP)/final.def $(ECO2_TOP_LAYOUTS) $(ECO2_TOP_LEFS)) | $(ECO2_LOGS)
+	@echo "[eco2] top GDS with the partition of ECO 2"
+	@python3 flow/gds.py --def $(ECO2_TOP)/final.def --map $(LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(ECO2_TOP_LEFS)) $(addprefix --layouts ,$(ECO2_TOP_LAYOUTS)) \
+	    > $(ECO2_LOGS)/gds_top.log 2>&1 || $(fail) $(ECO2_LOGS)/gds_top.log
+	@tail -n 1 $(ECO2_LOGS)/gds_top.log
+
+# ------------------------------------------------------------------------------
+# Checks of the patched sources and netlist
+# ------------------------------------------------------------------------------
+
+eco2-equiv: $(ECO2_LINK)/final.odb $(ECO2_LINK)/synth.v
+	@echo "[eco2] equivalence of $(ECO2_LINK)/final.v with the patched RTL"
+	@LEVEL=dfr_link BUILD=$(ECO2_LINK) RTL_FILES="$(ECO2_RTL)" $(EQUIV) dfr_link $(ECO2_LINK)/final.v \
+	    > $(ECO2_LOGS)/equiv.log 2>&1 || $(fail) $(ECO2_LOGS)/equiv.log
+	@tail -n 1 $(ECO2_LOGS)/equiv.log
+
+# Sign-off groups that need only the sources, for both ECO configurations
+ECO2_FRONT_LINK ?= lock,design,bench,coverage,mutants
+ECO2_FRONT_TOP  ?= lock,design,bench
+
+eco2-front: $(ECO2_SOURCES)/.applied
+	@echo "[eco2] sign-off: dfr_link_eco2 $(ECO2_FRONT_LINK), dfr_top_eco2 $(ECO2_FRONT_TOP)"
+	@signoff run -j $(THREADS) signoff/dfr_top_eco2.toml --only $(ECO2_FRONT_TOP) \
+	    --out build/signoff/dfr_top_eco2.front > $(ECO2_LOGS)/front_top.log 2>&1 & top=$$!; \
+	signoff run -j $(THREADS) signoff/dfr_link_eco2.toml --only $(ECO2_FRONT_LINK) \
+	    --out build/signoff/dfr_link_eco2.front > $(ECO2_LOGS)/front_link.log 2>&1; link=$$?; \
+	wait $$top; top=$$?; \
+	tail -n 1 $(ECO2_LOGS)/front_link.log $(ECO2_LOGS)/front_top.log; \
+	test $$link -eq 0 || $(fail) $(ECO2_LOGS)/front_link.log; \
+	test $$top -eq 0 || $(fail) $(ECO2_LOGS)/front_top.log
