@@ -96,6 +96,16 @@ $(ECO2_LINK)/final.odb: $(call eco2_hashed,flow/eco2.tcl $(ECO2_FLOW) $(ECO2_STA
 
 $(ECO2_LINK)/final.v $(ECO2_LINK)/final.def $(ECO2_LINK)/spares_used.json: $(ECO2_LINK)/final.odb ;
 
+# Slack at the change's endpoints before it, for the comparison in the run
+# record
+$(ECO2_LINK)/eco2_start_paths.rpt: $(call eco2_hashed,flow/eco2_start.tcl $(ECO2_FLOW) $(ECO2_START)/final.odb) | $(ECO2_LOGS)
+	@echo "[eco2] slack at the change's endpoints on $(ECO2_START)/final.odb"
+	@mkdir -p $(ECO2_LINK)
+	@LEVEL=dfr_link BUILD=$(ECO2_LINK) ECO2_START=$(ECO2_START)/final.odb \
+	    SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
+	    SDC_BIST=constraints/dfr_link/bist.sdc \
+	    $(PNR) flow/eco2_start.tcl > $(ECO2_LOGS)/eco2_start.log 2>&1 || $(fail) $(ECO2_LOGS)/eco2_start.log
+
 ECO2_GDS_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 ECO2_GDS_LAYOUTS := $(CELL_GDS) $(SRAM_GDS)
 

@@ -30,8 +30,10 @@ reason = "ECO 2 is made with release 2.0's spare cells and wiring alone, so that
 # ECO targets
 # ----------------------------------------------------------------------------
 
-# Twice the 30 signal nets whose pins ECO 2 changes, so that the router may
-# move as many neighbours again (specification, plan section 17.5)
+# The 29 nets whose pins ECO 2 changes (11 signal nets tapped or cut, the
+# 8 tie nets of the used spares and 10 new nets), and at most one routed
+# neighbour at each of the 11 used spares, which the router may shift aside
+# to reach the spare's pins (specification, plan section 17.5)
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 40
