@@ -193,9 +193,25 @@ def def_name(name):
     return name.replace("\\", "")
 
 
+class DefError(Exception):
+    pass
+
+
 def section(text, name):
-    match = re.search(rf"\n{name}\s+\d+\s*;(.*?)\nEND {name}", text, re.S)
-    return match.group(1) if match else ""
+    """Statements of one section. A DEF whose section is missing or holds
+    another number of statements than its header gives is refused, because
+    a statement the reader skips would drop a cell or a net unseen."""
+    match = re.search(rf"\n{name}\s+(\d+)\s*;(.*?)\nEND {name}", text, re.S)
+    if not match:
+        raise DefError(f"no {name} section")
+    statements = [s for s in match.group(2).split(";") if s.strip()]
+    if len(statements) != int(match.group(1)):
+        raise DefError(f"{name} holds {len(statements)} statements, its header {match.group(1)}")
+    return statements
+
+
+def unparsed(name, statement):
+    return DefError(f"{name} statement not read: {' '.join(statement.split())[:80]}")
 
 
 def read_def(path):
@@ -205,10 +221,10 @@ def read_def(path):
            re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
 
     components = {}
-    for statement in section(text, "COMPONENTS").split(";"):
+    for statement in section(text, "COMPONENTS"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
         if not match:
-            continue
+            raise unparsed("COMPONENTS", statement)
         name, master, rest = match.groups()
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\S+)", rest)
         components[def_name(name)] = {
@@ -220,10 +236,10 @@ def read_def(path):
         }
 
     pins = {}
-    for statement in section(text, "PINS").split(";"):
+    for statement in section(text, "PINS"):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", statement, re.S)
         if not match:
-            continue
+            raise unparsed("PINS", statement)
         name, net, rest = match.groups()
         layer = re.search(r"LAYER\s+(\S+)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
         place = re.search(r"(PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", rest)
@@ -241,10 +257,10 @@ def read_def(path):
 
     nets = {}
     routed_layers = set()
-    for statement in section(text, "NETS").split(";"):
+    for statement in section(text, "NETS"):
         match = re.search(r"-\s+(\S+)(.*)", statement, re.S)
         if not match:
-            continue
+            raise unparsed("NETS", statement)
         name, rest = match.groups()
         head = rest.split("+")[0]
         nets[def_name(name)] = [(def_name(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
@@ -1301,7 +1317,11 @@ def main():
 
     settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
     sizes = read_lef_sizes(lefs)
-    design = read_def(args.def_file)
+    try:
+        design = read_def(args.def_file)
+    except DefError as error:
+        print(f"FAIL  inputs         {args.def_file}: {error}")
+        return 1
     unknown = {c["master"] for c in design["components"].values()} - set(sizes)
     if unknown:
         print(f"FAIL  inputs         masters without a LEF view: {sorted(unknown)[:5]}")
