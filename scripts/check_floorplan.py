@@ -7,6 +7,7 @@
 import argparse
 import fnmatch
 import heapq
+import json
 import math
 import os
 import re
@@ -691,6 +692,78 @@ def spare_names(clusters):
     return {name for roles in clusters.values() for name in roles.values()}
 
 
+# ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+
+USED_FIELDS = {"cell", "master", "purpose", "pins"}
+USED_OPTIONAL = {"reach_um"}
+USED_LIST_FIELDS = {"spares", "nets_rerouted"}
+
+
+class UsedError(Exception):
+    pass
+
+
+def read_used(path, design):
+    """Used spares by cell, each with the pin-to-net map after the change."""
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise UsedError(f"cannot read {path}: {error}")
+    if not isinstance(data, dict) or not isinstance(data.get("spares"), list):
+        raise UsedError(f"{path} holds no list of spares")
+    if set(data) - USED_LIST_FIELDS:
+        raise UsedError(f"{path} has fields not read: {sorted(set(data) - USED_LIST_FIELDS)}")
+    used = {}
+    for position, entry in enumerate(data["spares"]):
+        fields = set(entry) if isinstance(entry, dict) else set()
+        pins = entry.get("pins") if fields else None
+        if (not USED_FIELDS <= fields or fields - USED_FIELDS - USED_OPTIONAL
+                or not isinstance(entry["cell"], str) or not isinstance(pins, dict) or not pins
+                or not all(isinstance(pin, str) and isinstance(net, str) for pin, net in pins.items())):
+            raise UsedError(f"{path} entry {position + 1} not read: {json.dumps(entry)[:80]}")
+        cell = entry["cell"]
+        if cell in used:
+            raise UsedError(f"{path} lists {cell} twice")
+        if cell not in design["components"]:
+            raise UsedError(f"{path} lists {cell}, which the DEF does not hold")
+        used[cell] = entry
+    return used
+
+
+def listed_pins(used, name):
+    return used[name]["pins"] if name in used else {}
+
+
+def check_spare_use(report, design, clusters, used, lef_pins):
+    pin_net, _ = connection_maps(design, lef_pins)
+    spares = spare_names(clusters)
+    problems = []
+    count = 0
+    for name in sorted(used):
+        entry = used[name]
+        master = design["components"][name]["master"]
+        if name not in spares:
+            problems.append(f"{name} is no spare cell")
+            continue
+        if master != entry["master"]:
+            problems.append(f"{name} is {master}, listed as {entry['master']}")
+        for pin, net in sorted(entry["pins"].items()):
+            count += 1
+            if pin not in lef_pins[master][1]:
+                problems.append(f"{name} has no pin {pin}")
+            elif pin_net.get((name, pin)) != net:
+                problems.append(f"{name} {pin} on {pin_net.get((name, pin)) or 'no net'}, listed on {net}")
+    clusters_used = sorted({int(SPARE_NAME.match(name).group(1)) for name in used if name in spares})
+    report.check("spare use", not problems,
+                 summary(problems) or
+                 f"{len(used)} used spares (clusters "
+                 + ", ".join(str(index) for index in clusters_used)
+                 + f"), {count} pins on their listed nets", problems)
+
+
 def cluster_centre(design, sizes, roles):
     boxes = [box_of(design["components"][name], sizes) for name in roles.values()
              if design["components"][name]["x"] is not None]
@@ -878,12 +951,13 @@ def check_spare_reach(report, design, clusters, settings, sizes, level):
                  problems)
 
 
-def check_spare_ties(report, design, clusters, lef_pins):
+def check_spare_ties(report, design, clusters, lef_pins, used):
     pin_net, _ = connection_maps(design, lef_pins)
     components = design["components"]
     problems = []
     loads_of = {}
     tied = set()
+    released = 0
     for index in sorted(clusters):
         roles = clusters[index]
         lows = {roles[role] for role in SPARE_TIES if role.startswith("tielo") and role in roles}
@@ -896,6 +970,9 @@ def check_spare_ties(report, design, clusters, lef_pins):
         wanted += [((roles[role], "RESET_B"), {high}, "L_HI") for role in SPARE_FLOPS if role in roles]
         tied.add((len(pins), len(wanted) - len(pins)))
         for (inst, pin), ties, output in wanted:
+            if pin in listed_pins(used, inst):
+                released += 1
+                continue
             net = pin_net.get((inst, pin))
             drivers = [a for a, b in design["nets"].get(net, []) if b == output and a in ties]
             if net is None:
@@ -924,14 +1001,16 @@ def check_spare_ties(report, design, clusters, lef_pins):
                  summary(problems) or
                  ", ".join(f"{low} inputs low and {high} resets high" for low, high in sorted(tied))
                  + f" a cluster, at most {busiest} pins a tie "
-                 f"(limit {TIE_FANOUT})", problems)
+                 f"(limit {TIE_FANOUT})"
+                 + (f", {released} inputs of used spares off their ties" if used else ""), problems)
 
 
-def check_spare_outputs(report, design, clusters, lef_pins):
+def check_spare_outputs(report, design, clusters, lef_pins, used):
     pin_net, _ = connection_maps(design, lef_pins)
     components = design["components"]
     problems = []
     count = 0
+    driving = 0
     for index in sorted(clusters):
         roles = clusters[index]
         for role, name in sorted(roles.items()):
@@ -945,11 +1024,15 @@ def check_spare_outputs(report, design, clusters, lef_pins):
             else:
                 continue
             for pin in sorted(unused):
+                if pin in listed_pins(used, name):
+                    driving += 1
+                    continue
                 count += 1
                 if (name, pin) in pin_net:
                     problems.append(f"{name} {pin} on net {pin_net[(name, pin)]}")
     report.check("spare outputs", bool(clusters) and not problems,
-                 summary(problems) or f"{count} gate and unused tie outputs open", problems)
+                 summary(problems) or f"{count} gate and unused tie outputs open"
+                 + (f", {driving} outputs of used spares on their listed nets" if used else ""), problems)
 
 
 def check_spare_keepouts(report, design, clusters, settings, sizes, level):
@@ -1101,7 +1184,7 @@ def check_spare_clock(report, design, clusters, settings, lef_pins, level, tree)
     report.check("spare clock", flops > 0 and not problems, summary(problems) or found, problems)
 
 
-def check_spare_chains(report, design, clusters, settings, traced, lef_pins, level):
+def check_spare_chains(report, design, clusters, settings, traced, lef_pins, level, used):
     pin_net, drivers = connection_maps(design, lef_pins)
     components = design["components"]
     lockup = settings.get("lockup_cell")
@@ -1161,6 +1244,7 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
 
     problems = []
     per_chain = {}
+    fed = []
     for index in sorted(clusters):
         for role in SPARE_FLOPS:
             name = clusters[index].get(role)
@@ -1176,7 +1260,9 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
                         problems.append(f"{name} at {position} on {scan_in}, "
                                         f"inside or beside a sample segment ({first} to {last})")
             others, scan = extra_loads(name)
-            if others:
+            if others and "Q" in listed_pins(used, name):
+                fed.append(f"{name} {len(others)}")
+            elif others:
                 problems.append(f"{name} Q also drives {others[0]}")
             if scan != 1 and name in chain_of:
                 problems.append(f"{name} Q reaches {scan} scan inputs")
@@ -1196,7 +1282,8 @@ def check_spare_chains(report, design, clusters, settings, traced, lef_pins, lev
                  f"{flops} spare flip-flops on chains ("
                  + ", ".join(f"{scan_in} {count}" for scan_in, count in sorted(per_chain.items()))
                  + f"), chains of {lengths} flip-flops, limit {MAX_CHAIN_LENGTH}"
-                 + (", none beside a sample segment" if segments else ""), problems)
+                 + (", none beside a sample segment" if segments else "")
+                 + (f", further loads on the Q of used flip-flops: {', '.join(fed)}" if fed else ""), problems)
 
 
 # ------------------------------------------------------------------------------
@@ -1301,11 +1388,15 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--stage", choices=["placed", "spares", "cts", "final"], default="placed",
                         help="layout stage of the DEF; spare cells are checked from spares on")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares used by a metal-only change, with their pins' nets (JSON)")
     parser.add_argument("--expect-failure", metavar="CHECK",
                         help="pass only if this check fails (a known bad case)")
     parser.add_argument("--expect-detail", metavar="PATTERN",
                         help="and only if one of its problems matches this pattern")
     args = parser.parse_args()
+    if args.used and args.stage == "placed":
+        parser.error("--used needs a stage from spares on")
 
     lefs = [os.environ.get(name) for name in ("CELL_LEF", "SRAM_LEF")]
     if args.level == "dfr_top":
@@ -1322,6 +1413,13 @@ def main():
     except DefError as error:
         print(f"FAIL  inputs         {args.def_file}: {error}")
         return 1
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used, design)
+        except UsedError as error:
+            print(f"FAIL  inputs         {error}")
+            return 1
     unknown = {c["master"] for c in design["components"].values()} - set(sizes)
     if unknown:
         print(f"FAIL  inputs         masters without a LEF view: {sorted(unknown)[:5]}")
@@ -1350,20 +1448,22 @@ def main():
     if args.stage != "placed":
         clusters = spare_clusters(design)
         check_spare_clusters(report, design, clusters, sizes)
+        if args.used:
+            check_spare_use(report, design, clusters, used, lef_pins)
         # Reach is judged before the clock tree, whose trunk and port buffers
         # stand in channels that no cluster may take.
         if args.stage == "spares":
             check_spare_reach(report, design, clusters, settings, sizes, args.level)
         else:
             print(f"SKIP  {'spare reach':<14} judged on the spares layout, before the clock tree")
-        check_spare_ties(report, design, clusters, lef_pins)
-        check_spare_outputs(report, design, clusters, lef_pins)
+        check_spare_ties(report, design, clusters, lef_pins, used)
+        check_spare_outputs(report, design, clusters, lef_pins, used)
         check_spare_keepouts(report, design, clusters, settings, sizes, args.level)
         if args.level == "dfr_link":
             check_spare_utilization(report, design, clusters, settings, sizes)
         check_spare_clock(report, design, clusters, settings, lef_pins, args.level,
                           tree=args.stage != "spares")
-        check_spare_chains(report, design, clusters, settings, traced, lef_pins, args.level)
+        check_spare_chains(report, design, clusters, settings, traced, lef_pins, args.level, used)
 
     failed = report.failed()
     passed = len(report.results) - len(failed)
@@ -1372,7 +1472,8 @@ def main():
         if seen and args.expect_detail:
             seen = report.mentions(args.expect_failure, args.expect_detail)
         wanted = args.expect_failure + (f" on '{args.expect_detail}'" if args.expect_detail else "")
-        print(f"bad case {args.def_file}: {wanted} "
+        case = args.def_file + (f" with {args.used}" if args.used else "")
+        print(f"bad case {case}: {wanted} "
               f"{'failed as it must' if seen else 'did not fail'}")
         return 0 if seen else 1
     print(f"floorplan check: {passed} passed, {len(failed)} failed")
