@@ -200,6 +200,13 @@ check-decoder-interval:
 # Every run goes ahead when one fails, and the target fails at the end.
 FLOORPLAN_FINAL := $(CHECKS)/floorplan/final
 
+# The partition after ECO 2 is judged with the list of spares that the ECO
+# used. Both files come from make eco2-layout and are read as they are.
+# The bad case is a copy of the list without the spare mux2.
+FLOORPLAN_ECO2_DEF  ?= $(ECO2_LINK)/final.def
+FLOORPLAN_ECO2_USED ?= $(ECO2_LINK)/spares_used.json
+FLOORPLAN_UNLISTED  := $(FLOORPLAN_FINAL)/unlisted_mux
+
 # $(call final_case,LEVEL,NAME,GENERATOR AND OPTIONS,ITEM,PATTERN)
 final_case = \
     ( rm -f $(FLOORPLAN_FINAL)/$(2).log; \
@@ -222,9 +229,19 @@ check-floorplans:
 	            || status=1; \
 	    done; \
 	done; \
+	echo "[dfr_link] floorplan and spare cells after ECO 2, with its used spares"; \
+	python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
+	    --used $(FLOORPLAN_ECO2_USED) || status=1; \
 	echo "floorplan check on final layouts that must fail"; \
 	$(call final_case,dfr_link,gated_clock,move_spare_clock.py --onto gate --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK behind a clock gate); \
 	$(call final_case,dfr_link,long_chain,lengthen_chain.py --chain 0 --donor 1 --length 1251,spare chains,scan_in.0. holds 1251 flip-flops); \
 	$(call final_case,dfr_top,sample_clock,move_spare_clock.py --onto sample --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK on the sample branch); \
 	$(call final_case,dfr_top,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_.* in the west clock channel); \
+	( rm -f $(FLOORPLAN_UNLISTED).log; \
+	  python3 tests/cases/floorplan/unlist_spare.py --cell spare_28_mux2 \
+	      $(FLOORPLAN_ECO2_USED) $(FLOORPLAN_UNLISTED).json || exit 1; \
+	  python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
+	      --used $(FLOORPLAN_UNLISTED).json --expect-failure "spare ties" \
+	      --expect-detail "spare_28_mux2 A0" > $(FLOORPLAN_UNLISTED).log; \
+	  code=$$?; tail -n 1 $(FLOORPLAN_UNLISTED).log; exit $$code ) || status=1; \
 	exit $$status
