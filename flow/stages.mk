@@ -285,10 +285,13 @@ doc-picture:
 # Spare-cell tables for the integration notes
 # ------------------------------------------------------------------------------
 
-# doc/spares.rst is made by this rule from the final DEFs of both levels
+# doc/spares.rst is made by this rule from the final DEFs of both levels.
+# The partition's is the one after ECO 2, read with the ECO's list of used
+# spares, so that the table marks them and counts what remains.
 .PHONY: doc-spares
 doc-spares:
-	@$(MAKE) --no-print-directory LEVEL=dfr_link build/dfr_link/final.odb
+	@$(MAKE) --no-print-directory LEVEL=dfr_link $(ECO2_LINK)/final.odb
 	@$(MAKE) --no-print-directory LEVEL=dfr_top build/dfr_top/final.odb
-	@python3 scripts/spare_table.py --level dfr_link build/dfr_link/final.def "scan_in[0-3]" \
+	@python3 scripts/spare_table.py --level dfr_link $(ECO2_LINK)/final.def "scan_in[0-3]" \
+	    --used dfr_link $(ECO2_LINK)/spares_used.json \
 	    --level dfr_top build/dfr_top/final.def "scan_in[16-19]" --out doc/spares.rst
