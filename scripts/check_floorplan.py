@@ -698,7 +698,7 @@ def spare_names(clusters):
 
 USED_FIELDS = {"cell", "master", "purpose", "pins"}
 USED_OPTIONAL = {"reach_um"}
-USED_LIST_FIELDS = {"spares", "nets_rerouted"}
+USED_LIST_FIELDS = {"spares", "nets_with_changed_pins"}
 
 
 class UsedError(Exception):
