@@ -171,3 +171,64 @@ eco2-front: $(ECO2_SOURCES)/.applied
 	tail -n 1 $(ECO2_LOGS)/front_link.log $(ECO2_LOGS)/front_top.log; \
 	test $$link -eq 0 || $(fail) $(ECO2_LOGS)/front_link.log; \
 	test $$top -eq 0 || $(fail) $(ECO2_LOGS)/front_top.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 2.1
+# ------------------------------------------------------------------------------
+
+# The partition's views after ECO 2, with its SPEF from the flow's extraction
+# as in release 2.0, and the top's views with the partition of ECO 2 inside:
+# its timing model, LEF, netlist, SPEF (sign-off's extraction) and SDC, and
+# its GDS merged with the changed partition. One corner a session.
+HANDOFF_21      := build/handoff/2.1
+HANDOFF_21_LINK := $(HANDOFF_21)/dfr_link
+HANDOFF_21_TOP  := $(HANDOFF_21)/dfr_top
+
+HANDOFF_21_LINK_VIEWS := $(foreach corner,slow typ fast,$(HANDOFF_21_LINK)/dfr_link_$(corner).spef) \
+                         $(foreach mode,func shift bist,$(HANDOFF_21_LINK)/dfr_link_$(mode).sdc) \
+                         $(HANDOFF_21_LINK)/dfr_link.v
+HANDOFF_21_TOP_VIEWS  := $(foreach corner,slow typ fast,$(HANDOFF_21_TOP)/dfr_top_$(corner).spef \
+                             $(HANDOFF_21_TOP)/dfr_top_$(corner).lib) \
+                         $(foreach mode,func shift bist,$(HANDOFF_21_TOP)/dfr_top_$(mode).sdc) \
+                         $(HANDOFF_21_TOP)/dfr_top.v $(HANDOFF_21_TOP)/dfr_top.lef
+HANDOFF_21_COPIES     := $(HANDOFF_21_LINK)/dfr_link.gds $(HANDOFF_21_LINK)/dfr_link.lef \
+                         $(foreach corner,slow typ fast,$(HANDOFF_21_LINK)/dfr_link_$(corner).lib) \
+                         $(HANDOFF_21_TOP)/dfr_top.gds
+
+.PHONY: handoff eco2-handoff
+handoff: eco2-handoff
+eco2-handoff: $(HANDOFF_21_LINK_VIEWS) $(HANDOFF_21_TOP_VIEWS) $(HANDOFF_21_COPIES)
+
+$(HANDOFF_21_LINK)/dfr_link.gds: $(ECO2_LINK)/final.gds
+$(HANDOFF_21_LINK)/dfr_link.lef: $(ECO2_LINK)/dfr_link.lef
+$(HANDOFF_21_LINK)/dfr_link_%.lib: $(ECO2_LINK)/dfr_link_%.lib
+$(HANDOFF_21_TOP)/dfr_top.gds: $(ECO2_TOP)/final.gds
+$(HANDOFF_21_COPIES):
+	@mkdir -p $(@D)
+	@cp $< $@
+
+ECO2_TOP_FLOW := flow/load.tcl flow/common.tcl flow/dfr_top/settings.tcl flow/scenes.tcl \
+                 flow/extract.tcl $(wildcard constraints/dfr_top/*.sdc)
+
+$(HANDOFF_21_LINK_VIEWS) &: $(call eco2_hashed,flow/handoff.tcl flow/spef_scale.py $(ECO2_FLOW) \
+                            $(ECO2_LINK)/final.odb) | $(ECO2_LOGS)
+	@echo "[eco2] hand-off views of the partition"
+	@for corner in slow typ fast; do \
+	    LEVEL=dfr_link BUILD=$(ECO2_LINK) CORNER=$$corner HANDOFF=$(HANDOFF_21_LINK) \
+	        SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
+	        SDC_BIST=constraints/dfr_link/bist.sdc \
+	        $(PNR) flow/handoff.tcl > $(ECO2_LOGS)/handoff_link_$$corner.log 2>&1 \
+	        || { $(fail) $(ECO2_LOGS)/handoff_link_$$corner.log; exit 1; }; \
+	done
+
+$(HANDOFF_21_TOP_VIEWS) &: $(call eco2_hashed,flow/handoff.tcl flow/spef_scale.py $(ECO2_TOP_FLOW) \
+                           build/dfr_top/final.odb $(ECO2_VIEWS)) | $(ECO2_LOGS)
+	@echo "[eco2] hand-off views of the top"
+	@for corner in slow typ fast; do \
+	    LEVEL=dfr_top BUILD=build/dfr_top CORNER=$$corner HANDOFF=$(HANDOFF_21_TOP) \
+	        HANDOFF_EXTRACTION=flow/extract.tcl $(ECO2_VIEW_VARS) \
+	        SDC_FUNC=constraints/dfr_top/func.sdc SDC_SHIFT=constraints/dfr_top/shift.sdc \
+	        SDC_BIST=constraints/dfr_top/bist.sdc \
+	        $(PNR) flow/handoff.tcl > $(ECO2_LOGS)/handoff_top_$$corner.log 2>&1 \
+	        || { $(fail) $(ECO2_LOGS)/handoff_top_$$corner.log; exit 1; }; \
+	done

@@ -224,8 +224,9 @@ ifeq ($(LEVEL),dfr_top)
 HANDOFF_VIEWS  += $(HANDOFF_LIBS) $(HANDOFF)/$(LEVEL).lef
 endif
 
-.PHONY: handoff handoff-level
-handoff:
+# Release 2.0's views; make handoff builds release 2.1's (flow/eco2.mk)
+.PHONY: handoff-2.0 handoff-level
+handoff-2.0:
 	@$(MAKE) --no-print-directory LEVEL=dfr_link handoff-level
 	@$(MAKE) --no-print-directory LEVEL=dfr_top handoff-level
 

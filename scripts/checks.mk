@@ -16,6 +16,8 @@ CHECKS             := build/checks
 
 # CHECK_TOP names the top's sign-off configuration and design file.
 CHECK_TOP          ?= dfr_top
+CHECK_LINK         ?= dfr_link
+DECODER_RTL        ?= rtl
 
 CHECK_LINK_NETLIST ?= build/dfr_link/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST  ?= build/dfr_top/$(CHECK_STAGE).v
@@ -152,8 +154,8 @@ check-flat-timing-spef-bad:
 # IR drop and current density at 1.25 times peak
 # ------------------------------------------------------------------------------
 check-ir:
-	@python3 scripts/check_ir.py --level dfr_link --run $(CHECK_SIGNOFF)/dfr_link \
-	    --config signoff/dfr_link.toml --maps $(CHECKS)/ir/dfr_link
+	@python3 scripts/check_ir.py --level dfr_link --run $(CHECK_SIGNOFF)/$(CHECK_LINK) \
+	    --config signoff/$(CHECK_LINK).toml --maps $(CHECKS)/ir/dfr_link
 	@python3 scripts/check_ir.py --level dfr_top --run $(CHECK_SIGNOFF)/$(CHECK_TOP) \
 	    --config signoff/$(CHECK_TOP).toml --maps $(CHECKS)/ir/dfr_top --note doc/grid_note.rst
 
@@ -191,7 +193,7 @@ check-views-bad:
 # ------------------------------------------------------------------------------
 # Decoder initiation interval of 31 cycles, by its unit testbench
 check-decoder-interval:
-	@tests/unit/decoder/run.sh
+	@DECODER_RTL=$(DECODER_RTL) tests/unit/decoder/run.sh
 
 # Utilization, channels, pins and chains of both placed levels. The placed
 # views are read as they are, so that the check never starts the flow. After

@@ -7,6 +7,9 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 
+# DECODER_RTL names another copy of the RTL, such as an ECO's patched one.
+# An input that the copy adds is left open, which reads 0.
+RTL=${DECODER_RTL:-rtl}
 OUT=build/decoder
 mkdir -p "$OUT"
 
@@ -26,10 +29,10 @@ done
 # Build
 # ----------------------------------------------------------------------------
 
-verilator --binary --timing -j 4 \
+verilator --binary --timing -j 4 -Wno-PINMISSING \
     --top-module tb_dfr_rs_decoder -Mdir "$OUT/obj" -o tb_dfr_rs_decoder \
-    rtl/dfr_gf_pkg.sv rtl/dfr_rs_syndrome.sv rtl/dfr_rs_bm.sv rtl/dfr_rs_chien.sv \
-    rtl/dfr_rs_forney.sv rtl/dfr_rs_decoder.sv \
+    "$RTL/dfr_gf_pkg.sv" "$RTL/dfr_rs_syndrome.sv" "$RTL/dfr_rs_bm.sv" "$RTL/dfr_rs_chien.sv" \
+    "$RTL/dfr_rs_forney.sv" "$RTL/dfr_rs_decoder.sv" \
     tests/unit/decoder/tb_dfr_rs_decoder.sv > "$OUT/build.log" 2>&1 || {
     tail -20 "$OUT/build.log"
     exit 1
