@@ -474,3 +474,76 @@ the plan was corrected before the RTL patch was written.
        the final databases, chains of 1,201 to 1,219 flip-flops (run record
        020), with bad cases of a spare taken out of its chain and a chain
        of 1,251
+
+6. ECO 2 review
+===============
+
+ECO 2 (plan section 17, specification sections 3.6 and 3.8) was read
+against the requirements and the plan, with the partition's register map,
+the decoder's root search and register RTL, the spare-cell stage and the
+sign-off configurations of release 2.0, before the patch and the script
+were written. The following table keeps the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - With the degree taken from the root search's length register at
+       the result_valid load, an eight-error codeword A followed by a
+       two-error codeword B flags B, whose load still sees A's degree 8,
+       and corrects A. Taken from result_length in every cycle, the next
+       codeword's first Berlekamp-Massey iterations read degree 8, so a
+       codeword of up to seven errors whose last root comes late is
+       flagged.
+     - Serious
+     - The bit and the degree are read once a codeword, in the
+       result_valid cycle, and the fail flag loads result_fail OR (bit AND
+       degree 8). The patch and the spare gates decode the degree exactly,
+       for every value (plan sections 17.2 and 17.3).
+     - ``dfr_link`` bench cases of an eight-error codeword back to back
+       with a two-error one in both orders, with the bit at 1; the
+       equivalence proof of the ECO's final netlist against the patched
+       RTL (make eco2-equiv, sign-off equiv and rtl)
+   * - DR-26
+     - A top configuration that includes a shared file fixing the
+       partition's views at release 2.0's paths signs off the top with the
+       unchanged partition, since included files cannot override each
+       other: its gate runs read bit 7 as 0, and the levels check reads
+       release 2.0's partition run.
+     - Moderate
+     - The partition's views move out of the top's shared settings into
+       each top configuration. ``signoff/dfr_top_eco2.toml`` names the
+       partition's ECO 2 views, its sign-off report and the patched RTL.
+     - ``dfr_top`` bench case through AXI that sets bit 7 of each link
+       and sees an eight-error frame corrected with it at 0 and blanked
+       with it at 1, on RTL and on the final netlists at sign-off; the
+       top's levels check on the dfr_link_eco2 run
+   * - DR-27
+     - The spare flip-flop's RESET_B joins a leaf of the register block's
+       reset tree that repair filled to 8 loads, so sign-off's fanout
+       check fails, and no buffer may be added.
+     - Moderate
+     - The script counts a net's loads before each tap. A net at 8 gives
+       its load nearest to the new pin to a spare buffer driven from the
+       net, and the script stops on any net left above 8. The reset leaf
+       of am_age_limit[0] is such a net (plan section 17.3).
+     - Sign-off's electrical check (fanout) on the ECO layout; the
+       script's stop on a net above 8
+   * - DR-28
+     - The spare gates, ties and tie nets are dont_touch, which the
+       database enforces on connect and disconnect, so the first edit
+       stops. Moving a used spare flip-flop's Q to a new net leaves the
+       next chain flip-flop's scan input undriven.
+     - Minor
+     - The script lifts dont_touch on each used spare and its tie nets for
+       its edit alone and sets it again, and keeps the flip-flop's Q net,
+       adding the new loads to it.
+     - Scan shift simulation of all 20 chains on the ECO's final
+       netlists; the floorplan and scan check's chain item with the used
+       spare list

@@ -1208,3 +1208,163 @@ the estimate, because its hold repair reads the SRAMs' clock pins as
 sign-off does (run record 018). The top has 25 tile clusters of the 26
 tiles and 5 centroid clusters, since the centroids of the AXI slave and of
 slice 0 lie next to a tile's cluster.
+
+17. ECO 2 (correction limit)
+============================
+
+Release 2.1 is release 2.0 with ECO 2, a metal-only change of the
+partition. It adds CORRECTION_LIMIT, LINK_CONFIG bit 7 (specification,
+sections 3.6 and 3.8). The change is made on release 2.0's routed
+partition with its spare cells and wiring alone, so that only the masks
+from Metal1 to Metal5 and their vias change. The RTL, testbench and scripts
+of release 2.0 stay as they are and make rebuilds its databases, which are
+the start. The RTL, model and testbench changes are patches in ``eco/``
+that make applies to a copy under ``build/eco2/src``. The top's layout does
+not change, and it is signed off again with the changed partition inside.
+
+17.1 Reason
+-----------
+
+With eight corrections, a received word with more than eight symbol errors
+can lie within distance 8 of another codeword. The decoder then delivers
+that codeword as a good frame, and the beamformer uses wrong samples
+without a flag. For a random word the chance is the share of the space that
+the decoding spheres cover, q^k V_t / q^n = V_t / q^16, with
+V_t = C(n,t) (q - 1)^t the words at distance t from a codeword. For n = 248
+and q = 256 that is 1.66 x 10^-5 at t = 8, close to 1/8! (2.48 x 10^-5 at
+the full length of 255). Decoding only up to seven errors gives
+2.17 x 10^-9, smaller by V_8 / V_7 = (n - 7)(q - 1)/8 = 7,682. The word is
+then flagged uncorrectable and can be blanked (CONTROL bit 0). The limit
+costs the correction of codewords with exactly eight errors.
+
+17.2 RTL change
+---------------
+
+The patch ``eco/rtl.patch`` changes the modules of the following table.
+
+==============  ============================================================
+Module          Change
+==============  ============================================================
+dfr_link_regs   CORRECTION_LIMIT register (1 flip-flop, reset 0) written
+                with LINK_CONFIG, read back in bit 7
+dfr_rs_chien    the fail flag loads result_fail OR (CORRECTION_LIMIT AND
+                result_length = 8) in the result_valid cycle
+dfr_rs_decoder  the limit passed to the root search
+dfr_link        the limit from the registers to the decoder
+==============  ============================================================
+
+The degree is read only in the result_valid cycle. The root search's
+length register still holds the previous codeword's degree then, and
+result_length is not the result in other cycles, so neither an earlier nor
+a later point gives the codeword's own degree (review DR-25). The patch
+decodes the degree exactly, so that it and the gates compute the same
+function for every degree value.
+
+17.3 Gate-level change
+----------------------
+
+The nets of the change are found from register names, which the release
+netlist keeps: the LINK_CONFIG write enable and its inverse share AND terms
+of am_age_limit[0]'s next state with request_data[0] and the bit itself,
+the read select shares an AND term of cfg_rdata[0]'s next state with
+am_age_limit[0], and the load paths of the root search's length and fail
+registers give result_length and result_fail. The change uses the spare
+cells of the following table, chosen by ``flow/eco2.tcl`` as the nearest
+free spare of each master to the centre of the pins that the gate joins,
+in routed distance round the SRAM strips. The decode's gates all go to the
+centre of the decoder pins, since the limit is static.
+
+===================  =================  ======================================  ========
+Spare                Master             Function                                Distance
+===================  =================  ======================================  ========
+spare_28_ff_0        sg13g2_sdfrbpq_1   CORRECTION_LIMIT                        10 um
+spare_28_mux2        sg13g2_mux2_1      hold or write data bit 7, selected by   10 um
+                                        the inverse write enable
+spare_28_buf         sg13g2_buf_8       branch of the reset leaf, which had     60 um
+                                        8 loads (DR-27)
+spare_28_and2        sg13g2_and2_1      read select AND the limit               50 um
+spare_28_or2         sg13g2_or2_1       into cfg_rdata[7]'s D                   70 um
+spare_29_nor2_0      sg13g2_nor2_1      length bits 1:0 zero                    90 um
+spare_29_inv_0       sg13g2_inv_1       the limit inverted                      120 um
+spare_29_nor2_1      sg13g2_nor2_1      length bit 2 zero and the limit         120 um
+spare_29_and2        sg13g2_and2_1      length bits 2:0 zero and the limit      120 um
+spare_29_a21oi       sg13g2_a21oi_1     NOT (length bit 3 AND the term above,   100 um
+                                        OR result_fail)
+spare_29_inv_1       sg13g2_inv_1       into the fail flag's load pin           120 um
+===================  =================  ======================================  ========
+
+That is 1 flip-flop, 9 gates and 1 buffer in two clusters, against the
+plan's limit of about 20 gates and 4 flip-flops for a metal-only change.
+Length bit 3 arrives last of the result, so it enters the last gate. The
+flip-flop keeps its clock leaf, scan input and scan enable, and its Q net,
+the next chain flip-flop's scan input, takes the three new loads (DR-28).
+Its RESET_B leaves its tie for the register block's reset leaf of
+am_age_limit[0], which had 8 loads, so the spare buffer takes that leaf's
+nearest load (u_regs.increment[20]) and the flip-flop's RESET_B. The
+script counts every net's loads before it taps it and stops on a net left
+above 8. The spare gates, ties and tie nets are dont_touch, which the
+script lifts on each used spare and its tie nets for its edit alone. A used
+input leaves its tie, and unused inputs stay tied.
+
+17.4 Paths that the change lands on
+-----------------------------------
+
+The following table gives the slack at the changed endpoints on
+sign-off's extraction, before the change (``flow/eco2_start.tcl`` on the
+start database) and after it (the ECO stage), at the slow corner for setup
+and the fast corner for hold.
+
+=============================  ==============  ==============  ==============
+Endpoint                       Before          After           Hold after
+=============================  ==============  ==============  ==============
+u_decoder.u_chien.fail         +2.598 ns       +1.482 ns       +0.315 ns
+u_regs.cfg_rdata[7]            +3.724 ns       +3.500 ns       +0.350 ns
+=============================  ==============  ==============  ==============
+
+The new flip-flop's D path and the reset branch have more than 3 ns of
+setup slack. A first trial decoded the degree with the limit's NAND2 in
+the cluster between the register block and the decoder (spare_22) and
+length bit 3 four gates from the flag, and left +0.746 ns on the fail
+flag, so the decode was rearranged as above.
+
+17.5 Routing and frozen items
+-----------------------------
+
+Only nets whose pins change lose their wires, and incremental global and
+detailed routing routes them again. TopMetal1, the grid and every pin
+shape stay as they are. The change touches 29 nets: 11 signal nets tapped
+or cut (request_data[7], the inverse write enable, the limit's Q net, the
+reset leaf, the read select, cfg_rdata[7]'s old next state, the four
+result_length bits and result_fail), the 8 tie nets of the used spares and
+10 new nets. The detailed router may shift a routed neighbour by a track
+where it must reach a used spare's pin, and no more than one at each of the
+11 spares, so the ceiling on nets rerouted is 29 + 11 = 40. No antenna
+diode can be added, so a long new net into a gate must meet the antenna
+rule by layer changes. The antenna check after the route found no
+violation.
+
+The partition's sign-off configuration (``signoff/dfr_link_eco2.toml``)
+keeps ports, pins, pin order, outline, base layers (every cell, fill
+included, with its master and place) and the clock tree from the start
+database, with TopMetal1 as a kept layer, and holds cells added, removed,
+resized and moved at 0 and nets rerouted at 40. The top's
+(``signoff/dfr_top_eco2.toml``) keeps every item and every layer of the
+top's own layout, with no net rerouted, and names the partition's ECO 2
+views, its sign-off report and the patched partition RTL (DR-26).
+
+17.6 Checks
+-----------
+
+The patched RTL is synthesized as the reference of the equivalence check,
+and the ECO's final netlist is proved equal to it. The partition bench
+takes codewords of seven, eight and nine or more errors with the bit at 0
+and 1, eight- and two-error codewords back to back in both orders (DR-25),
+writes on both sides of the boundary of specification section 3.8, the
+bit's read-back, the partition's reset alone and BIST. The top bench sets
+the bit of each link through AXI and sees an eight-error frame corrected
+with the bit at 0 and blanked with it at 1 (DR-26). The own checks run on
+the ECO's final netlists and layouts: scan shift of all 20 chains, memory
+BIST, the four-state check, flat timing, IR drop and current density, the
+decoder interval on the patched RTL, check-views and the floorplan and scan
+check, which judges the spares that the ECO lists as used
+(``spares_used.json``) and every other spare as before.
