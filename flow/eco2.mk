@@ -201,7 +201,9 @@ eco2-handoff: $(HANDOFF_21_LINK_VIEWS) $(HANDOFF_21_TOP_VIEWS) $(HANDOFF_21_COPI
 
 $(HANDOFF_21_LINK)/dfr_link.gds: $(ECO2_LINK)/final.gds
 $(HANDOFF_21_LINK)/dfr_link.lef: $(ECO2_LINK)/dfr_link.lef
-$(HANDOFF_21_LINK)/dfr_link_%.lib: $(ECO2_LINK)/dfr_link_%.lib
+$(HANDOFF_21_LINK)/dfr_link_slow.lib: $(ECO2_LINK)/dfr_link_slow.lib
+$(HANDOFF_21_LINK)/dfr_link_typ.lib: $(ECO2_LINK)/dfr_link_typ.lib
+$(HANDOFF_21_LINK)/dfr_link_fast.lib: $(ECO2_LINK)/dfr_link_fast.lib
 $(HANDOFF_21_TOP)/dfr_top.gds: $(ECO2_TOP)/final.gds
 $(HANDOFF_21_COPIES):
 	@mkdir -p $(@D)

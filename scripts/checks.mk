@@ -46,7 +46,7 @@ OWN_CHECKS := check-scan check-scan-bad check-scan-segments check-scan-segments-
               check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
               check-flat-timing-edge-bad check-flat-timing-spef-bad \
               check-ir check-ir-bad check-views check-views-bad \
-              check-decoder-interval check-floorplans
+              check-decoder-interval check-floorplans check-eco2-start check-eco2-start-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -247,3 +247,37 @@ check-floorplans:
 	      --expect-detail "spare_28_mux2 A0" > $(FLOORPLAN_UNLISTED).log; \
 	  code=$$?; tail -n 1 $(FLOORPLAN_UNLISTED).log; exit $$code ) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO 2's start and the top of release 2.1
+# ------------------------------------------------------------------------------
+# Release 2.0's final DEFs as its release run built them (run record 020).
+# ECO 2 starts from the rebuilt ones, which must equal them, and the top's
+# layout of release 2.1 is release 2.0's unchanged. Sign-off's frozen check
+# refuses a start equal to the final layout, so this comparison stands in
+# for it at the top (signoff/pending). The bad case moves one fill cell of
+# the top by one site.
+RELEASE_20_LINK_DEF := 050a5fbebdc3069780bd2b1877b186667d5d2b246ed41a3d28f9340fbcdb93b0
+RELEASE_20_TOP_DEF  := 0bf66106960fcea6e0dda1c846faa647407858690d5c462761b1d921d171481d
+ECO2_START_MOVED    := $(CHECKS)/eco2_start/moved.def
+
+compare_def = sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(2)" ]; then echo "eco2 start: $(1) equals release 2.0's $(3)"; \
+	else echo "eco2 start: $(1) differs from release 2.0's $(3) ($$sum)"; false; fi
+
+check-eco2-start:
+	@status=0; \
+	( $(call compare_def,build/dfr_link/final.def,$(RELEASE_20_LINK_DEF),partition) ) || status=1; \
+	( $(call compare_def,build/dfr_top/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
+	( $(call compare_def,$(ECO2_TOP)/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
+	exit $$status
+
+check-eco2-start-bad:
+	@mkdir -p $(dir $(ECO2_START_MOVED))
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	new = re.sub(r"(- FILLER_\S+ \S+ \+ SOURCE DIST \+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
+	sys.exit("no fill cell found") if new == text else open(sys.argv[2], "w").write(new)' \
+	    $(ECO2_TOP)/final.def $(ECO2_START_MOVED)
+	@if ( $(call compare_def,$(ECO2_START_MOVED),$(RELEASE_20_TOP_DEF),top) ); then \
+	    echo "eco2 start bad case: passed"; exit 1; \
+	else echo "eco2 start bad case: failed as it must"; fi
