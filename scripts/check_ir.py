@@ -43,6 +43,18 @@ TAP_WINDOW = 30.0
 # within this share, or the window has missed or counted a path twice.
 TAP_SUM_TOLERANCE = 0.05
 
+# Densest segment: spans listed on either side of its own, and the share of
+# its current from which a solver edge counts as carrying
+SPANS_AROUND = 2
+CARRYING_SHARE = 0.05
+
+# Supply taps in the order of the configuration's sources
+TAP_NAMES = ["west 0", "west 1", "east 0", "east 1", "north"]
+
+# The hand-written cause of the densest segment, which the grid note takes
+# only while its layout and segment are those of the run
+CAUSE_FILE = os.path.join(ROOT, "doc", "grid_note_cause.rst")
+
 
 # ------------------------------------------------------------------------------
 # Technology
@@ -232,6 +244,8 @@ class PinShapes:
 
     def __init__(self, text, scale, macros, net):
         self.bins = {}
+        self.masters = {}
+        self.blocks = {}
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             raise CheckError("the DEF has no COMPONENTS")
@@ -242,22 +256,41 @@ class PinShapes:
             if not match or match.group(2) not in macros:
                 continue
             macro = macros[match.group(2)]
+            name = match.group(1).replace("\\", "")
+            self.masters[name] = match.group(2)
+            self.blocks[name] = macro["block"]
             origin = (int(match.group(3)) / scale, int(match.group(4)) / scale)
             for pin_net, layer, *rect in macro["pins"]:
                 if pin_net != net:
                     continue
                 box = place_rect(rect, origin, match.group(5), macro["size"])
-                entry_data = (layer, box, macro["block"])
+                entry_data = (layer, box, macro["block"], name)
                 for column in range(int(box[0] // self.BIN), int(box[2] // self.BIN) + 1):
                     for row in range(int(box[1] // self.BIN), int(box[3] // self.BIN) + 1):
                         self.bins.setdefault((column, row), []).append(entry_data)
 
-    def holding(self, layer, x, y, tolerance=0.005):
+    def holding(self, layer, x, y, tolerance=0.005, names=False):
         found = []
-        for entry_layer, box, block in self.bins.get((int(x // self.BIN), int(y // self.BIN)), ()):
+        for entry_layer, box, block, name in self.bins.get((int(x // self.BIN), int(y // self.BIN)), ()):
             if entry_layer == layer and box[0] - tolerance <= x <= box[2] + tolerance \
                     and box[1] - tolerance <= y <= box[3] + tolerance:
-                found.append((box, block))
+                found.append(name if names else (box, block))
+        return found
+
+    def touching(self, layer, start, end, tolerance=0.005):
+        """The instances whose pins on layer touch the axis-parallel line
+        from start to end, each with the box round its touching shapes."""
+        (x0, y0), (x1, y1) = start, end
+        low_x, high_x, low_y, high_y = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+        found = {}
+        for column in range(int(low_x // self.BIN), int(high_x // self.BIN) + 1):
+            for row in range(int(low_y // self.BIN), int(high_y // self.BIN) + 1):
+                for entry_layer, box, _, name in self.bins.get((column, row), ()):
+                    if entry_layer == layer and box[0] - tolerance <= high_x and low_x <= box[2] + tolerance \
+                            and box[1] - tolerance <= high_y and low_y <= box[3] + tolerance:
+                        old = found.get(name, box)
+                        found[name] = (min(old[0], box[0]), min(old[1], box[1]),
+                                       max(old[2], box[2]), max(old[3], box[3]))
         return found
 
 
@@ -489,7 +522,29 @@ def describe_run(folder, config=None):
     written = datetime.datetime.fromtimestamp(os.path.getmtime(report), datetime.timezone.utc)
     return f"{os.path.relpath(os.path.abspath(folder), ROOT)} ({data.get('name', '?')}, " \
            f"verdict {data.get('verdict', '?')}, {layout}, report written " \
-           f"{written:%Y-%m-%d %H:%M} UTC)", data
+           f"{written:%Y-%m-%d %H:%M} UTC)", data, layout
+
+
+def read_instance_power(folder):
+    """Total power of each instance from the sign-off run's power report, W.
+    Negative totals (internal power below zero) count as none, as in the
+    solver's own input."""
+    path = os.path.join(folder, "power", "instances.tsv")
+    require_files(path)
+    powers = {}
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle, delimiter="\t")
+        header = next(rows, [])
+        if "instance" not in header or "total_w" not in header:
+            raise CheckError(f"{path}: no instance or total_w column in header {header}")
+        name, total = header.index("instance"), header.index("total_w")
+        for line, row in enumerate(rows, start=2):
+            if len(row) != len(header):
+                raise CheckError(f"{path}:{line}: {len(row)} fields, header has {len(header)}")
+            powers[row[name]] = max(0.0, number(row[total], path, line))
+    if not powers:
+        raise CheckError(f"{path}: no instances")
+    return powers
 
 
 def supply_voltage():
@@ -517,6 +572,155 @@ def tap_currents(segments, sources):
     return taps
 
 
+# ------------------------------------------------------------------------------
+# Densest segment
+# ------------------------------------------------------------------------------
+
+def wire_box(wire):
+    layer, x0, y0, x1, y1, width = wire
+    if x0 == x1:
+        return (x0 - width / 2, min(y0, y1), x0 + width / 2, max(y0, y1))
+    return (min(x0, x1), y0 - width / 2, max(x0, x1), y0 + width / 2)
+
+
+def inside(box, x, y, tolerance=0.005):
+    return box[0] - tolerance <= x <= box[2] + tolerance and box[1] - tolerance <= y <= box[3] + tolerance
+
+
+def describe_segment(densest, segments, solved, sources, powers, nominal, layers):
+    """The wire that holds the densest segment: its via stacks with their
+    currents and voltages, the spans between them with their largest
+    current and the cells whose supply pins touch them, and the nearest
+    supply tap with the tap's own wire if that wire covers the segment."""
+    layer, x0, y0, _, x1, y1, current = densest["segment"]
+    width = densest["width"]
+    order = [entry["name"] for entry in layers]
+    horizontal = abs(x1 - x0) >= abs(y1 - y0)
+    across = (y0 + y1) / 2 if horizontal else (x0 + x1) / 2
+
+    def along(x, y):
+        return x if horizontal else y
+
+    def on_wire(x, y, margin=0.0):
+        return abs((y if horizontal else x) - across) <= width / 2 + margin + 0.005
+
+    def point(position):
+        return (position, across) if horizontal else (across, position)
+
+    # Wire edges and via stacks
+    edges = []
+    stacks = {}
+    layers_at = {}
+    for entry in segments:
+        layer0, ex0, ey0, layer1, ex1, ey1, amperes = entry
+        if layer0 != layer1:
+            for node in ((layer0, ex0, ey0), (layer1, ex1, ey1)):
+                layers_at.setdefault((round(node[1], 3), round(node[2], 3)), set()).add(node[0])
+        if layer0 == layer1 == layer and on_wire(ex0, ey0) and on_wire(ex1, ey1):
+            low, high = sorted((along(ex0, ey0), along(ex1, ey1)))
+            edges.append((low, high, abs(amperes)))
+        elif layer0 != layer1 and layer in (layer0, layer1):
+            own, other = ((ex0, ey0), (layer1, ex1, ey1)) if layer0 == layer else ((ex1, ey1), (layer0, ex0, ey0))
+            if on_wire(*own):
+                key = round(along(other[1], other[2]), 3)
+                stack = stacks.setdefault(key, {"current": 0.0, "xy": other[1:], "first": other[0]})
+                stack["current"] += abs(amperes)
+    if not edges:
+        raise CheckError(f"the solution has no {layer} edges along the densest segment's wire")
+    for stack in stacks.values():
+        reached = layers_at.get((round(stack["xy"][0], 3), round(stack["xy"][1], 3)), {stack["first"]})
+        stack["top"] = max(reached, key=lambda name: order.index(name) if name in order else -1)
+
+    # Instance voltages on the wire
+    volts_on = sorted((along(x, y), volts) for _, x, y, volts in solved["nodes"] if on_wire(x, y, 0.5))
+
+    def voltage(position):
+        near = [(abs(place - position), volts) for place, volts in volts_on if abs(place - position) <= 10.0]
+        return min(near)[1] if near else None
+
+    # Spans between the via stacks
+    start, end = min(edge[0] for edge in edges), max(edge[1] for edge in edges)
+    bounds = [start] + sorted(position for position in stacks if start < position < end) + [end]
+    middle = (along(x0, y0) + along(x1, y1)) / 2
+    own = max(index for index in range(len(bounds) - 1) if bounds[index] <= middle)
+    pins = solved["pins"]
+    spans = []
+    for index in range(max(0, own - SPANS_AROUND), min(len(bounds) - 1, own + SPANS_AROUND + 1)):
+        low, high = bounds[index], bounds[index + 1]
+        inner = [edge for edge in edges if low <= (edge[0] + edge[1]) / 2 < high]
+        cells, blocks = [], []
+        for name, box in pins.touching(layer, point(low), point(high)).items():
+            centre = along((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if not low <= centre < high:
+                continue
+            if name not in powers:
+                raise CheckError(f"the power report has no instance {name}")
+            (blocks if pins.blocks.get(name) else cells).append(name)
+        spans.append({"low": low, "high": high, "own": index == own,
+                      "largest": max((edge[2] for edge in inner), default=0.0),
+                      "carrying": sum(min(high, edge[1]) - max(low, edge[0]) for edge in inner
+                                      if edge[2] >= CARRYING_SHARE * abs(current)),
+                      "cells": [name for name in cells if powers[name] > 0],
+                      "load": sum(powers[name] for name in cells) / nominal,
+                      "blocks": sorted(blocks)})
+    shown = [position for position in bounds[1:-1] if spans[0]["low"] <= position <= spans[-1]["high"]]
+
+    # Run of edges with the segment's current, and the cells at its ends
+    low, high = sorted((along(x0, y0), along(x1, y1)))
+    level = abs(current)
+    extended = True
+    while extended:
+        extended = False
+        for edge in edges:
+            if abs(edge[2] - level) <= 0.01 * level and (abs(edge[1] - low) < 1e-4 or abs(edge[0] - high) < 1e-4):
+                if edge[0] < low or edge[1] > high:
+                    low, high = min(low, edge[0]), max(high, edge[1])
+                    extended = True
+    ends = []
+    for position in (low, high):
+        for name in sorted(set(pins.holding(layer, *point(position), names=True))):
+            if powers.get(name, 0) > 0 and name not in ends and not pins.blocks.get(name):
+                ends.append(name)
+
+    # Nearest tap and the tap's own wire over the segment
+    middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+    distance, tap = min((math.hypot(source[1] - middle_x, source[2] - middle_y), index)
+                        for index, source in enumerate(sources))
+    tap_layer, tap_x, tap_y = sources[tap]
+    cover = None
+    for wire in solved["shapes"]["wires"]:
+        box = wire_box(wire)
+        if wire[0] == tap_layer and inside(box, tap_x, tap_y) and inside(box, middle_x, middle_y):
+            if cover is None or (box[2] - box[0]) * (box[3] - box[1]) < (cover[2] - cover[0]) * (cover[3] - cover[1]):
+                cover = box
+
+    return {"layer": layer, "horizontal": horizontal, "across": across,
+            "key": f"{layer} {densest['net']} ({x0:g}, {y0:g})-({x1:g}, {y1:g})",
+            "length": math.hypot(x1 - x0, y1 - y0), "current": abs(current),
+            "stacks": [(position, stacks[position], voltage(position)) for position in shown],
+            "spans": spans, "run": (low, high), "ends": ends, "masters": pins.masters, "powers": powers,
+            "tap": (TAP_NAMES[tap] if len(sources) == len(TAP_NAMES) else f"number {tap + 1}",
+                    tap_layer, tap_x, tap_y, distance, cover)}
+
+
+def read_cause(path, layout, key):
+    """The hand-written cause and whether it was written for this layout and
+    segment, as named on its '.. written for:' line."""
+    require_files(path)
+    lines = open(path).read().splitlines()
+    marks = [line.split(":", 1)[1].strip() for line in lines if line.startswith(".. written for:")]
+    if len(marks) != 1:
+        raise CheckError(f"{path}: needs exactly one '.. written for:' line, has {len(marks)}")
+    body = [line for line in lines if not line.startswith("..")]
+    while body and not body[0].strip():
+        body.pop(0)
+    while body and not body[-1].strip():
+        body.pop()
+    if not body:
+        raise CheckError(f"{path}: no text")
+    return {"applies": marks[0] == f"{layout}, {key}", "written_for": marks[0], "text": body}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(DROP_SHARE))
@@ -535,7 +739,7 @@ def main():
     config = read_config(args.config) if args.config else None
     if args.note and config is None:
         raise CheckError("the grid note needs --config for the power sources")
-    run, report = describe_run(args.run, config)
+    run, report, layout = describe_run(args.run, config)
     folder = os.path.join(args.run, "ir")
     if not os.path.isdir(folder):
         raise CheckError(f"{folder} does not exist: the sign-off run has no IR output")
@@ -565,6 +769,8 @@ def main():
     densities = {}
     currents = {}
     drops = {}
+    solution = {}
+    densest = None
 
     for net in nets:
         segments = read_currents(os.path.join(folder, f"{net}.current.csv"))
@@ -599,6 +805,7 @@ def main():
         in_cells_current = 0.0
         via_currents = {}
         pins = PinShapes(def_text, scale, macros, net)
+        solution[net] = {"nodes": nodes, "pins": pins, "shapes": shapes[net]}
         for layer0, x0, y0, layer1, x1, y1, current in segments:
             amperes = abs(current) * PEAK_FACTOR
 
@@ -641,6 +848,9 @@ def main():
             raster.line(x0, y0, x1, y1, ratio)
             if ratio > densities.get(layer0, (0,))[0]:
                 densities[layer0] = (ratio, net, x0, y0)
+            if densest is None or ratio > densest["ratio"]:
+                densest = {"ratio": ratio, "net": net, "width": width,
+                           "segment": (layer0, x0, y0, layer1, x1, y1, current)}
             if ratio > 1:
                 failures.append(f"current {net} {layer0}: {ratio * 100:.0f}% of the allowed density "
                                 f"at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
@@ -677,14 +887,29 @@ def main():
     if args.note:
         if args.level != "dfr_top":
             raise CheckError("the grid note covers the top's taps")
+        if densest is None:
+            raise CheckError("the solution has no supply segment on the special wiring")
+        feed = describe_segment(densest, currents[densest["net"]], solution[densest["net"]],
+                                power_sources(config, args.config)[densest["net"]],
+                                read_instance_power(args.run), nominal, layers)
+        print(f"densest segment: {feed['key']}, "
+              f"{densest['ratio'] * 100:.1f}% of the allowed density")
+        cause = read_cause(CAUSE_FILE, layout, feed["key"])
+        if not cause["applies"]:
+            notes.append(f"{os.path.relpath(CAUSE_FILE, ROOT)} was written for {cause['written_for']}, "
+                         "not for this run, and is left out of the grid note")
         write_note(args.note, args.config, config, run, report, currents, drops,
                    {layer["name"]: densities[layer["name"]] for layer in layers
-                    if layer["name"] in densities})
+                    if layer["name"] in densities}, densest, feed, cause)
         print(f"grid note: {args.note}")
 
     if len(failures) > 20:
         failures = failures[:20] + [f"{len(failures) - 20} more failures"]
     return finish(f"IR and current density {args.level}", failures, args.expect_failure, notes)
+
+
+def paragraph(text):
+    return textwrap.fill(text, width=78).split("\n") + [""]
 
 
 def rst_table(headings, rows):
@@ -698,11 +923,91 @@ def rst_table(headings, rows):
     return [rule, line(headings), rule, *(line(row) for row in rows), rule]
 
 
-def write_note(path, config_name, config, run, report, currents, drops, densities):
+def power_sources(config, config_name):
     sources = config.get("power", {}).get("sources", {})
     if sorted(sources) != ["VDD", "VSS"]:
         raise CheckError(f"{config_name} and the files it includes name no VDD and VSS sources")
-    names = ["west 0", "west 1", "east 0", "east 1", "north"]
+    return sources
+
+
+def um(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def segment_section(densest, feed, nominal):
+    """Paragraphs and tables of the grid note on the densest segment."""
+    net, layer = densest["net"], feed["layer"]
+    _, x0, y0, _, x1, y1, _ = densest["segment"]
+    micro = feed["current"] * 1e6
+    name, tap_layer, tap_x, tap_y, distance, cover = feed["tap"]
+    position = "x" if feed["horizontal"] else "y"
+    sentences = [
+        f"The densest segment of the run is the {net} {layer} segment from ({um(x0)}, {um(y0)}) to "
+        f"({um(x1)}, {um(y1)}), {feed['length']:.3f} um long on a wire {densest['width']:g} um wide, "
+        f"at {um(feed['across'])} um in {'y' if feed['horizontal'] else 'x'}. It carries {micro:.1f} uA "
+        f"at the workload and {micro * PEAK_FACTOR:.1f} uA at 1.25 times peak, "
+        f"{densest['ratio'] * 100:.1f}% of the allowed density. The nearest supply tap is the {net} "
+        f"{name} tap at ({um(tap_x)}, {um(tap_y)}), {distance:.1f} um from the segment's middle."]
+    if cover:
+        sentences.append(
+            f"The segment lies under that tap's own {tap_layer} wire, which spans x = {um(cover[0])} "
+            f"to {um(cover[2])} um and y = {um(cover[1])} to {um(cover[3])} um.")
+    text = paragraph(" ".join(sentences))
+
+    text += paragraph(
+        "The via stacks on the segment's wire near the segment are given in the next table. "
+        "A stack's current is that of its lowest cut layer at the workload, and its voltage "
+        "is that of the nearest instance pin on the wire in the solution.")
+    rows = []
+    for place, stack, volts in feed["stacks"]:
+        rows.append((f"{um(place)}", f"{layer} to {stack['top']}", f"{stack['current'] * 1e6:.1f}",
+                     "none within 10 um" if volts is None else f"{volts:.6f}"))
+    table = rst_table((f"Stack {position} um", "Layers", "Current uA", "Voltage V"), rows) \
+        if rows else ["The wire has no via stack near the segment."]
+
+    spans_text = [""] + paragraph(
+        "The wire between these stacks falls into the spans of the following table. A span's "
+        "largest current is that of its solver edges at the workload, and its carrying length is "
+        f"the length of the edges with at least {CARRYING_SHARE * 100:g}% of the segment's current. "
+        "Its cells are those whose supply pins touch the span and draw power in the run's power "
+        f"report, with their current at {nominal:g} V.")
+    span_rows = []
+    for span in feed["spans"]:
+        label = f"{um(span['low'])} to {um(span['high'])}" + (" (segment)" if span["own"] else "")
+        span_rows.append((label, f"{span['largest'] * 1e6:.1f}", f"{span['carrying']:.1f}",
+                          f"{len(span['cells'])}", f"{span['load'] * 1e6:.1f}"))
+    own = next(span for span in feed["spans"] if span["own"])
+    ends = [f"{cell} ({feed['masters'].get(cell, '?')}, {feed['powers'][cell] * 1e6:.2f} uW)"
+            for cell in feed["ends"]]
+    low, high = feed["run"]
+    closing = []
+    stretch = high - low > feed["length"] + 1e-6
+    if stretch:
+        closing.append(f"The edges next to the segment carry the same current from {position} = "
+                       f"{um(low)} to {um(high)} um, {high - low:.3f} um in all.")
+    if ends:
+        closing.append(f"The cells whose supply pins hold the ends of "
+                       f"{'that stretch' if stretch else 'the segment'} are {' and '.join(ends)}.")
+    share = own["load"] / feed["current"] * 100
+    if own["load"] < feed["current"]:
+        closing.append(
+            f"All cells of the segment's span draw {own['load'] * 1e6:.1f} uA, {share:.0f}% of the "
+            f"segment's current, so at least {(feed['current'] - own['load']) * 1e6:.1f} uA of that current "
+            "passes through the span to its via stacks or to the spans beyond.")
+    else:
+        closing.append(
+            f"All cells of the segment's span draw {own['load'] * 1e6:.1f} uA, as much as the "
+            "segment carries or more.")
+    if own["blocks"]:
+        closing.append(f"The span also touches supply pins of {', '.join(own['blocks'])}, whose "
+                       "current is drawn over all of their pins and is not counted.")
+    return text + table + spans_text + \
+        rst_table((f"Span {position} um", "Largest uA", "Carrying um", "Cells", "Cell current uA"), span_rows) + \
+        [""] + paragraph(" ".join(closing))[:-1]
+
+
+def write_note(path, config_name, config, run, report, currents, drops, densities, densest, feed, cause):
+    sources = power_sources(config, config_name)
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)):
         raise CheckError("the sign-off report gives no power_mw")
@@ -714,7 +1019,7 @@ def write_note(path, config_name, config, run, report, currents, drops, densitie
         if abs(total - expected) > TAP_SUM_TOLERANCE * expected:
             raise CheckError(f"the {net} tap currents add up to {total * 1e3:.1f} mA, not the "
                              f"{expected * 1e3:.1f} mA of the workload's power")
-        for name, (layer, x, y, current) in zip(names, taps):
+        for name, (layer, x, y, current) in zip(TAP_NAMES, taps):
             tap_rows.append((net, name, f"{x:.2f}", f"{y:.2f}", f"{current * 1e3:.2f}",
                              f"{current * PEAK_FACTOR * 1e3:.2f}", f"{100 * current / total:.1f}"))
     drop_rows = [(net, f"{drop * 1e3:.2f}", f"{drop * PEAK_FACTOR * 1e3:.2f}",
@@ -729,9 +1034,6 @@ def write_note(path, config_name, config, run, report, currents, drops, densitie
         verdict = "The drop of both nets is within the top's share."
     power_text = f", at a workload power of {power:.1f} mW"
 
-    def paragraph(text):
-        return textwrap.fill(text, width=78).split("\n") + [""]
-
     text = [
         ".. Generated by scripts/check_ir.py (make check-ir) from a sign-off run.",
         "",
@@ -741,8 +1043,9 @@ def write_note(path, config_name, config, run, report, currents, drops, densitie
         "",
         *paragraph(
             "The top is fed only at five VDD and five VSS taps on TopMetal2, where the "
-            "chip's core ring reaches it. Every figure of this note comes from the static "
-            f"solution of the sign-off run {run}{power_text}. Figures at 1.25 times peak "
+            "chip's core ring reaches it. Every figure of sections 1 to 3 comes from the sign-off "
+            f"run {run}{power_text}, from its static solution, its power report and its layout. "
+            "Figures at 1.25 times peak "
             f"scale the workload's by 1.25 / 0.974 = {PEAK_FACTOR:.4f}."),
         "1. Tap currents",
         "===============",
@@ -768,7 +1071,22 @@ def write_note(path, config_name, config, run, report, currents, drops, densitie
             "The densest segment or via of each layer, as a share of 70% of the "
             "technology LEF's DC limit at 1.25 times peak, is given in the next table."),
         *rst_table(("Layer", "Share of allowed %", "Net"), density_rows),
+        "",
+        "3. Densest segment",
+        "==================",
+        "",
+        *segment_section(densest, feed, supply_voltage()),
+        "",
+        "4. Cause",
+        "========",
+        "",
     ]
+    if cause["applies"]:
+        text += cause["text"]
+    else:
+        text += paragraph(
+            f"The cause in {os.path.relpath(CAUSE_FILE, ROOT)} was written for {cause['written_for']}, "
+            "which is not this run's layout and densest segment, so it is left out.")[:-1]
     with open(path, "w") as handle:
         handle.write("\n".join(text) + "\n")
 
