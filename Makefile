@@ -165,7 +165,7 @@ ci:
 ECO2_CHECK_VARS := CHECK_TOP=dfr_top_eco2 CHECK_LINK=dfr_link_eco2 \
                    CHECK_LINK_NETLIST=$(ECO2_LINK)/final.v CHECK_TOP_NETLIST=build/dfr_top/final.v \
                    HANDOFF_TOP=$(HANDOFF_21_TOP) HANDOFF_LINK=$(HANDOFF_21_LINK) \
-                   DECODER_RTL=$(ECO2_SOURCES)/rtl
+                   DECODER_RTL=$(ECO2_SOURCES)/rtl XPROP_BAD_CASE=tests/cases/xprop/rvalid_unreset_eco2.json
 
 .PHONY: signoff
 signoff:
