@@ -662,10 +662,10 @@ still passes the checks of the base layout.
   stay.
 - A used gate's inputs are taken off their tie cells and its output is
   connected. Inputs left unused stay tied. The ties drive at most 8 pins.
-- A used flip-flop keeps its clock, reset tie (RESET_B high), SCE and scan
-  chain position, and only its D and Q are rewired: D from the new logic,
-  Q to its new loads and still to the next scan input. Its clock leaf is
-  in the table below. In the top, every spare flip-flop is on a leaf of the
+- A used flip-flop keeps its clock, SCE and scan chain position. Its D
+  comes from the new logic, its RESET_B stays tied high or takes a reset
+  net of the logic it joins, and its Q net keeps the next scan input and
+  takes the new loads. Its clock leaf is in the table below. In the top, every spare flip-flop is on a leaf of the
   late band tree, so it may drive and take data from the top's band
   registers with the usual hold repair. In the partition, each pair has a
   leaf buffer of its own (``clkbuf_spare_<cluster>``) at the depth of the
@@ -674,7 +674,25 @@ still passes the checks of the base layout.
   and the partition's views are written again. The top's frozen check then
   keeps base layers, ports, pins and the placement of every cell.
 
+ECO 2 (release 2.1) used eleven of the partition's spares, in clusters 28
+and 29 (design specification, section 17.3). The tables below mark them,
+and every other spare is free for a later change.
+
 .. include:: spares.rst
+
+10.1 Applying ECO 2
+-------------------
+
+ECO 2 changes the partition only, and only its masks from Metal1 to Metal5
+with the vias from Via1 to Via4. Metal1 changes where new vias land on
+cell pins. The front-end layers, the contacts, TopMetal1 and the grid, the
+pins and the outline are those of release 2.0. At chip level the
+partition's GDS of release 2.1 replaces release 2.0's in all four
+instances, and its LEF (pins and outline unchanged), Liberty, netlist and
+SPEF replace the old views. The top's own layout, netlist and SPEF are
+release 2.0's, and its timing model is written again with the changed
+partition inside (section 9). Software that does not set LINK_CONFIG bit
+7 sees release 2.0's behaviour.
 
 11. Open items
 ==============
