@@ -234,3 +234,16 @@ $(HANDOFF_21_TOP_VIEWS) &: $(call eco2_hashed,flow/handoff.tcl flow/spef_scale.p
 	        $(PNR) flow/handoff.tcl > $(ECO2_LOGS)/handoff_top_$$corner.log 2>&1 \
 	        || { $(fail) $(ECO2_LOGS)/handoff_top_$$corner.log; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# Layout picture for the documents
+# ------------------------------------------------------------------------------
+
+# doc/layout_link.png shows the partition as ECO 2 left it; doc/layout.png,
+# the top, is release 2.0's layout and comes from make doc-picture
+.PHONY: eco2-doc-picture
+eco2-doc-picture: $(ECO2_LINK)/final.odb | $(ECO2_LOGS)
+	@echo "[eco2] picture for doc/layout_link.png"
+	@PICTURE_STAGE=final PICTURE_FILE=doc/layout_link.png PICTURE_WIDTH=600 LEVEL=dfr_link BUILD=$(ECO2_LINK) \
+	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO2_LOGS)/doc_picture.log 2>&1 \
+	    || $(fail) $(ECO2_LOGS)/doc_picture.log
