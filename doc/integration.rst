@@ -18,22 +18,25 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Release 2.0 is a new base layout of both levels with the function of
-release 1.2: the per-link disable of the transmit-event aligner (CONTROL
-bits 7:4, LINK_DISABLE, and ALIGN_STATUS bits 11:8) is part of the source,
-and both levels were placed and routed again from it. Both levels carry
-spare cells for metal-only changes (section 10). Ports, pin placement,
-outline, clocks, modes, floorplan and grid are those of release 1.2.
+Release 2.1 is release 2.0 with ECO 2, a metal-only change of the
+partition that adds CORRECTION_LIMIT (LINK_CONFIG bit 7, interface
+specification section 3.8) from spare cells and wiring alone (section
+10.1). Release 2.0, its base, has the function of release 1.2 with the
+per-link disable of the transmit-event aligner (CONTROL bits 7:4,
+LINK_DISABLE, and ALIGN_STATUS bits 11:8) in the source, both levels placed
+and routed again, and spare cells for metal-only changes (section 10).
+Ports, pin placement, outline, clocks, modes, floorplan and grid are those
+of release 1.2, and the top's own layout is release 2.0's.
 
-Every figure in these notes comes from the release run of release 2.0
-(run record 020), unless it names another run. That run is ``make signoff
-THREADS=8`` on a clean checkout of commit 5e95e3a with an empty build
-folder. It built both levels from the source, signed off ``dfr_link`` and
-``dfr_top`` in whole sign-off runs, wrote the hand-off views and ran the
-own checks. The hand-off views and the flat timing and timing-model checks
-were run again at commit 9b3647d on a build whose final DEFs equal the release
-run's, after the top's hand-off SPEF was changed to sign-off's extraction
-(run record 020).
+Every figure in these notes comes from the release run of release 2.1
+(run record 023), unless it names another run. That run is ``make signoff
+THREADS=8`` on a clean checkout of commit f6e25f5 with an empty build
+folder. It rebuilt release 2.0's levels from the source, made ECO 2 on the
+partition, ran the whole sign-off runs of the partition after ECO 2 and of
+the top with it inside, wrote the hand-off views and ran the own checks.
+The top's port timing and clock figures are those of release 2.0's layout,
+which the run measured again with the changed partition inside and found
+unchanged.
 
 2. Pins
 =======
@@ -550,15 +553,14 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of the following table to
-``build/handoff/<level>`` from each level's final database. The hashes are
-the first 12 hex digits of the SHA-256 of the views that ``make handoff``
-wrote at commit 9b3647d on a build whose final DEFs equal the release
-run's (run record 020). The partition's views, the netlists and the LEF
-equal those of the release run. The top's SPEF and Liberty differ from the
-release run's, which took the flow's own extraction for the top. A GDS
+``make handoff`` writes the views of release 2.1 in the following table to
+``build/handoff/2.1/<level>``: the partition's from its database after
+ECO 2, the top's from release 2.0's top database with the partition of ECO
+2 inside. The hashes are the first 12 hex digits of the SHA-256 of the
+views that the release run of release 2.1 wrote (run record 023). A GDS
 stream holds the time of writing, so a GDS written by another run differs
-in its hash alone.
+in its hash alone. Release 2.0's own views come from ``make handoff-2.0``
+into ``build/handoff/<level>``.
 
 .. list-table::
    :header-rows: 1
@@ -568,32 +570,33 @@ in its hash alone.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (1969f293b180)
-     - ``make gds``, copied by ``make handoff``
-     - the top's final database with the partitions' and the kit's GDS
-       merged
-     - the same file as ``build/dfr_top/final.gds``. The release run's
-       copy passed DRC and LVS in the top's whole sign-off run.
+   * - ``dfr_top.gds`` (85db01f5607e)
+     - ``make eco2-top``, copied by ``make handoff``
+     - release 2.0's top DEF with the partition's GDS of release 2.1 and
+       the kit's GDS merged
+     - the same file as ``build/dfr_top_eco2/final.gds``, which passed DRC
+       and LVS in the top's whole sign-off run
    * - ``dfr_top.lef`` (da8d0a6139a7)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
-     - equal to the release run's, not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (e9846a653dd0,
-       809f79d2d74c)
+     - not checked by another run
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (d3a6742a720d,
+       cba27a2653cb)
      - ``make handoff``
      - the top's final database with the hand-off SPEF and the
-       partition's Liberty, functional mode with ``scan_en`` free
-     - ``make check-views``: flat timing of both levels at the ports, every
-       port within 42 ps (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (d670dc4b3e1c)
+       partition's Liberty of release 2.1, functional mode with
+       ``scan_en`` free
+     - ``make check-views``: flat timing of both levels at the ports
+       (section 4.2), pass
+   * - ``dfr_top_typ.lib`` (04ab5834657d)
      - ``make handoff``
      - as the slow and fast views
      - not compared
    * - ``dfr_top.v`` (31f9406239ab)
      - ``make handoff``
      - the top's final database, spare cells included
-     - the same file as ``build/dfr_top/final.v``, on which the own scan,
-       memory BIST, X propagation and flat timing checks pass
+     - the same netlist as ``build/dfr_top/final.v``, on which the own
+       scan, memory BIST, X propagation and flat timing checks pass
    * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (7c9305a13ed3,
        39bf467f6049, 065d05c2a449)
      - ``make handoff``
@@ -602,38 +605,39 @@ in its hash alone.
        capacitance scaled by 1.12, 1.00 and 0.88 as sign-off does for its
        corners
      - slow and fast read by ``make check-views`` and the flat timing
-       check (pass), which reads ``sample_first`` within 14 ps of
-       sign-off's slack
+       check (pass)
    * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (18a167bf2d9b,
        d0d927a12497, 6a535678e278)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (26b52eca6008)
-     - ``make gds`` (partition), copied by ``make handoff``
-     - the partition's final database
-     - the same file as ``build/dfr_link/final.gds``. The release run's
-       copy passed the partition's DRC and LVS, and the top's LVS found
-       the merged cell equal to it.
+   * - ``dfr_link.gds`` (c76dc495c6e6)
+     - ``make eco2-gds``, copied by ``make handoff``
+     - the partition's database after ECO 2
+     - the same file as ``build/dfr_link_eco2/final.gds``, which passed the
+       partition's DRC and LVS; the top's LVS found the merged cell equal
+       to it
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (d2bd43642e6c, 151302a6cb93, bf90d2c70631, 61e381cf78ac)
-     - ``make abstract`` (partition), copied by ``make handoff``
-     - the partition's final database, the views the top was built with
-     - equal to the views that the top's whole sign-off run read. The slow
-       and fast Liberty time the lanes inside the top's model, which
-       ``make check-views`` compares.
-   * - ``dfr_link.v`` (7f0d033f9d1e)
+       (d2bd43642e6c, c9df3c75938b, ff3ca3617e3f,
+       e1f2bdf59f16)
+     - ``make eco2-views``, copied by ``make handoff``
+     - the partition's database after ECO 2; the LEF's pins and outline
+       are release 2.0's
+     - the views that the top's whole sign-off run read. The slow and
+       fast Liberty time the lanes inside the top's model, which ``make
+       check-views`` compares.
+   * - ``dfr_link.v`` (6be4cd078955)
      - ``make handoff``
-     - the partition's final database, spare cells included
-     - the same file as ``build/dfr_link/final.v``, read by the own checks
-       and the flat timing check
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (bfcc1f17f5d7,
-       74d028ed9b62, ef41f8a7abeb)
+     - the partition's database after ECO 2, spare cells included
+     - the same netlist as ``build/dfr_link_eco2/final.v``, read by the own
+       checks and proved equal to the patched RTL (``make eco2-equiv``)
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (3283eac116cb,
+       dcb618fd52ee, 0d0d2aadfb0a)
      - ``make handoff``
-     - extraction of the partition's final database with the platform's
-       cut resistances, a tenth of the technology LEF's (run record 014),
-       capacitance scaled by 1.12, 1.00 and 0.88, the extraction from
-       which its Liberty view was written
+     - extraction of the partition's database after ECO 2 with the
+       platform's cut resistances, a tenth of the technology LEF's (run
+       record 014), capacitance scaled by 1.12, 1.00 and 0.88, the
+       extraction from which its Liberty view was written
      - slow and fast read by ``make check-views`` (pass)
    * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (0c129be3d44d,
        84f4ebb42bd3, 94f1672d8124)
@@ -697,9 +701,13 @@ partition inside (section 9). Software that does not set LINK_CONFIG bit
 11. Open items
 ==============
 
-In the release run of release 2.0, both whole sign-off runs gave SIGNOFF
-PASS (``dfr_link`` 29 checks, ``dfr_top`` 30), and every own check passed
-(run record 020).
+In the release run of release 2.1, the partition after ECO 2 gave SIGNOFF
+PASS (``dfr_link_eco2``, 30 checks), and the top with it inside
+(``dfr_top_eco2``) gave SIGNOFF OPEN: 29 checks passed, and the frozen check and the goals that it measures are open as tool rows (run record 022). Sign-off's frozen check
+refuses a start whose content equals the final layout, and the top's layout
+of release 2.1 is release 2.0's byte for byte, so that check and the
+figures it measures stand in ``signoff/pending``; the own check
+``check-eco2-start`` shows the top's DEF equal to release 2.0's.
 
 The following points are not checked at block level, or are met with
 little room, and the chip's integration should know them:

@@ -1088,25 +1088,25 @@ partition against 1,494 XOR2). The flip-flop is the scan flip-flop with
 asynchronous reset that both levels use most (4,640 in the partition, 4,490
 in the top).
 
-=================  =====  =================  ==================================
-Cell               Count  Master             Connection
-=================  =====  =================  ==================================
-Flip-flop          2      sg13g2_sdfrbpq_1   D low, RESET_B high, CLK on the
-                                             ungated clock, in a scan chain
-NAND2              2      sg13g2_nand2_1     inputs low, output open
-NOR2               2      sg13g2_nor2_1      inputs low, output open
-Inverter           2      sg13g2_inv_1       input low, output open
-AND2, OR2          1 each sg13g2_and2_1,     inputs low, outputs open
-                          sg13g2_or2_1
-MUX2               1      sg13g2_mux2_1      inputs low, output open
-XNOR2              1      sg13g2_xnor2_1     inputs low, output open
-A21OI, O21AI       1 each sg13g2_a21oi_1,    inputs low, outputs open
-                          sg13g2_o21ai_1
-Strong buffer      1      sg13g2_buf_8       input low, output open
-Tie low            4      sg13g2_tielo       28 pins, at most 8 each
-Tie high           1      sg13g2_tiehi       2 reset pins
-Total              20                        295.7 um2, 78.2 um of row
-=================  =====  =================  ==================================
+=================  ======  =================  ==================================
+Cell               Count   Master             Connection
+=================  ======  =================  ==================================
+Flip-flop          2       sg13g2_sdfrbpq_1   D low, RESET_B high, CLK on the
+                                              ungated clock, in a scan chain
+NAND2              2       sg13g2_nand2_1     inputs low, output open
+NOR2               2       sg13g2_nor2_1      inputs low, output open
+Inverter           2       sg13g2_inv_1       input low, output open
+AND2, OR2          1 each  sg13g2_and2_1,     inputs low, outputs open
+                           sg13g2_or2_1
+MUX2               1       sg13g2_mux2_1      inputs low, output open
+XNOR2              1       sg13g2_xnor2_1     inputs low, output open
+A21OI, O21AI       1 each  sg13g2_a21oi_1,    inputs low, outputs open
+                           sg13g2_o21ai_1
+Strong buffer      1       sg13g2_buf_8       input low, output open
+Tie low            4       sg13g2_tielo       28 pins, at most 8 each
+Tie high           1       sg13g2_tiehi       2 reset pins
+Total              20                         295.7 um2, 78.2 um of row
+=================  ======  =================  ==================================
 
 The cells are named ``spare_<cluster>_<role>`` (for example
 ``spare_12_nand2_1``). Gates and tie cells are dont_touch, so that repair
@@ -1368,3 +1368,24 @@ BIST, the four-state check, flat timing, IR drop and current density, the
 decoder interval on the patched RTL, check-views and the floorplan and scan
 check, which judges the spares that the ECO lists as used
 (``spares_used.json``) and every other spare as before.
+
+17.7 Result
+-----------
+
+The release run of release 2.1 (run record 023) gave the figures of the
+following table.
+
+==========================================  ==================================
+Quantity                                    Release 2.1
+==========================================  ==================================
+Cells added, removed, resized, moved        0, 0, 0, 0
+Nets rerouted                               32, ceiling 40
+Spares used                                 11 of the partition's 980
+Partition setup and hold at sign-off        +0.854 and +0.103 ns, as release
+                                            2.0
+Fail flag setup, sign-off's extraction      +1.482 ns
+Partition sign-off                          SIGNOFF PASS, 30 checks
+Top sign-off                                SIGNOFF OPEN, 29 checks passed;
+                                            the frozen check refuses a start
+                                            equal to the final layout
+==========================================  ==================================

@@ -55,7 +55,7 @@ result at a skew that the specification does not give, so the mutant stays
 a survivor with this reason.
 
 3. Mutants 25, 4 and 95
-======================
+=======================
 
 Mutant 25 changes no output. The corrector reads entry ``e`` of a slot
 only while ``e`` is below the slot's count (``dfr_cw_buffer.sv``, the

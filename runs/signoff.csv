@@ -13,6 +13,20 @@ dfr_link,setup_slack_ns,0.854116
 dfr_link,synth_cells,34841
 dfr_link,timed_endpoints,33026
 dfr_link,wire_length_um,2.47106e+06
+dfr_link_eco2,bench_decode_latency_cycles,55
+dfr_link_eco2,cell_area_um2,676740
+dfr_link_eco2,core_area_um2,1.97492e+06
+dfr_link_eco2,die_area_um2,2.02255e+06
+dfr_link_eco2,excepted_endpoints,1536
+dfr_link_eco2,exceptions,11
+dfr_link_eco2,hold_slack_ns,0.102798
+dfr_link_eco2,max_delays_ns,7.5
+dfr_link_eco2,period_ns,7.5
+dfr_link_eco2,power_mw,72.6954
+dfr_link_eco2,setup_slack_ns,0.854069
+dfr_link_eco2,synth_cells,35297
+dfr_link_eco2,timed_endpoints,33032
+dfr_link_eco2,wire_length_um,2.47239e+06
 dfr_top,bench_link_disabled_set_cycles,3.313
 dfr_top,bench_sample_set_cycles,3.308
 dfr_top,cell_area_um2,522504
@@ -43,3 +57,18 @@ dfr_top_eco,setup_slack_ns,0.158044
 dfr_top_eco,synth_cells,18861
 dfr_top_eco,timed_endpoints,33887
 dfr_top_eco,wire_length_um,2.55417e+06
+dfr_top_eco2,bench_link_disabled_set_cycles,3.313
+dfr_top_eco2,bench_sample_set_cycles,3.308
+dfr_top_eco2,cell_area_um2,522504
+dfr_top_eco2,core_area_um2,9.29608e+06
+dfr_top_eco2,die_area_um2,9.74628e+06
+dfr_top_eco2,excepted_endpoints,944
+dfr_top_eco2,exceptions,15
+dfr_top_eco2,hold_slack_ns,0.079337
+dfr_top_eco2,max_delays_ns,22.5
+dfr_top_eco2,period_ns,7.5
+dfr_top_eco2,power_mw,328.444
+dfr_top_eco2,setup_slack_ns,0.258154
+dfr_top_eco2,synth_cells,18863
+dfr_top_eco2,timed_endpoints,34067
+dfr_top_eco2,wire_length_um,2.54998e+06
