@@ -101,3 +101,17 @@ The release bars (``--release``) are given in section 6. The top's mutants
 were run only with the configured draw; its three survivors (9, 21 and 110)
 were not studied. The partition's four survivors are in run record 022.
 Density rules and metal fill were not run at block level.
+
+6. Release bars
+===============
+
+Sign-off's release bars were run on the release run's build after it, one
+whole run at a time. ``signoff run signoff/dfr_link_eco2.toml --release``
+gave SIGNOFF PASS (31 checks, the record check comparing the figures with
+runs/signoff.csv included, 12 minutes). ``signoff run signoff/dfr_top_eco2.toml --release`` gave SIGNOFF FAIL
+with 30 checks passed (the main bench alone meeting the mutant bars, the
+record check included) and frozen and goals failed, since at the bars a
+pending row does not count and the frozen check refuses the top's
+unchanged layout as above. At the bars sign-off leaves out the kit's extra
+DRC rules for designs over 10,000 cells, which the release run ran and
+passed (35 minutes).
