@@ -98,9 +98,40 @@ note again; only the tap currents' last digit changed.
 ==================
 
 The release bars (``--release``) are given in section 6. The top's mutants
-were run only with the configured draw; its three survivors (9, 21 and 110)
-were not studied. The partition's four survivors are in run record 022.
-Density rules and metal fill were not run at block level.
+were run only with the configured draw. Its three survivors have the same
+numbers and changes as in release 2.0's draw (run record 019, section 5),
+and were read again against the RTL after the run, with scratch copies of
+the RTL and bench in which each mutant's register shadows the design's
+through all 12 runs of the top's bench (no shadow differed at a port) and
+a k-induction proof on a copy of the root search for mutant 110. The
+following table gives the reasons. No test was added.
+
+======  ==================================================================
+Mutant  Reason
+======  ==================================================================
+9       Link 2's deskew reads its SRAMs in every cycle after reset, not
+        only for issued pairs. Each consumer samples read data only after
+        a real read, which overwrites the macro output first, so no port
+        changes. The extra reads break the rule of interface section 6.2
+        (no read before alignment, no read of a word in the cycle it is
+        written), which the RTL's assertions check in RTL simulation, but
+        sign-off simulates mutants without assertions. A bench-side check
+        of that rule at the SRAM macros' pins would catch it.
+21      Slice 2's FIFO ready flag keeps its value through a core reset
+        instead of clearing, and reloads at the first edge after it. It
+        matters only with ``frame_valid``, which the partition holds low
+        during that reset and for thousands of cycles after it, so no
+        transfer can differ.
+110     Link 0's root select also reloads after the search has ended. The
+        hold is invalid from the next edge and the select is loaded again
+        at the edge that makes it valid, so the issued positions and values
+        are unchanged; the proof on the copy showed this for all inputs
+        after reset. Only scan mode, in which the data path is not
+        specified, might show it.
+======  ==================================================================
+
+The partition's four survivors are in run record 022. Density rules and
+metal fill were not run at block level.
 
 6. Release bars
 ===============

@@ -128,7 +128,11 @@ Met with little room, open, or not checked at block level:
   draws with the bars met; the partition's are explained in run record 022
   (one shows only above the specified lane skew, one changes no output by a
   scratch proof, two only in one-lane PAD and EVENT cases that the
-  specification does not define), and the top's were not studied.
+  specification does not define); of the top's, two change no port and
+  one (link 2's deskew reading its SRAMs in every cycle) breaks only the
+  SRAM access rule that the RTL's assertions check, which sign-off's
+  mutant runs leave out; a bench-side check of that rule was not written
+  (run record 023, section 5).
 - Against release 1.2, the top's hold slack at sign-off is +0.079 ns (was
   +0.091) and the flat skew 0.71 ns (0.60), within their limits and 6 ps
   over the plan's 0.7 ns skew (run record 020).
