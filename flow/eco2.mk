@@ -85,12 +85,14 @@ $(ECO2_LINK)/synth.v: $(call eco2_hashed,$(ECO2_SYNTH_INPUTS)) | $(ECO2_LOGS)
 ECO2_FLOW := flow/load.tcl flow/common.tcl flow/dfr_link/settings.tcl flow/scenes.tcl \
              flow/extract.tcl $(wildcard constraints/dfr_link/*.sdc)
 
+# The partition's settings for a router session in the ECO's folder
+ECO2_LINK_ENV := LEVEL=dfr_link BUILD=$(ECO2_LINK) SDC_FUNC=constraints/dfr_link/func.sdc \
+                 SDC_SHIFT=constraints/dfr_link/shift.sdc SDC_BIST=constraints/dfr_link/bist.sdc
+
 $(ECO2_LINK)/final.odb: $(call eco2_hashed,flow/eco2.tcl $(ECO2_FLOW) $(ECO2_START)/final.odb) | $(ECO2_LOGS)
 	@echo "[eco2] ECO 2 on $(ECO2_START)/final.odb"
 	@mkdir -p $(ECO2_LINK)
-	@LEVEL=dfr_link BUILD=$(ECO2_LINK) ECO2_START=$(ECO2_START)/final.odb \
-	    SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
-	    SDC_BIST=constraints/dfr_link/bist.sdc \
+	@$(ECO2_LINK_ENV) ECO2_START=$(ECO2_START)/final.odb \
 	    $(PNR) flow/eco2.tcl > $(ECO2_LOGS)/eco2.log 2>&1 || $(fail) $(ECO2_LOGS)/eco2.log
 	@grep -h "^eco2:" $(ECO2_LOGS)/eco2.log
 
@@ -101,9 +103,7 @@ $(ECO2_LINK)/final.v $(ECO2_LINK)/final.def $(ECO2_LINK)/spares_used.json: $(ECO
 $(ECO2_LINK)/eco2_start_paths.rpt: $(call eco2_hashed,flow/eco2_start.tcl $(ECO2_FLOW) $(ECO2_START)/final.odb) | $(ECO2_LOGS)
 	@echo "[eco2] slack at the change's endpoints on $(ECO2_START)/final.odb"
 	@mkdir -p $(ECO2_LINK)
-	@LEVEL=dfr_link BUILD=$(ECO2_LINK) ECO2_START=$(ECO2_START)/final.odb \
-	    SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
-	    SDC_BIST=constraints/dfr_link/bist.sdc \
+	@$(ECO2_LINK_ENV) ECO2_START=$(ECO2_START)/final.odb \
 	    $(PNR) flow/eco2_start.tcl > $(ECO2_LOGS)/eco2_start.log 2>&1 || $(fail) $(ECO2_LOGS)/eco2_start.log
 
 ECO2_GDS_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -111,17 +111,14 @@ ECO2_GDS_LAYOUTS := $(CELL_GDS) $(SRAM_GDS)
 
 $(ECO2_LINK)/final.gds: $(call eco2_hashed,flow/gds.py $(ECO2_LINK)/final.def $(ECO2_GDS_LAYOUTS) $(ECO2_GDS_LEFS)) | $(ECO2_LOGS)
 	@echo "[eco2] partition GDS"
-	@python3 flow/gds.py --def $(ECO2_LINK)/final.def --map $(LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(ECO2_GDS_LEFS)) $(addprefix --layouts ,$(ECO2_GDS_LAYOUTS)) \
-	    > $(ECO2_LOGS)/gds_link.log 2>&1 || $(fail) $(ECO2_LOGS)/gds_link.log
+	@$(call gds_merge,$(ECO2_LINK)/final.def,$@,$(ECO2_GDS_LEFS),$(ECO2_GDS_LAYOUTS),$(ECO2_LOGS)/gds_link.log)
 	@tail -n 1 $(ECO2_LOGS)/gds_link.log
 
 # Abstract and timing views, one corner a session as in release 2.0
 $(ECO2_VIEWS) &: $(call eco2_hashed,flow/abstract.tcl $(ECO2_FLOW) $(ECO2_LINK)/final.odb) | $(ECO2_LOGS)
 	@echo "[eco2] partition abstract and timing views"
 	@for corner in slow typ fast; do \
-	    LEVEL=dfr_link BUILD=$(ECO2_LINK) CORNER=$$corner $(ECO2_VIEW_VARS) \
-	        SDC_FUNC=constraints/dfr_link/func.sdc $(PNR) flow/abstract.tcl \
+	    $(ECO2_LINK_ENV) CORNER=$$corner $(ECO2_VIEW_VARS) $(PNR) flow/abstract.tcl \
 	        > $(ECO2_LOGS)/abstract_$$corner.log 2>&1 \
 	        || { $(fail) $(ECO2_LOGS)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -142,9 +139,7 @@ ECO2_TOP_LAYOUTS := $(CELL_GDS) $(SRAM_GDS) $(ECO2_LINK)/final.gds
 
 $(ECO2_TOP)/final.gds: $(call eco2_hashed,flow/gds.py $(ECO2_TOP)/final.def $(ECO2_TOP_LAYOUTS) $(ECO2_TOP_LEFS)) | $(ECO2_LOGS)
 	@echo "[eco2] top GDS with the partition of ECO 2"
-	@python3 flow/gds.py --def $(ECO2_TOP)/final.def --map $(LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(ECO2_TOP_LEFS)) $(addprefix --layouts ,$(ECO2_TOP_LAYOUTS)) \
-	    > $(ECO2_LOGS)/gds_top.log 2>&1 || $(fail) $(ECO2_LOGS)/gds_top.log
+	@$(call gds_merge,$(ECO2_TOP)/final.def,$@,$(ECO2_TOP_LEFS),$(ECO2_TOP_LAYOUTS),$(ECO2_LOGS)/gds_top.log)
 	@tail -n 1 $(ECO2_LOGS)/gds_top.log
 
 # ------------------------------------------------------------------------------
@@ -216,9 +211,7 @@ $(HANDOFF_21_LINK_VIEWS) &: $(call eco2_hashed,flow/handoff.tcl flow/spef_scale.
                             $(ECO2_LINK)/final.odb) | $(ECO2_LOGS)
 	@echo "[eco2] hand-off views of the partition"
 	@for corner in slow typ fast; do \
-	    LEVEL=dfr_link BUILD=$(ECO2_LINK) CORNER=$$corner HANDOFF=$(HANDOFF_21_LINK) \
-	        SDC_FUNC=constraints/dfr_link/func.sdc SDC_SHIFT=constraints/dfr_link/shift.sdc \
-	        SDC_BIST=constraints/dfr_link/bist.sdc \
+	    $(ECO2_LINK_ENV) CORNER=$$corner HANDOFF=$(HANDOFF_21_LINK) \
 	        $(PNR) flow/handoff.tcl > $(ECO2_LOGS)/handoff_link_$$corner.log 2>&1 \
 	        || { $(fail) $(ECO2_LOGS)/handoff_link_$$corner.log; exit 1; }; \
 	done

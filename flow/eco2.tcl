@@ -11,7 +11,7 @@ source flow/scenes.tcl
 
 set block [ord::get_db_block]
 set report_file $build/eco2.rpt
-file delete -force $report_file $build/eco2_violators.rpt
+file delete -force $report_file
 
 proc report_line {text} {
     global report_file
@@ -35,10 +35,13 @@ proc plain_name {name} {
 # ----------------------------------------------------------------------------
 # Every cell's master, place, orientation and status, compared at the end,
 # and every routed net's pins, from which the nets to reroute follow.
+proc cell_record {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
+    dict set start_cells [$inst getName] [cell_record $inst]
 }
 
 proc net_pins {net} {
@@ -294,10 +297,15 @@ foreach inst [$block getInsts] {
 }
 
 # Routed distance in um from a point to every grid cell, by breadth-first
-# search over the free cells
+# search over the free cells. Gates that join the same pins share a search.
+set searches [dict create]
+
 proc distances_from {x y} {
-    global grid_step grid_columns grid_rows blocked
+    global grid_step grid_columns grid_rows blocked searches
     set start [expr {int($x / $grid_step)}],[expr {int($y / $grid_step)}]
+    if {[dict exists $searches $start]} {
+        return [dict get $searches $start]
+    }
     set distance [dict create $start 0]
     set front [list $start]
     while {[llength $front] > 0} {
@@ -321,6 +329,7 @@ proc distances_from {x y} {
         }
         set front $next
     }
+    dict set searches $start $distance
     return $distance
 }
 
@@ -547,15 +556,13 @@ $fail_input connect $fail_next
 # Checks of the edit
 # ----------------------------------------------------------------------------
 # No cell added, removed, resized or moved; every net within the fanout
-# limit; no spare tie net left without a load.
-set changed {}
+# limit. A spare tie net left without a load is reported.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_cells $name]} {
         error "eco2: cell $name added"
     }
-    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]} {
+    if {[dict get $start_cells $name] ne [cell_record $inst]} {
         error "eco2: cell $name changed"
     }
 }

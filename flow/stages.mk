@@ -136,11 +136,14 @@ GDS_LEFS    += $(LINK_LEF)
 GDS_LAYOUTS += $(dir $(LINK_LEF))final.gds
 endif
 
+# One DEF streamed with the LEFs and layouts of its cells and macros:
+# $(call gds_merge,DEF,GDS,LEFS,LAYOUTS,LOG)
+gds_merge = python3 flow/gds.py --def $(1) --map $(LAYER_MAP) --out $(2) \
+    $(addprefix --lef ,$(3)) $(addprefix --layouts ,$(4)) > $(5) 2>&1 || $(fail) $(5)
+
 $(BUILD)/final.gds: $(call hashed,flow/gds.py $(BUILD)/final.odb $(GDS_LAYOUTS) $(GDS_LEFS)) | $(LOGS)
 	@echo "[$(LEVEL)] GDS"
-	@python3 flow/gds.py --def $(BUILD)/final.def --map $(LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --layouts ,$(GDS_LAYOUTS)) \
-	    > $(LOGS)/gds.log 2>&1 || $(fail) $(LOGS)/gds.log
+	@$(call gds_merge,$(BUILD)/final.def,$@,$(GDS_LEFS),$(GDS_LAYOUTS),$(LOGS)/gds.log)
 	@tail -n 1 $(LOGS)/gds.log
 
 $(BUILD)/final.png: $(call hashed,flow/picture.tcl $(BUILD)/final.odb) | $(LOGS)
