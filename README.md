@@ -191,6 +191,10 @@ release 2.0's release run's (050a5fbebdc3 and 0bf66106960f), made ECO 2 and
 ran both whole sign-off runs, the hand-off views and the own checks. After
 it only documents, run records, report excerpts, the generated grid note
 and spare table, the partition's picture and its rule changed.
+After release 2.1, commit 0613718 tidied `flow/eco2.tcl`, `flow/eco2.mk`
+and the GDS rule of `flow/stages.mk` without changing what they do: the
+ECO's final DEF and used-spare list are byte for byte the release's.
+
 Both ECO configurations were judged with sign-off's release bars
 (`--release`) on the release run's build: `dfr_link_eco2` gave SIGNOFF PASS
 (31 checks, 12 minutes), and `dfr_top_eco2` SIGNOFF FAIL with 30 checks
