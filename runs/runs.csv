@@ -72,3 +72,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 021-C,2026-12-21,89a08a4,dfr_link,eco2,0.839,0,0.073,,0,676740,0,0,0,0,32,11
 021-B,2026-12-21,89a08a4,dfr_link,signoff-partial,0.854,0,0.103,,0,676740,0,0,0,0,32,11
 021-T,2026-12-21,89a08a4,dfr_top,signoff-partial,0.258,0,0.079,,,522504,,,,,,
+023,2026-12-21,f6e25f5,dfr_link,eco2-signoff,0.854,0,0.103,,0,676740,0,0,0,0,32,11
+023,2026-12-21,f6e25f5,dfr_top,eco2-signoff,0.258,0,0.079,,0,522504,,,,,,
