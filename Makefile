@@ -92,7 +92,6 @@ $(SYNTH_NETLIST): $(call hashed,$(SYNTH_INPUTS)) $(HASHES)/synth.list | $(LOGS)
 # ------------------------------------------------------------------------------
 
 -include flow/stages.mk
--include flow/eco2.mk
 -include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
@@ -133,51 +132,38 @@ front: | $(LOGS)
 
 .PHONY: ci
 # The top's sign-off simulates the partition by its final netlist, so the
-# partition's flow runs to it first, spare cells included, and ECO 2 is made
-# on it. The benches and mutants of both levels and of the ECO take longest,
-# so they run beside the partition's chain and are waited for at the end.
-# The floorplan and scan check reads the partition after its spare-cell
-# stage.
+# partition's flow runs to it first, spare cells included. The top's bench
+# and mutants take longest, so they run beside the partition's chain and are
+# waited for at the end. The floorplan and scan check reads the partition
+# after its spare-cell stage.
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory LEVEL=dfr_link finish
-	@$(MAKE) --no-print-directory eco2-layout
 	@$(MAKE) --no-print-directory LEVEL=dfr_top front > build/ci-top-front.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory eco2-front > build/ci-eco2-front.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link front && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/spares.v && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/spares.def && \
 	$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan check-floorplan-bad; \
-	chain=$$?; wait $$top; front=$$?; wait $$eco2; eco2_front=$$?; \
-	cat build/ci-top-front.log build/ci-eco2-front.log; \
-	test $$chain -eq 0 && test $$front -eq 0 && test $$eco2_front -eq 0
+	chain=$$?; wait $$top; front=$$?; cat build/ci-top-front.log; \
+	test $$chain -eq 0 && test $$front -eq 0
 
 # ------------------------------------------------------------------------------
-# Release 2.1: sign-off of ECO 2
+# Sign-off of both levels
 # ------------------------------------------------------------------------------
 
-# Release 2.0's levels are rebuilt to GDS from the committed flow and are
-# ECO 2's start. The partition after ECO 2 and the top with it inside are
-# signed off, one whole run at a time, and the hand-off views and own checks
-# follow; every step runs even when an earlier one fails. The runs record
-# their figures in runs/signoff.csv, which is committed.
-ECO2_CHECK_VARS := CHECK_TOP=dfr_top_eco2 CHECK_LINK=dfr_link_eco2 \
-                   CHECK_LINK_NETLIST=$(ECO2_LINK)/final.v CHECK_TOP_NETLIST=build/dfr_top/final.v \
-                   HANDOFF_TOP=$(HANDOFF_21_TOP) HANDOFF_LINK=$(HANDOFF_21_LINK) \
-                   DECODER_RTL=$(ECO2_SOURCES)/rtl XPROP_BAD_CASE=tests/cases/xprop/rvalid_unreset_eco2.json
-
+# Every level to GDS, then one whole sign-off run at a time, the hand-off
+# views and the own checks; every step runs even when an earlier one fails.
+# The runs record their figures in runs/signoff.csv, which is committed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=dfr_link gds abstract || status=1; \
+	signoff run -j $(THREADS) signoff/dfr_link.toml --record --out build/signoff/dfr_link || status=1; \
 	$(MAKE) --no-print-directory LEVEL=dfr_top gds || status=1; \
-	$(MAKE) --no-print-directory eco2-synth eco2-layout eco2-gds eco2-views eco2-top eco2-equiv \
-	    $(ECO2_LINK)/eco2_start_paths.rpt $(ECO2_TOP)/final.def || status=1; \
-	signoff run -j $(THREADS) signoff/dfr_link_eco2.toml --record --out build/signoff/dfr_link_eco2 || status=1; \
-	signoff run -j $(THREADS) signoff/dfr_top_eco2.toml --record --out build/signoff/dfr_top_eco2 || status=1; \
+	signoff run -j $(THREADS) signoff/dfr_top.toml --record --out build/signoff/dfr_top || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -190,6 +176,6 @@ clean:
 
 help:
 	@echo "make synth|equiv|early|front [LEVEL=dfr_link|dfr_top] [THREADS=4]"
-	@echo "make ci    source checks, partition flow to its final netlist, ECO 2, equivalence, early sign-off"
-	@echo "make signoff    release 2.0's levels to GDS, ECO 2, whole sign-off runs, hand-off views and own checks"
-	@echo "make handoff    release 2.1's hand-off views in build/handoff/2.1"
+	@echo "make ci    source checks, partition flow to its final netlist, equivalence, early sign-off"
+	@echo "make signoff    every level to GDS, whole sign-off runs, hand-off views and own checks"
+	@echo "make handoff    hand-off views of both levels in build/handoff"

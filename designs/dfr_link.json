@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lane_skew",
-      "+test=uncorrectable",
+      "+test=uncorrectable,limit_errors",
       "+test=lock_loss",
       "+test=marker_period",
       "+test=header_error",
-      "+test=pad_idle",
-      "+test=reset",
-      "+test=bist",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=model_vectors"
+      "+test=pad_idle,limit_pairs",
+      "+test=reset,limit_reset",
+      "+test=bist,limit_bist",
+      "+test=registers,limit_registers",
+      "+test=backpressure,limit_boundary",
+      "+test=model_vectors,limit_degree8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,7 +82,7 @@
       "+test=workload",
       "+test=link_skew",
       "+test=lock_loss",
-      "+test=blanking",
+      "+test=blanking,limit_blanking",
       "+test=events",
       "+test=core_reset",
       "+test=axi_reset",

@@ -3,6 +3,11 @@
 # ECO 2, correction limit, on release 2.0's partition
 # ==============================================================================
 
+# Release 2.1's ECO, kept as it ran at commit 69fb35f: the Makefile does not
+# include this file, since the correction limit is part of the source and
+# both levels are laid out from it. At that commit, make signoff ran these
+# rules.
+
 # Release 2.0's sources stay as they are. Their patched copy, the patched
 # RTL's netlist, the changed partition and the top's merged GDS live in the
 # folders below, and every step there redoes when the content of an input
@@ -240,3 +245,64 @@ eco2-doc-picture: $(ECO2_LINK)/final.odb | $(ECO2_LOGS)
 	@PICTURE_STAGE=final PICTURE_FILE=doc/layout_link.png PICTURE_WIDTH=600 LEVEL=dfr_link BUILD=$(ECO2_LINK) \
 	    QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO2_LOGS)/doc_picture.log 2>&1 \
 	    || $(fail) $(ECO2_LOGS)/doc_picture.log
+
+# ------------------------------------------------------------------------------
+# Floorplan check of the partition after ECO 2
+# ------------------------------------------------------------------------------
+
+# The partition after ECO 2 is judged with the list of spares that the ECO
+# used. Both files come from make eco2-layout and are read as they are.
+# The bad case is a copy of the list without the spare mux2.
+FLOORPLAN_ECO2_DEF  ?= $(ECO2_LINK)/final.def
+FLOORPLAN_ECO2_USED ?= $(ECO2_LINK)/spares_used.json
+FLOORPLAN_UNLISTED  := $(FLOORPLAN_FINAL)/unlisted_mux
+
+.PHONY: check-floorplan-eco2
+check-floorplan-eco2:
+	@mkdir -p $(FLOORPLAN_FINAL)
+	@status=0; \
+	echo "[dfr_link] floorplan and spare cells after ECO 2, with its used spares"; \
+	python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
+	    --used $(FLOORPLAN_ECO2_USED) || status=1; \
+	( rm -f $(FLOORPLAN_UNLISTED).log; \
+	  python3 tests/cases/floorplan/unlist_spare.py --cell spare_28_mux2 \
+	      $(FLOORPLAN_ECO2_USED) $(FLOORPLAN_UNLISTED).json || exit 1; \
+	  python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
+	      --used $(FLOORPLAN_UNLISTED).json --expect-failure "spare ties" \
+	      --expect-detail "spare_28_mux2 A0" > $(FLOORPLAN_UNLISTED).log; \
+	  code=$$?; tail -n 1 $(FLOORPLAN_UNLISTED).log; exit $$code ) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO 2's start and the top of release 2.1
+# ------------------------------------------------------------------------------
+# Release 2.0's final DEFs as its release run built them (run record 020).
+# ECO 2 starts from the rebuilt ones, which must equal them, and the top's
+# layout of release 2.1 is release 2.0's unchanged. Sign-off's frozen check
+# refuses a start equal to the final layout, so this comparison stands in
+# for it at the top (signoff/pending). The bad case moves one fill cell of
+# the top by one site.
+RELEASE_20_LINK_DEF := 050a5fbebdc3069780bd2b1877b186667d5d2b246ed41a3d28f9340fbcdb93b0
+RELEASE_20_TOP_DEF  := 0bf66106960fcea6e0dda1c846faa647407858690d5c462761b1d921d171481d
+ECO2_START_MOVED    := $(CHECKS)/eco2_start/moved.def
+
+compare_def = sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(2)" ]; then echo "eco2 start: $(1) equals release 2.0's $(3)"; \
+	else echo "eco2 start: $(1) differs from release 2.0's $(3) ($$sum)"; false; fi
+
+check-eco2-start:
+	@status=0; \
+	( $(call compare_def,build/dfr_link/final.def,$(RELEASE_20_LINK_DEF),partition) ) || status=1; \
+	( $(call compare_def,build/dfr_top/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
+	( $(call compare_def,$(ECO2_TOP)/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
+	exit $$status
+
+check-eco2-start-bad:
+	@mkdir -p $(dir $(ECO2_START_MOVED))
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	new = re.sub(r"(- FILLER_\S+ \S+ \+ SOURCE DIST \+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
+	sys.exit("no fill cell found") if new == text else open(sys.argv[2], "w").write(new)' \
+	    $(ECO2_TOP)/final.def $(ECO2_START_MOVED)
+	@if ( $(call compare_def,$(ECO2_START_MOVED),$(RELEASE_20_TOP_DEF),top) ); then \
+	    echo "eco2 start bad case: passed"; exit 1; \
+	else echo "eco2 start bad case: failed as it must"; fi

@@ -227,9 +227,8 @@ ifeq ($(LEVEL),dfr_top)
 HANDOFF_VIEWS  += $(HANDOFF_LIBS) $(HANDOFF)/$(LEVEL).lef
 endif
 
-# Release 2.0's views; make handoff builds release 2.1's (flow/eco2.mk)
-.PHONY: handoff-2.0 handoff-level
-handoff-2.0:
+.PHONY: handoff handoff-level
+handoff:
 	@$(MAKE) --no-print-directory LEVEL=dfr_link handoff-level
 	@$(MAKE) --no-print-directory LEVEL=dfr_top handoff-level
 
@@ -289,13 +288,10 @@ doc-picture:
 # Spare-cell tables for the integration notes
 # ------------------------------------------------------------------------------
 
-# doc/spares.rst is made by this rule from the final DEFs of both levels.
-# The partition's is the one after ECO 2, read with the ECO's list of used
-# spares, so that the table marks them and counts what remains.
+# doc/spares.rst is made by this rule from the final DEFs of both levels
 .PHONY: doc-spares
 doc-spares:
-	@$(MAKE) --no-print-directory LEVEL=dfr_link $(ECO2_LINK)/final.odb
+	@$(MAKE) --no-print-directory LEVEL=dfr_link build/dfr_link/final.odb
 	@$(MAKE) --no-print-directory LEVEL=dfr_top build/dfr_top/final.odb
-	@python3 scripts/spare_table.py --level dfr_link $(ECO2_LINK)/final.def "scan_in[0-3]" \
-	    --used dfr_link $(ECO2_LINK)/spares_used.json \
+	@python3 scripts/spare_table.py --level dfr_link build/dfr_link/final.def "scan_in[0-3]" \
 	    --level dfr_top build/dfr_top/final.def "scan_in[16-19]" --out doc/spares.rst

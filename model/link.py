@@ -136,8 +136,9 @@ class Transmitter:
 
     def __init__(self, link_id=0, seed=1, lead_blocks=200, lane_delay_blocks=(0, 0),
                  lane_bit_offset=(0, 0), first_marker_count=0, errors_per_codeword=0,
-                 uncorrectable_every=0, uncorrectable_errors=12):
+                 uncorrectable_every=0, uncorrectable_errors=12, correction_limit=False):
         self.link_id = link_id
+        self.correction_limit = correction_limit
         self.random = random.Random(seed)
         self.errors_per_codeword = errors_per_codeword
         self.uncorrectable_every = uncorrectable_every
@@ -424,7 +425,7 @@ class Transmitter:
         for b in range(BLOCKS_PER_CODEWORD):
             received.extend(symbols_of(self.payload[b]))
         received = [s ^ e for s, e in zip(received, self.error_pattern)]
-        result = rs.decode(received)
+        result = rs.decode(received, self.correction_limit)
         blocks = [block_of(result.symbols[8 * b:8 * b + 8]) for b in range(PAYLOAD_BLOCKS)]
         self.codeword_results[self.codeword_id] = (blocks, result.failed)
         self.codewords_sent += 1

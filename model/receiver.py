@@ -84,7 +84,8 @@ class LaneReceiver:
 class CodewordStream:
     """Merged blocks to codewords, decode and frame assembly."""
 
-    def __init__(self):
+    def __init__(self, correction_limit=False):
+        self.correction_limit = correction_limit
         self.frames = []
         self.codewords = 0
         self.uncorrectable = 0
@@ -107,7 +108,7 @@ class CodewordStream:
         symbols = []
         for payload, _, _ in blocks:
             symbols.extend(link.symbols_of(payload))
-        result = rs.decode(symbols)
+        result = rs.decode(symbols, self.correction_limit)
         self.codewords += 1
         if result.failed:
             self.uncorrectable += 1
@@ -142,13 +143,13 @@ class CodewordStream:
             self.event_deferred = True
 
 
-def merge(lane_items):
+def merge(lane_items, correction_limit=False):
     """Pairs markers of equal count and merges the two lanes into codewords.
 
     Returns the CodewordStream and the number of restarts. Timing (AM age,
     SRAM depth) is not modelled: the first marker pair of equal count is used.
     """
-    stream = CodewordStream()
+    stream = CodewordStream(correction_limit)
     queues = [[item for item in items if item[0] in (link.DATA, link.AM, link.EVENT, link.PAD, "lost")]
               for items in lane_items]
     pointers = [0, 0]
@@ -230,12 +231,12 @@ def merge(lane_items):
             pointers = [pointers[0] + 1, pointers[1] + 1]
 
 
-def receive(words):
+def receive(words, correction_limit=False):
     """words: list of (lane0, lane1) per cycle. Returns (frames, lanes, stream)."""
     lanes = [LaneReceiver(), LaneReceiver()]
     for word0, word1 in words:
         lanes[0].push(word0)
         lanes[1].push(word1)
-    stream, restarts = merge([lanes[0].items, lanes[1].items])
+    stream, restarts = merge([lanes[0].items, lanes[1].items], correction_limit)
     stream.restarts = restarts
     return stream.frames, lanes, stream

@@ -54,8 +54,9 @@ class DecodeResult:
         self.errors = errors
 
 
-def decode(symbols):
-    """Returns the corrected word, or the received word with failed set."""
+def decode(symbols, limit=False):
+    """Returns the corrected word, or the received word with failed set.
+    With limit set, a locator of degree T is uncorrectable too."""
     symbols = list(symbols)
     syndrome = syndromes(symbols)
     if not any(syndrome):
@@ -78,7 +79,7 @@ def decode(symbols):
     locator = [gf.mul(c, scale) for c in locator]
     evaluator = [gf.mul(c, scale) for c in evaluator]
     degree = gf.poly_degree(locator)
-    if degree > T:
+    if degree > T or (limit and degree == T):
         return DecodeResult(symbols, True, [])
 
     derivative = [locator[i] if i % 2 == 1 else 0 for i in range(1, len(locator))] or [0]

@@ -46,7 +46,7 @@ OWN_CHECKS := check-scan check-scan-bad check-scan-segments check-scan-segments-
               check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
               check-flat-timing-edge-bad check-flat-timing-spef-bad \
               check-ir check-ir-bad check-views check-views-bad \
-              check-decoder-interval check-floorplans check-eco2-start check-eco2-start-bad
+              check-decoder-interval check-floorplans
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -202,13 +202,6 @@ check-decoder-interval:
 # Every run goes ahead when one fails, and the target fails at the end.
 FLOORPLAN_FINAL := $(CHECKS)/floorplan/final
 
-# The partition after ECO 2 is judged with the list of spares that the ECO
-# used. Both files come from make eco2-layout and are read as they are.
-# The bad case is a copy of the list without the spare mux2.
-FLOORPLAN_ECO2_DEF  ?= $(ECO2_LINK)/final.def
-FLOORPLAN_ECO2_USED ?= $(ECO2_LINK)/spares_used.json
-FLOORPLAN_UNLISTED  := $(FLOORPLAN_FINAL)/unlisted_mux
-
 # $(call final_case,LEVEL,NAME,GENERATOR AND OPTIONS,ITEM,PATTERN)
 final_case = \
     ( rm -f $(FLOORPLAN_FINAL)/$(2).log; \
@@ -231,53 +224,9 @@ check-floorplans:
 	            || status=1; \
 	    done; \
 	done; \
-	echo "[dfr_link] floorplan and spare cells after ECO 2, with its used spares"; \
-	python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
-	    --used $(FLOORPLAN_ECO2_USED) || status=1; \
 	echo "floorplan check on final layouts that must fail"; \
 	$(call final_case,dfr_link,gated_clock,move_spare_clock.py --onto gate --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK behind a clock gate); \
 	$(call final_case,dfr_link,long_chain,lengthen_chain.py --chain 0 --donor 1 --length 1251,spare chains,scan_in.0. holds 1251 flip-flops); \
 	$(call final_case,dfr_top,sample_clock,move_spare_clock.py --onto sample --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK on the sample branch); \
 	$(call final_case,dfr_top,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_.* in the west clock channel); \
-	( rm -f $(FLOORPLAN_UNLISTED).log; \
-	  python3 tests/cases/floorplan/unlist_spare.py --cell spare_28_mux2 \
-	      $(FLOORPLAN_ECO2_USED) $(FLOORPLAN_UNLISTED).json || exit 1; \
-	  python3 scripts/check_floorplan.py --level dfr_link --stage final --def $(FLOORPLAN_ECO2_DEF) \
-	      --used $(FLOORPLAN_UNLISTED).json --expect-failure "spare ties" \
-	      --expect-detail "spare_28_mux2 A0" > $(FLOORPLAN_UNLISTED).log; \
-	  code=$$?; tail -n 1 $(FLOORPLAN_UNLISTED).log; exit $$code ) || status=1; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-# ECO 2's start and the top of release 2.1
-# ------------------------------------------------------------------------------
-# Release 2.0's final DEFs as its release run built them (run record 020).
-# ECO 2 starts from the rebuilt ones, which must equal them, and the top's
-# layout of release 2.1 is release 2.0's unchanged. Sign-off's frozen check
-# refuses a start equal to the final layout, so this comparison stands in
-# for it at the top (signoff/pending). The bad case moves one fill cell of
-# the top by one site.
-RELEASE_20_LINK_DEF := 050a5fbebdc3069780bd2b1877b186667d5d2b246ed41a3d28f9340fbcdb93b0
-RELEASE_20_TOP_DEF  := 0bf66106960fcea6e0dda1c846faa647407858690d5c462761b1d921d171481d
-ECO2_START_MOVED    := $(CHECKS)/eco2_start/moved.def
-
-compare_def = sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
-	if [ "$$sum" = "$(2)" ]; then echo "eco2 start: $(1) equals release 2.0's $(3)"; \
-	else echo "eco2 start: $(1) differs from release 2.0's $(3) ($$sum)"; false; fi
-
-check-eco2-start:
-	@status=0; \
-	( $(call compare_def,build/dfr_link/final.def,$(RELEASE_20_LINK_DEF),partition) ) || status=1; \
-	( $(call compare_def,build/dfr_top/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
-	( $(call compare_def,$(ECO2_TOP)/final.def,$(RELEASE_20_TOP_DEF),top) ) || status=1; \
-	exit $$status
-
-check-eco2-start-bad:
-	@mkdir -p $(dir $(ECO2_START_MOVED))
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	new = re.sub(r"(- FILLER_\S+ \S+ \+ SOURCE DIST \+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
-	sys.exit("no fill cell found") if new == text else open(sys.argv[2], "w").write(new)' \
-	    $(ECO2_TOP)/final.def $(ECO2_START_MOVED)
-	@if ( $(call compare_def,$(ECO2_START_MOVED),$(RELEASE_20_TOP_DEF),top) ); then \
-	    echo "eco2 start bad case: passed"; exit 1; \
-	else echo "eco2 start bad case: failed as it must"; fi

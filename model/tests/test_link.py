@@ -183,6 +183,18 @@ class ControlTest(unittest.TestCase):
             if all(r is not None for r in results):
                 self.assertEqual(frame.error, any(r[1] for r in results))
 
+    def test_correction_limit_flags_eight_errors(self):
+        tx = link.Transmitter(seed=15, lead_blocks=4, errors_per_codeword=8, correction_limit=True)
+        words = run(tx, 1800)
+        frames, _, stream = receiver.receive(words, correction_limit=True)
+        assert_stream(self, frames, tx)
+        self.assertTrue(all(error for _, _, error in frames))
+        self.assertEqual(stream.corrected, 0)
+        self.assertEqual(stream.uncorrectable, stream.codewords)
+        unlimited, _, stream = receiver.receive(words)
+        self.assertFalse(any(error for _, _, error in unlimited))
+        self.assertEqual(stream.corrected, 8 * stream.codewords)
+
     def test_lock_loss_restarts_the_receiver(self):
         tx = link.Transmitter(seed=29, lead_blocks=200, errors_per_codeword=4)
         words = run(tx, 5000, {1300: lambda t: t.lock_loss(1, 40)})

@@ -116,5 +116,70 @@ class DecoderTest(unittest.TestCase):
             self.assertTrue(rs.decode(received).failed, "degree %d" % degree)
 
 
+
+class CorrectionLimitTest(unittest.TestCase):
+
+    def setUp(self):
+        self.random = random.Random(11)
+
+    def codeword(self):
+        return rs.encode([self.random.randrange(256) for _ in range(rs.K)])
+
+    def corrupt(self, word, positions):
+        received = list(word)
+        for position in positions:
+            received[position] ^= self.random.randrange(1, 256)
+        return received
+
+    def test_seven_errors_corrected(self):
+        for _ in range(20):
+            codeword = self.codeword()
+            result = rs.decode(self.corrupt(codeword, self.random.sample(range(rs.N), 7)), limit=True)
+            self.assertFalse(result.failed)
+            self.assertEqual(result.symbols, codeword)
+            self.assertEqual(len(result.errors), 7)
+
+    def test_eight_errors_flagged(self):
+        for _ in range(20):
+            codeword = self.codeword()
+            received = self.corrupt(codeword, self.random.sample(range(rs.N), 8))
+            self.assertEqual(rs.decode(received).symbols, codeword)
+            result = rs.decode(received, limit=True)
+            self.assertTrue(result.failed)
+            self.assertEqual(result.symbols, received)
+            self.assertEqual(result.errors, [])
+
+    def test_false_codeword_flagged(self):
+        # nine symbols of a weight-17 codeword: eight away from another codeword
+        for _ in range(20):
+            codeword = self.codeword()
+            message = [0] * rs.K
+            message[self.random.randrange(rs.K)] = self.random.randrange(1, 256)
+            other = rs.encode(message)
+            support = [n for n in range(rs.N) if other[n]]
+            self.assertEqual(len(support), 17)
+            kept = self.random.sample(support, 9)
+            received = list(codeword)
+            for n in kept:
+                received[n] ^= other[n]
+            wrong = [a ^ b for a, b in zip(codeword, other)]
+            result = rs.decode(received)
+            self.assertFalse(result.failed)
+            self.assertEqual(result.symbols, wrong)
+            self.assertEqual(len(result.errors), 8)
+            self.assertTrue(rs.decode(received, limit=True).failed)
+
+    def test_degree_eight_failure_counted_once(self):
+        # seven errors and an eighth beyond the shortened length fail either way
+        codeword = self.codeword()
+        received = self.corrupt(codeword, self.random.sample(range(rs.N), 7))
+        _, folded = gf.poly_divmod([0] * 250 + [0x47], rs.GENERATOR)
+        received = rs.from_poly(gf.poly_add(rs.to_poly(received), folded))
+        for limit in (False, True):
+            result = rs.decode(received, limit=limit)
+            self.assertTrue(result.failed)
+            self.assertEqual(result.symbols, received)
+
+
 if __name__ == "__main__":
     unittest.main()
