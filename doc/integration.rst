@@ -299,7 +299,7 @@ alone as the following table gives.
      - lane inputs and ``tx_event`` are ignored, ``sample_valid`` and
        ``sample_first`` are 0 and ``sample_data`` holds. Core accesses end
        with SLVERR until RESET_STATUS reads 0x1F. ``tx_event`` is sampled
-       from the first edge after release.
+       as given in the interface specification, section 5.2.
    * - ``s_axi_aresetn``
      - the AXI channels, the ``irq`` register, the RESET_STATUS sampling
        and both halves of the register crossing

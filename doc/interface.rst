@@ -201,9 +201,11 @@ except that bytes 1 and 2 of an AM are read. Every other block is stored as
 a data block. This includes a block with a data header, a block with an
 invalid header and a control block with an unknown type. A header error on
 a data block therefore costs at most symbol errors, which the code
-corrects. A header error on an AM, EVENT or PAD turns it into a data block,
-which the 744-block check at the next AM reports (section 2.7). IDLE blocks
-are dropped in the lane unit.
+corrects. A header error on an EVENT or PAD turns it into a data block,
+which the 744-block check at the next AM reports (section 2.7). A header
+error on an AM of an aligned link is reported twice, by the slot check when
+the reader reaches the AM's slot and by the 744-block check at that lane's
+next AM. IDLE blocks are dropped in the lane unit.
 
 2.6 Striping and block slots
 ----------------------------
@@ -238,9 +240,18 @@ counted once. The receiver does not check that the count increases by one
 or that bytes 3 to 7 are zero.
 
 A stored AM is dropped when its partner has not arrived within
-LINK_CONFIG[6:0] data blocks of its own lane (96 by default). After any
-deskew restart, stored AMs are dropped and pairing waits for the next AM on
-both lanes, so frames resume in a later marker period.
+LINK_CONFIG[6:0] data blocks of its own lane (96 by default). A deskew
+restart drops the AMs stored before it. An AM that fails only the 744-block
+check is stored and starts the new pairing if the other lane's AM of that
+marker arrives in the same cycle or later, within the age limit, so the
+period after it is decoded. Otherwise, and after a failed slot or count
+check or a wrong lane number, pairing waits for the next AM on both lanes
+and frames resume in a later marker period.
+
+A restart discards the blocks in the deskew store and the block pairs still
+on their way to the codeword buffer, so a codeword whose last block pair has
+not reached the buffer is lost. A marker error at an AM therefore also loses
+the codeword just before that AM.
 
 2.8 Codewords
 -------------
@@ -558,6 +569,14 @@ fall in the same cycle, so a marker error gives one cycle. A lock loss gives
 two cycles, one for the lock loss and one for the deskew restart that it
 causes, with a cycle between them.
 
+For a failed 744-block or lane-number check, let ``m`` be the edge that
+samples, at ``laneN_data``, the lane word holding the last bit of the
+failing AM. ``link_fault`` is then high after edge m+5. For a failed slot
+or count check, let ``m`` be the edge that samples the later lane's word
+holding the last bit of the first data block after its AM (for a lane whose
+AM is missing, the block in the AM's place). ``link_fault`` is then high
+after edge m+6.
+
 Let ``l`` be the edge at which the lane registers its lock loss, which is
 two edges after the edge that samples, at ``laneN_data``, the lane word
 holding the last bit of the block whose header drops lock. ``link_fault``
@@ -613,8 +632,9 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - link_id in bits 25:24, else 0
      - bit 0 lane 0 locked, bit 1 lane 1 locked, bit 2 deskew aligned,
        bits 5:3 slots holding decoded codewords (0 to 7, saturating),
-       bits 15:8 lane number of the last AM seen on lane 0, bits 23:16 the
-       same on lane 1, bits 25:24 link_id
+       bits 15:8 lane number of the last AM received on lane 0, also of one
+       that failed its checks, bits 23:16 the same on lane 1, bits 25:24
+       link_id
    * - 1
      - LINK_CONFIG
      - RW
@@ -1059,8 +1079,8 @@ edge a+2 or earlier is decided with the old value (section 6.3).
 4.5 Interrupt
 -------------
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, taken bit by bit, from a
-register in the AXI domain. It follows a change of either register after
+``irq`` is 1 while a bit is set in both IRQ_STATUS and IRQ_ENABLE. It comes
+from a register in the AXI domain. It follows a change of either register after
 three ``clk`` cycles and one ``axi_clk`` edge. An IRQ_STATUS bit is set by
 its event and cleared by writing 1 to it. Bit 3 is set by any cycle of
 ``link_fault`` of a link whose LINK_DISABLE bit is 0, in any state, and bits
@@ -1193,6 +1213,9 @@ state idle from edge i                         mask loaded at each edge from i+1
 last frame of a set transferred at edge a      sample outputs at a+3
 last frame of a set transferred at edge a      zero channels at a+3 for each link outside the
                                                mask after edge a+1
+decision cycle ending at edge d               EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
+                                               IRQ_STATUS bit 0, 1 or 2 is set at d+1 (a+3 for
+                                               a set whose last frame is transferred at edge a)
 first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT, for the frame
                                                of a link inside the mask
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
@@ -1292,7 +1315,8 @@ last value. The AXI slave keeps working. An access to a core address that
 is open when ``rst_n`` is asserted ends with SLVERR. New core accesses get
 SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
 that completes with OKAY and sees the reset values. ``tx_event`` is sampled
-from the first edge after the core reset ends.
+from the third ``clk`` edge after ``rst_n`` rises, and in test mode from the
+first.
 
 5.3 AXI reset
 -------------

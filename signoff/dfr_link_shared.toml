@@ -60,7 +60,7 @@ load_ff = 10
 [[allow]]
 what   = "unread_input"
 names  = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the register bus carries 32 bits, and the partition stores only LINK_CONFIG bits 6:0 and COUNTER_CLEAR bits 8:0"
+reason = "the register bus carries 32 bits, and the partition stores only LINK_CONFIG bits 7:0 and COUNTER_CLEAR bits 8:0"
 
 [[crossing]]
 scheme = "reset"
