@@ -5,6 +5,7 @@
     "rtl/dfr_sram_2p.sv",
     "rtl/dfr_reset_sync.sv",
     "rtl/dfr_sync.sv",
+    "rtl/dfr_clear_sync.sv",
     "rtl/dfr_clock_gate.sv",
     "rtl/dfr_lane_gearbox.sv",
     "rtl/dfr_lane_lock.sv",
