@@ -1264,8 +1264,17 @@ Shift registers take ``tdi`` into their most significant bit and shift
 toward bit 0, which drives ``tdo``. In the MBIST register, ``run`` is bit 0
 and shows ``bist_run`` after its synchronizer in the ``clk`` domain, and
 bit ``1+L`` and bit ``5+L`` are ``bist_done`` and ``bist_fail`` of link
-``L``. All nine bits are synchronized into ``tck`` before capture. Data
-shifted into the MBIST and BYPASS registers has no effect.
+``L``. ``run`` and each ``bist_done`` pass a synchronizer into ``tck``.
+``bist_fail`` rises no later than ``bist_done`` of its link and holds with
+it, so it is sampled once, at the ``tck`` edge after the link's
+synchronized ``bist_done`` is first 1, and the register's done bit rises at
+that same edge. No capture therefore shows a link's done bit at 1 without
+its fail bit. For a ``bist_done`` first sampled by its synchronizer at
+``tck`` edge t, both bits of the link stand in the register from edge t+2,
+and both fall at the edge after the synchronized ``bist_done`` reads 0. A
+done still at 1 from an earlier run is not shown until it has read 0 while
+MBIST is current. Leaving MBIST and ``trst_n`` clear both bits at once.
+Data shifted into the MBIST and BYPASS registers has no effect.
 
 The instruction, ``test_mode`` and ``bist_run`` change on the falling edge
 of ``tck`` in Update-IR and Test-Logic-Reset. ``tdo`` changes on the

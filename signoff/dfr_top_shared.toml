@@ -130,10 +130,22 @@ to     = ["u_core_reset.stage"]
 reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_core_clear.u_sync.stage"]
+reason = "core reset pin into the synchronous clear of the register chain and the crossing's core half, which asserts and releases at clk edges only"
+
+[[crossing]]
 scheme = "reset"
 from   = ["s_axi_aresetn"]
 to     = ["u_axi_reset.stage"]
 reason = "AXI reset pin, asserted asynchronously and released through its own synchronizer in axi_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["s_axi_aresetn"]
+to     = ["u_axi_clear.u_sync.stage"]
+reason = "AXI reset pin into the synchronous clear of the crossing's AXI half, which asserts and releases at axi_clk edges only"
 
 [[crossing]]
 scheme = "reset"
@@ -142,5 +154,10 @@ reason = "the BIST request from the TAP, synchronized into clk, holds the data p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_slice0.bist_done_out", "u_slice0.bist_fail_out"]
-reason = "BIST status levels, held until bist_run falls, into the TAP's tck domain"
+from   = ["u_slice0.bist_done_out"]
+reason = "BIST done of each link, a level held until bist_run falls, into the TAP's tck domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice0.bist_fail_out"]
+reason = "BIST fail of each link rises no later than its done in clk and holds with it, so the TAP samples it once, one tck edge after that link's synchronized done is first 1, and both reach the MBIST data register at the same edge"

@@ -102,7 +102,7 @@ set scan_chains {
     {scan_in[19]} {scan_out[19]}
 }
 set scan_exclude        {u_tap}
-set max_chain_length    1200
+set max_chain_length    1230
 set scan_band_height    15.12
 set sync_first_stage    {stage\[0\]}
 
