@@ -28,7 +28,7 @@ set north_inputs [get_ports {frame_ready cfg_valid cfg_write cfg_addr[*] cfg_wda
 set_input_delay {*}$outside -max 3.000 $north_inputs
 set_input_delay {*}$outside -min 0.000 $north_inputs
 
-set north_outputs [get_ports {rst_done frame_data[*] frame_valid frame_event frame_error link_fault cfg_ack cfg_rdata[*] bist_done bist_fail scan_out[*]}]
+set north_outputs [get_ports {rst_done frame_data[*] frame_valid frame_event frame_error event_ready link_fault cfg_ack cfg_rdata[*] bist_done bist_fail scan_out[*]}]
 set_output_delay {*}$outside -max 4.000 $north_outputs
 set_output_delay {*}$outside -min 0.000 $north_outputs
 

@@ -50,7 +50,8 @@ set clock_pin           clk
 set clock_pin_x         430
 set north_pins {
     frame_data  20   420
-    frame_      440  460
+    frame_      440  456
+    event_ready 456  460
     cfg_        460  600
     rst_        600  610
     link_       610  620
