@@ -45,8 +45,11 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        while sample_valid stays high.
      - Serious
      - Lock loss, deskew restart, marker error or overflow on any link ends
-       the aligned state until the next event set. The time-out runs from
-       the first holding link and is shorter than the hold room.
+       the aligned state until the next event set. The time-out counter
+       starts when the first link's event frame would reach the top's FIFO
+       head with no backlog, which each partition signals with event_ready,
+       so a backlog in the early links' buffers does not shorten the room
+       left at the time-out (plan, section 3.2).
      - ``dfr_top`` test=lock_loss, ``dfr_link`` test=lock_loss
    * - DR-4
      - Lanes that lock about 130 blocks apart with a marker between the

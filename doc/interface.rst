@@ -444,6 +444,11 @@ south edge.
      - 1
      - N
      - the top accepts a frame
+   * - event_ready
+     - out
+     - 1
+     - N
+     - a decoded event frame waits in the codeword buffer, from a register
    * - link_fault
      - out
      - 1
@@ -540,6 +545,14 @@ frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
 the codeword buffer. A codeword that finds no free slot is dropped, counted
 in OVERFLOWS and signalled on ``link_fault``. Frames delivered after an
 overflow are not defined until the first frame after the next AM.
+
+``event_ready`` rises when the link's event frame would be three edges from
+its transfer if no frame waited ahead of it and ``frame_ready`` were 1,
+which is a fixed time after the event codeword is decoded. Frames that wait
+ahead of the event frame delay its transfer but not ``event_ready``. It
+falls at the edge after the event frame's transfer and is 0 while the data
+path is in reset or in the BIST hold. The top counts its event time-out
+from it (section 4.6).
 
 ``frame_valid`` falls without a transfer only when the data path enters
 reset (section 5.1) or the BIST hold (section 5.5). The top clears its
@@ -1139,10 +1152,17 @@ A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
 The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
 follows section 4.5.
 
-The time-out counter is 0 in the first cycle in which a link inside the
-mask holds and counts each further cycle while armed with a link inside the
-mask holding. The time-out is taken in a cycle in which the counter is at
-least EVENT_TIMEOUT and not all links inside the mask hold. The state then
+The time-out counter is 0 in the first cycle, while armed, in which a link
+inside the mask holds or has shown ``event_ready`` (section 3.2, taken
+through two registers), and counts each further cycle while armed. The
+time-out is taken in a cycle in which the counter is at least
+EVENT_TIMEOUT, a link inside the mask holds and not all links inside the
+mask hold. With no frames waiting ahead of the event frames, the counter
+starts in the cycle in which the first event frame of a link inside the
+mask is transferred. Frames waiting ahead start it earlier, by the time
+they delay the event frame, so that the time-out still ends the wait before
+the early link's codeword buffer overflows (design specification, section
+3.2). The state then
 becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
 EVENT_TIMEOUT = 0, the aligner times out in the first holding cycle unless
 all links inside the mask hold in it. With one link inside the mask, the
@@ -1216,8 +1236,12 @@ last frame of a set transferred at edge a      zero channels at a+3 for each lin
 decision cycle ending at edge d               EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
                                                IRQ_STATUS bit 0, 1 or 2 is set at d+1 (a+3 for
                                                a set whose last frame is transferred at edge a)
-first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT, for the frame
-                                               of a link inside the mask
+event_ready rising at edge r, first held       time-out decision cycle ending at
+event frame transferred at edge a              min(r+3, a+2)+EVENT_TIMEOUT, or at the end of
+                                               the first holding cycle if that is later, for
+                                               the first such edges of the links inside the
+                                               mask; a+EVENT_TIMEOUT with no frames waiting
+                                               ahead of the event frames
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
                                                for a link inside the mask after edge f+2
 link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's

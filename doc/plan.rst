@@ -146,19 +146,41 @@ two codeword periods (64 cycles). At any time one slot is therefore being
 written and at most two wait for their lists. The remaining five slots
 hold decoded codewords while a link waits for the others. At 32.01 cycles a
 codeword this is 160 cycles of hold room, to which the top's four-frame
-FIFO adds 13 cycles, 173 in all.
+FIFO adds 13 cycles, 173 in all, for a buffer whose decoded codewords leave
+as soon as they may.
 
 The tolerated link-to-link skew is set at 128 cycles and the default
-event time-out at 160 cycles. The time-out then lies 32 cycles above the
-largest skew, so a set at the tolerated skew is never timed out, and
-13 cycles below the hold room, so the early link never overflows before
-the time-out ends the wait. A larger EVENT_TIMEOUT than about 170 cycles
-lets the early link overflow first, which is counted and also ends the
-wait. A
-skew beyond the hold room overflows the buffer, which is counted and ends
-the aligned state. The backpressure run of the partition testbench
-throttled frame_ready for 3,000 cycles without an overflow, and a 600-cycle
-stall gave 14 counted overflows.
+event time-out at 160 cycles. In the aligned state the early links keep the
+skew in their buffers, and a time-out leaves behind the frames that arrived
+while they held. Such a backlog drains only at the partition's delivery
+rate, one frame in 3 cycles against one in 3.312 arriving, so an event
+frame behind it reaches the head of the top's FIFO late, with the buffer
+behind it already filling. The time-out counter therefore does not start
+when the first event frame reaches the head, but when it would have
+reached it with no backlog. Each partition signals that moment with
+``event_ready``, a fixed time after its event codeword is decoded
+(interface specification, sections 3.2 and 4.6). From the counter's start
+the buffer behind the event frame fills at the line rate, whatever it held
+when the aligner armed.
+
+Both margins were measured on the RTL over event positions 0 to 28 in the
+codeword, up to eight errors a codeword, skews of 0, 80 and 128 cycles, a
+second missed event 200 cycles after a time-out and a full set right after
+one (run record 024). A set at 128 cycles of skew left with the counter at
+154 or less, 6 cycles before the time-out, and at 152 or less right after a
+time-out. A missed event was timed out at least 6 cycles before the first
+codeword would have found no free slot, in the worst case with the event
+in block 8 and eight errors on every codeword of the early links. The
+counter starts in the cycle of the first event frame's transfer, two cycles
+before its first holding cycle, which balances the two margins. The room
+behind the event frame is therefore about 166 cycles from the counter's
+start, less than the 173 above, because a slot is freed some cycles after
+the time-out and a late error list delays the freeing. At EVENT_TIMEOUT =
+161 three of the worst cases overflowed first, which is counted and also
+ends the wait. A skew beyond the hold room overflows the buffer, which is
+counted and ends the aligned state. The backpressure run of the partition
+testbench throttled frame_ready for 3,000 cycles without an overflow, and a
+600-cycle stall gave 14 counted overflows.
 
 3.3 Error lists
 ---------------
