@@ -64,9 +64,10 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        still in reset. s_axi_aresetn during a read leaves a stale response.
      - Serious
      - Each partition returns rst_done. Core addresses answer SLVERR until
-       the top and all partitions are out of reset. An access open at
-       rst_n ends with SLVERR. Either reset clears both halves of the
-       crossing.
+       the top and all partitions are out of reset. An access that the
+       core has not answered when rst_n is asserted ends with SLVERR, one
+       answered before ends with OKAY (interface specification, section
+       5.2). Either reset clears both halves of the crossing.
      - ``dfr_top`` test=core_reset, test=axi_reset, ``dfr_link`` test=reset
    * - DR-6
      - The last flip-flop of the core reset synchronizer carries chain data,
@@ -203,10 +204,13 @@ A second reading of the plan gave the cases of the following table.
        registers of both halves just before the other domain's clock edge,
        which can capture a partial write enable, address or data.
      - Serious
-     - Reset assertion as well as release is synchronized into each
-       register's own domain and applied as a synchronous clear on both
-       sides of the crossing.
-     - ``dfr_top`` test=core_reset, test=axi_reset
+     - The registers that feed the crossing's unreset registers are
+       cleared synchronously on both sides, by a second synchronizer of
+       each reset pin that passes assertion as well as release. The AXI
+       outputs are gated by the asynchronous reset, so the ports show their
+       reset values at once.
+     - ``dfr_top`` test=core_reset, test=axi_reset, and the reset-skew
+       bench (section 2)
    * - R2-4
      - The last frames before a pause stay in an incomplete codeword, which
        cannot be decoded, and are dropped at the next event.

@@ -1344,12 +1344,34 @@ register crossing. ID, RESET_STATUS and the AXI channels are kept, and
 
 While ``rst_n`` is asserted, the lane inputs and ``tx_event`` are ignored,
 ``sample_valid`` and ``sample_first`` are 0 and ``sample_data`` holds its
-last value. The AXI slave keeps working. An access to a core address that
-is open when ``rst_n`` is asserted ends with SLVERR. New core accesses get
-SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
+last value. The AXI slave keeps working. An access to a core address ends
+with SLVERR when ``rst_n`` is asserted before the core has answered it, and
+with OKAY when the answer came first. Counted in ``clk`` edges from the
+accept edge ``a`` of an access with the crossing free (section 4.4), the
+access ends with SLVERR when ``rst_n`` is asserted before edge a+N-1 and
+with OKAY when it is asserted after edge a+N, with N from the following
+table. Asserted between these two edges, it ends with either response, and
+read data with OKAY is the register's value before the reset. New core
+accesses get SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
 that completes with OKAY and sees the reset values. ``tx_event`` is sampled
 from the third ``clk`` edge after ``rst_n`` rises, and in test mode from the
 first.
+
+=========================================  ====
+Access                                     N
+=========================================  ====
+core register, 0x010 to 0x03C              7
+partition register of link 0               8
+partition register of link 1               10
+partition register of link 2               13
+partition register of link 3               15
+=========================================  ====
+
+The assertion of either reset reaches the registers that feed the register
+crossing only at edges of their own clock, through a synchronizer that
+passes the assertion as well as the release. A request therefore enters
+the core complete or not at all, a finished write never enters twice, and
+an answer reaches the AXI side complete or is replaced by SLVERR.
 
 5.3 AXI reset
 -------------
@@ -1364,7 +1386,9 @@ has entered completes in the core while its response is discarded.
 
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
-``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. The
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0, from
+the moment the pin falls. The crossing's AXI half is cleared at the second
+or third ``axi_clk`` edge after the pin falls (section 5.2). The
 reset is released through a two-stage synchronizer, so the ready signals
 rise at the third ``axi_clk`` edge after ``s_axi_aresetn`` rises. An access
 presented in the first cycle after the pin rises is accepted at the fourth
@@ -1412,9 +1436,10 @@ edge e+5, leaves with the mask of that cycle.
 
 While SCAN_MODE is current, ``rst_n`` reaches the core, the slices and the
 partitions without their synchronizers (section 4.8). The register crossing
-still samples ``rst_n`` at ``clk`` edges. A pulse that falls and rises
-between two edges therefore resets the core and the partitions while the
-crossing stays open and RESET_STATUS still reads 0x1F. The partition raises
+and the register chain still sample ``rst_n`` at ``clk`` edges. A pulse
+that falls and rises between two edges therefore resets the core and the
+partitions while the crossing and the chain stay open and RESET_STATUS
+still reads 0x1F. The partition raises
 ``rst_done`` at the first edge after the pulse, and its slice sees it
 through a two-stage synchronizer at the third edge. A register request that
 reaches the slice before then is answered by the slice with SLVERR and read
@@ -1427,7 +1452,7 @@ in the following table.
 ==============================  ==============  ======================
 Issued at                       Link            Outcome
 ==============================  ==============  ======================
-before ``e``, not yet answered  any             lost, see below
+before ``e``, not yet answered  any             not specified, see below
 ``e``                           0 and 1         SLVERR
 ``e+1``                         0               SLVERR
 ``e`` or ``e+1``                other links     OKAY, reset values
@@ -1436,10 +1461,10 @@ after ``e+1``                   any             OKAY, reset values
 
 RESET_STATUS falls below 0x1F for a few cycles after the pulse and reads
 0x1F again once every slice has seen ``rst_done``. A core access must not be
-in flight in the register chain when such a pulse comes. The pulse clears
-the chain, so the request or its response is lost, and the access stays
-open until an AXI reset, or an ``rst_n`` that is low at a ``clk`` edge,
-closes the crossing.
+in flight in the register chain when such a pulse comes, because a
+partition that the pulse resets can lose the request or its answer, and
+the access then stays open until an AXI reset, or an ``rst_n`` that is low
+at a ``clk`` edge, closes the crossing.
 
 6. Requests that meet
 =====================

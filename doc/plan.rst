@@ -297,7 +297,18 @@ BIST ports. All three modes are timed at the slow and fast corners.
 ``rst_n`` (core) and ``s_axi_aresetn`` (AXI) are asserted asynchronously
 and released through a synchronizer of their own domain. In test mode the
 synchronizer passes the pin straight through, so shift data never resets
-the design. ``trst_n`` resets the TAP asynchronously and is released
+the design. The registers whose outputs feed the register crossing's
+unreset registers (the request toggle, address and data on the AXI side,
+the acknowledge toggle and read data on the core side) are cleared
+synchronously instead, by a second synchronizer of each pin that passes the
+assertion as well as the release. Their outputs then change only at clock
+edges, so a reset asserted just before an edge cannot hand the other
+domain a partial request or answer. The AXI outputs are gated by the
+asynchronous reset, so they still show their reset values at once. Each
+slice holds a partition's answer in place and delays only its valid bit by
+two stages, so that an answer taken in the cycle of a reset is cleared
+before it reaches the crossing. A partition register read takes two
+``clk`` cycles longer for it. ``trst_n`` resets the TAP asynchronously and is released
 without a synchronizer. Each partition resynchronizes the top's core reset
 and returns ``rst_done``. What each reset does alone is specified in the
 interface specification, section 5.
