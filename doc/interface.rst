@@ -56,6 +56,15 @@ The releases of the design are given in the following table.
      - release 2.0 with ECO 2, a correction limit in the partition
        (LINK_CONFIG bit 7), made on the layout of release 2.0 with its
        spare cells and wiring alone
+   * - 3.0
+     - the function of release 2.1 with ECO 2 part of the source, and three
+       faults of the RTL mended: the event time-out counts from the
+       partitions' ``event_ready`` (sections 3.2 and 4.6), each link's
+       ``bist_fail`` is sampled into ``tck`` after its ``bist_done``
+       (section 4.7), and both resets reach the register crossing only at
+       clock edges (sections 5.2 and 5.3). Both levels have a new base
+       layout. The partition has one more port, ``event_ready``, and a
+       partition register read takes two ``clk`` cycles longer
 
 ECO 1 changed the behaviour of release 1.1 as given in the following
 table, with the section that specifies it.
@@ -97,10 +106,9 @@ With LINK_DISABLE left at 0000, its reset value, the design behaves as
 release 1.1 cycle for cycle. Software written for release 1.1 must
 therefore write CONTROL bits 7:4 as 0.
 
-Text that ECO 2 adds or changes ends with the mark [ECO 2]. With
-CORRECTION_LIMIT left at 0, its reset value, release 2.1 behaves as release
-2.0 cycle for cycle. Software written for release 2.0 must therefore write
-LINK_CONFIG bit 7 as 0.
+With CORRECTION_LIMIT left at 0, its reset value, release 2.1 behaves as
+release 2.0 cycle for cycle. Software written for release 2.0 must
+therefore write LINK_CONFIG bit 7 as 0.
 
 2. Link format
 ==============
@@ -293,7 +301,7 @@ A codeword is uncorrectable when the degree of its error locator is above
 8, when the number of roots found in positions 0 to 247 differs from it, or
 when an error value is 0. With CORRECTION_LIMIT set (section 3.8), a
 codeword whose error locator has degree 8 is uncorrectable too, so that at
-most seven symbol errors are corrected. [ECO 2] The payload blocks of an
+most seven symbol errors are corrected. The payload blocks of an
 uncorrectable codeword are delivered as received, with ``frame_error`` set
 on the frames that hold them.
 
@@ -539,7 +547,7 @@ high, it stays high with the same ``frame_data``, ``frame_event`` and
 Frames leave in the order in which they were sent. Their data is the
 corrected payload, or the received payload for an uncorrectable codeword,
 which includes a codeword of eight symbol errors while CORRECTION_LIMIT is
-set (section 3.8). [ECO 2] With ``frame_ready`` held at
+set (section 3.8). With ``frame_ready`` held at
 1, the partition keeps up with the line and delivers a backlog at up to one
 frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
 the codeword buffer. A codeword that finds no free slot is dropped, counted
@@ -653,7 +661,7 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - RW
      - 0x0000_0060
      - bits 6:0 AM age limit in data blocks of a lane (default 96), bit 7
-       CORRECTION_LIMIT (section 3.8) [ECO 2], bits 31:8 read 0
+       CORRECTION_LIMIT (section 3.8), bits 31:8 read 0
    * - 2
      - CODEWORDS
      - RO counter
@@ -664,13 +672,13 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - RO counter
      - 0
      - symbols corrected in correctable codewords, none for a codeword
-       flagged by CORRECTION_LIMIT [ECO 2]
+       flagged by CORRECTION_LIMIT
    * - 4
      - UNCORRECTABLE
      - RO counter
      - 0
      - codewords flagged uncorrectable, those flagged by CORRECTION_LIMIT
-       included [ECO 2]
+       included
    * - 5
      - LOCK_LOSSES
      - RO counter
@@ -742,7 +750,7 @@ are uncorrectable for a reason of section 2.8, are decoded as with the bit
 at 0. A word with more than eight symbol errors can be decoded as a wrong
 codeword. With the bit set, such a word is flagged unless its locator has
 degree 7 or less, which is about 7,700 times rarer than degree 8 (design
-specification, section 17). [ECO 2]
+specification, section 17).
 
 The decoder reads the bit once for each codeword, at edge ``e + 25`` or
 ``e + 26``, where ``e`` is the codeword's reference edge of section 3.7 (the
@@ -751,7 +759,7 @@ phase of the lane words decides which). Let ``a`` be the edge at which the
 ``e >= a - 25`` are decoded with the written value, and codewords with
 ``e <= a - 27`` with the value before the write. For a codeword with
 ``e = a - 26`` either value may apply. A codeword dropped for want of a
-free slot is not decoded and reads nothing. [ECO 2]
+free slot is not decoded and reads nothing.
 
 4. Top ``dfr_top``
 ==================
@@ -1061,7 +1069,7 @@ Unused bits read 0, and writes to read-only registers
 are ignored. CORRECTION_LIMIT of link ``L`` is bit 7 of the register at
 0x104 + 0x40L. With it and CONTROL bit 0 set, the channels of a frame from
 a codeword with eight symbol errors are replaced by zero (section 4.6).
-[ECO 2] RESET_STATUS is sampled in the AXI
+RESET_STATUS is sampled in the AXI
 domain and reads 0x1F once the top's core reset and all four partitions
 are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 
@@ -1513,7 +1521,7 @@ the following table.
      - the set leaves
    * - LINK_CONFIG or EVENT_TIMEOUT write and its use in one cycle
      - the order is free, and for CORRECTION_LIMIT the codewords on either
-       side of the write are given in section 3.8 [ECO 2]
+       side of the write are given in section 3.8
    * - register request while the partition is in reset
      - not issued by the top, which answers SLVERR without reaching the
        partition (from the slave while RESET_STATUS is not 0x1F, from the
