@@ -45,7 +45,7 @@ name     = ["frame_ready", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "l
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name      = ["rst_done", "frame_data", "frame_valid", "frame_event", "frame_error", "link_fault", "cfg_ack", "cfg_rdata", "bist_done", "bist_fail", "scan_out"]
+name      = ["rst_done", "frame_data", "frame_valid", "frame_event", "frame_error", "event_ready", "link_fault", "cfg_ack", "cfg_rdata", "bist_done", "bist_fail", "scan_out"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
