@@ -1422,3 +1422,50 @@ Top sign-off                                SIGNOFF OPEN, 29 checks passed;
                                             the frozen check refuses a start
                                             equal to the final layout
 ==========================================  ==================================
+
+18. Release 3.0
+===============
+
+Release 3.0 is a new base layout of both levels. Its source is release
+2.1's with ECO 2 part of it and three faults of the RTL mended: the event
+time-out against a stored backlog (section 3.2), the order in which
+``bist_done`` and ``bist_fail`` cross into ``tck`` (interface
+specification, section 4.7), and the assertion of either reset inside the
+register crossing (section 6.3). The outline, clocks, modes, floorplan and
+grid of release 2.1 are kept, and the partition gains one port.
+
+18.1 Changes from release 2.1
+-----------------------------
+
+The following table lists what changed.
+
+=======================  =====================================================
+Item                     Change
+=======================  =====================================================
+RTL, partition           ECO 2 in the source (section 17.2); the codeword
+                         buffer raises ``event_ready`` when a decoded event
+                         frame would be three edges from its transfer with
+                         no backlog, timed by a countdown from the event
+                         codeword's list
+RTL, top                 each slice relays ``event_ready``, and the aligner's
+                         time-out counter starts from it; the TAP samples
+                         each link's ``bist_fail`` once its synchronized
+                         ``bist_done`` is 1; a second synchronizer of each
+                         reset pin clears the crossing's feeding registers
+                         synchronously, the AXI outputs are gated by the
+                         asynchronous reset, and each slice delays a
+                         partition's answer valid by two stages
+Registers               partition 4,738 (4,731 before), top 4,884 (4,860
+                         before), by synthesis
+Ports and pins           partition output ``event_ready`` on the north edge
+                         between the frame bus's controls and the register
+                         bus, with the north outputs' budget of 4.0 ns
+Scan chains              the top's chains hold up to 1,230 flip-flops before
+                         the spare flip-flops are stitched in, and at most
+                         1,250 with them
+Layout                   both levels from the source, no frozen database,
+                         spare clusters placed again by their stage
+Retired                  ECO 2's patches, script, make rules, checks and
+                         configurations, kept in the tree as they ran at
+                         commit 69fb35f and no longer built
+=======================  =====================================================
