@@ -7,9 +7,10 @@
 # clock pin. The SRAMs take no tree of their own, so that their capture
 # registers and read data share the registers' latency.
 set clock_tree_options [list \
-    -buf_list             $clock_buffers \
-    -root_buf             $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size]
+    -buf_list                     $clock_buffers \
+    -root_buf                     $clock_root_buffer \
+    -sink_clustering_size         $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_span]
 source_hook clock_tree
 
 # ----------------------------------------------------------------------------

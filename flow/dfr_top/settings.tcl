@@ -233,13 +233,16 @@ set clock_cluster_size  8
 set clock_max_skew      0.200
 set timing_modes        {func shift bist}
 set setup_margin        0.050
-# Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns, and the
-# scan outputs and inputs in the functional modes 0.8 ns tighter than their
-# 1.0 and 3.0 ns: sign-off's extraction read 0.35 ns more on the first and
-# 0.6 ns more on the scan ports' long buffered wires across the die (a scan
-# input to u_link3 missed by 0.03 ns at sign-off with no margin).
+# Setup repair takes the sample bus 0.45 ns tighter than its 3.8 ns, the
+# scan outputs in the functional modes 0.8 ns tighter than their 1.0 ns and
+# the scan inputs 1.0 ns tighter than their 3.0 ns: sign-off's extraction
+# read 0.35 ns more on the first and 0.6 ns more on the scan ports' long
+# buffered wires across the die (a scan input to u_link3 missed by 0.03 ns
+# at sign-off with no margin), and the partition's registers are clocked
+# about 0.25 ns before the top's mean arrival, from which the scan inputs'
+# budget counts.
 set repair_output_delays {sample_* clk 4.250 pin scan_out* clk 1.800 mean}
-set repair_input_delays  {scan_in* clk 3.800 mean}
+set repair_input_delays  {scan_in* clk 4.000 mean}
 set hold_margin         0.100
 
 # tx_event and the AXI inputs take their hold delay next to their pins. The
