@@ -558,7 +558,7 @@ overflow are not defined until the first frame after the next AM.
 its transfer if no frame waited ahead of it and ``frame_ready`` were 1,
 which is a fixed time after the event codeword is decoded. Frames that wait
 ahead of the event frame delay its transfer but not ``event_ready``. It
-falls at the edge after the event frame's transfer and is 0 while the data
+falls at the edge of the event frame's transfer and is 0 while the data
 path is in reset or in the BIST hold. The top counts its event time-out
 from it (section 4.6).
 
