@@ -80,10 +80,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=link_skew",
+      "+test=link_skew,timeout_backlog_skew",
       "+test=lock_loss",
       "+test=blanking,limit_blanking",
-      "+test=events",
+      "+test=events,timeout_backlog_repeat",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=tap",
