@@ -56,6 +56,15 @@ The releases of the design are given in the following table.
      - release 2.0 with ECO 2, a correction limit in the partition
        (LINK_CONFIG bit 7), made on the layout of release 2.0 with its
        spare cells and wiring alone
+   * - 3.0
+     - the function of release 2.1 with ECO 2 part of the source, and three
+       faults of the RTL mended: the event time-out counts from the
+       partitions' ``event_ready`` (sections 3.2 and 4.6), each link's
+       ``bist_fail`` is sampled into ``tck`` after its ``bist_done``
+       (section 4.7), and both resets reach the register crossing only at
+       clock edges (sections 5.2 and 5.3). Both levels have a new base
+       layout. The partition has one more port, ``event_ready``, and a
+       partition register read takes two ``clk`` cycles longer
 
 ECO 1 changed the behaviour of release 1.1 as given in the following
 table, with the section that specifies it.
@@ -97,10 +106,9 @@ With LINK_DISABLE left at 0000, its reset value, the design behaves as
 release 1.1 cycle for cycle. Software written for release 1.1 must
 therefore write CONTROL bits 7:4 as 0.
 
-Text that ECO 2 adds or changes ends with the mark [ECO 2]. With
-CORRECTION_LIMIT left at 0, its reset value, release 2.1 behaves as release
-2.0 cycle for cycle. Software written for release 2.0 must therefore write
-LINK_CONFIG bit 7 as 0.
+With CORRECTION_LIMIT left at 0, its reset value, release 2.1 behaves as
+release 2.0 cycle for cycle. Software written for release 2.0 must
+therefore write LINK_CONFIG bit 7 as 0.
 
 2. Link format
 ==============
@@ -201,9 +209,11 @@ except that bytes 1 and 2 of an AM are read. Every other block is stored as
 a data block. This includes a block with a data header, a block with an
 invalid header and a control block with an unknown type. A header error on
 a data block therefore costs at most symbol errors, which the code
-corrects. A header error on an AM, EVENT or PAD turns it into a data block,
-which the 744-block check at the next AM reports (section 2.7). IDLE blocks
-are dropped in the lane unit.
+corrects. A header error on an EVENT or PAD turns it into a data block,
+which the 744-block check at the next AM reports (section 2.7). A header
+error on an AM of an aligned link is reported twice, by the slot check when
+the reader reaches the AM's slot and by the 744-block check at that lane's
+next AM. IDLE blocks are dropped in the lane unit.
 
 2.6 Striping and block slots
 ----------------------------
@@ -238,9 +248,18 @@ counted once. The receiver does not check that the count increases by one
 or that bytes 3 to 7 are zero.
 
 A stored AM is dropped when its partner has not arrived within
-LINK_CONFIG[6:0] data blocks of its own lane (96 by default). After any
-deskew restart, stored AMs are dropped and pairing waits for the next AM on
-both lanes, so frames resume in a later marker period.
+LINK_CONFIG[6:0] data blocks of its own lane (96 by default). A deskew
+restart drops the AMs stored before it. An AM that fails only the 744-block
+check is stored and starts the new pairing if the other lane's AM of that
+marker arrives in the same cycle or later, within the age limit, so the
+period after it is decoded. Otherwise, and after a failed slot or count
+check or a wrong lane number, pairing waits for the next AM on both lanes
+and frames resume in a later marker period.
+
+A restart discards the blocks in the deskew store and the block pairs still
+on their way to the codeword buffer, so a codeword whose last block pair has
+not reached the buffer is lost. A marker error at an AM therefore also loses
+the codeword just before that AM.
 
 2.8 Codewords
 -------------
@@ -282,7 +301,7 @@ A codeword is uncorrectable when the degree of its error locator is above
 8, when the number of roots found in positions 0 to 247 differs from it, or
 when an error value is 0. With CORRECTION_LIMIT set (section 3.8), a
 codeword whose error locator has degree 8 is uncorrectable too, so that at
-most seven symbol errors are corrected. [ECO 2] The payload blocks of an
+most seven symbol errors are corrected. The payload blocks of an
 uncorrectable codeword are delivered as received, with ``frame_error`` set
 on the frames that hold them.
 
@@ -433,6 +452,11 @@ south edge.
      - 1
      - N
      - the top accepts a frame
+   * - event_ready
+     - out
+     - 1
+     - N
+     - a decoded event frame waits in the codeword buffer, from a register
    * - link_fault
      - out
      - 1
@@ -523,12 +547,20 @@ high, it stays high with the same ``frame_data``, ``frame_event`` and
 Frames leave in the order in which they were sent. Their data is the
 corrected payload, or the received payload for an uncorrectable codeword,
 which includes a codeword of eight symbol errors while CORRECTION_LIMIT is
-set (section 3.8). [ECO 2] With ``frame_ready`` held at
+set (section 3.8). With ``frame_ready`` held at
 1, the partition keeps up with the line and delivers a backlog at up to one
 frame in 3 cycles. While ``frame_ready`` is 0, decoded codewords wait in
 the codeword buffer. A codeword that finds no free slot is dropped, counted
 in OVERFLOWS and signalled on ``link_fault``. Frames delivered after an
 overflow are not defined until the first frame after the next AM.
+
+``event_ready`` rises when the link's event frame would be three edges from
+its transfer if no frame waited ahead of it and ``frame_ready`` were 1,
+which is a fixed time after the event codeword is decoded. Frames that wait
+ahead of the event frame delay its transfer but not ``event_ready``. It
+falls at the edge after the event frame's transfer and is 0 while the data
+path is in reset or in the BIST hold. The top counts its event time-out
+from it (section 4.6).
 
 ``frame_valid`` falls without a transfer only when the data path enters
 reset (section 5.1) or the BIST hold (section 5.5). The top clears its
@@ -557,6 +589,14 @@ codeword buffer overflow. A marker error also restarts the deskew, and both
 fall in the same cycle, so a marker error gives one cycle. A lock loss gives
 two cycles, one for the lock loss and one for the deskew restart that it
 causes, with a cycle between them.
+
+For a failed 744-block or lane-number check, let ``m`` be the edge that
+samples, at ``laneN_data``, the lane word holding the last bit of the
+failing AM. ``link_fault`` is then high after edge m+5. For a failed slot
+or count check, let ``m`` be the edge that samples the later lane's word
+holding the last bit of the first data block after its AM (for a lane whose
+AM is missing, the block in the AM's place). ``link_fault`` is then high
+after edge m+6.
 
 Let ``l`` be the edge at which the lane registers its lock loss, which is
 two edges after the edge that samples, at ``laneN_data``, the lane word
@@ -613,14 +653,15 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - link_id in bits 25:24, else 0
      - bit 0 lane 0 locked, bit 1 lane 1 locked, bit 2 deskew aligned,
        bits 5:3 slots holding decoded codewords (0 to 7, saturating),
-       bits 15:8 lane number of the last AM seen on lane 0, bits 23:16 the
-       same on lane 1, bits 25:24 link_id
+       bits 15:8 lane number of the last AM received on lane 0, also of one
+       that failed its checks, bits 23:16 the same on lane 1, bits 25:24
+       link_id
    * - 1
      - LINK_CONFIG
      - RW
      - 0x0000_0060
      - bits 6:0 AM age limit in data blocks of a lane (default 96), bit 7
-       CORRECTION_LIMIT (section 3.8) [ECO 2], bits 31:8 read 0
+       CORRECTION_LIMIT (section 3.8), bits 31:8 read 0
    * - 2
      - CODEWORDS
      - RO counter
@@ -631,13 +672,13 @@ to read-only indexes are ignored, and all requests are acknowledged.
      - RO counter
      - 0
      - symbols corrected in correctable codewords, none for a codeword
-       flagged by CORRECTION_LIMIT [ECO 2]
+       flagged by CORRECTION_LIMIT
    * - 4
      - UNCORRECTABLE
      - RO counter
      - 0
      - codewords flagged uncorrectable, those flagged by CORRECTION_LIMIT
-       included [ECO 2]
+       included
    * - 5
      - LOCK_LOSSES
      - RO counter
@@ -709,7 +750,7 @@ are uncorrectable for a reason of section 2.8, are decoded as with the bit
 at 0. A word with more than eight symbol errors can be decoded as a wrong
 codeword. With the bit set, such a word is flagged unless its locator has
 degree 7 or less, which is about 7,700 times rarer than degree 8 (design
-specification, section 17). [ECO 2]
+specification, section 17).
 
 The decoder reads the bit once for each codeword, at edge ``e + 25`` or
 ``e + 26``, where ``e`` is the codeword's reference edge of section 3.7 (the
@@ -718,7 +759,7 @@ phase of the lane words decides which). Let ``a`` be the edge at which the
 ``e >= a - 25`` are decoded with the written value, and codewords with
 ``e <= a - 27`` with the value before the write. For a codeword with
 ``e = a - 26`` either value may apply. A codeword dropped for want of a
-free slot is not decoded and reads nothing. [ECO 2]
+free slot is not decoded and reads nothing.
 
 4. Top ``dfr_top``
 ==================
@@ -1028,7 +1069,7 @@ Unused bits read 0, and writes to read-only registers
 are ignored. CORRECTION_LIMIT of link ``L`` is bit 7 of the register at
 0x104 + 0x40L. With it and CONTROL bit 0 set, the channels of a frame from
 a codeword with eight symbol errors are replaced by zero (section 4.6).
-[ECO 2] RESET_STATUS is sampled in the AXI
+RESET_STATUS is sampled in the AXI
 domain and reads 0x1F once the top's core reset and all four partitions
 are out of reset. DROPPED_FRAMES can add up to four in one cycle.
 
@@ -1059,8 +1100,8 @@ edge a+2 or earlier is decided with the old value (section 6.3).
 4.5 Interrupt
 -------------
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, taken bit by bit, from a
-register in the AXI domain. It follows a change of either register after
+``irq`` is 1 while a bit is set in both IRQ_STATUS and IRQ_ENABLE. It comes
+from a register in the AXI domain. It follows a change of either register after
 three ``clk`` cycles and one ``axi_clk`` edge. An IRQ_STATUS bit is set by
 its event and cleared by writing 1 to it. Bit 3 is set by any cycle of
 ``link_fault`` of a link whose LINK_DISABLE bit is 0, in any state, and bits
@@ -1119,10 +1160,17 @@ A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
 The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
 follows section 4.5.
 
-The time-out counter is 0 in the first cycle in which a link inside the
-mask holds and counts each further cycle while armed with a link inside the
-mask holding. The time-out is taken in a cycle in which the counter is at
-least EVENT_TIMEOUT and not all links inside the mask hold. The state then
+The time-out counter is 0 in the first cycle, while armed, in which a link
+inside the mask holds or has shown ``event_ready`` (section 3.2, taken
+through two registers), and counts each further cycle while armed. The
+time-out is taken in a cycle in which the counter is at least
+EVENT_TIMEOUT, a link inside the mask holds and not all links inside the
+mask hold. With no frames waiting ahead of the event frames, the counter
+starts in the cycle in which the first event frame of a link inside the
+mask is transferred. Frames waiting ahead start it earlier, by the time
+they delay the event frame, so that the time-out still ends the wait before
+the early link's codeword buffer overflows (design specification, section
+3.2). The state then
 becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
 EVENT_TIMEOUT = 0, the aligner times out in the first holding cycle unless
 all links inside the mask hold in it. With one link inside the mask, the
@@ -1193,8 +1241,15 @@ state idle from edge i                         mask loaded at each edge from i+1
 last frame of a set transferred at edge a      sample outputs at a+3
 last frame of a set transferred at edge a      zero channels at a+3 for each link outside the
                                                mask after edge a+1
-first held event frame transferred at edge a   time-out at a+2+EVENT_TIMEOUT, for the frame
-                                               of a link inside the mask
+decision cycle ending at edge d               EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
+                                               IRQ_STATUS bit 0, 1 or 2 is set at d+1 (a+3 for
+                                               a set whose last frame is transferred at edge a)
+event_ready rising at edge r, first held       time-out decision cycle ending at
+event frame transferred at edge a              min(r+3, a+2)+EVENT_TIMEOUT, or at the end of
+                                               the first holding cycle if that is later, for
+                                               the first such edges of the links inside the
+                                               mask; a+EVENT_TIMEOUT with no frames waiting
+                                               ahead of the event frames
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
                                                for a link inside the mask after edge f+2
 link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's
@@ -1241,8 +1296,17 @@ Shift registers take ``tdi`` into their most significant bit and shift
 toward bit 0, which drives ``tdo``. In the MBIST register, ``run`` is bit 0
 and shows ``bist_run`` after its synchronizer in the ``clk`` domain, and
 bit ``1+L`` and bit ``5+L`` are ``bist_done`` and ``bist_fail`` of link
-``L``. All nine bits are synchronized into ``tck`` before capture. Data
-shifted into the MBIST and BYPASS registers has no effect.
+``L``. ``run`` and each ``bist_done`` pass a synchronizer into ``tck``.
+``bist_fail`` rises no later than ``bist_done`` of its link and holds with
+it, so it is sampled once, at the ``tck`` edge after the link's
+synchronized ``bist_done`` is first 1, and the register's done bit rises at
+that same edge. No capture therefore shows a link's done bit at 1 without
+its fail bit. For a ``bist_done`` first sampled by its synchronizer at
+``tck`` edge t, both bits of the link stand in the register from edge t+2,
+and both fall at the edge after the synchronized ``bist_done`` reads 0. A
+done still at 1 from an earlier run is not shown until it has read 0 while
+MBIST is current. Leaving MBIST and ``trst_n`` clear both bits at once.
+Data shifted into the MBIST and BYPASS registers has no effect.
 
 The instruction, ``test_mode`` and ``bist_run`` change on the falling edge
 of ``tck`` in Update-IR and Test-Logic-Reset. ``tdo`` changes on the
@@ -1288,11 +1352,34 @@ register crossing. ID, RESET_STATUS and the AXI channels are kept, and
 
 While ``rst_n`` is asserted, the lane inputs and ``tx_event`` are ignored,
 ``sample_valid`` and ``sample_first`` are 0 and ``sample_data`` holds its
-last value. The AXI slave keeps working. An access to a core address that
-is open when ``rst_n`` is asserted ends with SLVERR. New core accesses get
-SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
+last value. The AXI slave keeps working. An access to a core address ends
+with SLVERR when ``rst_n`` is asserted before the core has answered it, and
+with OKAY when the answer came first. Counted in ``clk`` edges from the
+accept edge ``a`` of an access with the crossing free (section 4.4), the
+access ends with SLVERR when ``rst_n`` is asserted before edge a+N-1 and
+with OKAY when it is asserted after edge a+N, with N from the following
+table. Asserted between these two edges, it ends with either response, and
+read data with OKAY is the register's value before the reset. New core
+accesses get SLVERR until RESET_STATUS reads 0x1F. The first core access accepted after
 that completes with OKAY and sees the reset values. ``tx_event`` is sampled
-from the first edge after the core reset ends.
+from the third ``clk`` edge after ``rst_n`` rises, and in test mode from the
+first.
+
+=========================================  ====
+Access                                     N
+=========================================  ====
+core register, 0x010 to 0x03C              7
+partition register of link 0               8
+partition register of link 1               10
+partition register of link 2               13
+partition register of link 3               15
+=========================================  ====
+
+The assertion of either reset reaches the registers that feed the register
+crossing only at edges of their own clock, through a synchronizer that
+passes the assertion as well as the release. A request therefore enters
+the core complete or not at all, a finished write never enters twice, and
+an answer reaches the AXI side complete or is replaced by SLVERR.
 
 5.3 AXI reset
 -------------
@@ -1307,7 +1394,9 @@ has entered completes in the core while its response is discarded.
 
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
-``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. The
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0, from
+the moment the pin falls. The crossing's AXI half is cleared at the second
+or third ``axi_clk`` edge after the pin falls (section 5.2). The
 reset is released through a two-stage synchronizer, so the ready signals
 rise at the third ``axi_clk`` edge after ``s_axi_aresetn`` rises. An access
 presented in the first cycle after the pin rises is accepted at the fourth
@@ -1355,9 +1444,10 @@ edge e+5, leaves with the mask of that cycle.
 
 While SCAN_MODE is current, ``rst_n`` reaches the core, the slices and the
 partitions without their synchronizers (section 4.8). The register crossing
-still samples ``rst_n`` at ``clk`` edges. A pulse that falls and rises
-between two edges therefore resets the core and the partitions while the
-crossing stays open and RESET_STATUS still reads 0x1F. The partition raises
+and the register chain still sample ``rst_n`` at ``clk`` edges. A pulse
+that falls and rises between two edges therefore resets the core and the
+partitions while the crossing and the chain stay open and RESET_STATUS
+still reads 0x1F. The partition raises
 ``rst_done`` at the first edge after the pulse, and its slice sees it
 through a two-stage synchronizer at the third edge. A register request that
 reaches the slice before then is answered by the slice with SLVERR and read
@@ -1370,7 +1460,7 @@ in the following table.
 ==============================  ==============  ======================
 Issued at                       Link            Outcome
 ==============================  ==============  ======================
-before ``e``, not yet answered  any             lost, see below
+before ``e``, not yet answered  any             not specified, see below
 ``e``                           0 and 1         SLVERR
 ``e+1``                         0               SLVERR
 ``e`` or ``e+1``                other links     OKAY, reset values
@@ -1379,10 +1469,10 @@ after ``e+1``                   any             OKAY, reset values
 
 RESET_STATUS falls below 0x1F for a few cycles after the pulse and reads
 0x1F again once every slice has seen ``rst_done``. A core access must not be
-in flight in the register chain when such a pulse comes. The pulse clears
-the chain, so the request or its response is lost, and the access stays
-open until an AXI reset, or an ``rst_n`` that is low at a ``clk`` edge,
-closes the crossing.
+in flight in the register chain when such a pulse comes, because a
+partition that the pulse resets can lose the request or its answer, and
+the access then stays open until an AXI reset, or an ``rst_n`` that is low
+at a ``clk`` edge, closes the crossing.
 
 6. Requests that meet
 =====================
@@ -1431,7 +1521,7 @@ the following table.
      - the set leaves
    * - LINK_CONFIG or EVENT_TIMEOUT write and its use in one cycle
      - the order is free, and for CORRECTION_LIMIT the codewords on either
-       side of the write are given in section 3.8 [ECO 2]
+       side of the write are given in section 3.8
    * - register request while the partition is in reset
      - not issued by the top, which answers SLVERR without reaching the
        partition (from the slave while RESET_STATUS is not 0x1F, from the
