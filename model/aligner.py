@@ -84,6 +84,13 @@ class Aligner:
     the mask drops every frame without counting it, is never waited for and
     gives zero channels. Construction is the core reset; the model has no
     BIST hold.
+
+    event_ready is each partition's event_ready as the time-out counter
+    sees it, after its two registers. With no frames waiting ahead, a link
+    shows it in the step in which its event frame arrives, and a backlog
+    makes it earlier. The counter is 0 in the first armed step in which a
+    link inside the mask holds or shows event_ready, and counts each
+    further armed step. The time-out needs a holding link inside the mask.
     """
 
     def __init__(self, fifo_depth=4, event_timeout=160, blanking=False, link_disable=0):
@@ -110,7 +117,8 @@ class Aligner:
         """Links in the active-link mask."""
         return [link for link in range(LINKS) if not self.excluded >> link & 1]
 
-    def step(self, arrivals=(None,) * LINKS, link_faults=(False,) * LINKS, tx_event=False):
+    def step(self, arrivals=(None,) * LINKS, link_faults=(False,) * LINKS, tx_event=False,
+             event_ready=(False,) * LINKS):
         """arrivals: per link a (data, event, error) frame or None.
         Returns (sample_data, first) when a sample set leaves, else None."""
         faults = sum(1 << link for link, fault in enumerate(link_faults) if fault)
@@ -161,9 +169,10 @@ class Aligner:
                 self.event_sets += 1
                 self.irq_status |= IRQ_ALIGNED
                 return self._pop(True)
-            if any(self.holding):
+            holding = any(self.holding[link] for link in links)
+            if self.timer is not None or holding or any(event_ready[link] for link in links):
                 self.timer = 0 if self.timer is None else self.timer + 1
-                if self.timer >= self.event_timeout:
+                if holding and self.timer >= self.event_timeout:
                     self.state = IDLE
                     self.timeouts += 1
                     self.irq_status |= IRQ_TIMEOUT

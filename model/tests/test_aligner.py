@@ -114,17 +114,27 @@ class AlignerTest(unittest.TestCase):
 class LinkDisableTest(unittest.TestCase):
 
     def drive(self, model, streams, cycles, periods=(3, 3, 3, 3), events=(1,), writes=None,
-              faults=(), irq_clears=None):
+              faults=(), irq_clears=None, ready_lead=None):
         """Steps the model from cycle 0. Link L offers a frame at each cycle
         from 2 on at which cycle + L is a multiple of its period. writes:
         LINK_DISABLE by cycle, irq_clears: IRQ_STATUS bits cleared by cycle,
         both applied before that cycle's step. faults: (cycle, link) pairs.
-        Returns the sets as (cycle, sample_data, first) and the frames
-        offered per link, and keeps (state, holding, excluded) after each
-        step in self.trace."""
+        ready_lead: per link, the steps by which event_ready comes ahead of
+        the first event frame's offer (0 for no backlog); event_ready then
+        stays high until that offer. Returns the sets as (cycle,
+        sample_data, first) and the frames offered per link, and keeps
+        (state, holding, excluded) after each step in self.trace and the
+        steps with event_ready in self.ready_steps."""
         out = []
         self.trace = []
+        self.ready_steps = []
         positions = [0] * 4
+        ready_window = {}
+        for link, lead in (ready_lead or {}).items():
+            start = next((i for i, item in enumerate(streams[link]) if item[1]), None)
+            due = [cycle for cycle in range(2, cycles) if (cycle + link) % periods[link] == 0]
+            if start is not None and start < len(due):
+                ready_window[link] = (due[start] - lead, due[start])
         for cycle in range(cycles):
             if writes and cycle in writes:
                 model.link_disable = writes[cycle]
@@ -139,7 +149,11 @@ class LinkDisableTest(unittest.TestCase):
                 else:
                     arrivals.append(None)
             fault = [(cycle, link) in faults for link in range(4)]
-            result = model.step(arrivals, fault, tx_event=(cycle in events))
+            ready = [link in ready_window and ready_window[link][0] <= cycle <= ready_window[link][1]
+                     for link in range(4)]
+            if any(ready):
+                self.ready_steps.append((cycle, ready))
+            result = model.step(arrivals, fault, tx_event=(cycle in events), event_ready=ready)
             if result:
                 out.append((cycle,) + result)
             self.trace.append((model.state, list(model.holding), model.excluded))
@@ -345,20 +359,68 @@ class LinkDisableTest(unittest.TestCase):
         self.assertEqual(model.timeouts, 0)
         self.assertEqual(model.state, aligner.ALIGNED)
 
+    def timeout_steps(self):
+        """First holding step, first step with event_ready inside the mask,
+        and the step whose time-out ended armed."""
+        holding = next(cycle for cycle, (_, links, _) in enumerate(self.trace) if any(links))
+        inside = [cycle for cycle, ready in self.ready_steps
+                  if any(ready[link] and not self.trace[cycle][2] >> link & 1 for link in range(4))]
+        ended = next(cycle for cycle, (state, _, _) in enumerate(self.trace)
+                     if cycle > 1 and state == aligner.IDLE)
+        return holding, inside[0] if inside else None, ended
+
     def test_timeout_with_disabled_link(self):
+        # Link 3 is outside the mask, so its early event_ready starts nothing
         streams = [[frame(i + 1, event=(link != 1 and i == 2)) for i in range(40)] for link in range(4)]
         model = aligner.Aligner(event_timeout=20, link_disable=0b1000)
-        out, offered = self.drive(model, streams, 200)
+        out, offered = self.drive(model, streams, 200, ready_lead={0: 0, 2: 0, 3: 30})
         self.assertEqual(out, [])
         self.assertEqual(model.timeouts, 1)
         self.assertEqual(model.irq_status, aligner.IRQ_TIMEOUT)
         self.assertEqual(model.state, aligner.IDLE)
-        holding = [cycle for cycle, (_, links, _) in enumerate(self.trace) if any(links)]
-        ended = next(cycle for cycle, (state, _, _) in enumerate(self.trace)
-                     if cycle > 1 and state == aligner.IDLE)
-        self.assertEqual(ended - holding[0], 20)
+        holding, ready, ended = self.timeout_steps()
+        self.assertEqual(ready, holding)
+        self.assertEqual(ended - ready, 20)
         self.assertFalse(any(links[3] for _, links, _ in self.trace))
         self.assertEqual(model.dropped_frames, sum(offered[:3]))
+
+    def test_timeout_counted_from_event_ready_with_backlog(self):
+        # Frames waiting ahead bring event_ready 12 steps before link 1's
+        # event frame, the first to be held, so the time-out comes 12 steps
+        # earlier than a count from the first hold would give
+        streams = [[frame(i + 1, event=(link != 3 and i == 12)) for i in range(60)] for link in range(4)]
+        model = aligner.Aligner(event_timeout=20)
+        out, _ = self.drive(model, streams, 300, ready_lead={0: 0, 1: 12, 2: 0})
+        self.assertEqual(out, [])
+        self.assertEqual(model.timeouts, 1)
+        self.assertEqual(model.irq_status, aligner.IRQ_TIMEOUT)
+        holding, ready, ended = self.timeout_steps()
+        self.assertEqual(holding - ready, 12)
+        self.assertEqual(ended - ready, 20)
+
+    def test_counter_past_timeout_before_first_hold(self):
+        # The counter passes EVENT_TIMEOUT before any link holds, so the
+        # time-out is taken in the first holding step
+        streams = [[frame(i + 1, event=(link != 3 and i == 12)) for i in range(60)] for link in range(4)]
+        model = aligner.Aligner(event_timeout=20)
+        out, _ = self.drive(model, streams, 300, ready_lead={1: 30})
+        self.assertEqual(out, [])
+        self.assertEqual(model.timeouts, 1)
+        holding, ready, ended = self.timeout_steps()
+        self.assertEqual(holding - ready, 30)
+        self.assertEqual(ended, holding)
+
+    def test_backlog_within_timeout_releases(self):
+        # All links hold before the counter, started by the backlog's early
+        # event_ready, reaches EVENT_TIMEOUT
+        streams = [[frame(100 * link + i, event=(i == 12)) for i in range(60)] for link in range(4)]
+        model = aligner.Aligner(event_timeout=20)
+        out, _ = self.drive(model, streams, 300, ready_lead={0: 12, 1: 12, 2: 0, 3: 0})
+        self.assertEqual(model.timeouts, 0)
+        self.assertEqual(model.event_sets, 1)
+        self.assertEqual(model.state, aligner.ALIGNED)
+        self.assertEqual([(sample, first) for _, sample, first in out],
+                         aligner.expected_sample_sets(streams)[:len(out)])
 
     # FIFO of a disabled link
 
