@@ -52,7 +52,7 @@
       "+test=lane_skew",
       "+test=uncorrectable,limit_errors",
       "+test=lock_loss",
-      "+test=marker_period",
+      "+test=marker_period,event_ready",
       "+test=header_error",
       "+test=pad_idle,limit_pairs",
       "+test=reset,limit_reset",
