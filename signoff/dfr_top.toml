@@ -33,9 +33,10 @@ defines  = ["SRAM_FAULT"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist_fault", "+test=bist_fail_lag"]
 
-# Resets asserted just before a crossing edge, with the slave's clears
-# arriving at their own instants and late resolution of the crossing's
-# registers. The model is bound into the slave and the bridge.
+# Resets asserted just before a crossing edge. The registers that a reset
+# still clears without a clock edge clear at their own instants, and
+# synchronizers and registers whose inputs move just before an edge resolve
+# late. The model is bound into the design.
 [[extra_bench]]
 top      = "dfr_top_tb"
 files    = ["tb/dfr_tx_pkg.sv", "tb/dfr_reset_skew.sv", "tb/dfr_axi_driver.sv",

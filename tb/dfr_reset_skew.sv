@@ -7,19 +7,69 @@
 
 package dfr_reset_skew_pkg;
 
-    bit   enabled = 1'b0;
+    bit  enabled = 1'b0;
 
-    // A watched term that moves this close before its clock edge_time resolves
-    // late in the registers that sample it
-    real  aperture_ns = 1.0;
+    // A term that moves this close before a clock edge resolves late in the
+    // registers that sample it
+    real aperture_ns = 1.0;
+
+    // Registers on the crossing's path that a reset still clears without a
+    // clock edge, with the delay of each clear after its reset (ns). Each
+    // entry is applied by the module bound into the register's module.
+    localparam real IRQ_CLEAR_NS          = 0.4;
+    localparam real RST_DONE_CLEAR_NS [4] = '{0.2, 0.9, 0.5, 0.7};
 
     // Requests and responses that the bench places its resets against
     event issue_write_rose;
     event finish_rose;
+    event core_hit_rose;
+    event link_hit_rose;
+    int   watched_link = 0;
 
-    int   hazards = 0;
+    // Late resolutions, and moves of a term of an unreset crossing register
+    // between clock edges, which the mended crossing must never show
+    int  late_resolutions = 0;
+    int  moved_terms      = 0;
 
 endpackage
+
+// ----------------------------------------------------------------------------
+// Synchronizer first stages
+// ----------------------------------------------------------------------------
+
+// Bound into every synchronizer. An input that moves inside the aperture
+// leaves the first stage at its old value for one more cycle, as a
+// metastable stage that resolves the wrong way.
+module dfr_sync_late (
+    input logic clk,
+    input logic reset_n,
+    input logic data_in
+);
+
+    import dfr_reset_skew_pkg::*;
+
+    realtime moved_at = -1.0;
+
+    always @(posedge data_in or negedge data_in) begin
+        moved_at = $realtime;
+    end
+
+    always @(posedge clk) begin
+        realtime edge_time;
+        logic    previous;
+
+        edge_time = $realtime;
+        previous  = dfr_sync.stage[0];
+        if (enabled && reset_n && moved_at > 0.0 && moved_at < edge_time && edge_time - moved_at <= aperture_ns * 1.0ns) begin
+            #0.001;
+            if (dfr_sync.stage[0] !== previous) begin
+                late_resolutions++;
+                dfr_sync.stage[0] = previous;
+            end
+        end
+    end
+
+endmodule
 
 // ----------------------------------------------------------------------------
 // AXI half
@@ -34,99 +84,26 @@ module dfr_axi_reset_skew (
 
     import dfr_reset_skew_pkg::*;
 
-    logic       kept_write_issued;
-    logic       kept_s_axi_bvalid;
-    logic       kept_read_issued;
-    logic       kept_s_axi_rvalid;
-    logic       kept_read_first;
-    logic [3:0] kept_rst_done_q;
-    logic       kept_address_held;
-    logic       kept_data_held;
-    logic       kept_read_held;
-    logic       kept_core_up;
+    logic kept_irq;
 
-    // Registers of the slave cleared by axi_rst_n without a clock, each with
-    // the delay of its clear after the pin (ns) and its reset value. Each is
-    // held at its value until its own clear arrives.
     always @(negedge axi_rst_n) begin
         if (enabled) begin
-            skew_clear_write_issued (0.1);
-            skew_clear_bvalid       (0.1);
-            skew_clear_read_issued  (0.1);
-            skew_clear_rvalid       (0.1);
-            skew_clear_read_first   (0.3);
-            skew_clear_rst_done     (0.5);
-            skew_clear_address_held (0.6);
-            skew_clear_data_held    (0.6);
-            skew_clear_read_held    (0.6);
-            skew_clear_core_up      (0.8);
+            kept_irq = dfr_axi_slave.irq;
+            force dfr_axi_slave.irq = kept_irq;
+            fork
+                begin
+                    #(IRQ_CLEAR_NS);
+                    release dfr_axi_slave.irq;
+                    dfr_axi_slave.irq = 1'b0;
+                end
+            join_none
         end
     end
 
-    task automatic skew_clear_write_issued(input real delay);
-        kept_write_issued = dfr_axi_slave.write_issued;
-        force dfr_axi_slave.write_issued = kept_write_issued;
-        fork begin #(delay); release dfr_axi_slave.write_issued; dfr_axi_slave.write_issued = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_bvalid(input real delay);
-        kept_s_axi_bvalid = dfr_axi_slave.s_axi_bvalid;
-        force dfr_axi_slave.s_axi_bvalid = kept_s_axi_bvalid;
-        fork begin #(delay); release dfr_axi_slave.s_axi_bvalid; dfr_axi_slave.s_axi_bvalid = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_read_issued(input real delay);
-        kept_read_issued = dfr_axi_slave.read_issued;
-        force dfr_axi_slave.read_issued = kept_read_issued;
-        fork begin #(delay); release dfr_axi_slave.read_issued; dfr_axi_slave.read_issued = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_rvalid(input real delay);
-        kept_s_axi_rvalid = dfr_axi_slave.s_axi_rvalid;
-        force dfr_axi_slave.s_axi_rvalid = kept_s_axi_rvalid;
-        fork begin #(delay); release dfr_axi_slave.s_axi_rvalid; dfr_axi_slave.s_axi_rvalid = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_read_first(input real delay);
-        kept_read_first = dfr_axi_slave.read_first;
-        force dfr_axi_slave.read_first = kept_read_first;
-        fork begin #(delay); release dfr_axi_slave.read_first; dfr_axi_slave.read_first = 1'b1; end join_none
-    endtask
-
-    task automatic skew_clear_rst_done(input real delay);
-        kept_rst_done_q = dfr_axi_slave.rst_done_q;
-        force dfr_axi_slave.rst_done_q = kept_rst_done_q;
-        fork begin #(delay); release dfr_axi_slave.rst_done_q; dfr_axi_slave.rst_done_q = '0; end join_none
-    endtask
-
-    task automatic skew_clear_address_held(input real delay);
-        kept_address_held = dfr_axi_slave.address_held;
-        force dfr_axi_slave.address_held = kept_address_held;
-        fork begin #(delay); release dfr_axi_slave.address_held; dfr_axi_slave.address_held = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_data_held(input real delay);
-        kept_data_held = dfr_axi_slave.data_held;
-        force dfr_axi_slave.data_held = kept_data_held;
-        fork begin #(delay); release dfr_axi_slave.data_held; dfr_axi_slave.data_held = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_read_held(input real delay);
-        kept_read_held = dfr_axi_slave.read_held;
-        force dfr_axi_slave.read_held = kept_read_held;
-        fork begin #(delay); release dfr_axi_slave.read_held; dfr_axi_slave.read_held = 1'b0; end join_none
-    endtask
-
-    task automatic skew_clear_core_up(input real delay);
-        kept_core_up = dfr_axi_slave.core_up;
-        force dfr_axi_slave.core_up = kept_core_up;
-        fork begin #(delay); release dfr_axi_slave.core_up; dfr_axi_slave.core_up = 1'b0; end join_none
-    endtask
-
-    // Late resolution of the request registers. A request term that falls
-    // inside the aperture leaves the toggle and busy with the value from
-    // before the fall, while the address, data and direction take the one
-    // after it, which is the partial request of a metastable edge_time.
+    // A request term that moves between edges leaves the toggle and busy
+    // with the value from before the move, while the address, data and
+    // direction take the one after it, which is the partial request of a
+    // metastable edge.
     logic    issue_settled = 1'b0;
     realtime moved_at      = -1.0;
 
@@ -142,14 +119,19 @@ module dfr_axi_reset_skew (
 
     always @(posedge axi_clk) begin
         realtime edge_time;
+        bit      moved;
         bit      late;
 
         edge_time = $realtime;
-        late = enabled && moved_at > 0.0 && moved_at < edge_time && edge_time - moved_at <= aperture_ns * 1.0ns
-               && issue_settled && !(issue_write | issue_read);
+        moved = enabled && moved_at > 0.0 && moved_at < edge_time;
+        late  = moved && edge_time - moved_at <= aperture_ns * 1.0ns && issue_settled && !(issue_write | issue_read);
         #0.001;
+        if (moved) begin
+            moved_terms++;
+            $display("reset_skew: issue_write or issue_read moved %0.3f ns before an axi_clk edge", (edge_time - moved_at) / 1.0ns);
+        end
         if (late) begin
-            hazards++;
+            late_resolutions++;
             dfr_axi_slave.request_toggle = ~dfr_axi_slave.request_toggle;
             dfr_axi_slave.busy           = 1'b1;
         end
@@ -170,8 +152,8 @@ module dfr_core_reset_skew (
 
     import dfr_reset_skew_pkg::*;
 
-    // finish falling inside the aperture leaves the acknowledge toggle with
-    // the value from before the fall and the read data with the one after
+    // finish falling between edges leaves the acknowledge toggle with the
+    // value from before the fall and the read data with the one after
     logic    finish_settled = 1'b0;
     realtime moved_at       = -1.0;
 
@@ -187,14 +169,19 @@ module dfr_core_reset_skew (
 
     always @(posedge clk) begin
         realtime edge_time;
+        bit      moved;
         bit      late;
 
         edge_time = $realtime;
-        late = enabled && moved_at > 0.0 && moved_at < edge_time && edge_time - moved_at <= aperture_ns * 1.0ns
-               && finish_settled && !finish;
+        moved = enabled && moved_at > 0.0 && moved_at < edge_time;
+        late  = moved && edge_time - moved_at <= aperture_ns * 1.0ns && finish_settled && !finish;
         #0.001;
+        if (moved) begin
+            moved_terms++;
+            $display("reset_skew: finish moved %0.3f ns before a clk edge", (edge_time - moved_at) / 1.0ns);
+        end
         if (late) begin
-            hazards++;
+            late_resolutions++;
             dfr_core_bridge.acknowledge_toggle = ~dfr_core_bridge.acknowledge_toggle;
         end
         finish_settled = finish;
@@ -202,6 +189,135 @@ module dfr_core_reset_skew (
     end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Core registers
+// ----------------------------------------------------------------------------
+
+// The core registers clear at the reset pin while the response stage, which
+// has no reset, may be taking a read. A read value that moves inside the
+// aperture is taken as alternate bits of the old and new value.
+module dfr_core_regs_reset_skew (
+    input logic        clk,
+    input logic        hit,
+    input logic [31:0] read_data
+);
+
+    import dfr_reset_skew_pkg::*;
+
+    localparam logic [31:0] OLD_BITS = 32'hAAAA_AAAA;
+
+    logic [31:0] settled_data;
+    realtime     moved_at = -1.0;
+
+    always @(read_data) begin
+        if (read_data !== settled_data) begin
+            moved_at = $realtime;
+        end
+    end
+
+    always @(posedge hit) begin
+        -> core_hit_rose;
+    end
+
+    always @(posedge clk) begin
+        realtime     edge_time;
+        bit          late;
+        logic [31:0] previous;
+        logic [31:0] current;
+
+        edge_time = $realtime;
+        previous  = settled_data;
+        current   = read_data;
+        late      = enabled && hit && !dfr_core_regs.request_write && moved_at > 0.0 && moved_at < edge_time
+                    && edge_time - moved_at <= aperture_ns * 1.0ns && previous !== current;
+        #0.001;
+        if (late) begin
+            late_resolutions++;
+            dfr_core_regs.response_rdata_out = (previous & OLD_BITS) | (current & ~OLD_BITS);
+        end
+        settled_data = read_data;
+        moved_at     = -1.0;
+    end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Slices
+// ----------------------------------------------------------------------------
+
+// The reset-done synchronizer clears at the reset pin, each slice after its
+// own delay. Where its output moves inside the aperture before an edge that
+// takes a partition request, cfg_valid keeps the value from before the move
+// and reject takes the one after it.
+module dfr_slice_reset_skew (
+    input logic       clk,
+    input logic       rst_n,
+    input logic [1:0] link,
+    input logic       link_hit,
+    input logic       rst_done_synced
+);
+
+    import dfr_reset_skew_pkg::*;
+
+    logic [1:0] kept_stage;
+    logic       settled_done = 1'b0;
+    realtime    moved_at     = -1.0;
+
+    always @(negedge rst_n) begin
+        if (enabled) begin
+            kept_stage = dfr_slice.u_rst_done_sync.stage;
+            force dfr_slice.u_rst_done_sync.stage = kept_stage;
+            fork
+                begin
+                    #(RST_DONE_CLEAR_NS[link]);
+                    release dfr_slice.u_rst_done_sync.stage;
+                    dfr_slice.u_rst_done_sync.stage = 2'b00;
+                end
+            join_none
+        end
+    end
+
+    always @(posedge rst_done_synced or negedge rst_done_synced) begin
+        moved_at = $realtime;
+    end
+
+    always @(posedge link_hit) begin
+        if (link == 2'(watched_link)) begin
+            -> link_hit_rose;
+        end
+    end
+
+    always @(posedge clk) begin
+        realtime edge_time;
+        bit      late;
+        bit      hit;
+        logic    previous;
+
+        edge_time = $realtime;
+        hit       = link_hit;
+        previous  = settled_done;
+        late      = enabled && moved_at > 0.0 && moved_at < edge_time && edge_time - moved_at <= aperture_ns * 1.0ns
+                    && previous !== rst_done_synced;
+        #0.001;
+        if (late) begin
+            late_resolutions++;
+            dfr_slice.rst_done_out[link] = previous;
+            if (hit) begin
+                dfr_slice.cfg_valid = previous;
+            end
+        end
+        settled_done = rst_done_synced;
+        moved_at     = -1.0;
+    end
+
+endmodule
+
+bind dfr_sync dfr_sync_late u_reset_skew (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .data_in (data_in)
+);
 
 bind dfr_axi_slave dfr_axi_reset_skew u_reset_skew (
     .axi_clk     (axi_clk),
@@ -213,4 +329,18 @@ bind dfr_axi_slave dfr_axi_reset_skew u_reset_skew (
 bind dfr_core_bridge dfr_core_reset_skew u_reset_skew (
     .clk    (clk),
     .finish (finish)
+);
+
+bind dfr_core_regs dfr_core_regs_reset_skew u_reset_skew (
+    .clk       (clk),
+    .hit       (hit),
+    .read_data (read_data)
+);
+
+bind dfr_slice dfr_slice_reset_skew u_reset_skew (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .link            (2'(LINK)),
+    .link_hit        (link_hit),
+    .rst_done_synced (rst_done_synced)
 );
