@@ -50,7 +50,9 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        head with no backlog, which each partition signals with event_ready,
        so a backlog in the early links' buffers does not shorten the room
        left at the time-out (plan, section 3.2).
-     - ``dfr_top`` test=lock_loss, ``dfr_link`` test=lock_loss
+     - ``dfr_top`` test=lock_loss, test=timeout_backlog_skew,
+       test=timeout_backlog_repeat, ``dfr_link`` test=lock_loss,
+       test=event_ready
    * - DR-4
      - Lanes that lock about 130 blocks apart with a marker between the
        two lock moments pair marker m with m+1, and every codeword fails.
@@ -210,7 +212,9 @@ A second reading of the plan gave the cases of the following table.
        outputs are gated by the asynchronous reset, so the ports show their
        reset values at once.
      - ``dfr_top`` test=core_reset, test=axi_reset, and the reset-skew
-       bench (section 2)
+       bench (test=reset_skew, tb/dfr_reset_skew.sv), which clears the
+       remaining asynchronously cleared registers at skewed instants and
+       resolves every synchronizer late within 1 ns of its edge
    * - R2-4
      - The last frames before a pause stay in an incomplete codeword, which
        cannot be decoded, and are dropped at the next event.
