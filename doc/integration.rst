@@ -18,25 +18,23 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Release 2.1 is release 2.0 with ECO 2, a metal-only change of the
-partition that adds CORRECTION_LIMIT (LINK_CONFIG bit 7, interface
-specification section 3.8) from spare cells and wiring alone (section
-10.1). Release 2.0, its base, has the function of release 1.2 with the
-per-link disable of the transmit-event aligner (CONTROL bits 7:4,
-LINK_DISABLE, and ALIGN_STATUS bits 11:8) in the source, both levels placed
-and routed again, and spare cells for metal-only changes (section 10).
-Ports, pin placement, outline, clocks, modes, floorplan and grid are those
-of release 1.2, and the top's own layout is release 2.0's.
+Release 3.0 is a new base layout of both levels. Its source is release
+2.1's, with ECO 2 (CORRECTION_LIMIT, LINK_CONFIG bit 7, interface
+specification section 3.8) part of it and three faults of the RTL mended:
+the event time-out counts from the partitions' ``event_ready``, a link's
+``bist_fail`` is sampled into ``tck`` after its ``bist_done``, and both
+resets reach the register crossing only at clock edges (interface
+specification, revision 3.0). The top's ports, their pin placement, the
+outline, clocks, modes, floorplan and grid are those of release 2.1; the
+partition has one more pin, ``event_ready``, which the top joins inside
+the block.
 
-Every figure in these notes comes from the release run of release 2.1
-(run record 023), unless it names another run. That run is ``make signoff
-THREADS=8`` on a clean checkout of commit f6e25f5 with an empty build
-folder. It rebuilt release 2.0's levels from the source, made ECO 2 on the
-partition, ran the whole sign-off runs of the partition after ECO 2 and of
-the top with it inside, wrote the hand-off views and ran the own checks.
-The top's port timing and clock figures are those of release 2.0's layout,
-which the run measured again with the changed partition inside and found
-unchanged.
+Every figure in these notes comes from the release run of release 3.0
+(run record 025), unless it names another run. That run is ``make signoff
+THREADS=8`` on a clean checkout of commit 6b6e907 with an empty build
+folder. It built both levels from the source, ran the whole sign-off runs
+of the partition and of the top, wrote the hand-off views and ran the own
+checks.
 
 2. Pins
 =======
@@ -553,14 +551,11 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 2.1 in the following table to
-``build/handoff/2.1/<level>``: the partition's from its database after
-ECO 2, the top's from release 2.0's top database with the partition of ECO
-2 inside. The hashes are the first 12 hex digits of the SHA-256 of the
-views that the release run of release 2.1 wrote (run record 023). A GDS
-stream holds the time of writing, so a GDS written by another run differs
-in its hash alone. Release 2.0's own views come from ``make handoff-2.0``
-into ``build/handoff/<level>``.
+``make handoff`` writes the views of release 3.0 in the following table to
+``build/handoff/<level>``, from the final databases of both levels. The
+hashes are the first 12 hex digits of the SHA-256 of the views that the
+release run of release 3.0 wrote (run record 025). A GDS stream holds the
+time of writing, so a GDS written by another run differs in its hash alone.
 
 .. list-table::
    :header-rows: 1
@@ -570,35 +565,33 @@ into ``build/handoff/<level>``.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (85db01f5607e)
-     - ``make eco2-top``, copied by ``make handoff``
-     - release 2.0's top DEF with the partition's GDS of release 2.1 and
-       the kit's GDS merged
-     - the same file as ``build/dfr_top_eco2/final.gds``, which passed DRC
-       and LVS in the top's whole sign-off run
-   * - ``dfr_top.lef`` (da8d0a6139a7)
+   * - ``dfr_top.gds`` (@top.gds@)
+     - ``make gds LEVEL=dfr_top``, copied by ``make handoff``
+     - the top's final DEF with the partition's GDS and the kit's GDS merged
+     - the same file as ``build/dfr_top/final.gds``, which passed DRC and
+       LVS in the top's whole sign-off run
+   * - ``dfr_top.lef`` (@top.lef@)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
      - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (d3a6742a720d,
-       cba27a2653cb)
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (@top_slow.lib@,
+       @top_fast.lib@)
      - ``make handoff``
-     - the top's final database with the hand-off SPEF and the
-       partition's Liberty of release 2.1, functional mode with
-       ``scan_en`` free
+     - the top's final database with the hand-off SPEF and the partition's
+       Liberty, functional mode with ``scan_en`` free
      - ``make check-views``: flat timing of both levels at the ports
        (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (04ab5834657d)
+   * - ``dfr_top_typ.lib`` (@top_typ.lib@)
      - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (31f9406239ab)
+   * - ``dfr_top.v`` (@top.v@)
      - ``make handoff``
      - the top's final database, spare cells included
      - the same netlist as ``build/dfr_top/final.v``, on which the own
        scan, memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (7c9305a13ed3,
-       39bf467f6049, 065d05c2a449)
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (@top_slow.spef@,
+       @top_typ.spef@, @top_fast.spef@)
      - ``make handoff``
      - extraction of the top's final database by ``flow/extract.tcl``,
        with each cut layer's resistance from the technology LEF,
@@ -606,41 +599,39 @@ into ``build/handoff/<level>``.
        corners
      - slow and fast read by ``make check-views`` and the flat timing
        check (pass)
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (18a167bf2d9b,
-       d0d927a12497, 6a535678e278)
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (@top_func.sdc@,
+       @top_shift.sdc@, @top_bist.sdc@)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (c76dc495c6e6)
-     - ``make eco2-gds``, copied by ``make handoff``
-     - the partition's database after ECO 2
-     - the same file as ``build/dfr_link_eco2/final.gds``, which passed the
+   * - ``dfr_link.gds`` (@link.gds@)
+     - ``make gds LEVEL=dfr_link``, copied by ``make handoff``
+     - the partition's final database
+     - the same file as ``build/dfr_link/final.gds``, which passed the
        partition's DRC and LVS; the top's LVS found the merged cell equal
        to it
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (d2bd43642e6c, c9df3c75938b, ff3ca3617e3f,
-       e1f2bdf59f16)
-     - ``make eco2-views``, copied by ``make handoff``
-     - the partition's database after ECO 2; the LEF's pins and outline
-       are release 2.0's
-     - the views that the top's whole sign-off run read. The slow and
-       fast Liberty time the lanes inside the top's model, which ``make
+       (@link.lef@, @link_slow.lib@, @link_typ.lib@, @link_fast.lib@)
+     - ``make abstract LEVEL=dfr_link``, copied by ``make handoff``
+     - the partition's final database, one corner a session
+     - the views that the top's whole sign-off run read. The slow and fast
+       Liberty time the lanes inside the top's model, which ``make
        check-views`` compares.
-   * - ``dfr_link.v`` (6be4cd078955)
+   * - ``dfr_link.v`` (@link.v@)
      - ``make handoff``
-     - the partition's database after ECO 2, spare cells included
-     - the same netlist as ``build/dfr_link_eco2/final.v``, read by the own
-       checks and proved equal to the patched RTL (``make eco2-equiv``)
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (3283eac116cb,
-       dcb618fd52ee, 0d0d2aadfb0a)
+     - the partition's final database, spare cells included
+     - the same netlist as ``build/dfr_link/final.v``, read by the own
+       checks and proved equal to the RTL by sign-off's equiv and rtl
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (@link_slow.spef@,
+       @link_typ.spef@, @link_fast.spef@)
      - ``make handoff``
-     - extraction of the partition's database after ECO 2 with the
-       platform's cut resistances, a tenth of the technology LEF's (run
-       record 014), capacitance scaled by 1.12, 1.00 and 0.88, the
-       extraction from which its Liberty view was written
+     - extraction of the partition's final database with the platform's
+       cut resistances, a tenth of the technology LEF's (run record 014),
+       capacitance scaled by 1.12, 1.00 and 0.88, the extraction from
+       which its Liberty view was written
      - slow and fast read by ``make check-views`` (pass)
-   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (0c129be3d44d,
-       84f4ebb42bd3, 94f1672d8124)
+   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (@link_func.sdc@,
+       @link_shift.sdc@, @link_bist.sdc@)
      - ``make handoff``
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
@@ -678,25 +669,7 @@ still passes the checks of the base layout.
   and the partition's views are written again. The top's frozen check then
   keeps base layers, ports, pins and the placement of every cell.
 
-ECO 2 (release 2.1) used eleven of the partition's spares, in clusters 28
-and 29 (design specification, section 17.3). The tables below mark them,
-and every other spare is free for a later change.
-
 .. include:: spares.rst
-
-10.1 Applying ECO 2
--------------------
-
-ECO 2 changes the partition only, and only its masks from Metal1 to Metal5
-with the vias from Via1 to Via4. Metal1 changes where new vias land on
-cell pins. The front-end layers, the contacts, TopMetal1 and the grid, the
-pins and the outline are those of release 2.0. At chip level the
-partition's GDS of release 2.1 replaces release 2.0's in all four
-instances, and its LEF (pins and outline unchanged), Liberty, netlist and
-SPEF replace the old views. The top's own layout, netlist and SPEF are
-release 2.0's, and its timing model is written again with the changed
-partition inside (section 9). Software that does not set LINK_CONFIG bit
-7 sees release 2.0's behaviour.
 
 11. Open items
 ==============

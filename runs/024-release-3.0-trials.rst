@@ -100,7 +100,36 @@ The chains carry data only on the 40 ns scan clock, but the constraints
 time them in the functional modes too, and the top's repair of the scan
 inputs was taken 0.2 ns tighter.
 
-4. Not run or not kept
+4. Partition utilization
+========================
+
+The own floorplan check reads the partition's final layout at 54.22% with
+its spare cells, over the plan's limit of 54% (design specification,
+section 16.2). The base layout from the source before the mends stood at
+53.98%; the 60 um leaf clusters add 6,956 um2 of clock buffers (1,549
+clock cells against 941), while hold and repair buffers fell by 3,472 um2
+and the fiftieth spare cluster adds 296 um2. Two further tree-builder
+trials on the same placement, run after the release run had started,
+bound the trade:
+
+==========  =========================  ==================  ================
+Leaf span   Tree latency (builder)      Clock cells, area   Utilization
+==========  =========================  ==================  ================
+none (T1)   1.53 to 1.86 ns             943 (CTS stage)     53.90%
+60 um       1.21 to 1.48 ns             1,549, 24,890 um2   54.22%
+90 um       1.64 to 1.96 ns             1,542, 19,908 um2   53.93%
+120 um      1.29 to 1.56 ns             1,255, 20,978 um2   53.98%
+==========  =========================  ==================  ================
+
+The tree's depth does not follow the span in order (90 um gave the deep
+tree again), and 120 um keeps the latency about 0.08 ns above 60 um,
+which would leave the flat skew at about 0.81 ns against its 0.8 ns limit;
+neither was laid out at the top. The plan's remedy, fewer spare clusters,
+would need 15 of the 50 removed to recover 4,400 um2, and the reach rule
+of 250 um would then fail. The release keeps 60 um and the utilization
+stays a listed miss of the own check.
+
+5. Not run or not kept
 ======================
 
 The margin bench of section 1 is not in the repository. The reset-skew and

@@ -9,20 +9,21 @@ delivers the 64 receive channels as one 768-bit word with a strobe, at
 partition `dfr_link`, hardened once and placed four times, and the top
 `dfr_top`.
 
-Release 2.1 is release 2.0 with ECO 2, a metal-only change of the
-partition: LINK_CONFIG bit 7, CORRECTION_LIMIT, has the decoder flag a
-codeword whose error locator has degree eight as uncorrectable, so that a
-word with more than eight symbol errors is about 7,700 times less often
-taken for a wrong codeword (doc/interface.rst, section 3.8; doc/plan.rst,
-section 17). The change was made on release 2.0's routed partition with 11
-of its spare cells and new wiring alone: no cell was added, removed,
-resized or moved, and only the masks from Metal1 to Metal5 and their vias
-change. The top's own layout is release 2.0's, judged again by sign-off
-with the changed partition inside; it passes every check but the frozen
-check, which cannot judge a layout equal to its start (section Status). Release 2.0 is the base: both levels laid out
-from the source with ECO 1 (link disable) folded in, and spare-cell
-clusters within 250 um of routed distance of every logic cell (doc/plan.rst,
-section 16; doc/integration.rst, section 10).
+Release 3.0 is a new base layout of both levels. Its source is release
+2.1's with ECO 2 (CORRECTION_LIMIT, LINK_CONFIG bit 7) part of it and three
+faults of the RTL mended (doc/plan.rst, section 18): the event time-out now
+counts from each partition's `event_ready`, raised when its event frame
+would reach the top's FIFO head with no backlog, so that frames stored
+ahead of an event frame can no longer let the early links overflow before
+the time-out ends the wait (doc/plan.rst, section 3.2); the TAP samples
+each link's `bist_fail` once that link's synchronized `bist_done` is 1, so
+no capture of the MBIST register shows done without fail (doc/interface.rst,
+section 4.7); and both resets reach the register crossing's feeding
+registers only at clock edges, so a reset asserted just before an edge can
+no longer hand the other domain a partial request, a repeated write or a
+mixed answer (doc/interface.rst, sections 5.2 and 5.3). The partition has
+one more pin, `event_ready`; both levels were placed and routed again with
+new spare-cell clusters.
 
 ![Layout of dfr_top](doc/layout.png)
 
