@@ -144,7 +144,8 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=dfr_link equiv EQUIV_NETLIST=build/dfr_link/spares.v && \
 	$(MAKE) --no-print-directory LEVEL=dfr_link early EARLY_INPUT=build/dfr_link/spares.def && \
 	$(MAKE) --no-print-directory LEVEL=dfr_top early EARLY_INPUT=build/dfr_top/synth.v && \
-	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan check-floorplan-bad; \
+	$(MAKE) --no-print-directory LEVEL=dfr_link check-floorplan check-floorplan-bad && \
+	$(MAKE) --no-print-directory check-fault-benches check-fault-benches-bad; \
 	chain=$$?; wait $$top; front=$$?; cat build/ci-top-front.log; \
 	test $$chain -eq 0 && test $$front -eq 0
 

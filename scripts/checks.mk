@@ -46,7 +46,7 @@ OWN_CHECKS := check-scan check-scan-bad check-scan-segments check-scan-segments-
               check-xprop check-xprop-bad check-flat-timing check-flat-timing-bad \
               check-flat-timing-edge-bad check-flat-timing-spef-bad \
               check-ir check-ir-bad check-views check-views-bad \
-              check-decoder-interval check-floorplans
+              check-decoder-interval check-floorplans check-fault-benches check-fault-benches-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -230,3 +230,16 @@ check-floorplans:
 	$(call final_case,dfr_top,sample_clock,move_spare_clock.py --onto sample --cell spare_0_ff_0,spare clock,spare_0_ff_0 CLK on the sample branch); \
 	$(call final_case,dfr_top,in_channel,move_cluster.py --cluster 0 --into channel,spare keepouts,spare_0_.* in the west clock channel); \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Fault-model runs of the top testbench
+# ------------------------------------------------------------------------------
+# A late bist_fail at the TAP and resets asserted just before the crossing's
+# edges, by models bound into the top's RTL. The bad case shows the MBIST
+# register's done bits from the synchronizers, a cycle before fail.
+check-fault-benches:
+	@python3 scripts/check_fault_benches.py --sim "$(SIM_CHECK)" --build $(CHECKS)/fault_benches/rtl
+
+check-fault-benches-bad:
+	@python3 scripts/check_fault_benches.py --sim "$(SIM_CHECK)" --build $(CHECKS)/fault_benches/bad \
+	    --case tests/cases/fault_benches/done_unqualified.json --only bist_fail_lag --expect-failure bist_fail_lag

@@ -22,25 +22,15 @@ lef   = "build/dfr_link/dfr_link.lef"
 gds   = "build/dfr_link/final.gds"
 lib   = { slow = "build/dfr_link/dfr_link_slow.lib", typical = "build/dfr_link/dfr_link_typ.lib", fast = "build/dfr_link/dfr_link_fast.lib" }
 
-# Memory BIST with a fault planted in one SRAM's simulation model, and with
-# link fail bits reaching the TAP one tck period late. The fault modules are
-# bound into the kit's SRAM model and the top, which the main bench may not do.
+# Memory BIST with a fault planted in one SRAM's simulation model. The fault
+# module is bound into the kit's SRAM model, which the main bench may not do.
+# The runs whose models are bound into the top's own modules (bist_fail_lag,
+# reset_skew) run as an own check, because sign-off's mutants are flattened
+# netlists without those modules.
 [[extra_bench]]
 top      = "dfr_top_tb"
-files    = ["tb/dfr_tx_pkg.sv", "tb/dfr_sram_fault.sv", "tb/dfr_bist_lag.sv", "tb/dfr_axi_driver.sv",
+files    = ["tb/dfr_tx_pkg.sv", "tb/dfr_sram_fault.sv", "tb/dfr_axi_driver.sv",
             "tb/dfr_tap_driver.sv", "tb/dfr_top_tb.sv"]
 defines  = ["SRAM_FAULT"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bist_fault", "+test=bist_fail_lag"]
-
-# Resets asserted just before a crossing edge. The registers that a reset
-# still clears without a clock edge clear at their own instants, and
-# synchronizers and registers whose inputs move just before an edge resolve
-# late. The model is bound into the design.
-[[extra_bench]]
-top      = "dfr_top_tb"
-files    = ["tb/dfr_tx_pkg.sv", "tb/dfr_reset_skew.sv", "tb/dfr_axi_driver.sv",
-            "tb/dfr_tap_driver.sv", "tb/dfr_top_tb.sv"]
-defines  = ["RESET_SKEW"]
-timescale = "1ns/1ps"
-plusargs = ["+test=reset_skew"]
+plusargs = ["+test=bist_fault"]
