@@ -42,12 +42,12 @@ checks.
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
 gives the pins by group, read from the final DEF of the release run of
-release 1.1 (commit ae7ac86, run record 013). Release 2.0 places every pin
-by the same floorplan script, so the pins stand where they stood. Positions
+release 1.1 (commit ae7ac86, run record 013). Releases 2.0 and 3.0 place
+every pin by the same floorplan script, so the pins stand where they stood. Positions
 are pin centres in um from the die's southwest corner. The capacitance is
 that of release 1.1's hand-off Liberty at the slow corner
 (``dfr_top_slow.lib``), which counts the port's own wire up to its first
-buffer. It was not read again from release 2.0's Liberty.
+buffer. It was not read again from the later releases' Liberty.
 
 =============================  =====  ======================================  ==================
 Pins                           Edge   Position (um)                           Input cap. (pF)
@@ -133,27 +133,27 @@ meets its budget from the pin.
 =================================  ========  ===========  =============  ===========  =============
 Registers                          Clock     Slow mean    Slow range     Fast mean    Fast range
 =================================  ========  ===========  =============  ===========  =============
-every register (24,011)            clk       2.739 ns     2.215..2.921   1.324 ns     1.105..1.380
-lane capture (256)                 clk       2.791 ns     2.742..2.816   1.343 ns     1.311..1.357
-``tx_event`` capture               clk       2.468 ns     one register   1.222 ns     one register
-sample bus launch (770)            clk       2.293 ns     2.234..2.356   1.151 ns     1.118..1.184
-every register (156)               axi_clk   2.215 ns     2.207..2.222   1.007 ns     1.003..1.010
-AXI input capture (103)            axi_clk   2.216 ns     2.207..2.222   1.007 ns     1.003..1.010
-AXI output launch (41)             axi_clk   2.215 ns     2.212..2.222   1.008 ns     1.006..1.010
-``irq`` launch                     axi_clk   2.214 ns     one register   1.008 ns     one register
+every register (24,071)            clk       2.658 ns     2.076..2.809   1.279 ns     1.031..1.340
+lane capture (256)                 clk       2.683 ns     2.639..2.721   1.293 ns     1.274..1.305
+``tx_event`` capture               clk       2.519 ns     one register   1.248 ns     one register
+sample bus launch (770)            clk       2.285 ns     2.229..2.333   1.138 ns     1.096..1.163
+every register (158)               axi_clk   2.195 ns     2.188..2.201   1.002 ns     1.000..1.005
+AXI input capture (103)            axi_clk   2.194 ns     2.188..2.200   1.002 ns     1.000..1.004
+AXI output launch (7 slow, 3 fast) axi_clk   2.195 ns     2.192..2.200   1.002 ns     1.002..1.003
+``irq`` launch                     axi_clk   2.194 ns     one register   1.001 ns     one register
 =================================  ========  ===========  =============  ===========  =============
 
 The clk register count holds the spare flip-flops of both levels (98 in
-each partition, 60 in the top). The earliest clk register is a partition's
+each partition, 62 in the top). The earliest clk register is a partition's
 spare flip-flop, whose pair has a leaf buffer of its own. The table reads
 the registers' clock pins without derate, so its latest arrival is below
-the flat timing check's insertion of 3.067 ns, which carries the 5%
+the flat timing check's insertion of 2.950 ns, which carries the 5%
 derate.
 
 For the chip's own timing and for the Liberty model, the block's clock
-latency is the mean over every register of a clock. In release 2.0 it is
-2.74 ns for clk and 2.22 ns for axi_clk at the slow corner, and 1.32 and
-1.01 ns at the fast corner. The chip needs it only where it times paths
+latency is the mean over every register of a clock. In release 3.0 it is
+2.66 ns for clk and 2.20 ns for axi_clk at the slow corner, and 1.28 and
+1.00 ns at the fast corner. The chip needs it only where it times paths
 inside the block itself, since the port budgets already hold it.
 
 4. Port timing
@@ -210,15 +210,15 @@ slack by group, in the functional mode, is given in the following table.
 ========================  =====  ==========  ==========  ==========  ===========
 Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
 ========================  =====  ==========  ==========  ==========  ===========
-lanes                     pin    +0.848 ns   +1.401 ns   +3.089 ns   +0.389 ns
-``tx_event``              pin    +1.194 ns   +1.826 ns   +3.035 ns   +0.440 ns
-sample bus                pin    +0.244 ns   +2.510 ns   +1.919 ns   +1.194 ns
-AXI inputs                pin    +3.143 ns   +1.443 ns   +5.733 ns   +0.427 ns
-AXI outputs and ``irq``   pin    +2.584 ns   +3.541 ns   +5.293 ns   +1.467 ns
-``scan_in``               mean   +0.722 ns   +0.604 ns   +2.459 ns   +0.171 ns
-``scan_out``              mean   +1.317 ns   +1.177 ns   +4.366 ns   +0.284 ns
-TAP inputs                mean   +7.839 ns   +1.045 ns   +9.018 ns   +0.332 ns
-``tdo``                   mean   +7.736 ns   +21.554 ns  +9.060 ns   +20.509 ns
+lanes                     pin    +0.692 ns   +1.551 ns   +3.060 ns   +0.457 ns
+``tx_event``              pin    +1.145 ns   +1.859 ns   +3.050 ns   +0.430 ns
+sample bus                pin    +0.258 ns   +2.506 ns   +1.940 ns   +1.171 ns
+AXI inputs                pin    +3.104 ns   +1.206 ns   +5.760 ns   +0.263 ns
+AXI outputs and ``irq``   pin    +1.919 ns   +3.580 ns   +5.010 ns   +1.475 ns
+``scan_in``               mean   +1.171 ns   +0.724 ns   +2.688 ns   +0.181 ns
+``scan_out``              mean   +1.848 ns   +1.177 ns   +4.615 ns   +0.269 ns
+TAP inputs                mean   +6.604 ns   +1.633 ns   +8.519 ns   +0.610 ns
+``tdo``                   mean   +7.176 ns   +21.985 ns  +8.788 ns   +20.727 ns
 ========================  =====  ==========  ==========  ==========  ===========
 
 Sign-off's slack check reads the same budgets on its own extraction. The
@@ -226,13 +226,11 @@ top's hand-off SPEF comes from ``flow/extract.tcl``, which takes each cut
 layer's resistance from the technology LEF as sign-off does (run record
 014). The partition's hand-off SPEF keeps the flow's extraction, from which
 its Liberty view was written, so that the top's timing model and flat
-timing read the lanes alike. In the release run, the top's whole sign-off
-gives the worst output setup slack at the slow corner to ``sample_first``,
-+0.258 ns, 14 ps more than the flat timing check (+0.244 ns), and every
-port group passes in every mode and corner. ``sample_first`` leaves the
-aligner in the middle of the band for its pin at the east end of the north
-edge, some 2.9 mm away. With the flow's own extraction for the top, the
-flat timing check had read it 0.17 ns faster (run record 020).
+timing read the lanes alike. In the release run every port group passes in
+every mode and corner of the top's whole sign-off, and the flat timing
+check's worst output setup slack is the sample bus's, +0.258 ns at the slow
+corner. The sample registers stand in the band's slices, and the pins of
+the sample bus along the north edge.
 
 4.2 Timing model
 ----------------
@@ -565,33 +563,33 @@ time of writing, so a GDS written by another run differs in its hash alone.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (@top.gds@)
+   * - ``dfr_top.gds`` (9c33e1d25bd7)
      - ``make gds LEVEL=dfr_top``, copied by ``make handoff``
      - the top's final DEF with the partition's GDS and the kit's GDS merged
      - the same file as ``build/dfr_top/final.gds``, which passed DRC and
        LVS in the top's whole sign-off run
-   * - ``dfr_top.lef`` (@top.lef@)
+   * - ``dfr_top.lef`` (cb6699cae157)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
      - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (@top_slow.lib@,
-       @top_fast.lib@)
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (249a61017ac3,
+       d237119d9f1f)
      - ``make handoff``
      - the top's final database with the hand-off SPEF and the partition's
        Liberty, functional mode with ``scan_en`` free
      - ``make check-views``: flat timing of both levels at the ports
        (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (@top_typ.lib@)
+   * - ``dfr_top_typ.lib`` (92bb41387849)
      - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (@top.v@)
+   * - ``dfr_top.v`` (48c8dab7587b)
      - ``make handoff``
      - the top's final database, spare cells included
      - the same netlist as ``build/dfr_top/final.v``, on which the own
        scan, memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (@top_slow.spef@,
-       @top_typ.spef@, @top_fast.spef@)
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (5dd84a6c0299,
+       d6adaeae9352, e221910b3494)
      - ``make handoff``
      - extraction of the top's final database by ``flow/extract.tcl``,
        with each cut layer's resistance from the technology LEF,
@@ -599,39 +597,39 @@ time of writing, so a GDS written by another run differs in its hash alone.
        corners
      - slow and fast read by ``make check-views`` and the flat timing
        check (pass)
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (@top_func.sdc@,
-       @top_shift.sdc@, @top_bist.sdc@)
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (4e7e88e0af65,
+       0ac58668df68, e17b83086981)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (@link.gds@)
+   * - ``dfr_link.gds`` (1c797b395ab0)
      - ``make gds LEVEL=dfr_link``, copied by ``make handoff``
      - the partition's final database
      - the same file as ``build/dfr_link/final.gds``, which passed the
        partition's DRC and LVS; the top's LVS found the merged cell equal
        to it
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (@link.lef@, @link_slow.lib@, @link_typ.lib@, @link_fast.lib@)
+       (89903ac33b24, c3bc6f77d0e9, 64726d5b6038, 75c5b2eceac7)
      - ``make abstract LEVEL=dfr_link``, copied by ``make handoff``
      - the partition's final database, one corner a session
      - the views that the top's whole sign-off run read. The slow and fast
        Liberty time the lanes inside the top's model, which ``make
        check-views`` compares.
-   * - ``dfr_link.v`` (@link.v@)
+   * - ``dfr_link.v`` (169527fadec1)
      - ``make handoff``
      - the partition's final database, spare cells included
      - the same netlist as ``build/dfr_link/final.v``, read by the own
        checks and proved equal to the RTL by sign-off's equiv and rtl
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (@link_slow.spef@,
-       @link_typ.spef@, @link_fast.spef@)
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (c9f080b552bc,
+       155e450a1658, c5d0ce132fbc)
      - ``make handoff``
      - extraction of the partition's final database with the platform's
        cut resistances, a tenth of the technology LEF's (run record 014),
        capacitance scaled by 1.12, 1.00 and 0.88, the extraction from
        which its Liberty view was written
      - slow and fast read by ``make check-views`` (pass)
-   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (@link_func.sdc@,
-       @link_shift.sdc@, @link_bist.sdc@)
+   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (31bc9b9e377e,
+       7fecb70fad69, 0ebca88fd63a)
      - ``make handoff``
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
@@ -674,26 +672,23 @@ still passes the checks of the base layout.
 11. Open items
 ==============
 
-In the release run of release 2.1, the partition after ECO 2 gave SIGNOFF
-PASS (``dfr_link_eco2``, 30 checks), and the top with it inside
-(``dfr_top_eco2``) gave SIGNOFF OPEN: 29 checks passed, and the frozen check and the goals that it measures are open as tool rows (run record 022). Sign-off's frozen check
-refuses a start whose content equals the final layout, and the top's layout
-of release 2.1 is release 2.0's byte for byte, so that check and the
-figures it measures stand in ``signoff/pending``; the own check
-``check-eco2-start`` shows the top's DEF equal to release 2.0's.
-
-The following points are not checked at block level, or are met with
-little room, and the chip's integration should know them:
+In the release run of release 3.0 the partition gave SIGNOFF PASS (29
+checks), and the top's second whole run on the same build gave the verdict
+that the README gives with its commit. The following points are not
+checked at block level, or are met with little room, and the chip's
+integration should know them:
 
 - Density rules and metal fill (section 8).
-- The output ``sample_first`` keeps +0.258 ns of setup slack on sign-off's
-  extraction at the slow corner, with the 10 fF load of the budget
-  (section 4.1). A larger load on the chip's side comes out of that slack.
-- The clock's insertion, 3.067 ns at the slow corner with the 5% derate in
+- The output ``sample_data`` keeps +0.258 ns of setup slack in flat timing
+  at the slow corner, with the 10 fF load of the budget (section 4.1). A
+  larger load on the chip's side comes out of that slack.
+- The clock's insertion, 2.950 ns at the slow corner with the 5% derate in
   the flat timing check, is over the design specification's budget of
-  2.7 ns and within its limit of 5.1 ns, and the skew, 0.706 ns, is over the
+  2.7 ns and within its limit of 5.1 ns, and the skew, 0.734 ns, is over the
   budget of 0.7 ns and within the limit of 0.8 ns. The budgets of section 4
   hold them.
+- The partition's utilization with spares is 54.22%, over the design
+  specification's 54% (run record 024); routing, DRC and LVS pass.
 - Cells added after the spare stage, such as the port buffers in the lane
   strip and the clock buffers, are not judged by the reach rule, and no
   cluster stands in the channels where the lane port buffers are

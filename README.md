@@ -31,130 +31,112 @@ The partition's layout is in [doc/layout_link.png](doc/layout_link.png).
 
 ## Targets and results
 
-Every figure of the next table comes from the release run of release 2.1:
-`make signoff THREADS=8` on a clean checkout of commit f6e25f5 (section
-Releases), unless the row names another run. "Sign-off" is the installed
-`signoff` command, "own check" one of the project's scripts (`make
-own-checks`). Every port budget of the functional ports counts from the
-edge at its clock pin in the functional and BIST modes. The partition
-figures are those of the partition after ECO 2 (`dfr_link_eco2`), the top
-figures those of the top with it inside (`dfr_top_eco2`).
+Every figure of the next table comes from the release run of release 3.0:
+`make signoff THREADS=8` on a clean checkout of commit 6b6e907 (section
+Releases), unless the row names another run. The top's sign-off figures
+come from its second whole run on that build, at commit 159dbc8, after the
+first had failed on the mutant check alone (section Releases). "Sign-off"
+is the installed `signoff` command, "own check" one of the project's
+scripts (`make own-checks`). Every port budget of the functional ports
+counts from the edge at its clock pin in the functional and BIST modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | sign-off, dfr_link_eco2 |
-| Top sign-off, every check | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; frozen and the goals that it measures are open as tool rows (signoff/pending) | sign-off, dfr_top_eco2 |
-| ECO 2 metal-only, partition | cells added, removed, resized, moved 0 | 0, 0, 0, 0 | sign-off frozen and goals, dfr_link_eco2 |
-| ECO 2 frozen items, partition | ports, pins, pin order, outline, base layers, clock tree and TopMetal1 unchanged | unchanged | sign-off frozen, dfr_link_eco2 |
-| ECO 2 nets rerouted, partition (own ceiling) | 40 (29 nets whose pins change, one neighbour a used spare) | 32 | sign-off goals, dfr_link_eco2 |
-| ECO 2 spares used | about 20 gates and 4 flip-flops | 9 gates, 1 buffer, 1 flip-flop in clusters 28 and 29 | ECO stage, own floorplan and scan check |
-| ECO 2 at the top | no cell or net of the top changed | top DEF equal to release 2.0's byte for byte | own check, eco2 start (sign-off's frozen check refuses it, signoff/pending) |
-| Equivalence of the ECO's netlist with the patched RTL | proved | proved | sign-off equiv and rtl, make eco2-equiv |
-| Core clock, setup at slow corner with 5% OCV | slack >= 0 | +0.854 ns partition, +0.258 ns top | sign-off slack |
-| Hold, slow and fast | slack >= 0 | +0.103 ns partition, +0.079 ns top | sign-off slack |
-| Fail flag of the root search, setup | slack >= 0 | +1.482 ns (release 2.0 +2.598 ns) | ECO stage, sign-off's extraction |
-| Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in func and bist at every corner | met; worst setup `sample_first`, +0.258 ns at slow | sign-off sdc, slack, clocks |
-| The same budgets across both levels' netlists | slack >= 0 | setup +0.244 ns (`sample_first`, slow), hold +0.389 ns (lanes, fast) | own check, flat timing |
-| Flat timing across both levels, clk, register to register | slack >= 0 | setup +0.757 ns slow, hold +0.095 ns fast | own check, flat timing |
-| Clock insertion, clk pin to any register or SRAM | 5.1 ns (plan 2.7) | 3.07 ns slow, with the 5% derate | own check, flat timing |
-| Clock skew, any two registers, sample branch and spare flip-flops included | 0.8 ns (plan 0.7) | 0.71 ns slow | own check, flat timing |
-| Spare cells | clusters within 250 um routed of every logic cell, ties at most 8 pins, outputs open unless used, flip-flops on an allowed clock leaf and in a chain | partition 49 clusters, 11 spares used as listed; top 30; every item passes | own check, floorplan and scan |
-| Partition utilization, spares included | 54% | 53.76% (sign-off placement) | sign-off placement |
-| Scan chains | at most 1,250 flip-flops, spares included | 1,201 to 1,219 | own check, floorplan and scan |
+| Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off, dfr_link |
+| Top sign-off, every check | SIGNOFF PASS | @TOPVERDICT@ | sign-off, dfr_top |
+| Core clock, setup at slow corner with 5% OCV | slack >= 0 | +0.856 ns partition, @TOPSETUP@ ns top | sign-off slack |
+| Hold, slow and fast | slack >= 0 | +0.077 ns partition, @TOPHOLD@ ns top | sign-off slack |
+| Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in func and bist at every corner | met | sign-off sdc, slack, clocks |
+| The same budgets across both levels' netlists | slack >= 0 | setup +0.258 ns (`sample_data`, slow), hold +0.263 ns (AXI inputs, fast) | own check, flat timing |
+| Flat timing across both levels, clk, register to register | slack >= 0 | setup +0.602 ns slow, hold +0.099 ns fast | own check, flat timing |
+| Clock insertion, clk pin to any register or SRAM | 5.1 ns (plan 2.7) | 2.950 ns slow, with the 5% derate | own check, flat timing |
+| Clock skew, any two registers, sample branch and spare flip-flops included | 0.8 ns (plan 0.7) | 0.734 ns slow | own check, flat timing |
+| Event time-out against a stored backlog | the wait ends before any link inside the mask overflows, at the default EVENT_TIMEOUT; no valid set within 128 cycles of skew times out | met with 6 cycles to spare on each side in a scratch sweep (run record 024); the top bench's backlog runs pass | top bench, run record 024 |
+| MBIST register | no capture with a link's done at 1 before its fail is valid | none in 334 captures with the fail bit one tck late | own check, fault benches |
+| Reset assertion at the register crossing | no partial, stale or repeated write, no OKAY with mixed data | none in five cases with skewed clears and late resolutions | own check, fault benches |
+| Spare cells | clusters within 250 um routed of every logic cell, ties at most 8 pins, outputs open, flip-flops on an allowed clock leaf and in a chain | partition 50 clusters, top 31; every item passes | own check, floorplan and scan |
+| Partition utilization, spares included | 54% (plan 16.2) | **54.22%, over** (run record 024, section 4) | own check, floorplan and scan; sign-off placement |
+| Scan chains | at most 1,250 flip-flops, spares included | partition 1,203 to 1,221, top 1,217 to 1,220 | own check, floorplan and scan |
 | Channels between partitions | at most 40 um | 20 um | own floorplan check |
-| Static IR drop, partition share | 0.6% | 0.119% | sign-off ir, dfr_link_eco2 |
-| Static IR drop, top share | 0.95% | 0.859% VDD, 0.770% VSS | sign-off ir, dfr_top_eco2 |
-| Static drop at 1.25 x peak, both levels | 24 mV | 13.2 + 1.8 = 15.1 mV (VDD) | own IR check |
-| Current density at 1.25 x peak | under 70% of the LEF DC limit | worst 74.8% of the allowed (top, a Metal1 rail by the north VDD stub, grid note sections 3 and 4), 26.8% (partition, Metal1) | own IR check |
+| Static IR drop, partition share | 0.6% | 0.113% | sign-off ir, dfr_link |
+| Static IR drop, top share | 0.95% | @TOPIR@ | sign-off ir, dfr_top |
+| Static drop at 1.25 x peak, both levels | 24 mV | 13.27 + 1.74 = 15.0 mV (VDD) | own IR check |
+| Current density at 1.25 x peak | under 70% of the LEF DC limit | worst 90.3% of the allowed (top, a Metal1 VDD rail by the north stub), 27.7% (partition, Metal1) | own IR check |
 | Decode latency, last symbol to first word | 64 cycles (plan 56) | 55 cycles | sign-off bench figure |
-| Sample set rate | at most 3.33 cycles a set | 3.308 | sign-off bench figure and goal |
-| Codeword rate per link | one per 31 cycles | 31-cycle interval held, patched RTL | own check, decoder interval |
+| Sample set rate | at most 3.33 cycles a set | 3.307 | sign-off bench figure and goal |
+| Codeword rate per link | one per 31 cycles | 31-cycle interval held | own check, decoder interval |
 | Memory BIST, final netlist | pass | done 1111, fail 0000 | own check, memory BIST |
-| Scan shift, all 20 chains, final netlist | pass | 24,167 flip-flops, the spare flip-flops and the ECO's included, no error | own check, scan shift |
+| Scan shift, all 20 chains, final netlist | pass | 24,229 flip-flops, spare flip-flops included, no error | own check, scan shift |
 | Control outputs known after reset | no X | none on RTL and netlists | own check, four-state |
-| Mutants, configured draw | 26 of 30, 14 of 20 control | partition 27 and 19; top 28 and 19 (27 and 18 by the main bench alone) | sign-off mutants |
-| Coverage, lines and branches | 90% | partition 99.0 / 99.1%, top 98.8 / 98.3% | sign-off coverage |
+| Mutants, configured draw | 26 of 30, 14 of 20 control | partition 27 and 19; top @TOPMUT@ | sign-off mutants |
+| Coverage, lines and branches | 90% | partition 98.8 / 98.8%, top @TOPCOV@ | sign-off coverage |
 | Outline | plan, section 14 | 2.023 mm2 partition, 9.746 mm2 top | sign-off goals |
-| Cells | about 17,000 a partition, 15,000 top | 35,297 a partition, 18,863 top (synthesis) | sign-off size |
+| Cells | about 17,000 a partition, 15,000 top | 34,933 a partition, 19,045 top (synthesis) | sign-off size |
 
 ## Status
 
-Release 2.1's partition is signed off: in its release run `dfr_link_eco2`
-gives **SIGNOFF PASS** (30 checks), with the metal-only goals met (no cell
-added, removed, resized or moved, 32 nets rerouted of at most 40). The top
-with the changed partition inside, `dfr_top_eco2`, gives **SIGNOFF OPEN**
-and is therefore not signed off by the command: 29 checks pass, among them
-the levels check on the partition's run, DRC and LVS of the merged GDS and
-the gate-level runs that set bit 7 through AXI, and the frozen check stops
-with "frozen.start is the final layout itself". ECO 2 leaves the top's own
-layout unchanged, so its DEF is byte for byte release 2.0's, and sign-off
-refuses a start equal to the final layout; that check and the five goals
-that it measures stand in signoff/pending as tool rows, and the own check
-`check-eco2-start`, which holds the top's DEF and both rebuilt start DEFs
-to release 2.0's release-run hashes and fails on its bad case, stands in
-for it. Every own check passes, each bad case failing as it must (run
-record 023).
+Release 3.0's partition is signed off: `dfr_link` gives **SIGNOFF PASS**
+(29 checks) in the release run. @TOPSTATUS@ Every own check passes, each
+bad case failing as it must, except the floorplan and scan check's
+utilization item on the partition's clock-tree and final layouts (54.22%
+against the plan's 54%), which stays a listed miss (run record 025).
 
-Closed in release 2.1 (doc/plan.rst, section 17; run records 021 to 023):
+Closed in release 3.0 (doc/plan.rst, sections 3.2, 6.3 and 18; run records
+024 and 025):
 
-- The specification gives CORRECTION_LIMIT and, counted from `cfg_ack`,
-  the codewords on either side of a write (doc/interface.rst, section 3.8);
-  the model and both benches take it as patches in `eco/`, and the partition
-  bench asserts both sides of the boundary, the back-to-back pairs of
-  review DR-25 and the reset and BIST cases.
-- ECO 2 is one scripted stage (`flow/eco2.tcl`) on release 2.0's rebuilt
-  partition: nets found from register names, spares by query, dont_touch
-  lifted for each edit, loads counted before each tap (the reset leaf at 8
-  loads goes through a spare buffer), the touched nets routed again. Its
-  netlist is proved equal to the patched RTL.
-- The own floorplan and scan check judges the used spares from the ECO's
-  list and every other spare as before, with a bad case for a missing entry;
-  doc/spares.rst marks the used spares.
-- The top's densest Metal1 rail segment by the north VDD stub is explained
-  in the grid note (sections 3 and 4): the VDD strap and ring cut round the
-  VSS stub send the tap's current east along Metal1 rails, and the solver
-  ties each cell's supply pin into one node, so the rail current crosses
-  the 2 um between two flip-flops' pins.
+- The event time-out counts from each partition's `event_ready`, so a
+  backlog stored in the early links' buffers no longer lets them overflow
+  before the time-out. The top bench runs the two backlog cases (link 3
+  late by 128 cycles; a second missed event 200 cycles after a time-out),
+  which fail on release 2.1's RTL, and the partition bench checks
+  `event_ready`'s edges.
+- The TAP samples each link's `bist_fail` once its synchronized
+  `bist_done` is 1 and hides a done left from an earlier run; the
+  late-fail run captures the MBIST register at every tck cycle around the
+  end of the test with the fail bit one tck period late, and fails on
+  release 2.1's RTL.
+- The registers that feed the register crossing's unreset registers are
+  cleared synchronously from a second synchronizer of each reset pin, the
+  AXI outputs keep their reset values at once, and a slice delays only a
+  partition answer's valid bit; the reset-skew run places both resets
+  just before the crossing's edges with skewed clears and late
+  resolutions, and fails on release 2.1's RTL.
+- The specification states the core access's boundary at rst_n, an AM
+  that fails a check, the link_fault edges of a marker error, what a
+  restart loses, the aligner's counter edges, the first tx_event after
+  rst_n, irq and the LINK_STATUS lane numbers, each checked against the RTL.
+- ECO 2 is part of the source; both levels were laid out again.
 
 Met with little room, open, or not checked at block level:
 
-- The top's frozen check and the goals that it measures (tool rows above).
-- The root search's fail flag keeps +1.482 ns of setup slack after ECO 2,
-  down from +2.598 ns, since the degree decode adds two gates on length bit
-  3 (doc/plan.rst, section 17.4); the partition's worst path is elsewhere.
-- The router shifted three routed neighbours by a track to reach used
-  spares' pins (32 nets rerouted against 29 whose pins change); dont_touch
-  does not hold them (run record 021).
-- Four mutants of the partition and three of the top survive the configured
-  draws with the bars met; the partition's are explained in run record 022
-  (one shows only above the specified lane skew, one changes no output by a
-  scratch proof, two only in one-lane PAD and EVENT cases that the
-  specification does not define); of the top's, two change no port and
-  one (link 2's deskew reading its SRAMs in every cycle) breaks only the
-  SRAM access rule that the RTL's assertions check, which sign-off's
-  mutant runs leave out; a bench-side check of that rule was not written
-  (run record 023, section 5).
-- Against release 1.2, the top's hold slack at sign-off is +0.079 ns (was
-  +0.091) and the flat skew 0.71 ns (0.60), within their limits and 6 ps
-  over the plan's 0.7 ns skew (run record 020).
+- The partition's utilization with spares is 54.22%, over the plan's 54%:
+  the partition's clock tree takes leaf clusters of at most 60 um, which
+  keeps the flat skew at 0.734 ns but adds 6,956 um2 of clock buffers.
+  Wider clusters brought the tree's depth back or the skew to its limit,
+  and fewer spare clusters would break the reach rule (run record 024).
+- The event time-out's margins, 6 cycles on each side at EVENT_TIMEOUT =
+  160, come from a scratch sweep with internal probes that is not kept;
+  only link 3 was delayed, with one bit phase and one seed.
+- The late-fail and reset-skew runs model the faults by modules bound into
+  the top's RTL, so they run on RTL alone, as an own check outside
+  sign-off's bench and mutants. The reset-skew model uses fixed delays and
+  the late outcome of each resolution only.
+- A done pulse of one or two clk cycles (bist_run falling as a test ends,
+  or a core reset within about two tck cycles of done) can let the TAP
+  sample a fail bit that is changing; an old done can show as a new result
+  only if MBIST is left and loaded again within the status round trip.
+- The top's worst Metal1 current density rose to 90.3% of the allowed
+  (74.8% in release 2.1); the grid note's hand-written cause was written
+  for release 2.0's layout and is left out of this note.
+- Mutant survivors: partition 0, 4, 25 and 95, as analysed in run record
+  022; @TOPSURV@
+- The output `sample_data` keeps +0.258 ns of setup slack in flat timing,
+  with the budget's 10 fF load; the top's hold at sign-off is @TOPHOLD@ ns.
 - The partition's spare flip-flops take their own leaf buffers after the
   tree is built, and cells added after the spare stage are not judged by
-  the reach rule (run record 018). The floorplan check does not see the
-  gates' dont_touch, which is not in DEF.
-- The output `sample_first` keeps +0.258 ns of setup slack on sign-off's
-  extraction, with the budget's 10 fF load.
-- Where a scan segment of sample registers spans two slices, shift hold
-  between them rests on the flow's hold repair, which sign-off's shift-mode
-  timing checks. In shift mode the functional ports' budgets count from the
-  mean arrival, since only the locked limits may set a budget's reference.
-- The top's gate-level simulations at sign-off run the partition as its
-  final netlist.
+  the reach rule (run record 018).
 - Density rules and metal fill were not run at block level
   (doc/integration.rst, section 8).
-- The SRAM-fault bench repeats the main bench's BIST poll loop and does not
-  count at sign-off's release bars; the reset-reject cases depend on the
-  specified crossing latency. A case in the top bench's `tap` run aims its
-  reset pulses with a lead read off the RTL simulation.
 
 ## Releases
 
@@ -164,43 +146,23 @@ on 15 cores. Between that commit and the release commit only documents,
 run records, report excerpts and generated pictures and maps changed,
 except as the next paragraphs say.
 
-For release 1.1, one Makefile dependency changed: the top's synthesis now
-always waits for the partition's views, which `make signoff` builds first
-anyway (run record 013). After release 1.1, commit d74a791 moved the
-shift-mode sample hold into the constraints' existing shift-mode block; the
-effective constraints and the top's layout are the same as the release's
-(run record 013).
+For release 3.0 the release run started from commit 6b6e907 with an
+empty build folder, 2026-12-22 18:19 to 19:54 UTC. `dfr_link` gave SIGNOFF
+PASS; `dfr_top` gave SIGNOFF FAIL with 29 checks passed and the mutant
+check in error, because sign-off builds its extra benches on its mutants,
+flattened netlists in which the late-fail model's bind into the top's TAP
+finds nothing. Commit 159dbc8 moved the late-fail and reset-skew runs out
+of sign-off's extra benches into the own check `check-fault-benches`;
+the layouts are unchanged by it. The top's whole sign-off then ran again on
+the release run's build at 159dbc8 (@TOPRUN@), and the new own check ran
+there too. The own checks of the release run failed only on the
+partition's utilization item.
 
-For release 1.2, the IR check failed in the release run because it read
-the top's power sources only from signoff/dfr_top.toml. Commit d7568c9
-mends the check, and the own checks ran again on the release run's build
-and passed. Commit 99c49e0 added one register read-back to the ECO's
-testbench patch after the run (run record 017, section 5); the sign-off's
-bench, coverage, mutant and gate-level checks ran again with it on the same
-build (run record 017, section 6). Neither changes the layout.
-
-For release 2.0, commit 9b3647d changed only how `make handoff` extracts
-the top's SPEF (sign-off's cut resistances through `flow/extract.tcl`, as
-release 1.2 did for the top). The layouts are unchanged: `make handoff`
-and the flat timing and timing-model checks ran again at that commit on a
-build whose final DEFs equal the release run's (run record 020, section 3).
-Release 2.0 was not judged with sign-off's release bars (`--release`).
-
-For release 2.1 the release run started from commit f6e25f5 with an
-empty build folder; it rebuilt release 2.0's levels, whose final DEFs equal
-release 2.0's release run's (050a5fbebdc3 and 0bf66106960f), made ECO 2 and
-ran both whole sign-off runs, the hand-off views and the own checks. After
-it only documents, run records, report excerpts, the generated grid note
-and spare table, the partition's picture and its rule changed.
-After release 2.1, commit 0613718 tidied `flow/eco2.tcl`, `flow/eco2.mk`
-and the GDS rule of `flow/stages.mk` without changing what they do: the
-ECO's final DEF and used-spare list are byte for byte the release's.
-
-Both ECO configurations were judged with sign-off's release bars
-(`--release`) on the release run's build: `dfr_link_eco2` gave SIGNOFF PASS
-(31 checks, 12 minutes), and `dfr_top_eco2` SIGNOFF FAIL with 30 checks
-passed and only frozen and goals failed, the same tool rows, which the
-bars do not take (35 minutes; run record 023, section 6).
+Earlier releases kept their ECOs' scripts at their own commits: release 1.2
+builds from 5c2a17c. ECO 2's patches, script, make rules, checks and
+configurations (`eco/`, `flow/eco2.*`, `signoff/dfr_*_eco2.toml`,
+`designs/dfr_*_eco2.json`) stay in the tree but are no longer built; they
+run at commit 69fb35f, which builds release 2.1.
 
 | Release | Commit | Figures from | Port budgets | Verdict |
 |---|---|---|---|---|
@@ -209,23 +171,7 @@ bars do not take (35 minutes; run record 023, section 6).
 | 1.2 | 5c2a17c | 507f662 and d7568c9, 2026-12-21 (run record 017) | from the clock pin | dfr_link and dfr_top_eco SIGNOFF PASS; every own check passed; ECO 1 goals met |
 | 2.0 | 92d5393 | 5e95e3a and 9b3647d, 2026-12-21 (run record 020) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed; spare cells in both levels |
 | 2.1 | a96628c | f6e25f5, 2026-12-21 (run record 023) | from the clock pin | dfr_link_eco2 SIGNOFF PASS; dfr_top_eco2 SIGNOFF OPEN (frozen check, tool rows); every own check passed; ECO 2 metal-only goals met |
-
-Release 1.0 was judged again with sign-off's release bars (`--release`) on
-its release run's build, and both levels gave SIGNOFF PASS (run record
-011). Release 1.1 was judged with the bars on its release run's build as well:
-dfr_link SIGNOFF PASS (30 checks, 11 minutes) and dfr_top SIGNOFF PASS (31
-checks, 18 minutes), the top's mutants counting the main bench alone (27
-of 30 and 18 of 20); at the bars sign-off leaves out the kit's extra DRC
-rules for designs over 10,000 cells, which the release run itself ran and
-passed (run record 013). Release 1.2's top was judged with the bars on its
-release run's build: dfr_top_eco SIGNOFF PASS (32 checks, 20 minutes), the
-mutants counting the main bench alone (27 of 30 and 18 of 20); its
-partition is release 1.1's, which passed them (run record 017, section 7).
-Release 1.2 builds from its own commit 5c2a17c, which keeps the ECO's
-patches, configuration and scripts. Release 2.0's databases are ECO 2's
-start, and make rebuilds them from this checkout; its own views come from
-`make handoff-2.0`. `make handoff` builds the views of release 2.1
-(doc/integration.rst, section 9).
+| 3.0 | @RELCOMMIT@ | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; @TOPROW@; own checks passed but the partition's utilization |
 
 ## Building and testing
 
@@ -235,15 +181,13 @@ The test command is:
 
 It runs the partition's flow to its final netlist (which the top's
 sign-off simulates in place of the partition's RTL), spare cells included,
-makes ECO 2 on it, runs the sign-off's lock, design, bench, coverage and
-mutant checks on both levels and on the partition after ECO 2 (with its
-patched RTL and bench), the lock, design and bench checks of the top with
-that partition, the equivalence proof of the partition's netlist after the
-spare stage against the RTL, the early sign-off of both levels, and the
-floorplan and scan check on the partition after its spare stage with each
-of its bad cases. It leaves out the top's mutants with ECO 2 (the top's RTL
-is release 2.0's, whose mutants it runs), gate-level runs, layout and
-decks, which `make signoff` runs. Other targets:
+runs the sign-off's lock, design, bench, coverage and mutant checks on both
+levels, the equivalence proof of the partition's netlist after the spare
+stage against the RTL, the early sign-off of both levels, the floorplan and
+scan check on the partition after its spare stage with each of its bad
+cases, and the fault-model runs of the top bench with their bad case. It
+leaves out gate-level runs, layout and decks, which `make signoff` runs.
+Other targets:
 
 | Target | Does |
 |---|---|
@@ -252,15 +196,13 @@ decks, which `make signoff` runs. Other targets:
 | `make spares LEVEL=...` | the spare-cell clusters on the placed layout |
 | `make gds LEVEL=...` | clock tree, routing, ECO repair, fill, GDS |
 | `make LEVEL=... check-floorplan check-floorplan-bad` | floorplan, scan and spare-cell check after the spare stage, and its bad cases |
-| `make eco2-sources`, `eco2-synth`, `eco2-layout`, `eco2-equiv` | ECO 2: the patched copy of the sources, its synthesis, the metal-only change on release 2.0's partition, and the equivalence proof |
-| `make eco2-views`, `eco2-top` | the partition's views after ECO 2 and the top's GDS merged with it |
-| `make handoff` | release 2.1's GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, in build/handoff/2.1 |
-| `make signoff` | release 2.0's levels from a clean checkout to GDS, ECO 2, both whole sign-off runs with `--record`, the hand-off views and the own checks |
-| `make own-checks` | scan shift, memory BIST, X propagation, flat timing, IR and current density, timing model, decoder interval, floorplans with the spare cells' clock and chain items, the partition after ECO 2 with its used spares, and ECO 2's start; `make signoff` runs them on release 2.1 |
-| `make doc-picture`, `make eco2-doc-picture`, `make doc-spares` | doc/layout.png, doc/layout_link.png and doc/spares.rst from the final layouts |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, in build/handoff/<level> |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs with `--record`, the hand-off views and the own checks |
+| `make own-checks` | scan shift, memory BIST, X propagation, flat timing, IR and current density, timing model, decoder interval, floorplans with the spare cells' clock and chain items, and the fault-model runs |
+| `make doc-picture`, `make doc-spares` | doc/layout.png, doc/layout_link.png and doc/spares.rst from the final layouts |
 
-`make signoff THREADS=8` took 1 hour 31 minutes on 15 cores in the release
-run of release 2.1, the flows' stages taking seconds where the tools'
+`make signoff THREADS=8` took 1 hour 35 minutes on 15 cores in the release
+run of release 3.0, the flows' stages taking seconds where the tools'
 cache held identical runs. Layouts repeat exactly only at the same thread
 count, and the release used 8. The project needs the
 installed `signoff` command, which is the sign-off of this block, and the
@@ -275,7 +217,7 @@ link to a folder with about 15 GB free serves.
 | [doc/plan.rst](doc/plan.rst) | specification: structure, sizes, latency, floorplan, clocks, grid and drop budgets |
 | [doc/interface.rst](doc/interface.rst) | link format, ports, buses, register maps, aligner, TAP, resets |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: pins, clocks, port timing, supply taps, views |
-| [doc/spares.rst](doc/spares.rst) | spare-cell clusters of both levels, with each spare flip-flop's clock driver and chain, the partition's spares used by ECO 2 and those that remain (generated by `make doc-spares`) |
+| [doc/spares.rst](doc/spares.rst) | spare-cell clusters of both levels, with each spare flip-flop's clock driver and chain (generated by `make doc-spares`) |
 | [doc/grid_note.rst](doc/grid_note.rst) | tap currents, drop, current density and the densest segment of the top (generated by the own IR check, with the hand-written cause of doc/grid_note_cause.rst) |
 | [doc/ir/](doc/ir/) | drop and current-density maps of both levels at 1.25 times peak (generated by the own IR check) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
