@@ -1469,3 +1469,26 @@ Retired                  ECO 2's patches, script, make rules, checks and
                          configurations, kept in the tree as they ran at
                          commit 69fb35f and no longer built
 =======================  =====================================================
+
+18.2 Result
+-----------
+
+The release run of release 3.0 (run record 025) gave the figures of the
+following table. The top's sign-off figures come from its second whole run
+on the same build.
+
+==========================================  ==================================
+Quantity                                    Release 3.0
+==========================================  ==================================
+Partition sign-off                          SIGNOFF PASS, 29 checks
+Top sign-off                                @TOPVERDICT@
+Setup and hold at sign-off, partition       +0.856 and +0.077 ns
+Setup and hold at sign-off, top             @TOPSETUP@ and @TOPHOLD@ ns
+Flat insertion and skew, slow               2.950 and 0.734 ns
+Spare clusters                              partition 50, top 31
+Partition utilization, spares in            54.22%, over the 54% of section
+                                            16.2 (run record 024)
+Event time-out margins at 160 cycles        6 cycles before an overflow and
+                                            6 cycles above the latest valid
+                                            set (run record 024)
+==========================================  ==================================
