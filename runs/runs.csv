@@ -74,3 +74,10 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 021-T,2026-12-21,89a08a4,dfr_top,signoff-partial,0.258,0,0.079,,,522504,,,,,,
 023,2026-12-21,f6e25f5,dfr_link,eco2-signoff,0.854,0,0.103,,0,676740,0,0,0,0,32,11
 023,2026-12-21,f6e25f5,dfr_top,eco2-signoff,0.258,0,0.079,,0,522504,,,,,,
+024-T1,2026-12-22,aaf7846,dfr_link,final,0.907,0,0.086,,,1064465,,,,,,
+024-T1,2026-12-22,5597262,dfr_top,final,0.529,0,0.062,,,8613171,,,,,,
+024-T1,2026-12-22,5597262,dfr_top,signoff-partial,0.244,0,0.030,,,,,,,,,
+024-T2,2026-12-22,33c582e,dfr_link,final,0.926,0,0.062,,,1070850,,,,,,
+024-T2,2026-12-22,33c582e,dfr_top,final,0.561,0,0.103,,,,,,,,,
+024-T3,2026-12-22,33c582e,dfr_top,final,0.554,0,0.103,,,,,,,,,
+025,2026-12-22,6b6e907,dfr_link,signoff,0.856,0,0.077,,0,685783,,,,,,
