@@ -1481,9 +1481,9 @@ on the same build.
 Quantity                                    Release 3.0
 ==========================================  ==================================
 Partition sign-off                          SIGNOFF PASS, 29 checks
-Top sign-off                                @TOPVERDICT@
+Top sign-off                                SIGNOFF PASS, 30 checks
 Setup and hold at sign-off, partition       +0.856 and +0.077 ns
-Setup and hold at sign-off, top             @TOPSETUP@ and @TOPHOLD@ ns
+Setup and hold at sign-off, top             +0.326 and +0.099 ns
 Flat insertion and skew, slow               2.950 and 0.734 ns
 Spare clusters                              partition 50, top 31
 Partition utilization, spares in            54.22%, over the 54% of section

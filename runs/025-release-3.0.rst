@@ -46,13 +46,21 @@ done bits a cycle before fail), and leaves the SRAM-fault bench with
 ``bist_fault`` alone. Nothing of the layout changed.
 
 The top's whole sign-off ran again on the release run's build at commit
-159dbc8, from @TOP2START@ to @TOP2END@ UTC with 12 threads, beside a
-continuous-integration run of the same commit: @TOPVERDICT@.
+159dbc8, from 20:08 to 20:56 UTC with 12 threads, beside a
+continuous-integration run of the same commit: SIGNOFF PASS, 30 checks.
 
 =============================  ================================================
 Check                          Result of the second run
 =============================  ================================================
-@TOP2TABLE@
+mutants                        26 of 30 (86.7%, bar 85%) and 19 of 20, the
+                               main bench alone 26 and 18; survivors 9, 15,
+                               21 and 27
+coverage                       lines 98.8%, branches 98.3%
+bench, gatesim                 17 and 24 items passed
+DRC, LVS                       passed (2,833 s and 1,714 s)
+ir                             0.862% VDD, 0.773% VSS of 0.95%
+slack                          setup +0.326, hold +0.099 ns
+every other check              passed, as in the first run
 =============================  ================================================
 
 3. Against release 2.1
@@ -66,7 +74,7 @@ hand-off views.
 Figure                                    Release 2.1      Release 3.0
 ========================================  ===============  ===============
 Partition setup / hold at sign-off        +0.854 / +0.103  +0.856 / +0.077
-Top setup / hold at sign-off              +0.258 / +0.079  @TOPSETUP@ / @TOPHOLD@
+Top setup / hold at sign-off              +0.258 / +0.079  +0.326 / +0.099
 Flat insertion, slow, with derate         3.067 ns         2.950 ns
 Flat skew, slow                           0.706 ns         0.734 ns
 Flat sample bus setup, slow               +0.244 ns        +0.258 ns
@@ -82,8 +90,17 @@ The top's worst current density is on a Metal1 VDD rail under the north
 stub, as in release 2.1, at (2891.93, 1636.74); its cause was not studied
 again for this layout.
 
-4. Not run
+4. Fault-model runs and continuous integration
+==============================================
+
+``make check-fault-benches check-fault-benches-bad`` ran on the release
+run's build at commit 159dbc8: bist_fail_lag (334 captures, none with done
+and no fail), its control and reset_skew passed, and the bad case failed as
+it must. ``.ci/run`` passed from a clean clone of 159dbc8 with an empty
+HOME in 32 minutes, beside the top's second sign-off run.
+
+5. Not run
 ==========
 
-The release bars (``--release``) were not run. The fault-model runs ran in
-the second top run's build as an own check, not in the release run.
+The release bars (``--release``) were not run. The top's four mutant
+survivors were not analysed beyond the notes that sign-off prints.

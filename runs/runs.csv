@@ -81,3 +81,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 024-T2,2026-12-22,33c582e,dfr_top,final,0.561,0,0.103,,,,,,,,,
 024-T3,2026-12-22,33c582e,dfr_top,final,0.554,0,0.103,,,,,,,,,
 025,2026-12-22,6b6e907,dfr_link,signoff,0.856,0,0.077,,0,685783,,,,,,
+025,2026-12-22,159dbc8,dfr_top,signoff,0.326,0,0.099,,0,530418,,,,,,

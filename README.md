@@ -43,9 +43,9 @@ counts from the edge at its clock pin in the functional and BIST modes.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off, dfr_link |
-| Top sign-off, every check | SIGNOFF PASS | @TOPVERDICT@ | sign-off, dfr_top |
-| Core clock, setup at slow corner with 5% OCV | slack >= 0 | +0.856 ns partition, @TOPSETUP@ ns top | sign-off slack |
-| Hold, slow and fast | slack >= 0 | +0.077 ns partition, @TOPHOLD@ ns top | sign-off slack |
+| Top sign-off, every check | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (second run on the release build) | sign-off, dfr_top |
+| Core clock, setup at slow corner with 5% OCV | slack >= 0 | +0.856 ns partition, +0.326 ns top | sign-off slack |
+| Hold, slow and fast | slack >= 0 | +0.077 ns partition, +0.099 ns top | sign-off slack |
 | Port budgets from the clock pin, setup and hold (lanes 3.0, tx_event 3.4, sample bus 3.8, AXI 7.5 ns) | met in func and bist at every corner | met | sign-off sdc, slack, clocks |
 | The same budgets across both levels' netlists | slack >= 0 | setup +0.258 ns (`sample_data`, slow), hold +0.263 ns (AXI inputs, fast) | own check, flat timing |
 | Flat timing across both levels, clk, register to register | slack >= 0 | setup +0.602 ns slow, hold +0.099 ns fast | own check, flat timing |
@@ -59,7 +59,7 @@ counts from the edge at its clock pin in the functional and BIST modes.
 | Scan chains | at most 1,250 flip-flops, spares included | partition 1,203 to 1,221, top 1,217 to 1,220 | own check, floorplan and scan |
 | Channels between partitions | at most 40 um | 20 um | own floorplan check |
 | Static IR drop, partition share | 0.6% | 0.113% | sign-off ir, dfr_link |
-| Static IR drop, top share | 0.95% | @TOPIR@ | sign-off ir, dfr_top |
+| Static IR drop, top share | 0.95% | 0.862% VDD, 0.773% VSS | sign-off ir, dfr_top |
 | Static drop at 1.25 x peak, both levels | 24 mV | 13.27 + 1.74 = 15.0 mV (VDD) | own IR check |
 | Current density at 1.25 x peak | under 70% of the LEF DC limit | worst 90.3% of the allowed (top, a Metal1 VDD rail by the north stub), 27.7% (partition, Metal1) | own IR check |
 | Decode latency, last symbol to first word | 64 cycles (plan 56) | 55 cycles | sign-off bench figure |
@@ -68,15 +68,15 @@ counts from the edge at its clock pin in the functional and BIST modes.
 | Memory BIST, final netlist | pass | done 1111, fail 0000 | own check, memory BIST |
 | Scan shift, all 20 chains, final netlist | pass | 24,229 flip-flops, spare flip-flops included, no error | own check, scan shift |
 | Control outputs known after reset | no X | none on RTL and netlists | own check, four-state |
-| Mutants, configured draw | 26 of 30, 14 of 20 control | partition 27 and 19; top @TOPMUT@ | sign-off mutants |
-| Coverage, lines and branches | 90% | partition 98.8 / 98.8%, top @TOPCOV@ | sign-off coverage |
+| Mutants, configured draw | 26 of 30, 14 of 20 control | partition 27 and 19; top 26 and 19 (the main bench alone 26 and 18) | sign-off mutants |
+| Coverage, lines and branches | 90% | partition 98.8 / 98.8%, top 98.8 / 98.3% | sign-off coverage |
 | Outline | plan, section 14 | 2.023 mm2 partition, 9.746 mm2 top | sign-off goals |
 | Cells | about 17,000 a partition, 15,000 top | 34,933 a partition, 19,045 top (synthesis) | sign-off size |
 
 ## Status
 
 Release 3.0's partition is signed off: `dfr_link` gives **SIGNOFF PASS**
-(29 checks) in the release run. @TOPSTATUS@ Every own check passes, each
+(29 checks) in the release run. The top is signed off as well: its second whole run on the release run's build, at commit 159dbc8, gives **SIGNOFF PASS** (30 checks), after the release run's own top run had stopped in the mutant check alone (section Releases). Every own check passes, each
 bad case failing as it must, except the floorplan and scan check's
 utilization item on the partition's clock-tree and final layouts (54.22%
 against the plan's 54%), which stays a listed miss (run record 025).
@@ -129,9 +129,9 @@ Met with little room, open, or not checked at block level:
   (74.8% in release 2.1); the grid note's hand-written cause was written
   for release 2.0's layout and is left out of this note.
 - Mutant survivors: partition 0, 4, 25 and 95, as analysed in run record
-  022; @TOPSURV@
+  022; top 9 (link 2's deskew reading its SRAMs in every cycle, as in release 2.1), 15 (the bridge taking the answer's read data in every cycle, which the one-access-at-a-time chain hides), 21 (a FIFO's frame_ready without reset) and 27 (the core clear's test-mode mux inverted, which only the reset-skew own check, outside sign-off's mutants, can see); 26 of 30 is at the bar, and the top's survivors were not analysed further in this release.
 - The output `sample_data` keeps +0.258 ns of setup slack in flat timing,
-  with the budget's 10 fF load; the top's hold at sign-off is @TOPHOLD@ ns.
+  with the budget's 10 fF load; the top's hold at sign-off is +0.099 ns.
 - The partition's spare flip-flops take their own leaf buffers after the
   tree is built, and cells added after the spare stage are not judged by
   the reach rule (run record 018).
@@ -154,7 +154,7 @@ flattened netlists in which the late-fail model's bind into the top's TAP
 finds nothing. Commit 159dbc8 moved the late-fail and reset-skew runs out
 of sign-off's extra benches into the own check `check-fault-benches`;
 the layouts are unchanged by it. The top's whole sign-off then ran again on
-the release run's build at 159dbc8 (@TOPRUN@), and the new own check ran
+the release run's build at 159dbc8 (20:08 to 20:56 UTC, 12 threads, SIGNOFF PASS with 30 checks), and the new own check ran
 there too. The own checks of the release run failed only on the
 partition's utilization item.
 
@@ -171,7 +171,7 @@ run at commit 69fb35f, which builds release 2.1.
 | 1.2 | 5c2a17c | 507f662 and d7568c9, 2026-12-21 (run record 017) | from the clock pin | dfr_link and dfr_top_eco SIGNOFF PASS; every own check passed; ECO 1 goals met |
 | 2.0 | 92d5393 | 5e95e3a and 9b3647d, 2026-12-21 (run record 020) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed; spare cells in both levels |
 | 2.1 | a96628c | f6e25f5, 2026-12-21 (run record 023) | from the clock pin | dfr_link_eco2 SIGNOFF PASS; dfr_top_eco2 SIGNOFF OPEN (frozen check, tool rows); every own check passed; ECO 2 metal-only goals met |
-| 3.0 | @RELCOMMIT@ | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; @TOPROW@; own checks passed but the partition's utilization |
+| 3.0 | @RELCOMMIT@ | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (second run at 159dbc8); own checks passed but the partition's utilization |
 
 ## Building and testing
 
