@@ -171,7 +171,7 @@ run at commit 69fb35f, which builds release 2.1.
 | 1.2 | 5c2a17c | 507f662 and d7568c9, 2026-12-21 (run record 017) | from the clock pin | dfr_link and dfr_top_eco SIGNOFF PASS; every own check passed; ECO 1 goals met |
 | 2.0 | 92d5393 | 5e95e3a and 9b3647d, 2026-12-21 (run record 020) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed; spare cells in both levels |
 | 2.1 | a96628c | f6e25f5, 2026-12-21 (run record 023) | from the clock pin | dfr_link_eco2 SIGNOFF PASS; dfr_top_eco2 SIGNOFF OPEN (frozen check, tool rows); every own check passed; ECO 2 metal-only goals met |
-| 3.0 | @RELCOMMIT@ | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (second run at 159dbc8); own checks passed but the partition's utilization |
+| 3.0 | b1ee082 | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (second run at 159dbc8); own checks passed but the partition's utilization |
 
 ## Building and testing
 
