@@ -52,6 +52,37 @@ spares. The kept form holds the answer in the slice's existing register
 and delays only its valid bit, 12 registers in all (4,884 at the top, with
 the time-out's relay registers).
 
+The register crossing's mend was preceded by an audit of every register
+without reset, in a domain that keeps running, whose data or enable comes
+from registers that a reset able to assert alone clears without a clock
+edge. The audit read the RTL; it was not simulated register by register.
+
+=============================================  ==========================================
+Registers                                      Verdict
+=============================================  ==========================================
+AXI request toggle, busy, acknowledge seen,    mended: their terms now clear
+request write, address and data                synchronously
+AXI write address, data, strobe, read address  mended: enables from the synchronously
+                                               cleared ready registers
+bridge request seen, waiting, acknowledge      mended
+toggle, error and read data, chain registers
+slice request registers and read data          mended: enables now synchronous
+slice partition read data, from the            kept: a mixed capture lies three or more
+partition's asynchronously cleared cfg_ack     stages from the bridge, whose finish the
+                                               synchronous clear has stopped by then
+core registers' read data                      kept: three stages before the bridge
+slice reject and cfg_valid, through the        kept: the worst outcome is SLVERR or a
+reset-done synchronizer                        dropped request answered SLVERR
+reset-done relay into the AXI side             kept: changes only at clk edges
+irq relay into the AXI irq register            kept: feeds the port only
+slice BIST status into tck during a core       partly covered by the TAP's mend; a done
+reset                                          pulse of one or two cycles stays a
+                                               weakness
+TAP data shift register                        kept: reloaded at Capture-DR before a shift
+partition register side during the BIST hold   kept: the hold starts from a clk register
+                                               and its clear arcs are timed
+=============================================  ==========================================
+
 2. Layout trials
 ================
 
