@@ -86,6 +86,16 @@ def apply_edit(case_file, destination):
     return source, copy
 
 
+def edit_design(case_file, design, build):
+    """Applies a bad case's edit to a copy of one of the design's files and
+    returns the design's file list with the copy in place, and a note."""
+    original, copy = apply_edit(case_file, os.path.join(build, "rtl"))
+    if original not in design:
+        raise CheckError(f"{case_file} edits a file outside the top's RTL")
+    design = [copy if path == original else path for path in design]
+    return design, f"{os.path.relpath(original, ROOT)} edited by {os.path.relpath(case_file, ROOT)}"
+
+
 # ------------------------------------------------------------------------------
 # Netlists
 # ------------------------------------------------------------------------------

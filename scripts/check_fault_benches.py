@@ -7,7 +7,7 @@
 import argparse
 import os
 
-from check_common import (CheckError, ROOT, apply_edit, cell_models, finish, main_guard,
+from check_common import (CheckError, ROOT, cell_models, edit_design, finish, main_guard,
                           require_command, require_files, rtl_files, run_logged, sram_models,
                           write_file_list)
 
@@ -42,11 +42,8 @@ def main():
     simulator = require_command(args.sim)
     notes = []
     if args.case:
-        original, copy = apply_edit(args.case, os.path.join(build, "rtl"))
-        if original not in design:
-            raise CheckError(f"{args.case} edits a file outside the top's RTL")
-        design = [copy if path == original else path for path in design]
-        notes.append(f"{os.path.relpath(original, ROOT)} edited by {os.path.relpath(args.case, ROOT)}")
+        design, note = edit_design(args.case, design, build)
+        notes.append(note)
 
     failures = []
     runs = [run for run in RUNS if args.only is None or run[0] == args.only]
@@ -61,9 +58,11 @@ def main():
         status, lines = run_logged(simulator + ["-f", file_list, "--top", "dfr_top_tb",
                                                 "--timescale", "1ns/1ps", "--seed", "1"] + plusargs,
                                    os.path.join(folder, "sim.log"), args.timeout)
-        # The simulator's own notes may follow the bench's last line
-        text = [line.strip() for line in lines if line.strip() and not line.startswith("poppy:")]
-        passed = status == 0 and text and text[-1] == "BENCH PASS" \
+        # The simulator's own notes may follow the bench's last line, so the
+        # verdict is the last line that the bench itself prints
+        text = [line.strip() for line in lines if line.strip()]
+        verdicts = [line for line in text if line.startswith("BENCH ")]
+        passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS" \
             and not any("BENCH FAIL" in line for line in text)
         errors = [line for line in text if line.startswith("ERROR")]
         print(f"{name}: {'pass' if passed else 'FAIL'}" + ("" if passed else f" ({errors[0] if errors else 'exit ' + str(status)})"))

@@ -8,7 +8,7 @@ import argparse
 import os
 import re
 
-from check_common import (CheckError, ROOT, apply_edit, cell_models, finish, main_guard,
+from check_common import (CheckError, ROOT, cell_models, edit_design, finish, main_guard,
                           require_command, require_files, rtl_files, run_logged, sram_models,
                           write_file_list)
 
@@ -41,11 +41,8 @@ def main():
     if args.case:
         if not args.rtl:
             raise CheckError("a bad case edits the RTL")
-        original, copy = apply_edit(args.case, os.path.join(build, "rtl"))
-        if original not in design:
-            raise CheckError(f"{args.case} edits a file outside the top's RTL")
-        design = [copy if path == original else path for path in design]
-        notes.append(f"{os.path.relpath(original, ROOT)} edited by {os.path.relpath(args.case, ROOT)}")
+        design, note = edit_design(args.case, design, build)
+        notes.append(note)
 
     # --------------------------------------------------------------------------
     # Simulation
