@@ -1160,17 +1160,21 @@ A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
 The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
 follows section 4.5.
 
-The time-out counter is 0 in the first cycle, while armed, in which a link
-inside the mask holds or has shown ``event_ready`` (section 3.2, taken
-through two registers), and counts each further cycle while armed. The
-time-out is taken in a cycle in which the counter is at least
-EVENT_TIMEOUT, a link inside the mask holds and not all links inside the
-mask hold. With no frames waiting ahead of the event frames, the counter
-starts in the cycle in which the first event frame of a link inside the
-mask is transferred. Frames waiting ahead start it earlier, by the time
-they delay the event frame, so that the time-out still ends the wait before
-the early link's codeword buffer overflows (design specification, section
-3.2). The state then
+A link's event frame is pending from the cycle in which the aligner sees
+its ``event_ready`` (section 3.2, taken through two registers) until the
+cycle in which the aligner takes it from the head of its FIFO, dropped or in
+a set. The time-out counter is 0 in the first cycle in which an event frame
+of a link inside the mask is pending, and counts each further cycle while
+one is pending, in every state; while armed it counts on until the wait
+ends. In idle and aligned it is 0 again in the cycle after one in which
+none is pending. The counter therefore starts when the first event frame
+would have reached its FIFO head with no frames waiting ahead of it, and
+neither a backlog ahead of the event frames nor an arming after their
+``event_ready`` moves its start, so that the time-out still ends the wait
+before the early link's codeword buffer overflows (design specification,
+section 3.2). The time-out is taken in a cycle in which the counter is at
+least EVENT_TIMEOUT, the state is armed, a link inside the mask holds and
+not all links inside the mask hold. The state then
 becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
 EVENT_TIMEOUT = 0, the aligner times out in the first holding cycle unless
 all links inside the mask hold in it. With one link inside the mask, the
@@ -1221,7 +1225,8 @@ CONTROL bit 0 and its FIFO hold.
 
 Note that an event frame that reaches the head of its FIFO while the aligner
 is idle is dropped like any other frame, so ``tx_event`` must arm the
-aligner before the first event frame of the links inside the mask arrives.
+aligner before the first event frame of the links inside the mask reaches
+the head of its FIFO.
 
 The latencies of the following table are counted in edges. Each edge at which
 ``tx_event`` is sampled as 1 is one event. The commit edge ``w`` of a
@@ -1244,12 +1249,15 @@ last frame of a set transferred at edge a      zero channels at a+3 for each lin
 decision cycle ending at edge d               EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
                                                IRQ_STATUS bit 0, 1 or 2 is set at d+1 (a+3 for
                                                a set whose last frame is transferred at edge a)
-event_ready rising at edge r, first held       time-out decision cycle ending at
-event frame transferred at edge a              min(r+3, a+2)+EVENT_TIMEOUT, or at the end of
-                                               the first holding cycle if that is later, for
-                                               the first such edges of the links inside the
-                                               mask; a+EVENT_TIMEOUT with no frames waiting
-                                               ahead of the event frames
+event_ready rising at edge r                   time-out decision cycle ending at
+                                               r+3+EVENT_TIMEOUT, or at the end of the first
+                                               holding cycle if that is later, for the first
+                                               such edge of the links inside the mask, in
+                                               whichever state and at whichever arming before
+                                               the event frames reach their FIFO heads; with
+                                               no frames waiting ahead of the event frames,
+                                               r+3 is the edge of the first event frame's
+                                               transfer
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
                                                for a link inside the mask after edge f+2
 link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's
