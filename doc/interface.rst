@@ -1404,11 +1404,12 @@ While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0, from
 the moment the pin falls. The crossing's AXI half is cleared at the second
-or third ``axi_clk`` edge after the pin falls (section 5.2). The
-reset is released through a two-stage synchronizer, so the ready signals
-rise at the third ``axi_clk`` edge after ``s_axi_aresetn`` rises. An access
-presented in the first cycle after the pin rises is accepted at the fourth
-edge at the latest. RESET_STATUS reads 0x1F from then on if the core is out
+or third ``axi_clk`` edge after the pin falls (section 5.2), also after a
+pulse that falls and rises between two edges. The reset is released
+through the reset synchronizer and then through the clear's own two-stage
+synchronizer, so the ready signals rise at the fifth ``axi_clk`` edge after
+``s_axi_aresetn`` rises. An access presented in the first cycle after the
+pin rises is accepted at the sixth edge at the latest. RESET_STATUS reads 0x1F from then on if the core is out
 of reset. A core access
 accepted then waits about two ``axi_clk`` cycles for the crossing to open
 and completes with OKAY.
@@ -1451,36 +1452,20 @@ edge e+5, leaves with the mask of that cycle.
 ---------------------------------
 
 While SCAN_MODE is current, ``rst_n`` reaches the core, the slices and the
-partitions without their synchronizers (section 4.8). The register crossing
-and the register chain still sample ``rst_n`` at ``clk`` edges. A pulse
-that falls and rises between two edges therefore resets the core and the
-partitions while the crossing and the chain stay open and RESET_STATUS
-still reads 0x1F. The partition raises
-``rst_done`` at the first edge after the pulse, and its slice sees it
-through a two-stage synchronizer at the third edge. A register request that
-reaches the slice before then is answered by the slice with SLVERR and read
-data 0, and a write is ignored. The partition never sees it.
+partitions without their synchronizers (section 4.8). The register chain
+and both halves of the register crossing take every reset from the reset
+synchronizers' own outputs in all modes. The pin clears such an output at
+once and it rises at the second edge after the pin, so a pulse that falls
+and rises between two edges is seen at a clock edge. An access to a core
+address open at such a pulse therefore ends as section 5.2 gives, with the
+pulse's falling edge as the assertion. The chain and the crossing are
+cleared and open again, and the next core access completes with OKAY.
 
-With ``e`` the last ``clk`` edge before the pulse, the outcome of a request
-depends on the edge at which the slave issues it to the crossing, as given
-in the following table.
-
-==============================  ==============  ======================
-Issued at                       Link            Outcome
-==============================  ==============  ======================
-before ``e``, not yet answered  any             not specified, see below
-``e``                           0 and 1         SLVERR
-``e+1``                         0               SLVERR
-``e`` or ``e+1``                other links     OKAY, reset values
-after ``e+1``                   any             OKAY, reset values
-==============================  ==============  ======================
-
+The partition raises ``rst_done`` at the first edge after the pulse, and
+its slice sees it through a two-stage synchronizer at the third edge.
 RESET_STATUS falls below 0x1F for a few cycles after the pulse and reads
-0x1F again once every slice has seen ``rst_done``. A core access must not be
-in flight in the register chain when such a pulse comes, because a
-partition that the pulse resets can lose the request or its answer, and
-the access then stays open until an AXI reset, or an ``rst_n`` that is low
-at a ``clk`` edge, closes the crossing.
+0x1F again once every slice has seen ``rst_done``. The crossing opens again
+after that, so no request reaches a partition while it is in reset.
 
 6. Requests that meet
 =====================
@@ -1532,8 +1517,9 @@ the following table.
        side of the write are given in section 3.8
    * - register request while the partition is in reset
      - not issued by the top, which answers SLVERR without reaching the
-       partition (from the slave while RESET_STATUS is not 0x1F, from the
-       partition's slice after an rst_n pulse in SCAN_MODE, section 5.6)
+       partition (from the slave while RESET_STATUS is not 0x1F, or from the
+       partition's slice, which answers a request while its partition's
+       synchronized ``rst_done`` is 0)
    * - register access and BIST
      - served, the registers are not reset by BIST
    * - BIST and traffic
