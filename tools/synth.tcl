@@ -58,8 +58,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 # Build
 # ------------------------------------------------------------------------------
 
+# The highest effort takes about two minutes on the partition against
+# seconds, for 1.4% less area there (910,135 against 923,480 um2 with the
+# SRAMs), which the partition's utilization limit needs.
 file delete -force $build/synth_stages
-synthesize -stages $build/synth_stages
+synthesize -effort max -stages $build/synth_stages
 
 write_netlist -flat -paths $build/synth.v
 write_register_record $reports/synth_registers.tsv
