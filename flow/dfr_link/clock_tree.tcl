@@ -9,8 +9,7 @@
 set clock_tree_options [list \
     -buf_list                     $clock_buffers \
     -root_buf                     $clock_root_buffer \
-    -sink_clustering_size         $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_span]
+    -sink_clustering_size         $clock_cluster_size]
 source_hook clock_tree
 
 # ----------------------------------------------------------------------------
@@ -73,13 +72,32 @@ proc on_ungated_clock {net} {
     return 0
 }
 
+# Only leaves that clock registers alone are copied. A leaf before clock
+# gates, buffers or SRAMs is balanced earlier by the delay behind it, and a
+# copy of it clocked the spare flip-flops up to 0.6 ns before every
+# register, which set the flat skew.
+proc clocks_registers_only {net} {
+    global clock_gate_cells clock_buffers
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getName] in $clock_gate_cells
+                || [$master getName] in $clock_buffers} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [on_ungated_clock $net]} {
+    if {$net ne "NULL" && [on_ungated_clock $net] && [clocks_registers_only $net]} {
         lappend leaves $inst
     }
 }

@@ -145,12 +145,6 @@ set clock_root_buffer   sg13g2_buf_16
 set clock_cluster_size  8
 set clock_max_skew      0.300
 
-# Leaf clusters spread over the register columns gave slow leaf nets and a
-# tree two levels deeper whose latest branch, to the frame registers by the
-# clock pin, ran out to the middle of the block and back (latency 1.53 to
-# 1.86 ns). Clusters of at most 60 um keep the leaf nets short and the tree
-# at seven to nine levels (1.21 to 1.48 ns).
-set clock_cluster_span  60
 set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set timing_modes        {func shift bist}
 set setup_margin        0.050
