@@ -130,22 +130,10 @@ to     = ["u_core_reset.stage"]
 reason = "core reset pin, asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n"]
-to     = ["u_core_clear.u_sync.stage"]
-reason = "core reset pin into the synchronous clear of the register chain and the crossing's core half, which asserts and releases at clk edges only"
-
-[[crossing]]
 scheme = "reset"
 from   = ["s_axi_aresetn"]
 to     = ["u_axi_reset.stage"]
 reason = "AXI reset pin, asserted asynchronously and released through its own synchronizer in axi_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["s_axi_aresetn"]
-to     = ["u_axi_clear.u_sync.stage"]
-reason = "AXI reset pin into the synchronous clear of the crossing's AXI half, which asserts and releases at axi_clk edges only"
 
 [[crossing]]
 scheme = "reset"
