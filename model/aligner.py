@@ -88,9 +88,14 @@ class Aligner:
     event_ready is each partition's event_ready as the time-out counter
     sees it, after its two registers. With no frames waiting ahead, a link
     shows it in the step in which its event frame arrives, and a backlog
-    makes it earlier. The counter is 0 in the first armed step in which a
-    link inside the mask holds or shows event_ready, and counts each
-    further armed step. The time-out needs a holding link inside the mask.
+    makes it earlier. A link's event frame is pending while the link shows
+    event_ready or while the frame is in its FIFO, until the step that takes
+    it from the head. The counter is 0 in the first step in which an event
+    frame of a link inside the mask is pending and counts each further step
+    while one is, in every state. Armed, it counts on until the wait ends,
+    and in idle and aligned it stops after a step with none pending. An
+    arming keeps the count. The time-out needs a holding link inside the
+    mask.
     """
 
     def __init__(self, fifo_depth=4, event_timeout=160, blanking=False, link_disable=0):
@@ -133,7 +138,6 @@ class Aligner:
         if tx_event and self.state != ARMED and self.link_disable != ALL_LINKS:
             self.state = ARMED
             self.holding = [False] * LINKS
-            self.timer = None
             self._load_mask()
 
         for link, frame in enumerate(arrivals):
@@ -151,10 +155,12 @@ class Aligner:
             for fifo in self.fifos:
                 self.dropped_frames += len(fifo)
                 fifo.clear()
+            self._count(event_ready)
             self._load_mask()
             return None
 
         links = self.inside()
+        result = None
 
         if self.state == ARMED:
             for link, fifo in enumerate(self.fifos):
@@ -168,19 +174,30 @@ class Aligner:
                 self.state = ALIGNED
                 self.event_sets += 1
                 self.irq_status |= IRQ_ALIGNED
-                return self._pop(True)
-            holding = any(self.holding[link] for link in links)
-            if self.timer is not None or holding or any(event_ready[link] for link in links):
-                self.timer = 0 if self.timer is None else self.timer + 1
-                if holding and self.timer >= self.event_timeout:
+                result = self._pop(True)
+            else:
+                self._count(event_ready)
+                if any(self.holding[link] for link in links) and self.timer >= self.event_timeout:
                     self.state = IDLE
                     self.timeouts += 1
                     self.irq_status |= IRQ_TIMEOUT
-            return None
+                return None
+        elif self.mask_active and all(self.fifos[link] for link in links):
+            result = self._pop(False)
 
-        if self.mask_active and all(self.fifos[link] for link in links):
-            return self._pop(False)
-        return None
+        self._count(event_ready)
+        return result
+
+    def pending(self, event_ready=(False,) * LINKS):
+        """Links inside the mask whose event frame is pending."""
+        return [link for link in self.inside()
+                if event_ready[link] or any(frame[1] for frame in self.fifos[link])]
+
+    def _count(self, event_ready):
+        if self.pending(event_ready) or (self.state == ARMED and self.timer is not None):
+            self.timer = 0 if self.timer is None else self.timer + 1
+        else:
+            self.timer = None
 
     def _load_mask(self):
         self.excluded = self.link_disable

@@ -120,21 +120,23 @@ class LinkDisableTest(unittest.TestCase):
         LINK_DISABLE by cycle, irq_clears: IRQ_STATUS bits cleared by cycle,
         both applied before that cycle's step. faults: (cycle, link) pairs.
         ready_lead: per link, the steps by which event_ready comes ahead of
-        the first event frame's offer (0 for no backlog); event_ready then
-        stays high until that offer. Returns the sets as (cycle,
+        each event frame's offer (0 for no backlog); event_ready then stays
+        high until that offer. Returns the sets as (cycle,
         sample_data, first) and the frames offered per link, and keeps
-        (state, holding, excluded) after each step in self.trace and the
-        steps with event_ready in self.ready_steps."""
+        (state, holding, excluded) after each step in self.trace, the
+        time-out counter in self.timers and the steps with event_ready in
+        self.ready_steps."""
         out = []
         self.trace = []
+        self.timers = []
         self.ready_steps = []
         positions = [0] * 4
-        ready_window = {}
+        ready_window = {link: [] for link in range(4)}
         for link, lead in (ready_lead or {}).items():
-            start = next((i for i, item in enumerate(streams[link]) if item[1]), None)
             due = [cycle for cycle in range(2, cycles) if (cycle + link) % periods[link] == 0]
-            if start is not None and start < len(due):
-                ready_window[link] = (due[start] - lead, due[start])
+            for index, item in enumerate(streams[link][:len(due)]):
+                if item[1]:
+                    ready_window[link].append((due[index] - lead, due[index]))
         for cycle in range(cycles):
             if writes and cycle in writes:
                 model.link_disable = writes[cycle]
@@ -149,14 +151,14 @@ class LinkDisableTest(unittest.TestCase):
                 else:
                     arrivals.append(None)
             fault = [(cycle, link) in faults for link in range(4)]
-            ready = [link in ready_window and ready_window[link][0] <= cycle <= ready_window[link][1]
-                     for link in range(4)]
+            ready = [any(first <= cycle <= last for first, last in ready_window[link]) for link in range(4)]
             if any(ready):
                 self.ready_steps.append((cycle, ready))
             result = model.step(arrivals, fault, tx_event=(cycle in events), event_ready=ready)
             if result:
                 out.append((cycle,) + result)
             self.trace.append((model.state, list(model.holding), model.excluded))
+            self.timers.append(model.timer)
         return out, positions
 
     def streams(self, seed, length=60, events=(3,), late=None):
@@ -370,8 +372,9 @@ class LinkDisableTest(unittest.TestCase):
         return holding, inside[0] if inside else None, ended
 
     def test_timeout_with_disabled_link(self):
-        # Link 3 is outside the mask, so its early event_ready starts nothing
-        streams = [[frame(i + 1, event=(link != 1 and i == 2)) for i in range(40)] for link in range(4)]
+        # Link 3 is outside the mask, so its early event_ready starts nothing.
+        # It comes after the first idle step, whose mask is still the reset one.
+        streams = [[frame(i + 1, event=(link != 1 and i == 12)) for i in range(60)] for link in range(4)]
         model = aligner.Aligner(event_timeout=20, link_disable=0b1000)
         out, offered = self.drive(model, streams, 200, ready_lead={0: 0, 2: 0, 3: 30})
         self.assertEqual(out, [])
@@ -421,6 +424,67 @@ class LinkDisableTest(unittest.TestCase):
         self.assertEqual(model.state, aligner.ALIGNED)
         self.assertEqual([(sample, first) for _, sample, first in out],
                          aligner.expected_sample_sets(streams)[:len(out)])
+
+    # Time-out from event_ready in every state
+
+    def late_event_streams(self, events):
+        """Links 0 to 2 send event frames at the indices in events, link 3
+        only at index 3, which is the first release."""
+        return [[frame(100 * link + i + 1, event=(i == 3 or (link != 3 and i in events)))
+                 for i in range(80)] for link in range(4)]
+
+    def ended_after(self, step):
+        return next(cycle for cycle, (state, _, _) in enumerate(self.trace)
+                    if cycle > step and state == aligner.IDLE)
+
+    def first_ready_after(self, step):
+        return next(cycle for cycle, ready in self.ready_steps if cycle > step and any(ready))
+
+    def test_arming_after_event_ready_while_aligned(self):
+        # Links 0 to 2 show event_ready 30 steps ahead of their event frames,
+        # and tx_event arms 15 steps after it. The time-out must come 40
+        # steps after event_ready, not 40 steps after the arming.
+        streams = self.late_event_streams((40,))
+        model = aligner.Aligner(event_timeout=40)
+        out, _ = self.drive(model, streams, 300, events=(1, 107), ready_lead={0: 30, 1: 30, 2: 30})
+        ready = self.first_ready_after(50)
+        self.assertEqual(ready, 92)
+        self.assertEqual(self.trace[106][0], aligner.ALIGNED)
+        self.assertEqual(self.trace[107][0], aligner.ARMED)
+        self.assertEqual(self.ended_after(107) - ready, 40)
+        self.assertEqual((model.event_sets, model.timeouts), (1, 1))
+        self.assertEqual(model.irq_status, aligner.IRQ_ALIGNED | aligner.IRQ_TIMEOUT)
+        self.assertTrue(all(not first for cycle, _, first in out if cycle > 20))
+
+    def test_arming_after_event_ready_while_idle(self):
+        streams = self.late_event_streams((40,))
+        for link in range(3):
+            streams[link][3] = frame(streams[link][3][0])
+        model = aligner.Aligner(event_timeout=40)
+        out, _ = self.drive(model, streams, 300, events=(107,), ready_lead={0: 30, 1: 30, 2: 30})
+        ready = self.first_ready_after(50)
+        self.assertEqual(self.trace[106][0], aligner.IDLE)
+        self.assertEqual(self.ended_after(107) - ready, 40)
+        self.assertEqual(out, [])
+        self.assertEqual((model.event_sets, model.timeouts), (0, 1))
+        self.assertEqual(model.irq_status, aligner.IRQ_TIMEOUT)
+
+    def test_count_cleared_once_event_frames_leave(self):
+        # The event frames at index 25 leave in sets while aligned, so the
+        # count that their event_ready started is cleared before the next
+        # event_ready, 30 steps after they left
+        streams = self.late_event_streams((25, 45))
+        model = aligner.Aligner(event_timeout=40)
+        out, _ = self.drive(model, streams, 300, events=(1, 122), ready_lead={0: 30, 1: 30, 2: 30})
+        passed = [sample for cycle, sample, first in out if 70 < cycle < 122]
+        self.assertEqual([field(sample, link) for sample in passed for link in range(3)
+                          if field(sample, link) == 100 * link + 26], [26, 126, 226])
+        self.assertEqual(self.timers[77], 30)
+        self.assertIsNone(self.timers[106])
+        ready = self.first_ready_after(100)
+        self.assertEqual(ready, 107)
+        self.assertEqual(self.ended_after(122) - ready, 40)
+        self.assertEqual((model.event_sets, model.timeouts), (1, 1))
 
     # FIFO of a disabled link
 
