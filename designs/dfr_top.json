@@ -85,7 +85,7 @@
       "+test=lock_loss",
       "+test=blanking,limit_blanking",
       "+test=events,timeout_backlog_repeat",
-      "+test=core_reset",
+      "+test=core_reset,reset_pulse",
       "+test=axi_reset",
       "+test=tap",
       "+test=bist",
