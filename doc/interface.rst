@@ -558,7 +558,10 @@ overflow are not defined until the first frame after the next AM.
 its transfer if no frame waited ahead of it and ``frame_ready`` were 1,
 which is a fixed time after the event codeword is decoded. Frames that wait
 ahead of the event frame delay its transfer but not ``event_ready``. It
-falls at the edge of the event frame's transfer and is 0 while the data
+falls at the edge of the transfer of the last event frame decoded. When the
+list of a further event codeword completes while an event frame waits,
+``event_ready`` is 0 from then until that codeword's event frame would be
+three edges from its transfer in the same way. It is 0 while the data
 path is in reset or in the BIST hold. The top counts its event time-out
 from it (section 4.6).
 
@@ -1161,9 +1164,11 @@ The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
 follows section 4.5.
 
 A link's event frame is pending from the cycle in which the aligner sees
-its ``event_ready`` (section 3.2, taken through two registers) until the
-cycle in which the aligner takes it from the head of its FIFO, dropped or in
-a set. The time-out counter is 0 in the first cycle in which an event frame
+its ``event_ready`` rise (section 3.2, taken through two registers) until
+the cycle in which the aligner takes an event frame of the link from the
+head of its FIFO, dropped or in a set, or sees the link's ``link_fault``.
+``event_ready`` falling before that does not end it. An event frame in the
+FIFO is pending until it is taken. The time-out counter is 0 in the first cycle in which an event frame
 of a link inside the mask is pending, and counts each further cycle while
 one is pending, in every state; while armed it counts on until the wait
 ends. In idle and aligned it is 0 again in the cycle after one in which
