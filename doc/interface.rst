@@ -1408,11 +1408,13 @@ has entered completes in the core while its response is discarded.
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0,
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0, from
-the moment the pin falls. The crossing's AXI half is cleared at the second
-or third ``axi_clk`` edge after the pin falls (section 5.2), also after a
-pulse that falls and rises between two edges. The reset is released
-through the reset synchronizer and then through the clear's own two-stage
-synchronizer, so the ready signals rise at the fifth ``axi_clk`` edge after
+the moment the pin falls until the fourth ``axi_clk`` edge after it rises.
+The crossing's AXI half is cleared at the third or fourth ``axi_clk`` edge
+after the pin falls (section 5.2), also after a pulse that falls and rises
+between two edges, so no channel shows a value from before the reset once
+the ports are released. The reset is released through the reset
+synchronizer and then through the clear's own two-stage synchronizer, so
+the ready signals rise at the fifth ``axi_clk`` edge after
 ``s_axi_aresetn`` rises. An access presented in the first cycle after the
 pin rises is accepted at the sixth edge at the latest. RESET_STATUS reads 0x1F from then on if the core is out
 of reset. A core access
