@@ -48,11 +48,13 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        the aligned state until the next event set. The time-out counter
        starts when the first link's event frame would reach the top's FIFO
        head with no backlog, which each partition signals with event_ready,
-       so a backlog in the early links' buffers does not shorten the room
-       left at the time-out (plan, section 3.2).
+       and runs from then in every state of the aligner, so neither a
+       backlog in the early links' buffers nor an arming after their
+       event_ready shortens the room left at the time-out (plan, section
+       3.2).
      - ``dfr_top`` test=lock_loss, test=timeout_backlog_skew,
-       test=timeout_backlog_repeat, ``dfr_link`` test=lock_loss,
-       test=event_ready
+       test=timeout_backlog_repeat, test=timeout_late_arm, ``dfr_link``
+       test=lock_loss, test=event_ready
    * - DR-4
      - Lanes that lock about 130 blocks apart with a marker between the
        two lock moments pair marker m with m+1, and every codeword fails.
@@ -206,12 +208,17 @@ A second reading of the plan gave the cases of the following table.
        registers of both halves just before the other domain's clock edge,
        which can capture a partial write enable, address or data.
      - Serious
-     - The registers that feed the crossing's unreset registers are
-       cleared synchronously on both sides, by a second synchronizer of
-       each reset pin that passes assertion as well as release. The AXI
+     - The registers that feed the crossing's unreset registers and the
+       register chain are cleared synchronously on both sides, by a second
+       synchronizer that takes each reset synchronizer's own output and
+       passes assertion as well as release. That output is low at a clock
+       edge for every reset, also a pulse between two edges and in
+       SCAN_MODE, so the chain and the crossing are cleared whenever the
+       registers that they wait for are reset, and open again. The AXI
        outputs are gated by the asynchronous reset, so the ports show their
        reset values at once.
-     - ``dfr_top`` test=core_reset, test=axi_reset, and the reset-skew
+     - ``dfr_top`` test=core_reset, test=axi_reset, test=reset_pulse, and
+       the reset-skew
        bench (test=reset_skew, tb/dfr_reset_skew.sv), which clears the
        remaining asynchronously cleared registers at skewed instants and
        resolves every synchronizer late within 1 ns of its edge

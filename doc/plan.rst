@@ -159,9 +159,12 @@ behind it already filling. The time-out counter therefore does not start
 when the first event frame reaches the head, but when it would have
 reached it with no backlog. Each partition signals that moment with
 ``event_ready``, a fixed time after its event codeword is decoded
-(interface specification, sections 3.2 and 4.6). From the counter's start
-the buffer behind the event frame fills at the line rate, whatever it held
-when the aligner armed.
+(interface specification, sections 3.2 and 4.6). From that moment the
+buffer behind the event frame fills at the line rate, whatever it held and
+whether or not the aligner is armed. The counter therefore runs from then
+in every state while the event frame is on its way to the FIFO head, and
+an arming that comes later, while the event frames still wait behind a
+backlog, takes over its count.
 
 Both margins were measured on the RTL over event positions 0 to 28 in the
 codeword, up to eight errors a codeword, skews of 0, 80 and 128 cycles, a
@@ -172,7 +175,17 @@ time-out. A missed event was timed out at least 6 cycles before the first
 codeword would have found no free slot, in the worst case with the event
 in block 8 and eight errors on every codeword of the early links. The
 counter starts in the cycle of the first event frame's transfer, two cycles
-before its first holding cycle, which balances the two margins. The room
+before its first holding cycle, which balances the two margins. These runs
+armed the aligner before the event frames were decoded. A later arming
+moves neither the counter's start nor the buffer's fill, and once armed
+the frames ahead of the event frame only leave faster, so the margins hold
+for every arming before the event frames reach their FIFO heads. The top
+testbench's run timeout_late_arm measures the case: with link 3 late by
+128 cycles, a backlog from 600 cycles of alignment and tx_event sampled
+90 to 185 cycles after link 0's EVENT was at its pins, every wait timed out
+240 to 245 cycles after that edge, while the same armings with the
+counter started at the arming overflowed the early links at 272 to 276
+cycles (run record 026). The room
 behind the event frame is therefore about 166 cycles from the counter's
 start, less than the 173 above, because a slot is freed some cycles after
 the time-out and a late error list delays the freeing. At EVENT_TIMEOUT =
@@ -299,9 +312,14 @@ and released through a synchronizer of their own domain. In test mode the
 synchronizer passes the pin straight through, so shift data never resets
 the design. The registers whose outputs feed the register crossing's
 unreset registers (the request toggle, address and data on the AXI side,
-the acknowledge toggle and read data on the core side) are cleared
-synchronously instead, by a second synchronizer of each pin that passes the
-assertion as well as the release. Their outputs then change only at clock
+the acknowledge toggle and read data on the core side) and the register
+chain are cleared synchronously instead, by a second synchronizer that
+passes the assertion as well as the release. It takes the reset
+synchronizer's own output, before the test-mode bypass, which the pin
+clears at once and releases two edges after the pin, so every reset that
+reaches the asynchronously reset registers, also a pulse between two
+edges and in test mode, clears the chain and the crossing that wait for
+them. Their outputs then change only at clock
 edges, so a reset asserted just before an edge cannot hand the other
 domain a partial request or answer. The AXI outputs are gated by the
 asynchronous reset, so they still show their reset values at once. Each
