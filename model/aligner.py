@@ -88,14 +88,18 @@ class Aligner:
     event_ready is each partition's event_ready as the time-out counter
     sees it, after its two registers. With no frames waiting ahead, a link
     shows it in the step in which its event frame arrives, and a backlog
-    makes it earlier. A link's event frame is pending while the link shows
-    event_ready or while the frame is in its FIFO, until the step that takes
-    it from the head. The counter is 0 in the first step in which an event
-    frame of a link inside the mask is pending and counts each further step
-    while one is, in every state. Armed, it counts on until the wait ends,
-    and in idle and aligned it stops after a step with none pending. An
-    arming keeps the count. The time-out needs a holding link inside the
-    mask.
+    makes it earlier. A link's event frame is pending from the step in which
+    its event_ready rises up to the step that takes an event frame of the
+    link from its FIFO head, dropped or in a set, or that sees a fault of the
+    link. event_ready falling in between does not end it, because the
+    partition drops it for some cycles when a further event codeword is
+    decoded while the first event frame waits. A step with event_ready
+    shown, and an event frame in the FIFO until it is taken, are pending as
+    well. The counter is 0 in the first step in which an event frame of a
+    link inside the mask is pending and counts each further step while one
+    is, in every state. Armed, it counts on until the wait ends, and in idle
+    and aligned it stops after a step with none pending. An arming keeps the
+    count. The time-out needs a holding link inside the mask.
     """
 
     def __init__(self, fifo_depth=4, event_timeout=160, blanking=False, link_disable=0):
@@ -109,6 +113,9 @@ class Aligner:
         self.state = IDLE
         self.holding = [False] * LINKS
         self.timer = None
+        self.ready_seen = [False] * LINKS
+        self.last_ready = [False] * LINKS
+        self.taken = [False] * LINKS
         self.event_sets = 0
         self.timeouts = 0
         self.align_losses = 0
@@ -126,6 +133,18 @@ class Aligner:
              event_ready=(False,) * LINKS):
         """arrivals: per link a (data, event, error) frame or None.
         Returns (sample_data, first) when a sample set leaves, else None."""
+        self.taken = [False] * LINKS
+        result = self._decide(arrivals, link_faults, tx_event, event_ready)
+
+        # Event frames seen from the rise of event_ready
+        for link in range(LINKS):
+            rise = event_ready[link] and not self.last_ready[link]
+            self.ready_seen[link] = ((self.ready_seen[link] or rise)
+                                     and not self.taken[link] and not link_faults[link])
+        self.last_ready = list(event_ready)
+        return result
+
+    def _decide(self, arrivals, link_faults, tx_event, event_ready):
         faults = sum(1 << link for link, fault in enumerate(link_faults) if fault)
         if faults & ~self.link_disable:
             self.irq_status |= IRQ_LINK_FAULT
@@ -147,14 +166,13 @@ class Aligner:
                 self.fifos[link].append(frame)
 
         # Drops outside the mask
-        for link, fifo in enumerate(self.fifos):
+        for link in range(LINKS):
             if self.excluded >> link & 1:
-                fifo.clear()
+                self._drop(link)
 
         if self.state == IDLE:
-            for fifo in self.fifos:
-                self.dropped_frames += len(fifo)
-                fifo.clear()
+            for link in range(LINKS):
+                self.dropped_frames += self._drop(link)
             self._count(event_ready)
             self._load_mask()
             return None
@@ -191,7 +209,8 @@ class Aligner:
     def pending(self, event_ready=(False,) * LINKS):
         """Links inside the mask whose event frame is pending."""
         return [link for link in self.inside()
-                if event_ready[link] or any(frame[1] for frame in self.fifos[link])]
+                if event_ready[link] or self.ready_seen[link]
+                or any(frame[1] for frame in self.fifos[link])]
 
     def _count(self, event_ready):
         if self.pending(event_ready) or (self.state == ARMED and self.timer is not None):
@@ -203,7 +222,18 @@ class Aligner:
         self.excluded = self.link_disable
         self.mask_active = self.link_disable != ALL_LINKS
 
+    def _drop(self, link):
+        fifo = self.fifos[link]
+        count = len(fifo)
+        if any(frame[1] for frame in fifo):
+            self.taken[link] = True
+        fifo.clear()
+        return count
+
     def _pop(self, first):
         heads = [None if self.excluded >> link & 1 else fifo.popleft()
                  for link, fifo in enumerate(self.fifos)]
+        for link, head in enumerate(heads):
+            if head is not None and head[1]:
+                self.taken[link] = True
         return sample_data(heads, self.blanking, self.excluded), first

@@ -114,14 +114,15 @@ class AlignerTest(unittest.TestCase):
 class LinkDisableTest(unittest.TestCase):
 
     def drive(self, model, streams, cycles, periods=(3, 3, 3, 3), events=(1,), writes=None,
-              faults=(), irq_clears=None, ready_lead=None):
+              faults=(), irq_clears=None, ready_lead=None, ready_low=()):
         """Steps the model from cycle 0. Link L offers a frame at each cycle
         from 2 on at which cycle + L is a multiple of its period. writes:
         LINK_DISABLE by cycle, irq_clears: IRQ_STATUS bits cleared by cycle,
         both applied before that cycle's step. faults: (cycle, link) pairs.
         ready_lead: per link, the steps by which event_ready comes ahead of
         each event frame's offer (0 for no backlog); event_ready then stays
-        high until that offer. Returns the sets as (cycle,
+        high until that offer, except in the steps in ready_low, in which
+        every link shows 0. Returns the sets as (cycle,
         sample_data, first) and the frames offered per link, and keeps
         (state, holding, excluded) after each step in self.trace, the
         time-out counter in self.timers and the steps with event_ready in
@@ -151,7 +152,8 @@ class LinkDisableTest(unittest.TestCase):
                 else:
                     arrivals.append(None)
             fault = [(cycle, link) in faults for link in range(4)]
-            ready = [any(first <= cycle <= last for first, last in ready_window[link]) for link in range(4)]
+            ready = [cycle not in ready_low and any(first <= cycle <= last for first, last in ready_window[link])
+                     for link in range(4)]
             if any(ready):
                 self.ready_steps.append((cycle, ready))
             result = model.step(arrivals, fault, tx_event=(cycle in events), event_ready=ready)
@@ -485,6 +487,53 @@ class LinkDisableTest(unittest.TestCase):
         self.assertEqual(ready, 107)
         self.assertEqual(self.ended_after(122) - ready, 40)
         self.assertEqual((model.event_sets, model.timeouts), (1, 1))
+
+    def test_event_ready_falling_while_frames_wait(self):
+        # A second event frame follows each first one by six frames, and
+        # event_ready is 0 for 17 steps while the first ones still wait
+        # behind the backlog. The count must run on from the first rise, so
+        # the time-out still comes 40 steps after it.
+        streams = self.late_event_streams((40, 46))
+        model = aligner.Aligner(event_timeout=40)
+        out, _ = self.drive(model, streams, 300, events=(1, 107), ready_lead={0: 30, 1: 30, 2: 30},
+                            ready_low=range(100, 117))
+        ready = self.first_ready_after(50)
+        self.assertEqual(ready, 92)
+        self.assertFalse(any(any(shown) for cycle, shown in self.ready_steps if 100 <= cycle < 117))
+        self.assertEqual(self.trace[106][0], aligner.ALIGNED)
+        self.assertEqual(self.timers[106], 106 - ready)
+        self.assertEqual(self.timers[116], 116 - ready)
+        self.assertEqual(self.ended_after(107) - ready, 40)
+        self.assertEqual((model.event_sets, model.timeouts), (1, 1))
+        self.assertEqual(model.irq_status, aligner.IRQ_ALIGNED | aligner.IRQ_TIMEOUT)
+
+    def test_event_ready_held_until_event_frame_taken(self):
+        # Link 0 shows event_ready for two steps, and its event frame leaves
+        # in a set 22 steps after the rise. The count runs up to that step
+        # and stops after it. A fault of link 1 ends its pending frame in the
+        # same way.
+        model = aligner.Aligner(event_timeout=160)
+        events = [frame(10 + link, event=True) for link in range(4)]
+        model.step(events, tx_event=True)
+        ready = (True, False, False, False)
+        model.step(event_ready=ready)
+        model.step(event_ready=ready)
+        for _ in range(20):
+            model.step()
+        self.assertEqual(model.timer, 21)
+        self.assertEqual(model.step([frame(20 + link, event=(link == 0)) for link in range(4)]),
+                         (aligner.sample_data([frame(20 + link) for link in range(4)], False), False))
+        self.assertEqual(model.timer, 22)
+        model.step()
+        self.assertIsNone(model.timer)
+
+        model.step(event_ready=(False, True, False, False))
+        model.step()
+        self.assertEqual(model.timer, 1)
+        model.step(link_faults=(False, True, False, False))
+        self.assertEqual(model.state, aligner.IDLE)
+        model.step()
+        self.assertIsNone(model.timer)
 
     # FIFO of a disabled link
 
