@@ -1251,7 +1251,7 @@ state idle from edge i                         mask loaded at each edge from i+1
 last frame of a set transferred at edge a      sample outputs at a+3
 last frame of a set transferred at edge a      zero channels at a+3 for each link outside the
                                                mask after edge a+1
-decision cycle ending at edge d               EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
+decision cycle ending at edge d                EVENT_SETS, TIMEOUTS or ALIGN_LOSSES counts and
                                                IRQ_STATUS bit 0, 1 or 2 is set at d+1 (a+3 for
                                                a set whose last frame is transferred at edge a)
 event_ready rising at edge r                   time-out decision cycle ending at

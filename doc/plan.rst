@@ -1198,8 +1198,10 @@ Deskew band                      1,404 x 90          5      1 x 5
 Decoder band                     1,404 x 350         14     2 x 7
 Codeword band                    1,404 x 250         10     1 x 10
 North band                       1,404 x 48          4      1 x 4
-Centroids                        deskew control, decoder control, register
-                                 block, BIST engine                 4
+Centroids                        -                   4      deskew control,
+                                                            decoder control,
+                                                            register block,
+                                                            BIST engine
 Total, at most                                       53
 ===============================  ==================  =====  ====================
 
@@ -1473,7 +1475,7 @@ RTL, top                 each slice relays ``event_ready``, and the aligner's
                          synchronously, the AXI outputs are gated by the
                          asynchronous reset, and each slice delays a
                          partition's answer valid by two stages
-Registers               partition 4,738 (4,731 before), top 4,884 (4,860
+Registers                partition 4,738 (4,731 before), top 4,884 (4,860
                          before), by synthesis
 Ports and pins           partition output ``event_ready`` on the north edge
                          between the frame bus's controls and the register
