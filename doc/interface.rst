@@ -65,6 +65,18 @@ The releases of the design are given in the following table.
        clock edges (sections 5.2 and 5.3). Both levels have a new base
        layout. The partition has one more port, ``event_ready``, and a
        partition register read takes two ``clk`` cycles longer
+   * - 3.1
+     - the function of release 3.0 with three faults of the RTL mended: the
+       event time-out counter runs from ``event_ready`` in every state of
+       the aligner, so an arming after the early links' ``event_ready``
+       still times out before an overflow (section 4.6); the register
+       chain and both halves of the register crossing are cleared after
+       every reset, also a pulse between two clock edges and in SCAN_MODE
+       (sections 5.3 and 5.6); and the AXI ports keep their reset values
+       until the AXI half has been cleared, so the ready signals rise at
+       the fifth ``axi_clk`` edge after ``s_axi_aresetn`` rises (section
+       5.3). The partition's ports, function and registers are those of
+       release 3.0. Both levels have a new base layout
 
 ECO 1 changed the behaviour of release 1.1 as given in the following
 table, with the section that specifies it.
