@@ -18,23 +18,23 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Release 3.0 is a new base layout of both levels. Its source is release
-2.1's, with ECO 2 (CORRECTION_LIMIT, LINK_CONFIG bit 7, interface
-specification section 3.8) part of it and three faults of the RTL mended:
-the event time-out counts from the partitions' ``event_ready``, a link's
-``bist_fail`` is sampled into ``tck`` after its ``bist_done``, and both
-resets reach the register crossing only at clock edges (interface
-specification, revision 3.0). The top's ports, their pin placement, the
-outline, clocks, modes, floorplan and grid are those of release 2.1; the
-partition has one more pin, ``event_ready``, which the top joins inside
-the block.
+Release 3.1 is a new base layout of both levels. Its source is release
+3.0's with three faults of the RTL mended: the event time-out counter runs
+from the partitions' ``event_ready`` in every state of the aligner, the
+register chain and both halves of the register crossing are cleared after
+every reset, also a pulse between two clock edges, and the AXI ports keep
+their reset values until the crossing's AXI half has been cleared
+(interface specification, revision 3.1). The top's ports, their pin
+placement, the outline, clocks, modes, floorplan and grid are those of
+release 3.0, and so are the partition's ports and pins.
 
-Every figure in these notes comes from the release run of release 3.0
-(run record 025), unless it names another run. That run is ``make signoff
-THREADS=8`` on a clean checkout of commit 6b6e907 with an empty build
-folder. It built both levels from the source, ran the whole sign-off runs
-of the partition and of the top, wrote the hand-off views and ran the own
-checks.
+Every figure in these notes comes from the release run of release 3.1
+(run record 026), unless it names another run. That run is ``make signoff
+THREADS=8`` on a clean checkout of commit 3ddcee4 with an empty build
+folder, which built both levels from the source and ran the partition's
+whole sign-off, and the top's whole sign-off, the hand-off views and the
+own checks on that build at commit 3dd3e67, whose changes from 3ddcee4 are
+in the top's testbench and documents alone.
 
 2. Pins
 =======
@@ -42,7 +42,7 @@ checks.
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
 gives the pins by group, read from the final DEF of the release run of
-release 1.1 (commit ae7ac86, run record 013). Releases 2.0 and 3.0 place
+release 1.1 (commit ae7ac86, run record 013). Releases 2.0, 3.0 and 3.1 place
 every pin by the same floorplan script, so the pins stand where they stood. Positions
 are pin centres in um from the die's southwest corner. The capacitance is
 that of release 1.1's hand-off Liberty at the slow corner
@@ -123,8 +123,9 @@ inside them. Nothing in the chip needs to be balanced to the block's
 latency.
 
 The block's trees deliver clk and axi_clk to its registers with the
-arrivals of the following table. They were measured flat by ``make
-check-views`` on the hand-off views of the release run's layouts, with the
+arrivals of the following table, which were measured on release 3.0's
+layouts (run record 025) and not again for release 3.1. They were measured
+flat by ``make check-views`` on the hand-off views of that release run, with the
 hand-off SPEF of each corner and without derate. The port registers are
 those that capture the group's inputs or launch its outputs. The sample
 registers hang on an early branch of the tree, so that the sample bus
@@ -144,11 +145,13 @@ AXI output launch (7 slow, 3 fast) axi_clk   2.195 ns     2.192..2.200   1.002 n
 =================================  ========  ===========  =============  ===========  =============
 
 The clk register count holds the spare flip-flops of both levels (98 in
-each partition, 62 in the top). The earliest clk register is a partition's
-spare flip-flop, whose pair has a leaf buffer of its own. The table reads
-the registers' clock pins without derate, so its latest arrival is below
-the flat timing check's insertion of 2.950 ns, which carries the 5%
-derate.
+each partition, 62 in the top). In release 3.0 the earliest clk register
+was a partition's spare flip-flop, whose pair has a leaf buffer of its own
+copied from a leaf before clock gates. In release 3.1 the pairs take copies
+of leaves that clock registers alone, and the flat timing check of the
+release run reads an insertion of 3.033 ns with the 5% derate and a skew
+of 0.602 ns at the slow corner, from a sample register to a partition's
+register. The table reads the registers' clock pins without derate.
 
 For the chip's own timing and for the Liberty model, the block's clock
 latency is the mean over every register of a clock. In release 3.0 it is
@@ -210,15 +213,15 @@ slack by group, in the functional mode, is given in the following table.
 ========================  =====  ==========  ==========  ==========  ===========
 Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
 ========================  =====  ==========  ==========  ==========  ===========
-lanes                     pin    +0.692 ns   +1.551 ns   +3.060 ns   +0.457 ns
-``tx_event``              pin    +1.145 ns   +1.859 ns   +3.050 ns   +0.430 ns
-sample bus                pin    +0.258 ns   +2.506 ns   +1.940 ns   +1.171 ns
-AXI inputs                pin    +3.104 ns   +1.206 ns   +5.760 ns   +0.263 ns
-AXI outputs and ``irq``   pin    +1.919 ns   +3.580 ns   +5.010 ns   +1.475 ns
-``scan_in``               mean   +1.171 ns   +0.724 ns   +2.688 ns   +0.181 ns
-``scan_out``              mean   +1.848 ns   +1.177 ns   +4.615 ns   +0.269 ns
-TAP inputs                mean   +6.604 ns   +1.633 ns   +8.519 ns   +0.610 ns
-``tdo``                   mean   +7.176 ns   +21.985 ns  +8.788 ns   +20.727 ns
+lanes                     pin    +0.793 ns   +1.516 ns   +3.092 ns   +0.424 ns
+``tx_event``              pin    +1.255 ns   +1.769 ns   +3.125 ns   +0.364 ns
+sample bus                pin    +0.258 ns   +2.562 ns   +1.906 ns   +1.206 ns
+AXI inputs                pin    +2.515 ns   +1.232 ns   +5.582 ns   +0.277 ns
+AXI outputs and ``irq``   pin    +2.405 ns   +3.437 ns   +5.214 ns   +1.424 ns
+``scan_in``               mean   +0.732 ns   +0.834 ns   +3.013 ns   +0.234 ns
+``scan_out``              mean   +1.248 ns   +0.932 ns   +4.291 ns   +0.187 ns
+TAP inputs                mean   +6.051 ns   +1.291 ns   +8.281 ns   +0.466 ns
+``tdo``                   mean   +7.514 ns   +21.729 ns  +8.931 ns   +20.617 ns
 ========================  =====  ==========  ==========  ==========  ===========
 
 Sign-off's slack check reads the same budgets on its own extraction. The
@@ -302,8 +305,9 @@ alone as the following table gives.
      - the core, the aligner, the counters, the core registers and the
        partitions
      - the ready and valid outputs, ``s_axi_rdata`` and ``irq`` are 0 and
-       the responses OKAY. An open core access is abandoned cleanly. The
-       ready outputs rise at the third ``axi_clk`` edge after release.
+       the responses OKAY, up to the fourth ``axi_clk`` edge after release.
+       An open core access is abandoned cleanly. The ready outputs rise at
+       the fifth ``axi_clk`` edge after release.
    * - ``trst_n``
      - the TAP
      - everything outside the TAP
@@ -320,7 +324,9 @@ from 0x010 up.
 
 While SCAN_MODE is current, ``rst_n`` reaches the registers without its
 synchronizer (interface specification, section 5.6), so it must stay high
-during a scan test unless a reset of the scan state is intended.
+during a scan test unless a reset of the scan state is intended. A pulse
+of either reset of any length, also one between two clock edges, ends an
+open core access and leaves the register crossing ready for the next.
 
 6. Test
 =======
@@ -549,10 +555,10 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 3.0 in the following table to
+``make handoff`` writes the views of release 3.1 in the following table to
 ``build/handoff/<level>``, from the final databases of both levels. The
 hashes are the first 12 hex digits of the SHA-256 of the views that the
-release run of release 3.0 wrote (run record 025). A GDS stream holds the
+release run of release 3.1 wrote (run record 026). A GDS stream holds the
 time of writing, so a GDS written by another run differs in its hash alone.
 
 .. list-table::
@@ -563,33 +569,33 @@ time of writing, so a GDS written by another run differs in its hash alone.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (9c33e1d25bd7)
+   * - ``dfr_top.gds`` (e0287ba0d323)
      - ``make gds LEVEL=dfr_top``, copied by ``make handoff``
      - the top's final DEF with the partition's GDS and the kit's GDS merged
      - the same file as ``build/dfr_top/final.gds``, which passed DRC and
        LVS in the top's whole sign-off run
-   * - ``dfr_top.lef`` (cb6699cae157)
+   * - ``dfr_top.lef`` (d83191598b3e)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
      - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (249a61017ac3,
-       d237119d9f1f)
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (bfc612726b38,
+       fbd7a2822565)
      - ``make handoff``
      - the top's final database with the hand-off SPEF and the partition's
        Liberty, functional mode with ``scan_en`` free
      - ``make check-views``: flat timing of both levels at the ports
        (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (92bb41387849)
+   * - ``dfr_top_typ.lib`` (08e3324d5255)
      - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (48c8dab7587b)
+   * - ``dfr_top.v`` (7a916be24a1f)
      - ``make handoff``
      - the top's final database, spare cells included
      - the same netlist as ``build/dfr_top/final.v``, on which the own
        scan, memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (5dd84a6c0299,
-       d6adaeae9352, e221910b3494)
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (3fc290c9492f,
+       918bf888164c, fa870aadbd34)
      - ``make handoff``
      - extraction of the top's final database by ``flow/extract.tcl``,
        with each cut layer's resistance from the technology LEF,
@@ -597,39 +603,39 @@ time of writing, so a GDS written by another run differs in its hash alone.
        corners
      - slow and fast read by ``make check-views`` and the flat timing
        check (pass)
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (4e7e88e0af65,
-       0ac58668df68, e17b83086981)
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (0f5a1e4bdfef,
+       176911db5373, 3e51a5159902)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (1c797b395ab0)
+   * - ``dfr_link.gds`` (f0c65afea162)
      - ``make gds LEVEL=dfr_link``, copied by ``make handoff``
      - the partition's final database
      - the same file as ``build/dfr_link/final.gds``, which passed the
        partition's DRC and LVS; the top's LVS found the merged cell equal
        to it
    * - ``dfr_link.lef``, ``dfr_link_slow.lib``, ``_typ``, ``_fast``
-       (89903ac33b24, c3bc6f77d0e9, 64726d5b6038, 75c5b2eceac7)
+       (b20393ec7ae7, d14e0ac7c027, 2e886deb2268, bc6e9c203ca4)
      - ``make abstract LEVEL=dfr_link``, copied by ``make handoff``
      - the partition's final database, one corner a session
      - the views that the top's whole sign-off run read. The slow and fast
        Liberty time the lanes inside the top's model, which ``make
        check-views`` compares.
-   * - ``dfr_link.v`` (169527fadec1)
+   * - ``dfr_link.v`` (49fff0d7adee)
      - ``make handoff``
      - the partition's final database, spare cells included
      - the same netlist as ``build/dfr_link/final.v``, read by the own
        checks and proved equal to the RTL by sign-off's equiv and rtl
-   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (c9f080b552bc,
-       155e450a1658, c5d0ce132fbc)
+   * - ``dfr_link_slow.spef``, ``_typ``, ``_fast`` (d1f5ce5c1f26,
+       74934cd7d7fd, 5e7d0f1bc5b3)
      - ``make handoff``
      - extraction of the partition's final database with the platform's
        cut resistances, a tenth of the technology LEF's (run record 014),
        capacitance scaled by 1.12, 1.00 and 0.88, the extraction from
        which its Liberty view was written
      - slow and fast read by ``make check-views`` (pass)
-   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (31bc9b9e377e,
-       7fecb70fad69, 0ebca88fd63a)
+   * - ``dfr_link_func.sdc``, ``_shift``, ``_bist`` (c55c8ae860f8,
+       7fecb70fad69, 7afae205e3e0)
      - ``make handoff``
      - ``constraints/dfr_link`` as read on the final database
      - as for the top
@@ -672,23 +678,22 @@ still passes the checks of the base layout.
 11. Open items
 ==============
 
-In the release run of release 3.0 the partition gave SIGNOFF PASS (29
-checks), and the top's second whole run on the same build gave the verdict
-that the README gives with its commit. The following points are not
-checked at block level, or are met with little room, and the chip's
-integration should know them:
+In the release run of release 3.1 the partition gave SIGNOFF PASS (29
+checks), and the top's whole run on the same build gave the verdict that
+the README gives with its commit. The following points are not checked at
+block level, or are met with little room, and the chip's integration
+should know them:
 
 - Density rules and metal fill (section 8).
 - The output ``sample_data`` keeps +0.258 ns of setup slack in flat timing
   at the slow corner, with the 10 fF load of the budget (section 4.1). A
   larger load on the chip's side comes out of that slack.
-- The clock's insertion, 2.950 ns at the slow corner with the 5% derate in
+- The clock's insertion, 3.033 ns at the slow corner with the 5% derate in
   the flat timing check, is over the design specification's budget of
-  2.7 ns and within its limit of 5.1 ns, and the skew, 0.734 ns, is over the
-  budget of 0.7 ns and within the limit of 0.8 ns. The budgets of section 4
-  hold them.
-- The partition's utilization with spares is 54.22%, over the design
-  specification's 54% (run record 024); routing, DRC and LVS pass.
+  2.7 ns and within its limit of 5.1 ns. The skew, 0.602 ns, is within its
+  budget of 0.7 ns. The budgets of section 4 hold them.
+- After an ``s_axi_aresetn`` release the ready outputs rise at the fifth
+  ``axi_clk`` edge, two edges later than in release 3.0.
 - Cells added after the spare stage, such as the port buffers in the lane
   strip and the clock buffers, are not judged by the reach rule, and no
   cluster stands in the channels where the lane port buffers are

@@ -1512,3 +1512,71 @@ Event time-out margins at 160 cycles        6 cycles before an overflow and
                                             6 cycles above the latest valid
                                             set (run record 024)
 ==========================================  ==================================
+
+19. Release 3.1
+===============
+
+Release 3.1 is a new base layout of both levels. Its source is release
+3.0's with three faults of the RTL mended: the event time-out against an
+arming after the early links' ``event_ready`` (section 3.2), the register
+chain left busy by a reset pulse that no clock edge sampled, and the AXI
+ports released before the AXI half of the crossing had been cleared
+(section 6.3). The outline, clocks, modes, floorplan and grid are
+release 3.0's, and the partition's ports and function are unchanged.
+
+19.1 Changes from release 3.0
+-----------------------------
+
+The following table lists what changed.
+
+=======================  =====================================================
+Item                     Change
+=======================  =====================================================
+RTL, top                 the aligner's time-out counter runs in every state
+                         while an event frame inside the mask is pending,
+                         from the rise of its link's ``event_ready`` until
+                         an event frame of the link is taken from its FIFO
+                         head, and the frame FIFO gives the event flags of
+                         all four entries; the chain and crossing clears and
+                         the bridge's reset samplers take the reset
+                         synchronizers' own outputs; the AXI ports are
+                         released by a two-register chain after the clear
+RTL, partition           the reset synchronizer's own output is a port of
+                         its module, left open in the partition
+Registers                top 4,898 (4,884 before), partition
+                         4,738, by synthesis
+Synthesis                highest effort at both levels, the partition's
+                         netlist 1.4% smaller
+Partition clock tree     spare flip-flops take copies of leaves that clock
+                         registers alone; the leaf clusters have no span
+                         bound
+Layout                   both levels from the source, spare clusters placed
+                         again by their stage
+=======================  =====================================================
+
+19.2 Result
+-----------
+
+The release run of release 3.1 (run record 026) gave the figures of the
+following table.
+
+==========================================  ==================================
+Quantity                                    Release 3.1
+==========================================  ==================================
+Partition sign-off                          SIGNOFF PASS, 29 checks
+Top sign-off                                SIGNOFF PASS, 30 checks
+Setup and hold at sign-off, partition       +0.735 and +0.073 ns
+Setup and hold at sign-off, top             +0.273 and +0.097 ns
+Flat insertion and skew, slow               3.033 and 0.602 ns
+Spare clusters                              partition 52, top 31
+Partition utilization, spares in            53.49% (53.28% after the clock
+                                            tree)
+Event time-out, arming after event_ready    time-out 240 to 245 cycles after
+                                            link 0's EVENT at its pins, 27 or
+                                            more cycles before the overflows
+                                            of release 3.0 (run record 026)
+Reset pulses at the register crossing       every access answered as section
+                                            5.2 of the interface
+                                            specification gives, and the next
+                                            one with OKAY
+==========================================  ==================================

@@ -82,3 +82,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 024-T3,2026-12-22,33c582e,dfr_top,final,0.554,0,0.103,,,,,,,,,
 025,2026-12-22,6b6e907,dfr_link,signoff,0.856,0,0.077,,0,685783,,,,,,
 025,2026-12-22,159dbc8,dfr_top,signoff,0.326,0,0.099,,0,530418,,,,,,
+026-U1,2026-12-22,4058d96,dfr_link,final,0.834,0,0.102,,,1061992,,,,,,
+026-U2,2026-12-22,4058d96,dfr_link,final,0.784,0,0.074,,,1061742,,,,,,
+026-U3,2026-12-22,4058d96,dfr_link,final,0.833,0,0.073,,,1061244,,,,,,
+026-U4,2026-12-22,4058d96,dfr_link,final,0.985,0,0.088,,,1056364,,,,,,
+026,2026-12-23,3ddcee4,dfr_link,signoff,0.735,0,0.073,,0,671297,,,,,,
+026,2026-12-23,3dd3e67,dfr_top,signoff,0.273,0,0.097,,0,525960,,,,,,

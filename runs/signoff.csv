@@ -1,18 +1,18 @@
 name,figure,value
 dfr_link,bench_decode_latency_cycles,55
-dfr_link,cell_area_um2,685783
+dfr_link,cell_area_um2,671297
 dfr_link,core_area_um2,1.97492e+06
 dfr_link,die_area_um2,2.02255e+06
 dfr_link,excepted_endpoints,1550
 dfr_link,exceptions,11
-dfr_link,hold_slack_ns,0.07709
+dfr_link,hold_slack_ns,0.072831
 dfr_link,max_delays_ns,7.5
 dfr_link,period_ns,7.5
-dfr_link,power_mw,72.8782
-dfr_link,setup_slack_ns,0.856392
-dfr_link,synth_cells,34933
-dfr_link,timed_endpoints,33107
-dfr_link,wire_length_um,2.44635e+06
+dfr_link,power_mw,73.1344
+dfr_link,setup_slack_ns,0.735464
+dfr_link,synth_cells,32932
+dfr_link,timed_endpoints,33119
+dfr_link,wire_length_um,2.48867e+06
 dfr_link_eco2,bench_decode_latency_cycles,55
 dfr_link_eco2,cell_area_um2,676740
 dfr_link_eco2,core_area_um2,1.97492e+06
@@ -28,20 +28,20 @@ dfr_link_eco2,synth_cells,35297
 dfr_link_eco2,timed_endpoints,33032
 dfr_link_eco2,wire_length_um,2.47239e+06
 dfr_top,bench_link_disabled_set_cycles,3.307
-dfr_top,bench_sample_set_cycles,3.307
-dfr_top,cell_area_um2,530418
+dfr_top,bench_sample_set_cycles,3.306
+dfr_top,cell_area_um2,525956
 dfr_top,core_area_um2,9.29608e+06
 dfr_top,die_area_um2,9.74628e+06
-dfr_top,excepted_endpoints,1148
+dfr_top,excepted_endpoints,834
 dfr_top,exceptions,15
-dfr_top,hold_slack_ns,0.099417
+dfr_top,hold_slack_ns,0.097387
 dfr_top,max_delays_ns,22.5
 dfr_top,period_ns,7.5
-dfr_top,power_mw,330.598
-dfr_top,setup_slack_ns,0.325794
-dfr_top,synth_cells,19045
-dfr_top,timed_endpoints,34012
-dfr_top,wire_length_um,2.54614e+06
+dfr_top,power_mw,329.098
+dfr_top,setup_slack_ns,0.273196
+dfr_top,synth_cells,19048
+dfr_top,timed_endpoints,34134
+dfr_top,wire_length_um,2.53741e+06
 dfr_top_eco,bench_link_disabled_set_cycles,3.313
 dfr_top_eco,bench_sample_set_cycles,3.308
 dfr_top_eco,cell_area_um2,515184
