@@ -178,7 +178,7 @@ run at commit 69fb35f, which builds release 2.1.
 | 2.0 | 92d5393 | 5e95e3a and 9b3647d, 2026-12-21 (run record 020) | from the clock pin | dfr_link and dfr_top SIGNOFF PASS; every own check passed; spare cells in both levels |
 | 2.1 | a96628c | f6e25f5, 2026-12-21 (run record 023) | from the clock pin | dfr_link_eco2 SIGNOFF PASS; dfr_top_eco2 SIGNOFF OPEN (frozen check, tool rows); every own check passed; ECO 2 metal-only goals met |
 | 3.0 | b1ee082 | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (second run at 159dbc8); own checks passed but the partition's utilization |
-| 3.1 | @RELCOMMIT@ | 3ddcee4 and 3dd3e67, 2026-12-23 (run record 026) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (whole run at 3dd3e67); every own check passed |
+| 3.1 | af66865 | 3ddcee4 and 3dd3e67, 2026-12-23 (run record 026) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (whole run at 3dd3e67); every own check passed |
 
 ## Building and testing
 
