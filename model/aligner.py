@@ -9,6 +9,7 @@ LINKS = 4
 ALL_LINKS = (1 << LINKS) - 1
 CHANNELS_PER_LINK = 16
 FRAME_BITS = 192
+AGE_LIMIT = 511
 
 IDLE = 0
 ARMED = 1
@@ -85,21 +86,31 @@ class Aligner:
     gives zero channels. Construction is the core reset; the model has no
     BIST hold.
 
-    event_ready is each partition's event_ready as the time-out counter
-    sees it, after its two registers. With no frames waiting ahead, a link
-    shows it in the step in which its event frame arrives, and a backlog
-    makes it earlier. A link's event frame is pending from the step in which
-    its event_ready rises up to the step that takes an event frame of the
-    link from its FIFO head, dropped or in a set, or that sees a fault of the
-    link. event_ready falling in between does not end it, because the
-    partition drops it for some cycles when a further event codeword is
-    decoded while the first event frame waits. A step with event_ready
-    shown, and an event frame in the FIFO until it is taken, are pending as
-    well. The counter is 0 in the first step in which an event frame of a
-    link inside the mask is pending and counts each further step while one
-    is, in every state. Armed, it counts on until the wait ends, and in idle
-    and aligned it stops after a step with none pending. An arming keeps the
-    count. The time-out needs a holding link inside the mask.
+    event_ready is each partition's event_ready as the aligner sees it,
+    after its two registers. With no frames waiting ahead, a link shows it
+    in the step in which its event frame arrives, and a backlog makes it
+    earlier. Each rise is one event frame of the link, and the link's event
+    frames are taken from its FIFO head in the order of their rises. An
+    event frame is pending from its rise up to the step that takes an event
+    frame of the link, dropped or in a set, or that sees a fault of the
+    link, which clears all the aligner keeps for that link. event_ready
+    falling in between does not end it, because the partition drops it for
+    some cycles when a further event codeword is decoded while the first
+    event frame waits. An event frame in the FIFO without a rise of its own
+    (one whose rise the partition merged into a later one, or one offered
+    with event_ready left at 0) is pending until it is taken.
+
+    A pending event frame's age is 0 in the step of its rise and counts up
+    to 511. Only the first two pending event frames of a link keep their
+    ages. When the first is taken, the second's age passes on. A third
+    pending frame with a rise starts from 0 at the take that makes it the
+    second, and one without a rise starts from 0 when it becomes the first.
+    The time-out counter is 0 outside armed. An arming loads it with the
+    largest age of the first pending event frames of the links inside the
+    new mask, or 0 if none is pending, and it counts each further armed
+    step once one of them is pending or the count is not 0. The counter is
+    not held at 511, so EVENT_TIMEOUT above 511 still times out. The
+    time-out needs a holding link inside the mask.
     """
 
     def __init__(self, fifo_depth=4, event_timeout=160, blanking=False, link_disable=0):
@@ -112,10 +123,14 @@ class Aligner:
         self.fifos = [deque() for _ in range(LINKS)]
         self.state = IDLE
         self.holding = [False] * LINKS
-        self.timer = None
-        self.ready_seen = [False] * LINKS
+        self.timer = 0
+        self.counting = False
+
+        # Pending event frames per link as [rise seen, age], age None where
+        # it is not kept
+        self.event_frames = [[] for _ in range(LINKS)]
         self.last_ready = [False] * LINKS
-        self.taken = [False] * LINKS
+        self.taken = [0] * LINKS
         self.event_sets = 0
         self.timeouts = 0
         self.align_losses = 0
@@ -129,22 +144,41 @@ class Aligner:
         """Links in the active-link mask."""
         return [link for link in range(LINKS) if not self.excluded >> link & 1]
 
+    def ages(self, link):
+        """Kept ages of the link's first two pending event frames."""
+        return [age for _, age in self.event_frames[link][:2] if age is not None]
+
     def step(self, arrivals=(None,) * LINKS, link_faults=(False,) * LINKS, tx_event=False,
              event_ready=(False,) * LINKS):
         """arrivals: per link a (data, event, error) frame or None.
         Returns (sample_data, first) when a sample set leaves, else None."""
-        self.taken = [False] * LINKS
-        result = self._decide(arrivals, link_faults, tx_event, event_ready)
+        self.taken = [0] * LINKS
 
-        # Event frames seen from the rise of event_ready
-        for link in range(LINKS):
-            rise = event_ready[link] and not self.last_ready[link]
-            self.ready_seen[link] = ((self.ready_seen[link] or rise)
-                                     and not self.taken[link] and not link_faults[link])
+        # Ages and rises
+        for link, frames in enumerate(self.event_frames):
+            for entry in frames[:2]:
+                if entry[1] is not None:
+                    entry[1] = min(entry[1] + 1, AGE_LIMIT)
+            if event_ready[link] and not self.last_ready[link]:
+                frames.append([True, 0 if len(frames) < 2 else None])
         self.last_ready = list(event_ready)
+
+        result = self._decide(arrivals, link_faults, tx_event)
+
+        # Takes and faults
+        for link, frames in enumerate(self.event_frames):
+            if link_faults[link]:
+                frames.clear()
+                self._fifo_event_frames(link)
+            else:
+                del frames[:self.taken[link]]
+            if frames and frames[0][1] is None:
+                frames[0][1] = 0
+            if len(frames) > 1 and frames[1][0] and frames[1][1] is None:
+                frames[1][1] = 0
         return result
 
-    def _decide(self, arrivals, link_faults, tx_event, event_ready):
+    def _decide(self, arrivals, link_faults, tx_event):
         faults = sum(1 << link for link, fault in enumerate(link_faults) if fault)
         if faults & ~self.link_disable:
             self.irq_status |= IRQ_LINK_FAULT
@@ -154,7 +188,8 @@ class Aligner:
                     self.align_losses += 1
                 self.irq_status |= IRQ_ALIGNMENT_LOST
                 self.state = IDLE
-        if tx_event and self.state != ARMED and self.link_disable != ALL_LINKS:
+        arming = tx_event and self.state != ARMED and self.link_disable != ALL_LINKS
+        if arming:
             self.state = ARMED
             self.holding = [False] * LINKS
             self._load_mask()
@@ -164,6 +199,7 @@ class Aligner:
                 if not self.ready(link):
                     raise RuntimeError("frame offered to a full FIFO on link %d" % link)
                 self.fifos[link].append(frame)
+                self._fifo_event_frames(link)
 
         # Drops outside the mask
         for link in range(LINKS):
@@ -173,7 +209,7 @@ class Aligner:
         if self.state == IDLE:
             for link in range(LINKS):
                 self.dropped_frames += self._drop(link)
-            self._count(event_ready)
+            self.timer = 0
             self._load_mask()
             return None
 
@@ -194,7 +230,7 @@ class Aligner:
                 self.irq_status |= IRQ_ALIGNED
                 result = self._pop(True)
             else:
-                self._count(event_ready)
+                self._count(arming)
                 if any(self.holding[link] for link in links) and self.timer >= self.event_timeout:
                     self.state = IDLE
                     self.timeouts += 1
@@ -203,20 +239,27 @@ class Aligner:
         elif self.mask_active and all(self.fifos[link] for link in links):
             result = self._pop(False)
 
-        self._count(event_ready)
+        self.timer = 0
         return result
 
-    def pending(self, event_ready=(False,) * LINKS):
-        """Links inside the mask whose event frame is pending."""
-        return [link for link in self.inside()
-                if event_ready[link] or self.ready_seen[link]
-                or any(frame[1] for frame in self.fifos[link])]
+    def pending(self):
+        """Links inside the mask with a pending event frame."""
+        return [link for link in self.inside() if self.event_frames[link]]
 
-    def _count(self, event_ready):
-        if self.pending(event_ready) or (self.state == ARMED and self.timer is not None):
-            self.timer = 0 if self.timer is None else self.timer + 1
-        else:
-            self.timer = None
+    def _count(self, arming):
+        ages = [self.event_frames[link][0][1] for link in self.pending()]
+        if arming:
+            self.timer = max(ages, default=0)
+            self.counting = False
+        elif self.counting or self.timer:
+            self.timer += 1
+        self.counting = self.counting or bool(ages)
+
+    def _fifo_event_frames(self, link):
+        frames = self.event_frames[link]
+        waiting = sum(frame[1] for frame in self.fifos[link])
+        while len(frames) < waiting:
+            frames.append([False, None if frames else 0])
 
     def _load_mask(self):
         self.excluded = self.link_disable
@@ -225,8 +268,7 @@ class Aligner:
     def _drop(self, link):
         fifo = self.fifos[link]
         count = len(fifo)
-        if any(frame[1] for frame in fifo):
-            self.taken[link] = True
+        self.taken[link] += sum(frame[1] for frame in fifo)
         fifo.clear()
         return count
 
@@ -235,5 +277,5 @@ class Aligner:
                  for link, fifo in enumerate(self.fifos)]
         for link, head in enumerate(heads):
             if head is not None and head[1]:
-                self.taken[link] = True
+                self.taken[link] += 1
         return sample_data(heads, self.blanking, self.excluded), first

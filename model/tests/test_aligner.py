@@ -114,7 +114,7 @@ class AlignerTest(unittest.TestCase):
 class LinkDisableTest(unittest.TestCase):
 
     def drive(self, model, streams, cycles, periods=(3, 3, 3, 3), events=(1,), writes=None,
-              faults=(), irq_clears=None, ready_lead=None, ready_low=()):
+              faults=(), irq_clears=None, ready_lead=None, ready_low=(), ready_to_offer=False, ages_at=()):
         """Steps the model from cycle 0. Link L offers a frame at each cycle
         from 2 on at which cycle + L is a multiple of its period. writes:
         LINK_DISABLE by cycle, irq_clears: IRQ_STATUS bits cleared by cycle,
@@ -122,22 +122,28 @@ class LinkDisableTest(unittest.TestCase):
         ready_lead: per link, the steps by which event_ready comes ahead of
         each event frame's offer (0 for no backlog); event_ready then stays
         high until that offer, except in the steps in ready_low, in which
-        every link shows 0. Returns the sets as (cycle,
-        sample_data, first) and the frames offered per link, and keeps
-        (state, holding, excluded) after each step in self.trace, the
-        time-out counter in self.timers and the steps with event_ready in
-        self.ready_steps."""
+        every link shows 0. With ready_to_offer, event_ready stays high up to
+        the step in which the event frame is offered, also when a full FIFO
+        holds the offer back, as the partition keeps it up to the transfer.
+        Returns the sets as (cycle, sample_data, first) and the frames
+        offered per link, and keeps (state, holding, excluded) after each
+        step in self.trace, the time-out counter in self.timers, the kept
+        ages per link after the steps in ages_at in self.ages and the steps
+        with event_ready in self.ready_steps."""
         out = []
         self.trace = []
         self.timers = []
+        self.ages = {}
         self.ready_steps = []
         positions = [0] * 4
+        offers = {link: {} for link in range(4)}
         ready_window = {link: [] for link in range(4)}
         for link, lead in (ready_lead or {}).items():
             due = [cycle for cycle in range(2, cycles) if (cycle + link) % periods[link] == 0]
             for index, item in enumerate(streams[link][:len(due)]):
                 if item[1]:
-                    ready_window[link].append((due[index] - lead, due[index]))
+                    last = None if ready_to_offer else due[index]
+                    ready_window[link].append((due[index] - lead, last, index))
         for cycle in range(cycles):
             if writes and cycle in writes:
                 model.link_disable = writes[cycle]
@@ -148,12 +154,18 @@ class LinkDisableTest(unittest.TestCase):
                 due = cycle >= 2 and (cycle + link) % periods[link] == 0
                 if due and positions[link] < len(streams[link]) and model.ready(link):
                     arrivals.append(streams[link][positions[link]])
+                    offers[link][positions[link]] = cycle
                     positions[link] += 1
                 else:
                     arrivals.append(None)
             fault = [(cycle, link) in faults for link in range(4)]
-            ready = [cycle not in ready_low and any(first <= cycle <= last for first, last in ready_window[link])
-                     for link in range(4)]
+            ready = []
+            for link in range(4):
+                shown = False
+                for first, last, index in ready_window[link]:
+                    last = offers[link].get(index, cycle) if last is None else last
+                    shown = shown or first <= cycle <= last
+                ready.append(shown and cycle not in ready_low)
             if any(ready):
                 self.ready_steps.append((cycle, ready))
             result = model.step(arrivals, fault, tx_event=(cycle in events), event_ready=ready)
@@ -161,6 +173,8 @@ class LinkDisableTest(unittest.TestCase):
                 out.append((cycle,) + result)
             self.trace.append((model.state, list(model.holding), model.excluded))
             self.timers.append(model.timer)
+            if cycle in ages_at:
+                self.ages[cycle] = [model.ages(link) for link in range(4)]
         return out, positions
 
     def streams(self, seed, length=60, events=(3,), late=None):
@@ -472,17 +486,20 @@ class LinkDisableTest(unittest.TestCase):
         self.assertEqual(model.irq_status, aligner.IRQ_TIMEOUT)
 
     def test_count_cleared_once_event_frames_leave(self):
-        # The event frames at index 25 leave in sets while aligned, so the
-        # count that their event_ready started is cleared before the next
-        # event_ready, 30 steps after they left
+        # The event frames at index 25 leave in sets while aligned, and
+        # their ages leave with them, so the wait armed at step 122 counts
+        # from the next event_ready, 30 steps after they left
         streams = self.late_event_streams((25, 45))
         model = aligner.Aligner(event_timeout=40)
-        out, _ = self.drive(model, streams, 300, events=(1, 122), ready_lead={0: 30, 1: 30, 2: 30})
+        out, _ = self.drive(model, streams, 300, events=(1, 122), ready_lead={0: 30, 1: 30, 2: 30},
+                            ages_at=(77, 106))
         passed = [sample for cycle, sample, first in out if 70 < cycle < 122]
         self.assertEqual([field(sample, link) for sample in passed for link in range(3)
                           if field(sample, link) == 100 * link + 26], [26, 126, 226])
-        self.assertEqual(self.timers[77], 30)
-        self.assertIsNone(self.timers[106])
+        self.assertEqual(self.ages[77][1], [30])
+        self.assertEqual(self.ages[106], [[]] * 4)
+        self.assertEqual(self.timers[77], 0)
+        self.assertEqual(self.timers[106], 0)
         ready = self.first_ready_after(100)
         self.assertEqual(ready, 107)
         self.assertEqual(self.ended_after(122) - ready, 40)
@@ -491,17 +508,18 @@ class LinkDisableTest(unittest.TestCase):
     def test_event_ready_falling_while_frames_wait(self):
         # A second event frame follows each first one by six frames, and
         # event_ready is 0 for 17 steps while the first ones still wait
-        # behind the backlog. The count must run on from the first rise, so
+        # behind the backlog. The age must run on from the first rise, so
         # the time-out still comes 40 steps after it.
         streams = self.late_event_streams((40, 46))
         model = aligner.Aligner(event_timeout=40)
         out, _ = self.drive(model, streams, 300, events=(1, 107), ready_lead={0: 30, 1: 30, 2: 30},
-                            ready_low=range(100, 117))
+                            ready_low=range(100, 117), ages_at=(106,))
         ready = self.first_ready_after(50)
         self.assertEqual(ready, 92)
         self.assertFalse(any(any(shown) for cycle, shown in self.ready_steps if 100 <= cycle < 117))
         self.assertEqual(self.trace[106][0], aligner.ALIGNED)
-        self.assertEqual(self.timers[106], 106 - ready)
+        self.assertEqual(self.ages[106][1], [106 - ready])
+        self.assertEqual(self.timers[106], 0)
         self.assertEqual(self.timers[116], 116 - ready)
         self.assertEqual(self.ended_after(107) - ready, 40)
         self.assertEqual((model.event_sets, model.timeouts), (1, 1))
@@ -509,9 +527,9 @@ class LinkDisableTest(unittest.TestCase):
 
     def test_event_ready_held_until_event_frame_taken(self):
         # Link 0 shows event_ready for two steps, and its event frame leaves
-        # in a set 22 steps after the rise. The count runs up to that step
-        # and stops after it. A fault of link 1 ends its pending frame in the
-        # same way.
+        # in a set 22 steps after the rise. Its age runs up to that step and
+        # leaves with the frame, and the counter stays 0 while aligned. A
+        # fault of link 1 ends its pending frame in the same way.
         model = aligner.Aligner(event_timeout=160)
         events = [frame(10 + link, event=True) for link in range(4)]
         model.step(events, tx_event=True)
@@ -520,20 +538,157 @@ class LinkDisableTest(unittest.TestCase):
         model.step(event_ready=ready)
         for _ in range(20):
             model.step()
-        self.assertEqual(model.timer, 21)
+        self.assertEqual(model.ages(0), [21])
+        self.assertEqual(model.timer, 0)
         self.assertEqual(model.step([frame(20 + link, event=(link == 0)) for link in range(4)]),
                          (aligner.sample_data([frame(20 + link) for link in range(4)], False), False))
-        self.assertEqual(model.timer, 22)
-        model.step()
-        self.assertIsNone(model.timer)
+        self.assertEqual(model.ages(0), [])
 
         model.step(event_ready=(False, True, False, False))
         model.step()
-        self.assertEqual(model.timer, 1)
+        self.assertEqual(model.ages(1), [1])
         model.step(link_faults=(False, True, False, False))
         self.assertEqual(model.state, aligner.IDLE)
-        model.step()
-        self.assertIsNone(model.timer)
+        self.assertEqual(model.ages(1), [])
+        self.assertEqual(model.timer, 0)
+
+    # Time-out from the own event frames of each wait
+
+    def run_steps(self, model, cycles, arrivals, ready, events):
+        """Steps the model from cycle 0. arrivals: {cycle: {link: frame}},
+        ready(cycle): event_ready per link, events: tx_event cycles.
+        Returns (state, timer, ages per link) after each step."""
+        trace = []
+        for cycle in range(cycles):
+            offered = [arrivals.get(cycle, {}).get(link) for link in range(4)]
+            model.step(offered, tx_event=(cycle in events), event_ready=tuple(ready(cycle)))
+            trace.append((model.state, model.timer, [model.ages(link) for link in range(4)]))
+        return trace
+
+    def idle_after(self, trace, step):
+        return next(cycle for cycle in range(step + 1, len(trace)) if trace[cycle][0] == aligner.IDLE)
+
+    def first_ready_inside_after(self, step, links):
+        return next(cycle for cycle, ready in self.ready_steps
+                    if cycle > step and any(ready[link] for link in links))
+
+    def test_second_wait_after_timeout_counts_from_second_event_frames(self):
+        # Links 0 to 2 send event frames at indices 30 and 38, link 3 none
+        # at 30, so the wait armed at step 85 times out at step 132, 40
+        # steps after the first rise. The second event frames rose from step
+        # 116 and still wait behind the frames stored while the links held.
+        # The wait armed at step 136 counts from those rises, so the set
+        # leaves with link 3's late event frame at step 150, and without it
+        # the wait ends at step 156.
+        for late in (49, None):
+            with self.subTest(link_3_event=late):
+                streams = [[frame(100 * link + i + 1, event=(i in ((3, late) if link == 3 else (3, 30, 38))))
+                            for i in range(90)] for link in range(4)]
+                model = aligner.Aligner(event_timeout=40)
+                out, _ = self.drive(model, streams, 250, events=(1, 85, 136),
+                                    ready_lead={link: 0 for link in range(4)}, ready_to_offer=True)
+                self.assertEqual(self.first_ready_after(50), 92)
+                self.assertEqual(self.ended_after(85), 132)
+                second = self.first_ready_after(100)
+                self.assertEqual(second, 116)
+                self.assertEqual(self.trace[136][0], aligner.ARMED)
+                self.assertEqual(self.timers[136], 136 - second)
+                released = [(cycle, sample) for cycle, sample, first in out if first and cycle > 85]
+                if late:
+                    self.assertEqual(len(released), 1)
+                    cycle, sample = released[0]
+                    self.assertEqual(cycle, 150)
+                    self.assertEqual([field(sample, link) for link in range(4)],
+                                     [streams[link][38][0] for link in range(3)] + [streams[3][49][0]])
+                    self.assertEqual((model.event_sets, model.timeouts), (2, 1))
+                    self.assertEqual(model.state, aligner.ALIGNED)
+                else:
+                    self.assertEqual(released, [])
+                    self.assertEqual(self.ended_after(136) - second, 40)
+                    self.assertEqual((model.event_sets, model.timeouts), (1, 2))
+
+    def test_arming_leaves_out_link_outside_new_mask(self):
+        # Link 3's event frame at index 30 rises 60 steps ahead, at step 33,
+        # while aligned with every link inside the mask. The arming at step
+        # 60 puts link 3 outside the mask, so its age stays out of the wait,
+        # which counts from the rises of links 0 to 2 from step 92. The set
+        # leaves at step 94, and with link 2 silent the wait ends 40 steps
+        # after step 92.
+        for silent in (None, 2):
+            with self.subTest(silent_link=silent):
+                streams = [[frame(100 * link + i + 1, event=(i == 3 or (i == 30 and link != silent)))
+                            for i in range(80)] for link in range(4)]
+                model = aligner.Aligner(event_timeout=40)
+                out, _ = self.drive(model, streams, 250, events=(1, 60), writes={50: 0b1000},
+                                    ready_lead={0: 0, 1: 0, 2: 0, 3: 60}, ages_at=(59,))
+                self.assertEqual(self.trace[60][0], aligner.ARMED)
+                self.assertEqual(self.trace[60][2], 0b1000)
+                self.assertEqual(self.timers[60], 0)
+                self.assertEqual(self.first_ready_after(20), 33)
+                self.assertEqual(self.ages[59][3], [26])
+                ready = self.first_ready_inside_after(60, range(3))
+                self.assertEqual(ready, 92)
+                released = [(cycle, sample) for cycle, sample, first in out if first and cycle > 60]
+                if silent is None:
+                    self.assertEqual(len(released), 1)
+                    cycle, sample = released[0]
+                    self.assertEqual(cycle, 94)
+                    self.assertEqual([field(sample, link) for link in range(4)],
+                                     [streams[link][30][0] for link in range(3)] + [0])
+                    self.assertEqual((model.event_sets, model.timeouts), (2, 0))
+                else:
+                    self.assertEqual(released, [])
+                    self.assertEqual(self.ended_after(60) - ready, 40)
+                    self.assertEqual((model.event_sets, model.timeouts), (1, 1))
+
+    def test_event_frame_dropped_in_idle_not_counted(self):
+        # Link 0's event frame rises at step 0 and is dropped in idle at
+        # step 10, while link 1's is pending from its rise at step 5. The
+        # wait armed at step 12 is timed from link 1's rise alone, so it
+        # ends at step 25, not 20.
+        model = aligner.Aligner(event_timeout=20)
+        arrivals = {10: {0: frame(1, event=True)}, 14: {0: frame(2, event=True)},
+                    16: {1: frame(3, event=True)}}
+        trace = self.run_steps(model, 40, arrivals, events=(12,),
+                               ready=lambda cycle: (cycle <= 10 or cycle == 14, 5 <= cycle <= 16, False, False))
+        self.assertEqual(trace[12][1], 7)
+        self.assertEqual(self.idle_after(trace, 12), 25)
+        self.assertEqual(model.timeouts, 1)
+        self.assertEqual(trace[11][0], aligner.IDLE)
+        self.assertEqual(trace[11][2][:2], [[], [6]])
+
+    def test_third_event_frame_aged_from_take(self):
+        # Link 0 shows three event frames ahead of their arrival, rising at
+        # steps 0, 3 and 6. The aligner keeps the ages of only the first two
+        # pending frames of a link, so the third's rise is not timed. Its
+        # age starts from 0 at step 10, where the first is dropped and it
+        # becomes the second. The wait armed at step 14 counts from there
+        # and ends at step 30, 4 steps later than a count from the third's
+        # own rise would.
+        model = aligner.Aligner(event_timeout=20)
+        arrivals = {10: {0: frame(1, event=True)}, 12: {0: frame(2, event=True)},
+                    16: {0: frame(3, event=True)}}
+        shown = {0, 1, 3, 4} | set(range(6, 17))
+        trace = self.run_steps(model, 40, arrivals, events=(14,),
+                               ready=lambda cycle: (cycle in shown, False, False, False))
+        self.assertEqual(trace[14][1], 4)
+        self.assertEqual(self.idle_after(trace, 14), 30)
+        self.assertEqual(model.timeouts, 1)
+        self.assertEqual([trace[cycle][2][0] for cycle in (9, 10, 11, 12, 14)],
+                         [[9, 6], [7, 0], [8, 1], [2], [4]])
+
+    def test_age_held_at_limit(self):
+        # Link 0's event frame rises 700 steps before the arming. Its age
+        # stops at 511, the counter starts there and counts on, so with
+        # EVENT_TIMEOUT = 520 the wait ends 9 steps after the arming rather
+        # than at the first hold.
+        model = aligner.Aligner(event_timeout=520)
+        trace = self.run_steps(model, 720, {702: {0: frame(1, event=True)}}, events=(700,),
+                               ready=lambda cycle: (cycle <= 702, False, False, False))
+        self.assertEqual(trace[700][1], 511)
+        self.assertEqual(self.idle_after(trace, 700), 709)
+        self.assertEqual(model.timeouts, 1)
+        self.assertEqual([trace[cycle][2][0] for cycle in (510, 511, 699)], [[510], [511], [511]])
 
     # FIFO of a disabled link
 
