@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=link_skew,timeout_backlog_skew,timeout_late_arm",
+      "+test=link_skew,timeout_backlog_skew,timeout_late_arm,timeout_close_events",
       "+test=lock_loss",
       "+test=blanking,limit_blanking",
       "+test=events,timeout_backlog_repeat",
