@@ -45,16 +45,19 @@ tb/dfr_link_tb.sv, ``dfr_top`` bench: tb/dfr_top_tb.sv).
        while sample_valid stays high.
      - Serious
      - Lock loss, deskew restart, marker error or overflow on any link ends
-       the aligned state until the next event set. The time-out counter
-       starts when the first link's event frame would reach the top's FIFO
-       head with no backlog, which each partition signals with event_ready,
-       and runs from then in every state of the aligner, so neither a
-       backlog in the early links' buffers nor an arming after their
-       event_ready shortens the room left at the time-out (plan, section
-       3.2).
+       the aligned state until the next event set. Each wait is timed
+       from the first moment at which one of its own event frames would
+       reach the top's FIFO head with no backlog, which each partition
+       signals with event_ready. The aligner keeps each pending event
+       frame's age from then in every state and loads the oldest into the
+       time-out counter at the arming, so neither a backlog in the early
+       links' buffers nor an arming after their event_ready shortens the
+       room left at the time-out, and no count of an earlier event's frames
+       carries into a later wait (plan, section 3.2).
      - ``dfr_top`` test=lock_loss, test=timeout_backlog_skew,
-       test=timeout_backlog_repeat, test=timeout_late_arm, ``dfr_link``
-       test=lock_loss, test=event_ready
+       test=timeout_backlog_repeat, test=timeout_late_arm,
+       test=timeout_close_events, ``dfr_link`` test=lock_loss,
+       test=event_ready
    * - DR-4
      - Lanes that lock about 130 blocks apart with a marker between the
        two lock moments pair marker m with m+1, and every codeword fails.

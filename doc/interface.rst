@@ -77,6 +77,12 @@ The releases of the design are given in the following table.
        the fifth ``axi_clk`` edge after ``s_axi_aresetn`` rises (section
        5.3). The partition's ports, function and registers are those of
        release 3.0. Both levels have a new base layout
+   * - 3.2
+     - the function of release 3.1 with the event time-out timed from
+       each wait's own event frames, so a wait armed while event frames of
+       an earlier event still wait no longer takes over their count
+       (section 4.6). The partition is that of release 3.1, and the top
+       has a new layout
 
 ECO 1 changed the behaviour of release 1.1 as given in the following
 table, with the section that specifies it.
@@ -1175,21 +1181,39 @@ A link outside the mask never holds, so its ALIGN_STATUS holding bit is 0.
 The aligner ignores its ``link_fault`` in every state. IRQ_STATUS bit 3
 follows section 4.5.
 
-A link's event frame is pending from the cycle in which the aligner sees
-its ``event_ready`` rise (section 3.2, taken through two registers) until
-the cycle in which the aligner takes an event frame of the link from the
-head of its FIFO, dropped or in a set, or sees the link's ``link_fault``.
-``event_ready`` falling before that does not end it. An event frame in the
-FIFO is pending until it is taken. The time-out counter is 0 in the first cycle in which an event frame
-of a link inside the mask is pending, and counts each further cycle while
-one is pending, in every state; while armed it counts on until the wait
-ends. In idle and aligned it is 0 again in the cycle after one in which
-none is pending. The counter therefore starts when the first event frame
-would have reached its FIFO head with no frames waiting ahead of it, and
-neither a backlog ahead of the event frames nor an arming after their
-``event_ready`` moves its start, so that the time-out still ends the wait
-before the early link's codeword buffer overflows (design specification,
-section 3.2). The time-out is taken in a cycle in which the counter is at
+Each rise of a link's ``event_ready`` that the aligner sees (section 3.2,
+taken through two registers) is one event frame of the link, and the
+link's event frames are taken from its FIFO head in the order of their
+rises. An event frame is pending from the cycle in which the aligner sees
+its rise until the cycle in which the aligner takes an event frame of the
+link from the head of its FIFO, dropped or in a set. ``event_ready``
+falling before that does not end it. An event frame in the FIFO is
+pending until it is taken, also one for which the partition gave no rise
+of its own. A ``link_fault`` of the link and the BIST hold end every
+pending event frame of the link.
+
+The age of a pending event frame is 0 in the cycle of its rise and grows
+by one in each further cycle, up to 511. The aligner keeps the ages of the
+first two pending event frames of each link. When it takes the first, the
+second's age passes to it. A third event frame of the link starts from
+age 0 at the take that makes it the second, and an event frame pending in
+the FIFO without a rise of its own starts from 0 when it becomes the
+first.
+
+The own event frames of a wait are, for each link inside the mask, its
+first event frame pending after the pops of the arming cycle, or else the
+first to become pending later. The time-out counter is 0 outside armed.
+An arming loads it with the greatest age that the own event frames then
+pending have in the first armed cycle, or 0 if none is pending. While
+armed it counts each further cycle once it is not 0 or an own event frame
+is pending. No event frame of a link inside the mask is taken in armed
+before the wait ends, so the counter is the age of the wait's oldest own
+event frame. The count of an event frame taken before the arming, or of a
+link outside the mask, does not carry into the wait. Neither a backlog
+ahead of the own event frames nor an arming after their ``event_ready``
+moves the counter's start, so the time-out still ends the wait before an
+early link's codeword buffer overflows (design specification, section
+3.2). The time-out is taken in a cycle in which the counter is at
 least EVENT_TIMEOUT, the state is armed, a link inside the mask holds and
 not all links inside the mask hold. The state then
 becomes idle, TIMEOUTS counts and IRQ_STATUS bit 1 is set. With
@@ -1269,12 +1293,15 @@ decision cycle ending at edge d                EVENT_SETS, TIMEOUTS or ALIGN_LOS
 event_ready rising at edge r                   time-out decision cycle ending at
                                                r+3+EVENT_TIMEOUT, or at the end of the first
                                                holding cycle if that is later, for the first
-                                               such edge of the links inside the mask, in
-                                               whichever state and at whichever arming before
-                                               the event frames reach their FIFO heads; with
-                                               no frames waiting ahead of the event frames,
-                                               r+3 is the edge of the first event frame's
-                                               transfer
+                                               such edge of the wait's own event frames of
+                                               the links inside the mask, in whichever state
+                                               and at whichever arming before the event
+                                               frames reach their FIFO heads; with no frames
+                                               waiting ahead of the event frames, r+3 is the
+                                               edge of the first event frame's transfer; for
+                                               an own event frame whose age starts later
+                                               than its rise, r+2 is the edge that begins the
+                                               cycle in which its age is 0
 link_fault high after edge f                   state idle at f+3, last sample_valid at f+3,
                                                for a link inside the mask after edge f+2
 link_fault high after edge f                   IRQ_STATUS bit 3 at f+4, if the link's

@@ -161,10 +161,21 @@ reached it with no backlog. Each partition signals that moment with
 ``event_ready``, a fixed time after its event codeword is decoded
 (interface specification, sections 3.2 and 4.6). From that moment the
 buffer behind the event frame fills at the line rate, whatever it held and
-whether or not the aligner is armed. The counter therefore runs from then
-in every state while the event frame is on its way to the FIFO head, and
-an arming that comes later, while the event frames still wait behind a
-backlog, takes over its count.
+whether or not the aligner is armed. The aligner therefore keeps an age
+for each event frame from then, in every state, while the frame is on its
+way to the FIFO head, and each arming loads the counter with the age of
+the oldest event frame of its own wait. An arming that comes later, while
+the event frames still wait behind a backlog, does not move the counter's
+start, and the count of an earlier event's frames, which may still be
+pending when a second event follows one that timed out, does not carry
+into the next wait. The ages are kept for the first two pending event
+frames of each link and held at 511 cycles. Only a frame held at its FIFO
+head while armed can wait longer than the 173 cycles of hold room without
+an overflow, and the counter itself has 16 bits. A third pending event
+frame of a link, which needs a third EVENT within the time that a link
+holds or a backlog waits, starts its age at the take that makes it the
+second, so its wait can end later than the latency of interface section
+4.6 by up to that delay.
 
 Both margins were measured on the RTL over event positions 0 to 28 in the
 codeword, up to eight errors a codeword, skews of 0, 80 and 128 cycles, a
