@@ -18,23 +18,20 @@ BIST control) fills a band of 170 um along the north edge. The core clock
 runs at 133.3 MHz (7.5 ns at the slow corner), and supply enters only at ten
 taps on TopMetal2.
 
-Release 3.1 is a new base layout of both levels. Its source is release
-3.0's with three faults of the RTL mended: the event time-out counter runs
-from the partitions' ``event_ready`` in every state of the aligner, the
-register chain and both halves of the register crossing are cleared after
-every reset, also a pulse between two clock edges, and the AXI ports keep
-their reset values until the crossing's AXI half has been cleared
-(interface specification, revision 3.1). The top's ports, their pin
+Release 3.2 changes the top's transmit-event aligner alone: each event
+wait is timed from its own event frames (interface specification, section
+4.6, revision 3.2). The partition's source is release 3.1's and its layout
+came out the same; the top has a new layout. The top's ports, their pin
 placement, the outline, clocks, modes, floorplan and grid are those of
 release 3.0, and so are the partition's ports and pins.
 
-Every figure in these notes comes from the release run of release 3.1
-(run record 026), unless it names another run. That run is ``make signoff
-THREADS=8`` on a clean checkout of commit 3ddcee4 with an empty build
-folder, which built both levels from the source and ran the partition's
-whole sign-off, and the top's whole sign-off, the hand-off views and the
-own checks on that build at commit 3dd3e67, whose changes from 3ddcee4 are
-in the top's testbench and documents alone.
+Every figure in these notes comes from the release run of release 3.2
+(run record 027), unless it names another run. In that run the partition
+was built from a clean checkout of commit 311bf45 with an empty build
+folder and signed off, and the top was built on the same build at commit
+6abe067, whose changes from 311bf45 are in the top's aligner, testbench
+and documents alone, and signed off; the hand-off views and the own checks
+ran on that build.
 
 2. Pins
 =======
@@ -42,7 +39,7 @@ in the top's testbench and documents alone.
 Every signal pin is a shape of 0.20 by 0.72 um on the die edge, Metal3 on
 the west edge and Metal4 on the north and south edges. The following table
 gives the pins by group, read from the final DEF of the release run of
-release 1.1 (commit ae7ac86, run record 013). Releases 2.0, 3.0 and 3.1 place
+release 1.1 (commit ae7ac86, run record 013). Releases 2.0, 3.0, 3.1 and 3.2 place
 every pin by the same floorplan script, so the pins stand where they stood. Positions
 are pin centres in um from the die's southwest corner. The capacitance is
 that of release 1.1's hand-off Liberty at the slow corner
@@ -123,40 +120,37 @@ inside them. Nothing in the chip needs to be balanced to the block's
 latency.
 
 The block's trees deliver clk and axi_clk to its registers with the
-arrivals of the following table, which were measured on release 3.0's
-layouts (run record 025) and not again for release 3.1. They were measured
-flat by ``make check-views`` on the hand-off views of that release run, with the
-hand-off SPEF of each corner and without derate. The port registers are
-those that capture the group's inputs or launch its outputs. The sample
-registers hang on an early branch of the tree, so that the sample bus
-meets its budget from the pin.
+arrivals of the following table, measured flat by ``make check-views`` on
+the hand-off views of the release run of release 3.2, with the hand-off
+SPEF of each corner and without derate. The port registers are those that
+capture the group's inputs or launch its outputs. The sample registers
+hang on an early branch of the tree, so that the sample bus meets its
+budget from the pin.
 
 =================================  ========  ===========  =============  ===========  =============
 Registers                          Clock     Slow mean    Slow range     Fast mean    Fast range
 =================================  ========  ===========  =============  ===========  =============
-every register (24,071)            clk       2.658 ns     2.076..2.809   1.279 ns     1.031..1.340
-lane capture (256)                 clk       2.683 ns     2.639..2.721   1.293 ns     1.274..1.305
-``tx_event`` capture               clk       2.519 ns     one register   1.248 ns     one register
-sample bus launch (770)            clk       2.285 ns     2.229..2.333   1.138 ns     1.096..1.163
-every register (158)               axi_clk   2.195 ns     2.188..2.201   1.002 ns     1.000..1.005
-AXI input capture (103)            axi_clk   2.194 ns     2.188..2.200   1.002 ns     1.000..1.004
-AXI output launch (7 slow, 3 fast) axi_clk   2.195 ns     2.192..2.200   1.002 ns     1.002..1.003
-``irq`` launch                     axi_clk   2.194 ns     one register   1.001 ns     one register
+every register (24,173)            clk       2.698 ns     2.307..2.905   1.313 ns     1.129..1.388
+lane capture (256)                 clk       2.731 ns     2.675..2.779   1.312 ns     1.281..1.336
+``tx_event`` capture               clk       2.522 ns     one register   1.253 ns     one register
+sample bus launch (770)            clk       2.364 ns     2.307..2.534   1.180 ns     1.129..1.278
+every register (160)               axi_clk   2.176 ns     2.171..2.184   0.989 ns     0.984..0.992
+AXI input capture (103)            axi_clk   2.176 ns     2.171..2.184   0.989 ns     0.984..0.992
+AXI output launch (7 slow, 5 fast) axi_clk   2.175 ns     2.173..2.182   0.989 ns     0.988..0.991
+``irq`` launch                     axi_clk   2.179 ns     one register   0.989 ns     one register
 =================================  ========  ===========  =============  ===========  =============
 
 The clk register count holds the spare flip-flops of both levels (98 in
-each partition, 62 in the top). In release 3.0 the earliest clk register
-was a partition's spare flip-flop, whose pair has a leaf buffer of its own
-copied from a leaf before clock gates. In release 3.1 the pairs take copies
-of leaves that clock registers alone, and the flat timing check of the
-release run reads an insertion of 3.033 ns with the 5% derate and a skew
-of 0.602 ns at the slow corner, from a sample register to a partition's
+each partition, 60 in the top). The spare flip-flops' pairs take copies of
+leaves that clock registers alone, and the flat timing check of the
+release run reads an insertion of 3.051 ns with the 5% derate and a skew
+of 0.598 ns at the slow corner, from a sample register to a partition's
 register. The table reads the registers' clock pins without derate.
 
 For the chip's own timing and for the Liberty model, the block's clock
-latency is the mean over every register of a clock. In release 3.0 it is
-2.66 ns for clk and 2.20 ns for axi_clk at the slow corner, and 1.28 and
-1.00 ns at the fast corner. The chip needs it only where it times paths
+latency is the mean over every register of a clock. In release 3.2 it is
+2.70 ns for clk and 2.18 ns for axi_clk at the slow corner, and 1.31 and
+0.99 ns at the fast corner. The chip needs it only where it times paths
 inside the block itself, since the port budgets already hold it.
 
 4. Port timing
@@ -213,15 +207,15 @@ slack by group, in the functional mode, is given in the following table.
 ========================  =====  ==========  ==========  ==========  ===========
 Ports                     From   Slow setup  Slow hold   Fast setup  Fast hold
 ========================  =====  ==========  ==========  ==========  ===========
-lanes                     pin    +0.793 ns   +1.516 ns   +3.092 ns   +0.424 ns
-``tx_event``              pin    +1.255 ns   +1.769 ns   +3.125 ns   +0.364 ns
-sample bus                pin    +0.258 ns   +2.562 ns   +1.906 ns   +1.206 ns
-AXI inputs                pin    +2.515 ns   +1.232 ns   +5.582 ns   +0.277 ns
-AXI outputs and ``irq``   pin    +2.405 ns   +3.437 ns   +5.214 ns   +1.424 ns
-``scan_in``               mean   +0.732 ns   +0.834 ns   +3.013 ns   +0.234 ns
-``scan_out``              mean   +1.248 ns   +0.932 ns   +4.291 ns   +0.187 ns
-TAP inputs                mean   +6.051 ns   +1.291 ns   +8.281 ns   +0.466 ns
-``tdo``                   mean   +7.514 ns   +21.729 ns  +8.931 ns   +20.617 ns
+lanes                     pin    +0.808 ns   +1.457 ns   +3.102 ns   +0.413 ns
+``tx_event``              pin    +1.484 ns   +1.550 ns   +3.208 ns   +0.275 ns
+sample bus                pin    +0.165 ns   +2.584 ns   +1.890 ns   +1.208 ns
+AXI inputs                pin    +2.982 ns   +1.108 ns   +5.662 ns   +0.235 ns
+AXI outputs and ``irq``   pin    +2.467 ns   +3.416 ns   +5.260 ns   +1.418 ns
+``scan_in``               mean   +0.477 ns   +0.610 ns   +2.317 ns   +0.196 ns
+``scan_out``              mean   +1.132 ns   +0.918 ns   +3.907 ns   +0.165 ns
+TAP inputs                mean   +6.134 ns   +1.320 ns   +8.328 ns   +0.471 ns
+``tdo``                   mean   +7.226 ns   +21.969 ns  +8.795 ns   +20.752 ns
 ========================  =====  ==========  ==========  ==========  ===========
 
 Sign-off's slack check reads the same budgets on its own extraction. The
@@ -231,7 +225,7 @@ layer's resistance from the technology LEF as sign-off does (run record
 its Liberty view was written, so that the top's timing model and flat
 timing read the lanes alike. In the release run every port group passes in
 every mode and corner of the top's whole sign-off, and the flat timing
-check's worst output setup slack is the sample bus's, +0.258 ns at the slow
+check's worst output setup slack is the sample bus's, +0.165 ns at the slow
 corner. The sample registers stand in the band's slices, and the pins of
 the sample bus along the north edge.
 
@@ -555,10 +549,10 @@ chip's verification must cover the SRAM as the kit delivers it.
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of release 3.1 in the following table to
+``make handoff`` writes the views of release 3.2 in the following table to
 ``build/handoff/<level>``, from the final databases of both levels. The
 hashes are the first 12 hex digits of the SHA-256 of the views that the
-release run of release 3.1 wrote (run record 026). A GDS stream holds the
+release run of release 3.2 wrote (run record 027). A GDS stream holds the
 time of writing, so a GDS written by another run differs in its hash alone.
 
 .. list-table::
@@ -569,33 +563,33 @@ time of writing, so a GDS written by another run differs in its hash alone.
      - Made by
      - Comes from
      - Checked against
-   * - ``dfr_top.gds`` (e0287ba0d323)
+   * - ``dfr_top.gds`` (534ccb391c32)
      - ``make gds LEVEL=dfr_top``, copied by ``make handoff``
      - the top's final DEF with the partition's GDS and the kit's GDS merged
      - the same file as ``build/dfr_top/final.gds``, which passed DRC and
        LVS in the top's whole sign-off run
-   * - ``dfr_top.lef`` (d83191598b3e)
+   * - ``dfr_top.lef`` (282c5e46f148)
      - ``make handoff``
      - the top's final database (abstract with every layer obstructed)
      - not checked by another run
-   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (bfc612726b38,
-       fbd7a2822565)
+   * - ``dfr_top_slow.lib``, ``dfr_top_fast.lib`` (11e6d99294b7,
+       5b3e648d04b2)
      - ``make handoff``
      - the top's final database with the hand-off SPEF and the partition's
        Liberty, functional mode with ``scan_en`` free
      - ``make check-views``: flat timing of both levels at the ports
        (section 4.2), pass
-   * - ``dfr_top_typ.lib`` (08e3324d5255)
+   * - ``dfr_top_typ.lib`` (fd1214c8d888)
      - ``make handoff``
      - as the slow and fast views
      - not compared
-   * - ``dfr_top.v`` (7a916be24a1f)
+   * - ``dfr_top.v`` (349ea7525e7b)
      - ``make handoff``
      - the top's final database, spare cells included
      - the same netlist as ``build/dfr_top/final.v``, on which the own
        scan, memory BIST, X propagation and flat timing checks pass
-   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (3fc290c9492f,
-       918bf888164c, fa870aadbd34)
+   * - ``dfr_top_slow.spef``, ``_typ``, ``_fast`` (db5ff2dff33b,
+       571685ac9823, 97e872fb2034)
      - ``make handoff``
      - extraction of the top's final database by ``flow/extract.tcl``,
        with each cut layer's resistance from the technology LEF,
@@ -603,12 +597,12 @@ time of writing, so a GDS written by another run differs in its hash alone.
        corners
      - slow and fast read by ``make check-views`` and the flat timing
        check (pass)
-   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (0f5a1e4bdfef,
-       176911db5373, 3e51a5159902)
+   * - ``dfr_top_func.sdc``, ``_shift``, ``_bist`` (8f966583e17f,
+       9a8550c27d8b, 3564c23762a1)
      - ``make handoff``
      - ``constraints/dfr_top`` as read on the top's final database
      - sign-off's sdc check reads the source constraints, not these files
-   * - ``dfr_link.gds`` (f0c65afea162)
+   * - ``dfr_link.gds`` (75a6363c2f75)
      - ``make gds LEVEL=dfr_link``, copied by ``make handoff``
      - the partition's final database
      - the same file as ``build/dfr_link/final.gds``, which passed the
@@ -678,19 +672,19 @@ still passes the checks of the base layout.
 11. Open items
 ==============
 
-In the release run of release 3.1 the partition gave SIGNOFF PASS (29
+In the release run of release 3.2 the partition gave SIGNOFF PASS (29
 checks), and the top's whole run on the same build gave the verdict that
 the README gives with its commit. The following points are not checked at
 block level, or are met with little room, and the chip's integration
 should know them:
 
 - Density rules and metal fill (section 8).
-- The output ``sample_data`` keeps +0.258 ns of setup slack in flat timing
+- The output ``sample_data`` keeps +0.165 ns of setup slack in flat timing
   at the slow corner, with the 10 fF load of the budget (section 4.1). A
   larger load on the chip's side comes out of that slack.
-- The clock's insertion, 3.033 ns at the slow corner with the 5% derate in
+- The clock's insertion, 3.051 ns at the slow corner with the 5% derate in
   the flat timing check, is over the design specification's budget of
-  2.7 ns and within its limit of 5.1 ns. The skew, 0.602 ns, is within its
+  2.7 ns and within its limit of 5.1 ns. The skew, 0.598 ns, is within its
   budget of 0.7 ns. The budgets of section 4 hold them.
 - After an ``s_axi_aresetn`` release the ready outputs rise at the fifth
   ``axi_clk`` edge, two edges later than in release 3.0.

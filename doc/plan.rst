@@ -1591,3 +1591,55 @@ Reset pulses at the register crossing       every access answered as section
                                             specification gives, and the next
                                             one with OKAY
 ==========================================  ==================================
+
+20. Release 3.2
+===============
+
+Release 3.2 changes the top's transmit-event aligner alone: each event
+wait is timed from its own event frames (section 3.2). The partition's
+source is release 3.1's and its layout came out the same. The top has a
+new layout in release 3.1's outline, clocks, modes, floorplan and grid.
+
+20.1 Changes from release 3.1
+-----------------------------
+
+The following table lists what changed.
+
+=======================  =====================================================
+Item                     Change
+=======================  =====================================================
+RTL, top                 the aligner keeps, for each link, the number of
+                         ``event_ready`` rises held and the ages of its
+                         first two pending event frames; in armed the
+                         time-out counter follows the greatest first-frame
+                         age of the links inside the mask, and it is 0
+                         outside armed
+Registers                top 4,974 (4,898 before), by synthesis
+Scan chains, top         1,240 to 1,243 flip-flops with spares, of 1,250
+Layout                   the top from the source, spare clusters placed
+                         again by their stage
+=======================  =====================================================
+
+20.2 Result
+-----------
+
+The release run of release 3.2 (run record 027) gave the figures of the
+following table.
+
+==========================================  ==================================
+Quantity                                    Release 3.2
+==========================================  ==================================
+Partition sign-off                          SIGNOFF PASS, 29 checks
+Top sign-off                                SIGNOFF PASS, 30 checks
+Setup and hold at sign-off, partition       +0.735 and +0.073 ns
+Setup and hold at sign-off, top             +0.180 and +0.097 ns
+Flat register-to-register setup, slow       +0.565 ns
+Flat insertion and skew, slow               3.051 and 0.598 ns
+Spare clusters                              partition 52, top 30
+Event time-out, arming right after a        the set leaves 349 to 382 cycles
+time-out                                    after link 0's first EVENT, with
+                                            link 3 late by 115 to 128 cycles
+                                            and the next EVENT four or five
+                                            codewords on, without a second
+                                            time-out or an overflow
+==========================================  ==================================

@@ -88,3 +88,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_count,area
 026-U4,2026-12-22,4058d96,dfr_link,final,0.985,0,0.088,,,1056364,,,,,,
 026,2026-12-23,3ddcee4,dfr_link,signoff,0.735,0,0.073,,0,671297,,,,,,
 026,2026-12-23,3dd3e67,dfr_top,signoff,0.273,0,0.097,,0,525960,,,,,,
+027,2026-12-23,311bf45,dfr_link,signoff,0.735,0,0.073,,0,671297,,,,,,
+027-first,2026-12-23,81956cd,dfr_top,signoff,0.189,0,0.097,,0,537670,,,,,,
+027,2026-12-23,6abe067,dfr_top,signoff,0.180,0,0.097,,0,539125,,,,,,

@@ -29,19 +29,19 @@ dfr_link_eco2,timed_endpoints,33032
 dfr_link_eco2,wire_length_um,2.47239e+06
 dfr_top,bench_link_disabled_set_cycles,3.307
 dfr_top,bench_sample_set_cycles,3.306
-dfr_top,cell_area_um2,525956
+dfr_top,cell_area_um2,539125
 dfr_top,core_area_um2,9.29608e+06
 dfr_top,die_area_um2,9.74628e+06
-dfr_top,excepted_endpoints,834
+dfr_top,excepted_endpoints,986
 dfr_top,exceptions,15
-dfr_top,hold_slack_ns,0.097387
+dfr_top,hold_slack_ns,0.097253
 dfr_top,max_delays_ns,22.5
 dfr_top,period_ns,7.5
-dfr_top,power_mw,329.098
-dfr_top,setup_slack_ns,0.273196
-dfr_top,synth_cells,19048
-dfr_top,timed_endpoints,34134
-dfr_top,wire_length_um,2.53741e+06
+dfr_top,power_mw,329.771
+dfr_top,setup_slack_ns,0.1799
+dfr_top,synth_cells,19704
+dfr_top,timed_endpoints,34812
+dfr_top,wire_length_um,2.54346e+06
 dfr_top_eco,bench_link_disabled_set_cycles,3.313
 dfr_top_eco,bench_sample_set_cycles,3.308
 dfr_top_eco,cell_area_um2,515184
