@@ -96,7 +96,11 @@ Met with little room, open, or not checked at block level:
   which the model's unit tests cover. The counter at the release of
   `timeout_close_events` (134 to 137, 23 to 27 cycles before the
   time-out) was read by a probe module that is not kept, and two of its
-  cases pass on release 3.1's RTL. The margins for armings before
+  cases pass on release 3.1's RTL. In its four-codeword cases with link 3
+  late by 125 cycles or less the arming comes 0 to 10 cycles after link
+  3's second EVENT is at its pins, not before it (run record 027). The
+  bench cannot see that the partition's `event_ready` falls in
+  `timeout_late_arm`'s double-event case. The margins for armings before
   `event_ready` (6 cycles each side) still come from release 3.0's scratch
   sweep.
 - The top's scan chains hold 1,240 to 1,243 flip-flops of the 1,250
@@ -167,7 +171,7 @@ run at commit 69fb35f, which builds release 2.1.
 | 2.1 | a96628c | f6e25f5, 2026-12-21 (run record 023) | from the clock pin | dfr_link_eco2 SIGNOFF PASS; dfr_top_eco2 SIGNOFF OPEN (frozen check, tool rows); every own check passed; ECO 2 metal-only goals met |
 | 3.0 | b1ee082 | 6b6e907 and 159dbc8, 2026-12-22 (run record 025) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (second run at 159dbc8); own checks passed but the partition's utilization |
 | 3.1 | af66865 | 3ddcee4 and 3dd3e67, 2026-12-23 (run record 026) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS (whole run at 3dd3e67); every own check passed |
-| 3.2 | RELEASE_COMMIT | 311bf45 and 6abe067, 2026-12-23 (run record 027) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS; every own check passed |
+| 3.2 | 043547a | 311bf45 and 6abe067, 2026-12-23 (run record 027) | from the clock pin | dfr_link SIGNOFF PASS; dfr_top SIGNOFF PASS; every own check passed |
 
 ## Building and testing
 
